@@ -19,19 +19,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core area A = (cells + macros) / utilization, with width = sqrt(aspect * A) and height = width / aspect.
-# Utilization is 0.62 and the aspect 1.6, long side east-west.
-set utilization 0.62
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($aspect * $core_area)}]
-set core_height [expr {$core_width / $aspect}]
+# The core was sized at the RTL freeze as A = (cells + macros) / 0.62 with width = sqrt(1.6 * A),
+# snapped to whole sites and rows. It stays fixed for later RTL changes, which move the
+# synthesized area by a fraction of a percent.
+set core_width 267.948
+set core_height 167.670
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# snap to whole sites and rows
-set site_width 0.054
 set row_height 0.270
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 # A margin of eight rows keeps the pins clear of the outer rails.
 set margin [expr {8 * $row_height}]
@@ -40,5 +35,5 @@ set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "outline: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
 puts [format "outline: core %.3f x %.3f um (%.1f um2), die %s" $core_width $core_height [expr {$core_width * $core_height}] $::env(DIE_AREA)]
