@@ -7,3 +7,10 @@ sim_four_state() {
   poppy sim --top "$top" --threads 2 "${files[@]}" 2>&1 | tee "$out/sim.log"
   return "${PIPESTATUS[0]}"
 }
+
+# Run a unit testbench on one simulation thread with a fixed seed, its log in a file
+sim_unit_seed() {
+  local log="$1" top="$2" seed="$3"
+  shift 3
+  poppy sim --top "$top" --seed "$seed" --threads 1 --build-threads 1 --timescale 1ns/1ps "$@" > "$log" 2>&1
+}
