@@ -73,9 +73,12 @@ module omb_ahb_slave
     .q(cfg_ack_sync)
   );
 
+  // Keep following the core reset through an AHB reset. Leaving reset with a stale 0 here
+  // would start a send into a core still in reset, and the park that follows is taken by
+  // the core as a second send while the next set is already being loaded.
   omb_sync u_core_rst_sync (
     .clk(hclk),
-    .rst(hrst),
+    .rst(1'b0),
     .d(core_rst_flag),
     .q(core_rst_sync)
   );

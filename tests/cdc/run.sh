@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Configuration crossing bench under resets
+
+set -u
+cd "$(dirname "$0")/../.."
+source tools/sim.sh
+
+out=build/cdc
+bench=tests/cdc/omb_cfg_cdc_tb.sv
+top=omb_cfg_cdc_tb
+seeds=(1 2 3 4 5)
+jobs_max=4
+
+plusargs=(+both_resets)
+
+mkdir -p "$out/design" "$out/mutant"
+rm -f "$out"/design/* "$out"/mutant/*
+
+# make the mutant, whose held set returns to the reset values in hrst
+awk '{ print }
+     /cfg_data <= staging;/ { armed = 1; next }
+     armed && /^ *end$/ { print "    if (hrst) cfg_data <= CONFIG_RESET;"; armed = 0 }' \
+  rtl/omb_ahb_slave.sv > "$out/mutant/omb_ahb_slave.sv"
+if [ "$(grep -c 'if (hrst) cfg_data <= CONFIG_RESET;' "$out/mutant/omb_ahb_slave.sv")" -ne 1 ]; then
+  echo "could not place the held-set reset in $out/mutant/omb_ahb_slave.sv"
+  echo "CDC FAIL"
+  exit 1
+fi
+
+design_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_ahb_slave.sv rtl/omb_core_cfg.sv "$bench")
+mutant_files=(rtl/omb_pkg.sv rtl/omb_sync.sv "$out/mutant/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
+
+run_one() {
+  local log="$1" seed="$2"
+  shift 2
+  sim_unit_seed "$log" "$top" "$seed" "$@"
+  echo $? > "$log.rc"
+}
+
+# run every seed on the design and on the mutant
+echo "cdc: ${#seeds[@]} seeds on the design and on the mutant, $jobs_max simulations at a time"
+echo "cdc: with the sweep of both resets together"
+start=$(date +%s%N)
+for seed in "${seeds[@]}"; do
+  run_one "$out/design/seed$seed.log" "$seed" "${design_files[@]}" "${plusargs[@]}" &
+  run_one "$out/mutant/seed$seed.log" "$seed" "${mutant_files[@]}" "${plusargs[@]}" &
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+    wait -n
+  done
+done
+wait
+
+failure_pattern='mixed set at the core|held set moved|never in the staging|COMMIT reads|STATUS reads|core holds|handshake not idle|timeout'
+
+# judge the design runs
+passed=0
+failed=0
+for seed in "${seeds[@]}"; do
+  log="$out/design/seed$seed.log"
+  rc=$(cat "$log.rc" 2>/dev/null || echo missing)
+  trials=$(grep -m 1 '^SUMMARY' "$log" | sed 's/^SUMMARY //')
+  if [ "$rc" = 0 ] && grep -q '^CDC BENCH PASS' "$log"; then
+    passed=$((passed + 1))
+    printf 'pass  design  seed %s  %s\n' "$seed" "$trials"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  design  seed %s  exit %s  %s\n' "$seed" "$rc" "$(grep -m 1 -E "$failure_pattern" "$log")"
+  fi
+done
+
+# judge the mutant runs, which must report a mixed set or a moving held set
+for seed in "${seeds[@]}"; do
+  log="$out/mutant/seed$seed.log"
+  rc=$(cat "$log.rc" 2>/dev/null || echo missing)
+  caught=$(grep -m 1 -E 'mixed set at the core|held set moved' "$log")
+  if [ "$rc" != 0 ] && [ "$rc" != missing ] && [ -n "$caught" ]; then
+    passed=$((passed + 1))
+    printf 'pass  mutant  seed %s  caught: %s\n' "$seed" "$(grep -m 1 '^SUMMARY.*mixed' "$log" | sed 's/^SUMMARY //')"
+    printf '      %s\n' "$caught"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  mutant  seed %s  not caught (exit %s)\n' "$seed" "$rc"
+  fi
+done
+
+echo "all simulations took $(( ($(date +%s%N) - start) / 1000000 )) ms, logs in $out"
+echo "$passed passed, $failed failed"
+if [ "$failed" -eq 0 ]; then
+  echo "CDC PASS"
+else
+  echo "CDC FAIL"
+  exit 1
+fi
