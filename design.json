@@ -74,11 +74,11 @@
       "+test=bank_rates",
       "+test=saturation",
       "+test=crossings",
-      "+test=resets",
-      "+test=handshake",
-      "+test=random +seed=3",
-      "+test=resets +seed=2",
-      "+test=handshake +seed=2"
+      "+test=resets +seed=1",
+      "+test=handshake +seed=1",
+      "+test=bank_pair,analysis_guard,random +seed=3",
+      "+test=reset_discard,resets +seed=2",
+      "+test=tile_start,handshake +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

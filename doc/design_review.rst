@@ -7,7 +7,10 @@ statement of work and the plan. They worked concrete cases through it and
 recomputed its budgets, and every finding below comes with the case that
 fails. The fixes are part of the specification (doc/plan.rst) and the
 interface reference (doc/interface.rst). Runs named ``test=...`` are runs of
-the testbench, selected by that plusarg.
+the testbench, selected by that plusarg. Findings DR-15 to DR-18 came from a
+second reading of the plan against the statement of work, after the first
+full layout. Each was run as a directed test on the design as it then stood,
+and the last column says what that run showed.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +71,7 @@ the testbench, selected by that plusarg.
        origin that drops every point.
      - Serious
      - Staging registers and a COMMIT register send one complete set, which
-       the core applies at the next tile start. The set is sent again after
+       the core applies when it takes the first beat of the next tile. The set is sent again after
        either reset, and pt_ready stays low until it has arrived.
      - test=handshake (seeds 1 and 2)
    * - DR-7
@@ -134,3 +137,47 @@ the testbench, selected by that plusarg.
      - Minor
      - Recorded as a deviation in the specification, with its reason.
      - The specification
+   * - DR-15
+     - Eigen reads rank below hits on a moment bank's port. Hits to distinct
+       rows of one bank at full rate leave the port no free cycle, so an
+       analysis of that bank waits for the rest of the tile and no node
+       splits. The case as stated (leaves 0 and 4 in alternation) passed,
+       because a read of the row in the write-back register is answered from
+       it. A third row of the bank (node 4 while nodes 8 and 12 take the
+       hits) was never analyzed before the tile ended.
+     - Serious
+     - A maintenance read that has waited 16 cycles holds off new hit reads
+       of its bank until it has been served.
+     - test=bank_pair (passed before and after), test=analysis_guard (failed
+       before the fix, passes)
+   * - DR-16
+     - The tile start was the end of INIT, before ingest opens. Software that
+       commits a set and then sends the tile gets the previous set, so every
+       tile runs on the set meant for the one before.
+     - Serious
+     - A tile starts when its first beat is taken and runs on the set held
+       then. COMMIT [0] reads 0 once the core holds the set, and the
+       integration notes tell you to wait for it before the first beat.
+     - test=tile_start and the handshake sweep (failed before the fix, pass)
+   * - DR-17
+     - A core reset in mid-tile leaves the source running, and the rest of
+       the interrupted tile is exported as a tile of its own with a normal
+       trailer.
+     - Serious
+     - pt_data bit 50 marks the first beat of a tile. Between tiles and after
+       a core reset, ingest discards beats until one carries it.
+     - test=reset_discard (failed before the fix, passes)
+   * - DR-18
+     - An AHB reset registered at the edge of a COMMIT returns the held set
+       to its reset values while the core samples it, so the core takes a
+       mix of two sets.
+     - Serious
+     - Does not stand as stated, because the held set has no reset and
+       changes only when a send starts outside reset. The bench written for
+       it found a related fault. With both resets released within a few
+       hclk cycles, the slave left its reset blind to the core reset, started
+       a send, then parked the toggle, which the core took as a second send
+       while the next set was loading. The synchronizer of the core reset
+       now stays out of the AHB reset.
+     - tests/cdc/run.sh (the case passed before the fix, the sweep of both
+       resets failed, and both pass now, with a mutant caught)

@@ -50,24 +50,21 @@ least 8 hclk cycles (20 ns). The slave takes a transfer whose address phase
 is sampled on the first hclk edge that sees hresetn high, so the master can
 start at once.
 
-At power-up, use this order so that the first tile runs on your
-configuration:
+At power-up:
 
 1. Assert both resets with both clocks running, for at least 20 ns.
-2. Release hresetn.
-3. Write the configuration registers. A COMMIT is not needed here, because
-   the block sends the staging registers as soon as the core leaves reset.
-4. Release rst_core_n.
-5. Write 1 to STATUS [0] to clear the core-reset bit that the reset has set.
+2. Release both resets, in either order.
+3. Write 1 to STATUS [0] to clear the core-reset bit that the reset has set.
+4. Program your configuration as described below, and send the first tile
+   once COMMIT [0] reads 0.
 
-If you release rst_core_n first, the reset values are sent when hresetn is
-released and the first tile starts on them at once. Your own set then applies
-from the second tile. To move on, end the first tile with a beat that has
-only bit 49 set.
+A tile starts when its first beat is taken, so the order of the releases no
+longer decides which set the first tile runs on.
 
 An AHB reset alone returns the registers to their reset values and sends them
-to the core, which applies them at the next tile start. Program and commit
-your set again before the current tile ends.
+to the core, which applies them to the next tile whose first beat it takes.
+The tile in progress goes on with its own set. Program and commit your set
+again before you send the next tile.
 
 DMA flush after a core reset
 ----------------------------
@@ -76,20 +73,24 @@ A core reset discards the tile in progress. If the block was exporting, the
 packet is cut without ex_last, and the beats of the next tile would join it.
 Whenever you reset the core, or find STATUS [0] set, stop the DMA channel of
 the export stream, discard its partial packet, restart the channel and then
-clear STATUS [0] (DR-12). The source of the point stream must also restart
-the tile, because points sent before the reset are lost.
+clear STATUS [0] (DR-12). The tile that was being sent is lost. The source
+of the point stream need not stop: the block discards the rest of that tile
+and takes the next one from its first beat, which carries bit 50.
 
 Configuration
 =============
 
 The configuration registers are staging registers. Nothing that you write
 reaches the core until it is sent, and the core applies a received set only
-at the start of a tile. The sequence is:
+when it takes the first beat of a tile. The sequence is:
 
 1. Write ORIGIN_X, ORIGIN_Y, ORIGIN_Z, SHIFT, THRESHOLD and RATIO.
 2. Write any value to COMMIT.
 3. Poll COMMIT until bit 0 reads 0. The set is then held in the core.
-4. Send the last beat of the current tile. The next tile runs on the new set.
+4. Send the first beat of the tile. The tile runs on the new set.
+
+You may do this while the previous tile is still being sent, drained or
+exported. A set committed during a tile never changes that tile.
 
 A commit written while a send is in progress, or while the core is in reset,
 waits and is sent afterwards with the staging registers as they are then.
@@ -106,10 +107,12 @@ a leaf is split.
 Point stream
 ============
 
-Send points as 64-bit beats with bit 48 set. Mark the last beat of a tile
-with bit 49. That beat may carry a point or not. After the last beat,
-pt_ready stays low while the block drains and exports the tile, and it rises
-again when the next tile has started. Points dropped outside the tile are
+Send points as 64-bit beats with bit 48 set. Mark the first beat of a tile
+with bit 50 and the last with bit 49. Either may carry a point or not, and a
+tile of one beat has both bits set. After the last beat, pt_ready stays low
+while the block drains and exports the tile, and it rises again when the
+block is ready for the next one. Between tiles the block takes beats without
+bit 50 and discards them. Points dropped outside the tile are
 counted in the trailer of the export packet.
 
 Export stream

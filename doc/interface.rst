@@ -171,8 +171,10 @@ Point stream
 ============
 
 A beat transfers in a cycle where pt_valid and pt_ready are both high.
-pt_ready is a register. It is high only while a tile is running, the logic
-behind the port is out of reset and the ingest queue has room.
+pt_ready is a register. It is high only while ingest is open, the logic
+behind the port is out of reset and the ingest queue has room. Ingest opens
+once block 0 is initialized and a configuration set has arrived, and it
+closes after the last beat of a tile.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +192,9 @@ behind the port is out of reset and the ingest queue has room.
      - The beat carries a point. When 0, the coordinates are ignored.
    * - [49]
      - Last beat of the tile
-   * - [63:50]
+   * - [50]
+     - First beat of the tile
+   * - [63:51]
      - Ignored
 
 Each axis of a point is quantized as q = (p - origin) >>> shift, where the
@@ -198,7 +202,18 @@ difference is taken in 17 bits signed and the shift is arithmetic. The point
 is accepted when q lies in 0 to 4095 on all three axes. Otherwise it is
 dropped and counted in the trailer. A beat with bit 49 set ends the tile,
 whether or not it carries a point. After it transfers, pt_ready stays low
-until the tile has been exported and the next tile has started.
+until the tile has been exported and the block is ready for the next tile.
+
+Set bit 50 on the first beat of every tile. Between tiles, and after a core
+reset, the block takes beats and discards them until one with bit 50 set
+arrives, and that beat starts the tile. Inside a tile, bit 50 is ignored. A
+beat with bits 50 and 49 both set is a tile of one beat. The discarded beats
+are counted nowhere. If your source keeps streaming after a core reset, the
+rest of the interrupted tile is therefore dropped, and the next tile is taken
+whole.
+
+The tile starts when its first beat is taken, and it runs on the set that the
+core holds at that moment (see Configuration below).
 
 Export stream
 =============
@@ -447,8 +462,10 @@ returns the written value.
      - Latest snapshot of the core status word
 
 ORIGIN_X to RATIO are staging registers. A write to them changes nothing in
-the core until the set is sent. The core applies a set that it has received
-at the next tile start.
+the core until the set is sent. The core keeps the last set that it has
+received and applies it when the first beat of the next tile is taken. COMMIT
+[0] reads 0 once the core holds the set, so a tile whose first beat you send
+after that runs on it.
 
 Core status word
 ----------------
@@ -460,11 +477,12 @@ Core status word
    * - Bits
      - Field
    * - [0]
-     - quiescent, set when a tile is running and for eight consecutive
-       clk_core cycles nothing has been in flight, no analysis has been busy
-       and no node has been pending
+     - quiescent, set when ingest is open and for eight consecutive clk_core
+       cycles nothing has been in flight, no analysis has been busy and no
+       node has been pending
    * - [1]
-     - running (ingest is enabled)
+     - running (ingest is enabled, from the end of initialization to the
+       last beat of the tile)
    * - [2]
      - draining or exporting
    * - [3]
@@ -566,9 +584,10 @@ timing.
    * - Eigen reads against hits to the same node
      - The analysis reads all three rows as one snapshot. Hits after the
        snapshot are added to the moments but not to the eigenvalues. The
-       reads take only port cycles that hits leave free, so they can wait
-       while the bank takes back-to-back hits to distinct nodes. Which hits
-       the snapshot holds is free.
+       reads take port cycles that hits leave free. A read that has waited
+       16 cycles holds off new hit reads of its bank until it has been
+       served, so it never waits more than 19 cycles. Which hits the
+       snapshot holds is free.
      - The three rows of a snapshot hold the same set of hits, and its count
        is at least T.
    * - Export reads against hits
@@ -585,16 +604,17 @@ timing.
      - Every node whose count reached T is exported either analyzed or
        pending, never both. No analysis of a tile acts on the next one.
    * - A commit against a tile start
-     - The tile runs on the set that the core holds at its start. Whether a
-       set whose send ends in the same cycle applies is free.
+     - The tile runs on the set that the core holds when its first beat is
+       taken. Whether a set that arrives in the same cycle applies is free.
      - A tile runs on one complete set, never a mix of two.
    * - Several commits before a tile start
      - A commit during a send waits, and the send that follows carries the
        staging registers as they are when it starts.
      - The last completed send before a tile start applies.
 
-To be sure that a new set applies to the next tile, write COMMIT, wait until
-COMMIT [0] reads 0, and only then send the last beat of the current tile.
+To be sure that a new set applies to a tile, write COMMIT, wait until COMMIT
+[0] reads 0, and only then send the first beat of that tile. A set committed
+while a tile runs applies to the next one, never to the running tile.
 
 Resets
 ======
@@ -616,9 +636,10 @@ cycles (20 ns), alone or together, in either order.
        without ex_last. The AHB registers keep their values. STATUS [0] is
        set. After release the core initializes block 0, and the AHB side
        sends the current staging registers, including writes not yet
-       committed. The next tile starts when that set has arrived.
+       committed. Ingest opens when that set has arrived, and discards beats
+       until one with bit 50 set starts the next tile.
      - pt_ready and ex_valid fall at most four clk_core cycles after
-       rst_core_n falls. pt_ready stays low until a tile has started, and
+       rst_core_n falls. pt_ready stays low until ingest opens, and
        ex_valid until the next export. The AHB port keeps working, and a
        COMMIT written meanwhile waits until the core is out of reset.
    * - hresetn alone
@@ -629,18 +650,22 @@ cycles (20 ns), alone or together, in either order.
      - A master starts no transfer while hresetn is low, and the slave
        ignores any (hrdata 0). The streams keep working.
    * - Both
-     - The block starts afresh. Its first tile runs on the staging registers
-       as they stand when the core leaves reset, or on the reset values if
-       hresetn is released last.
+     - The block starts afresh. Its first tile runs on the last set that the
+       core has received when the tile's first beat is taken. Without a
+       commit that is the staging registers as they stood when the core left
+       reset, or the reset values if hresetn was released last.
      - As for each reset alone.
 
 rst_core_n passes a three-flop synchronizer, so the core enters and leaves
 reset three clk_core cycles after rst_core_n changes. A beat taken before
-pt_ready falls is discarded with the tile.
+pt_ready falls is discarded with the tile, and so is every later beat of that
+tile.
 
 hresetn may assert at any time and must release synchronously to hclk, as
 AHB-Lite requires. The register file and the synchronizers reset from
 hresetn registered once, while the address phase resets from the pin itself.
+The synchronizer that shows the core reset on the AHB side is not reset, so
+after an AHB reset that ends during a core reset, STATUS [0] is set.
 A transfer whose address phase is sampled on the first hclk edge that sees
 hresetn high is taken, and so is every later one. A transfer on an edge that
 sees hresetn low is never taken.

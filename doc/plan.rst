@@ -307,7 +307,8 @@ the same row, the write-back register is forwarded into the adder and that hit
 skips its read, and the write-back that the new sum replaces is skipped too.
 
 The single SRAM port serves, in this order, split zero writes, write-backs,
-hit reads, then maintenance reads (analysis and export). There is one
+hit reads, then maintenance reads (analysis and export), except that a
+maintenance read that has waited 16 cycles goes ahead of hit reads. There is one
 exception. When the add stage holds fresh read data and a write-back is
 pending, the write-back goes ahead of a zero write, because the new sum must
 retire into the write-back register in the next cycle. A zero write
@@ -338,9 +339,13 @@ For distinct rows a bank alternates reads and write-backs, two port cycles
 an update, so it completes one update every two cycles. For a run on one
 row every hit after the first is forwarded and its write-back is replaced by
 the next sum, so the bank completes one update per cycle. Maintenance reads
-take the port only in cycles that hits leave free, so they can wait while a
-bank is fully busy with back-to-back hits to distinct nodes. An analysis is
-then delayed, and nothing is lost.
+take the port in cycles that hits leave free. Back-to-back hits to distinct
+rows leave no such cycle, and an analysis would then wait for the rest of the
+tile while its node and others pass the threshold unsplit. A maintenance read
+that has waited 16 cycles therefore holds off new hit reads of its bank. The
+pending write-back takes the next cycle and the read the one after, so a read
+waits at most 19 cycles, and the bank loses at most three cycles for each
+analysis.
 
 Analysis and splits
 ===================
@@ -478,9 +483,11 @@ Tile control runs four states.
      - Writes block 0 (eight leaf entries, depth 1, not analyzed) at row 0 of
        all pointer banks, zeroes moment rows 0 and 1 of all four banks,
        clears the pending vector and sets the free count to 127, which frees
-       blocks 1 to 127. Then waits for a valid configuration and starts the
-       tile, which copies the pending set to the active set and clears the
-       tile counters.
+       blocks 1 to 127. Then waits for a valid configuration and enables
+       ingest, which discards beats until one carries the first-beat flag
+       (bit 50). Taking that beat starts the tile. The active set follows the
+       pending set until then and is held from that beat on, and the tile
+       counters are cleared.
    * - RUN
      - Ingest is enabled. Analyses and splits run as nodes become pending.
    * - DRAIN
@@ -500,8 +507,11 @@ Configuration and status
 Configuration is written into staging registers on hclk and sent to clk_core
 as one set when software writes the COMMIT register. The crossing is a toggle
 handshake with the data held, so the core samples a set that cannot move. The
-core keeps the set as its pending set and copies it to the active set at the
-next tile start, so a tile always runs on one complete set. The hclk side
+core keeps the set as its pending set and copies it to the active set when
+the first beat of the next tile is taken, so a tile always runs on one
+complete set. Software learns that the core holds a set from COMMIT [0],
+which clears when the core's acknowledge has returned, and sends the tile's
+first beat after that. The hclk side
 sends the staging set again after either reset ends, and a commit written
 during a core reset or during a send waits and is sent afterwards. The core
 status word returns to hclk by a free-running snapshot handshake.
@@ -746,10 +756,14 @@ Resets
 
 The kit set-up has no flops with asynchronous set or reset, so every reset
 is synchronous inside. rst_core_n is asynchronous and passes a three-flop
-synchronizer. hresetn follows AHB-Lite, which asserts it at any time and
+synchronizer. A core reset leaves the point source running, so ingest
+discards the rest of the interrupted tile by waiting for the next beat with
+the first-beat flag. hresetn follows AHB-Lite, which asserts it at any time and
 releases it synchronously to hclk. It is timed as an AHB input. The register
 file and the synchronizers reset from hresetn registered once, while the
-address phase resets from the pin itself. A transfer whose address phase is
+address phase resets from the pin itself. The synchronizer that brings the
+core reset to hclk is the exception and is never reset, so the AHB side
+leaves its own reset knowing whether the core is still in reset. A transfer whose address phase is
 sampled on the first hclk edge that sees hresetn high is therefore taken, as
 is every later one, and a transfer on an edge that sees hresetn low is never
 taken (DR-7). The behaviour of each reset at the ports is given in the
@@ -843,8 +857,8 @@ Verification
 ============
 
 The reference model and this specification come before the RTL. The
-self-checking testbench is written from this specification by an engineer
-other than the author of the RTL, in twelve runs under 40 seconds together.
+self-checking testbench is written from this specification, apart from the
+RTL, in twelve runs under 40 seconds together.
 Each run is selected by plusargs, and tb/README.rst describes every check.
 
 .. list-table::
@@ -897,12 +911,37 @@ Each run is selected by plusargs, and tb/README.rst describes every check.
    * - test=handshake
      - 1, 2
      - A core reset in each clk_core cycle and an AHB reset in each hclk
-       cycle of a configuration send, then a commit swept across the last
-       beat of a tile (DR-6).
+       cycle of a configuration send, then a commit swept across the first
+       beat of a tile (DR-6, DR-16).
+   * - test=bank_pair
+     - 3
+     - Leaves 0 and 4 of moment bank 0 in alternation at full rate, spread
+       so that both split. Each must split within a bound on the points
+       that reach it after its crossing (DR-15).
+   * - test=analysis_guard
+     - 3
+     - Node 4 crosses the threshold while nodes 8 and 12, two other rows of
+       moment bank 0, take back-to-back hits. Node 4 must split before the
+       tile ends (DR-15).
+   * - test=tile_start
+     - 2
+     - A set committed after power-up, and one committed during a tile,
+       apply to the first tile whose first beat is sent after COMMIT [0]
+       reads 0 (DR-16). One-beat tiles.
+   * - test=reset_discard
+     - 2
+     - A core reset after 6,000 beats of a 10,000-beat tile whose source goes
+       on. The rest of the tile is discarded and the next tile is taken
+       whole, also when the reset follows the last beat (DR-17).
 
 Random runs check the moments in the form of the split race invariant above.
 Where the testbench can settle which points are held above a node, every sum
 must match exactly, and level-1 cubes are always exact.
+
+The configuration crossing has a bench of its own in tests/cdc. It joins the
+AHB slave and the core side through wires that delay every bit on its own,
+up to the 937.5 ps max-delay bound, and sweeps each reset, and both together,
+across a send. Every set that the core takes must be one complete set (DR-18).
 
 The flow adds its own checks. The floorplan check holds the placed design and
 the flow's settings to the floorplan and scan targets (utilization, band

@@ -6,7 +6,7 @@ import random
 from pathlib import Path
 
 from eigen import PRECISION, normalize, scatter_matrix
-from omb_model import COORD_BITS, FLAG_LAST, Config, MapBuilder, parse_export, point_beat
+from omb_model import COORD_BITS, FLAG_FIRST, FLAG_LAST, Config, MapBuilder, parse_export, point_beat
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -339,8 +339,18 @@ def mark_streams(stimulus):
             stimulus.beats[index] |= FLAG_STREAM
 
 
+# mark the first beat of every tile
+def mark_tiles(stimulus):
+    first = True
+    for index, beat in enumerate(stimulus.beats):
+        if first:
+            stimulus.beats[index] |= FLAG_FIRST
+        first = bool(beat & FLAG_LAST)
+
+
 def build(case):
     purpose, stimulus, check = case()
+    mark_tiles(stimulus)
     if stimulus.stream:
         mark_streams(stimulus)
     model = MapBuilder()
@@ -387,7 +397,8 @@ Every case ``NAME`` has three files, all read with ``$readmemh``.
        beats in order. Each tile ends with its trailer, which carries
        ``ex_last``.
 
-Commit the configuration before the first beat, and send each beat only
+The first beat of every tile carries bit 50. Commit the configuration and
+wait until COMMIT [0] reads 0 before the first beat, and send each beat only
 after the block reports quiescent (bit 0 of the core status word), so that one
 point is in flight. The expected output holds only under that rule. A
 threshold crossing made by the point of a tile's last beat is exported with

@@ -16,6 +16,7 @@ S2_BITS = 40
 
 FLAG_POINT = 1 << 48
 FLAG_LAST = 1 << 49
+FLAG_FIRST = 1 << 50
 
 BEAT_HEADER = 0x1
 BEAT_SLICE_A = 0x2
@@ -71,13 +72,15 @@ CONFIG_RESET = Config()
 
 # point stream
 
-def point_beat(x, y, z, last=False, point=True, extra_flags=0):
+def point_beat(x, y, z, last=False, point=True, extra_flags=0, first=False):
     beat = (x & 0xFFFF) | (y & 0xFFFF) << 16 | (z & 0xFFFF) << 32
     beat |= (extra_flags & 0xFFFF) << 48
     if point:
         beat |= FLAG_POINT
     if last:
         beat |= FLAG_LAST
+    if first:
+        beat |= FLAG_FIRST
     return beat
 
 
@@ -250,8 +253,11 @@ class MapBuilder:
         self.pending_config = None
         self.config = None
         self.running = False
+        self.in_tile = False
+        self.discarded = 0
         self.tiles_exported = 0
         self.split_history = []
+        self._clear_counters()
         self._init_tree()
 
     def reset(self):
@@ -259,14 +265,18 @@ class MapBuilder:
 
     # configuration and tile start
 
+    # Ingest opens once a set has arrived. The tile starts with its first beat and
+    # runs on the set held at that moment.
     def commit(self, config):
         self.pending_config = config
-        if not self.running:
-            self._start_tile()
+        self.running = True
 
     def _start_tile(self):
         self.config = self.pending_config
-        self.running = True
+        self.in_tile = True
+        self._clear_counters()
+
+    def _clear_counters(self):
         self.accepted = 0
         self.dropped = 0
         self.sat_drops = 0
@@ -288,6 +298,14 @@ class MapBuilder:
     def send(self, beat):
         if not self.running:
             raise RuntimeError("pt_ready is low: no configuration has arrived")
+
+        # discard beats between tiles until a first beat
+        if not self.in_tile:
+            if not beat & FLAG_FIRST:
+                self.discarded += 1
+                return []
+            self._start_tile()
+
         if beat & FLAG_POINT:
             self._take_point(beat)
 
@@ -397,8 +415,7 @@ class MapBuilder:
         self.tiles_exported += 1
         self.split_history.append(self.split_after)
         self._init_tree()
-        self.running = False
-        self._start_tile()
+        self.in_tile = False
         return beats
 
 

@@ -9,6 +9,7 @@ import make_cases
 from omb_model import (
     BLOCKS,
     COUNT_MAX,
+    FLAG_FIRST,
     FLAG_LAST,
     Config,
     Entry,
@@ -33,6 +34,7 @@ def run_tile(config, points, last_point=False):
         beats[-1] |= FLAG_LAST
     else:
         beats.append(point_beat(0, 0, 0, point=False, last=True))
+    beats[0] |= FLAG_FIRST
     tiles = parse_export(model.run(beats))
     assert len(tiles) == 1
     return model, tiles[0]
@@ -112,7 +114,7 @@ def test_quantize_top_face():
 def test_beats_without_point_flag():
     model = MapBuilder()
     model.commit(Config())
-    model.send(point_beat(1, 2, 3, point=False))
+    model.send(point_beat(1, 2, 3, point=False, first=True))
     model.send(point_beat(1, 2, 3, point=False, extra_flags=0xFFFC))
     model.send(point_beat(1, 2, 3, extra_flags=0xFFFC))
     (tile,) = parse_export(model.send(point_beat(0, 0, 0, point=False, last=True)))
@@ -184,6 +186,7 @@ def test_count_conservation(seed):
             outside += 1
         beats.append(point_beat(*raw))
     beats.append(point_beat(0, 0, 0, point=False, last=True))
+    beats[0] |= FLAG_FIRST
 
     model = MapBuilder()
     model.commit(config)
@@ -230,6 +233,7 @@ def test_free_list_runs_out():
     paths += [(a, b, c) for a in range(8) for b in range(8) for c in range(8)][:60]
     model = MapBuilder()
     model.commit(stimulus.config)
+    model.send(point_beat(0, 0, 0, point=False, first=True))
     for path in paths:
         for point in stimulus.batch(path):
             model.send(point_beat(*point))
@@ -267,29 +271,43 @@ def test_pending_only_from_last_beat():
     assert nodes[11]["pending"] and not nodes[11]["analyzed"] and nodes[11]["count"] == 8
 
 
-def test_commit_applies_at_next_tile():
+def test_commit_applies_at_first_beat():
     model = MapBuilder()
     with pytest.raises(RuntimeError):
-        model.send(point_beat(0, 0, 0))
+        model.send(point_beat(0, 0, 0, first=True))
     model.commit(Config())
-    model.send(point_beat(10, 10, 10))
+    model.commit(Config(origin_x=-4, origin_y=-4, origin_z=-4))
+    model.send(point_beat(10, 10, 10, first=True))
     model.commit(Config(origin_x=-8, origin_y=-8, origin_z=-8))
     first = parse_export(model.send(point_beat(20, 20, 20, last=True)))[0]
-    second = parse_export(model.send(point_beat(20, 20, 20, last=True)))[0]
-    assert first["records"][0]["sx"] == 30
+    second = parse_export(model.send(point_beat(20, 20, 20, first=True, last=True)))[0]
+    assert first["records"][0]["sx"] == 38
     assert second["records"][0]["sx"] == 28
     assert model.tiles_exported == 2
+
+
+def test_beats_before_first_beat_discarded():
+    model = MapBuilder()
+    model.commit(Config())
+    assert model.send(point_beat(1, 1, 1)) == []
+    assert model.send(point_beat(2, 2, 2, last=True)) == []
+    model.send(point_beat(3, 3, 3, first=True))
+    model.send(point_beat(4, 4, 4, extra_flags=0xFFFC))
+    (tile,) = parse_export(model.send(point_beat(5, 5, 5, last=True)))
+    assert model.discarded == 2
+    assert tile["trailer"]["accepted"] == 3 and tile["records"][0]["sx"] == 12
 
 
 def test_tree_reset_between_tiles():
     stimulus = make_cases.Stimulus(Config(threshold=8, ratio=16), seed=62)
     model = MapBuilder()
     model.commit(stimulus.config)
+    model.send(point_beat(0, 0, 0, point=False, first=True))
     for point in stimulus.batch((0,)):
         model.send(point_beat(*point))
     model.send(point_beat(0, 0, 0, point=False, last=True))
     assert model.free_blocks() == BLOCKS - 1 and not model.pending
-    (tile,) = parse_export(model.send(point_beat(5, 5, 5, last=True)))
+    (tile,) = parse_export(model.send(point_beat(5, 5, 5, first=True, last=True)))
     assert [(record["node"], record["count"], record["internal"]) for record in tile["records"]] == [(0, 1, 0)]
     assert tile["trailer"]["splits"] == 0
 
@@ -297,7 +315,7 @@ def test_tree_reset_between_tiles():
 def test_empty_tile_sends_trailer_alone():
     model = MapBuilder()
     model.commit(Config())
-    model.send(point_beat(-1, 0, 0))
+    model.send(point_beat(-1, 0, 0, first=True))
     beats = model.send(point_beat(0, 0, 0, point=False, last=True))
     (tile,) = parse_export(beats)
     assert len(beats) == 1 and tile["records"] == []

@@ -14,7 +14,7 @@ module omb_control
 
   // ingest and datapath state
   output logic ingest_enable,
-  output logic tile_start,
+  input  logic tile_begin,
   input  logic ingest_last,
   input  logic ingest_idle,
   input  logic point_accepted,
@@ -77,7 +77,7 @@ module omb_control
     .cfg_pending(cfg_pending),
     .cfg_active(cfg_active),
     .running(running),
-    .tile_start(tile_start),
+    .tile_begin(tile_begin),
     .ingest_last(ingest_last),
     .ingest_idle(ingest_idle),
     .point_accepted(point_accepted),

@@ -9,7 +9,7 @@ module omb_ingest
   input  logic [63:0] pt_data,
   output logic pt_ready,
   input  logic enable,
-  input  logic tile_start,
+  output logic tile_begin,
   input  logic [15:0] origin_x,
   input  logic [15:0] origin_y,
   input  logic [15:0] origin_z,
@@ -28,8 +28,11 @@ module omb_ingest
   localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int FLAG_POINT = 48;
   localparam int FLAG_LAST = 49;
+  localparam int FLAG_FIRST = 50;
 
   logic transfer;
+  logic in_tile;
+  logic beat_taken;
   logic beat_valid;
   logic [15:0] beat_x;
   logic [15:0] beat_y;
@@ -39,7 +42,7 @@ module omb_ingest
   logic [COORD_W:0] quant_x;
   logic [COORD_W:0] quant_y;
   logic [COORD_W:0] quant_z;
-  logic in_tile;
+  logic in_range;
   point_t quant_point;
   logic queue_push;
   logic queue_pop;
@@ -63,14 +66,28 @@ module omb_ingest
 
   assign transfer = pt_valid && pt_ready;
 
+  // Between tiles, discard beats until one is marked as the first of a tile. After a
+  // core reset this drops the rest of a tile whose source was not reset.
+  assign beat_taken = in_tile || pt_data[FLAG_FIRST];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_tile <= 1'b0;
+    end else if (transfer) begin
+      in_tile <= beat_taken && !pt_data[FLAG_LAST];
+    end
+  end
+
   // capture the beat
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
       last_seen <= 1'b0;
+      tile_begin <= 1'b0;
     end else begin
-      beat_valid <= transfer && pt_data[FLAG_POINT];
-      last_seen <= transfer && pt_data[FLAG_LAST];
+      beat_valid <= transfer && beat_taken && pt_data[FLAG_POINT];
+      last_seen <= transfer && beat_taken && pt_data[FLAG_LAST];
+      tile_begin <= transfer && !in_tile && pt_data[FLAG_FIRST];
     end
   end
 
@@ -86,20 +103,20 @@ module omb_ingest
   assign quant_x = quantize(beat_x, origin_x, shift);
   assign quant_y = quantize(beat_y, origin_y, shift);
   assign quant_z = quantize(beat_z, origin_z, shift);
-  assign in_tile = quant_x[COORD_W] && quant_y[COORD_W] && quant_z[COORD_W];
+  assign in_range = quant_x[COORD_W] && quant_y[COORD_W] && quant_z[COORD_W];
 
   assign quant_point.x = quant_x[COORD_W-1:0];
   assign quant_point.y = quant_y[COORD_W-1:0];
   assign quant_point.z = quant_z[COORD_W-1:0];
-  assign queue_push = beat_valid && in_tile;
+  assign queue_push = beat_valid && in_range;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       point_accepted <= 1'b0;
       point_dropped <= 1'b0;
     end else begin
-      point_accepted <= beat_valid && in_tile;
-      point_dropped <= beat_valid && !in_tile;
+      point_accepted <= beat_valid && in_range;
+      point_dropped <= beat_valid && !in_range;
     end
   end
 
@@ -131,8 +148,8 @@ module omb_ingest
   assign lane_push = lane_grant;
   assign queue_pop = |lane_grant;
 
-  // stop after the last beat of the tile
-  assign stop_next = (stopped && !tile_start) || (transfer && pt_data[FLAG_LAST]);
+  // Stop after the last beat of the tile, until tile control has closed ingest.
+  assign stop_next = (stopped && enable) || (transfer && beat_taken && pt_data[FLAG_LAST]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -124,7 +124,9 @@ module omb_moment_slice
   // A hit whose row waits in the write-back register while the add stage holds another
   // row can neither forward nor read a current row. It needs no check of its own,
   // because that write-back takes the port in this cycle.
-  assign port_hit = in_valid && !in_fwd && !port_zero && !port_wb;
+  logic mnt_starved;
+
+  assign port_hit = in_valid && !in_fwd && !port_zero && !port_wb && !mnt_starved;
 
   // A maintenance read of the row held for forwarding takes the register instead of the
   // SRAM, whose copy may be older. The choice rests on rows alone, so all three slices
@@ -288,6 +290,21 @@ module omb_moment_slice
     if (mnt_valid && mnt_ready) begin
       cmd_zero <= mnt_zero;
       cmd_row <= mnt_row;
+    end
+  end
+
+  // Hold off hit reads once a maintenance read has waited 16 cycles. Back-to-back hits
+  // to distinct rows leave the port no free cycle, and the analysis would wait for the
+  // rest of the tile. The write-back drains first, and the read follows.
+  logic [4:0] mnt_wait;
+
+  assign mnt_starved = mnt_wait[4];
+
+  always_ff @(posedge clk) begin
+    if (rst || !cmd_valid || cmd_zero || cmd_taken) begin
+      mnt_wait <= '0;
+    end else if (!mnt_starved) begin
+      mnt_wait <= mnt_wait + 5'd1;
     end
   end
 

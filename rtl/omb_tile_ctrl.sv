@@ -13,7 +13,7 @@ module omb_tile_ctrl
 
   // datapath
   output logic running,
-  output logic tile_start,
+  input  logic tile_begin,
   input  logic ingest_last,
   input  logic ingest_idle,
   input  logic point_accepted,
@@ -49,16 +49,18 @@ module omb_tile_ctrl
     S_TREE,
     S_TREE_WAIT,
     S_CONFIG,
+    S_OPEN,
     S_RUN,
     S_DRAIN,
     S_EXPORT
   } state_t;
 
   state_t state_q;
+  logic tile_start;
   logic quiet_q;
   logic [15:0] tiles_q;
 
-  assign running = state_q == S_RUN;
+  assign running = state_q == S_OPEN || state_q == S_RUN;
   assign exporting = state_q == S_EXPORT;
 
   // detect an empty datapath
@@ -111,12 +113,20 @@ module omb_tile_ctrl
           end
         end
 
-        // start the tile with the latest configuration
         S_CONFIG: begin
           if (cfg_valid) begin
-            cfg_active <= cfg_pending;
+            state_q <= S_OPEN;
+          end
+        end
+
+        // The active set follows the pending set until the first beat of the tile has
+        // been taken, so that beat is quantized with the set held when it arrived.
+        S_OPEN: begin
+          if (tile_begin) begin
             tile_start <= 1'b1;
-            state_q <= S_RUN;
+            state_q <= ingest_last ? S_DRAIN : S_RUN;
+          end else begin
+            cfg_active <= cfg_pending;
           end
         end
 

@@ -100,7 +100,7 @@ module worsted_omb
 
   // ingest
   logic ingest_enable;
-  logic tile_start;
+  logic tile_begin;
   logic ingest_last;
   logic ingest_idle;
   logic point_accepted;
@@ -116,7 +116,7 @@ module worsted_omb
     .pt_data(pt_data),
     .pt_ready(pt_ready),
     .enable(ingest_enable),
-    .tile_start(tile_start),
+    .tile_begin(tile_begin),
     .origin_x(cfg_active.origin_x),
     .origin_y(cfg_active.origin_y),
     .origin_z(cfg_active.origin_z),
@@ -314,7 +314,7 @@ module worsted_omb
     .cfg_pending(cfg_pending),
     .cfg_active(cfg_active),
     .ingest_enable(ingest_enable),
-    .tile_start(tile_start),
+    .tile_begin(tile_begin),
     .ingest_last(ingest_last),
     .ingest_idle(ingest_idle),
     .point_accepted(point_accepted),

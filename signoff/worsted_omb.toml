@@ -50,8 +50,8 @@ reason = "the slave decodes word accesses only: byte lanes, transfer size and th
 
 [[allow]]
 what = "unread_input"
-names = ["pt_data[50]", "pt_data[51]", "pt_data[52]", "pt_data[53]", "pt_data[54]", "pt_data[55]", "pt_data[56]", "pt_data[57]", "pt_data[58]", "pt_data[59]", "pt_data[60]", "pt_data[61]", "pt_data[62]", "pt_data[63]"]
-reason = "flag bits other than 48 (point) and 49 (last beat) are reserved and ignored"
+names = ["pt_data[51]", "pt_data[52]", "pt_data[53]", "pt_data[54]", "pt_data[55]", "pt_data[56]", "pt_data[57]", "pt_data[58]", "pt_data[59]", "pt_data[60]", "pt_data[61]", "pt_data[62]", "pt_data[63]"]
+reason = "flag bits other than 48 (point), 49 (last beat) and 50 (first beat) are reserved and ignored"
 
 [[allow]]
 what = "constant_output"

@@ -19,6 +19,7 @@ package omb_tb_pkg;
   // point beat flags
   localparam int FLAG_POINT = 48;
   localparam int FLAG_LAST = 49;
+  localparam int FLAG_FIRST = 50;
   // Bench-only mark in a directed case beat, in a flag bit that the design ignores. The bench sends the next beat
   // without waiting for the quiescent status.
   localparam int FLAG_STREAM = 63;
@@ -72,13 +73,14 @@ package omb_tb_pkg;
   endfunction
 
   // point beats
-  function automatic logic [63:0] point_beat(int x, int y, int z, bit last = 0);
+  function automatic logic [63:0] point_beat(int x, int y, int z, bit last = 0, bit first = 0);
     logic [63:0] beat = '0;
     beat[15:0] = x[15:0];
     beat[31:16] = y[15:0];
     beat[47:32] = z[15:0];
     beat[FLAG_POINT] = 1'b1;
     beat[FLAG_LAST] = last;
+    beat[FLAG_FIRST] = first;
     return beat;
   endfunction
 
@@ -122,10 +124,13 @@ package omb_tb_pkg;
                      cfg.shift, cfg.threshold, cfg.ratio);
   endfunction
 
-  // one tile as the bench sent it, and what its export showed
+  // One tile as the bench sent it, and what its export showed. The sets that the tile may run on are filled in
+  // when its first beat is taken, unless a run has given them.
   class tile_t;
     string label;
     config_t cfg[$];
+    bit cfg_given;
+    longint first_cycle;
     logic [63:0] beats[$];
     logic [127:0] expected[$];
     logic [127:0] packet[$];
@@ -145,9 +150,10 @@ package omb_tb_pkg;
     int barrier_beat [$];
     int barrier_splits [$];
 
-    function new(string label, config_t cfg);
+    function new(string label);
       this.label = label;
-      this.cfg.push_back(cfg);
+      cfg_given = 0;
+      first_cycle = -1;
       exported = 0;
       chosen = 0;
       accepted = 0;
@@ -363,6 +369,10 @@ package omb_tb_pkg;
       block_parent[block] = -1;
 
     // choose the configuration set that explains the counters
+    if (tile.cfg.size() == 0) begin
+      fail($sformatf("%s: exported before the bench saw its first beat", where));
+      return;
+    end
     chosen = -1;
     foreach (tile.cfg[index]) begin
       int accepted = 0;

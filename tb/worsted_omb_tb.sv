@@ -112,8 +112,10 @@ module worsted_omb_tb;
 
   // bench state
 
+  // The set that the core is known to hold, and sets that may have arrived since then.
   config_t staged_cfg = CONFIG_RESET;
-  config_t next_cfg = CONFIG_RESET;
+  config_t held_cfg = CONFIG_RESET;
+  config_t arriving_cfg [$];
   tile_t open_tile;
   tile_t closed_tiles [$];
   tile_t all_tiles [$];
@@ -136,11 +138,34 @@ module worsted_omb_tb;
     core_reset_age <= rst_core_n ? 0 : core_reset_age + 1;
   end
 
-  function automatic tile_t start_tile(string label, config_t cfg);
-    tile_t tile = new($sformatf("%s, tile %0d", label, tiles_opened), cfg);
+  function automatic tile_t start_tile(string label);
+    tile_t tile = new($sformatf("%s, tile %0d", label, tiles_opened));
     tiles_opened++;
     all_tiles.push_back(tile);
     return tile;
+  endfunction
+
+  function automatic void add_cfg(tile_t tile, config_t cfg);
+    foreach (tile.cfg[index])
+      if (tile.cfg[index] == cfg)
+        return;
+    tile.cfg.push_back(cfg);
+  endfunction
+
+  // A tile runs on the set that the core holds when its first beat is taken.
+  function automatic void begin_tile(tile_t tile);
+    tile.first_cycle = core_cycle + 1;
+    if (!tile.cfg_given) begin
+      tile.cfg.delete();
+      tile.cfg.push_back(held_cfg);
+      foreach (arriving_cfg[index])
+        add_cfg(tile, arriving_cfg[index]);
+    end
+  endfunction
+
+  function automatic void config_arrived(config_t cfg);
+    held_cfg = cfg;
+    arriving_cfg.delete();
   endfunction
 
   // point stream driver
@@ -155,6 +180,34 @@ module worsted_omb_tb;
 
   // A beat presented at a falling edge with pt_ready high is taken at the next rising edge.
   bit pt_taking = 0;
+
+  // The source sets bit 50 on the first beat of each of its tiles. The bench follows ingest by the same rule, so
+  // between tiles a beat without bit 50 is discarded.
+  bit source_between = 1;
+  bit ingest_between = 1;
+  longint discarded_beats = 0;
+
+  function automatic bit next_between(bit between, logic [63:0] beat);
+    return between ? !(beat[FLAG_FIRST] && !beat[FLAG_LAST]) : beat[FLAG_LAST];
+  endfunction
+
+  function automatic void queue_beat(logic [63:0] beat);
+    if (source_between)
+      beat[FLAG_FIRST] = 1'b1;
+    source_between = next_between(source_between, beat);
+    pt_queue.push_back(beat);
+  endfunction
+
+  // a beat exactly as given
+  function automatic void queue_raw(logic [63:0] beat);
+    source_between = next_between(source_between, beat);
+    pt_queue.push_back(beat);
+  endfunction
+
+  // The source drops the rest of its tile, so its next beat starts one.
+  function automatic void source_restart();
+    source_between = 1;
+  endfunction
 
   // cycles from the last beat of a tile to the first export beat
   longint last_beat_cycle = 0;
@@ -183,16 +236,21 @@ module worsted_omb_tb;
         first_beat_cycle = core_cycle + 1;
       if (!rst_core_n && core_reset_age >= RESET_GRACE)
         fail("point beat taken while the core is in reset");
-      if (pt_data[FLAG_LAST]) begin
-        last_beat_cycle = core_cycle + 1;
-        drain_wait = 1;
-      end
       if (rst_core_n && open_tile != null) begin
-        open_tile.beats.push_back(pt_data);
-        if (pt_data[FLAG_LAST]) begin
-          closed_tiles.push_back(open_tile);
-          open_tile = start_tile(tile_label, next_cfg);
+        if (ingest_between && !pt_data[FLAG_FIRST]) begin
+          discarded_beats++;
+        end else begin
+          if (ingest_between)
+            begin_tile(open_tile);
+          open_tile.beats.push_back(pt_data);
+          if (pt_data[FLAG_LAST]) begin
+            last_beat_cycle = core_cycle + 1;
+            drain_wait = 1;
+            closed_tiles.push_back(open_tile);
+            open_tile = start_tile(tile_label);
+          end
         end
+        ingest_between = next_between(ingest_between, pt_data);
       end
     end
   end
@@ -374,16 +432,12 @@ module worsted_omb_tb;
     end
   endtask
 
-  // Start the send and wait for it. A tile that has taken no beat may not have started yet, so it accepts
-  // either set.
+  // Start the send and wait for COMMIT [0] to clear. A tile whose first beat is taken meanwhile may run on either set.
   task automatic commit(string what);
-    tile_t tile = open_tile;
-    bit unstarted = tile != null && tile.beats.size() == 0;
+    arriving_cfg.push_back(staged_cfg);
     ahb_write(REG_COMMIT, 32'h1);
     wait_send_done(what);
-    if (unstarted && tile.cfg[0] != staged_cfg)
-      tile.cfg.push_back(staged_cfg);
-    next_cfg = staged_cfg;
+    config_arrived(staged_cfg);
   endtask
 
   task automatic wait_started(tile_t tile, string what, longint limit = 200000);
@@ -392,6 +446,21 @@ module worsted_omb_tb;
       @(posedge clk_core);
       if (core_cycle - start > limit) begin
         fail($sformatf("%s: tile took no beat in %0d cycles", what, limit));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Between tiles ingest takes beats, so pt_ready rises once block 0 is written and a set is held.
+  task automatic wait_ingest_open(string what, longint limit = 20000);
+    longint start = core_cycle;
+    wait_sent(what);
+    forever begin
+      @(negedge clk_core);
+      if (pt_ready === 1'b1)
+        break;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%s: pt_ready still low after %0d cycles", what, limit));
         finish_bench();
       end
     end
@@ -411,17 +480,18 @@ module worsted_omb_tb;
   // stream tasks
 
   task automatic push_point(int x, int y, int z, bit last = 0);
-    pt_queue.push_back(point_beat(x, y, z, last));
+    queue_beat(point_beat(x, y, z, last));
   endtask
 
   task automatic push_last();
-    pt_queue.push_back(last_beat());
+    queue_beat(last_beat());
   endtask
 
   task automatic mark_last();
     logic [63:0] beat = pt_queue.pop_back();
     beat[FLAG_LAST] = 1'b1;
     pt_queue.push_back(beat);
+    source_between = 1;
   endtask
 
   // eight points at the centres of the octants of a cube, so that the spread is the same on every axis
@@ -538,13 +608,17 @@ module worsted_omb_tb;
     core_resets++;
     tiles_since_reset = 0;
     drop_tiles();
+    ingest_between = 1;
+    drain_wait = 0;
     while ($realtime - start < low_ns * 1ns)
       @(negedge clk_core);
     rst_core_n = 1'b1;
     release_transfers = pt_transfers;
     release_cycle = core_cycle;
-    next_cfg = staged_cfg;
-    open_tile = start_tile($sformatf("after core reset %0d", core_resets), staged_cfg);
+
+    // Ingest opens only when the staging set sent after the reset has arrived.
+    config_arrived(staged_cfg);
+    open_tile = start_tile($sformatf("after core reset %0d", core_resets));
   endtask
 
   // first: 0 nothing, 1 a write to THRESHOLD, 2 a read of ID, in the first cycle after release
@@ -555,6 +629,7 @@ module worsted_omb_tb;
     @(negedge hclk);
     hresetn = 1'b0;
     staged_cfg = CONFIG_RESET;
+    arriving_cfg.push_back(CONFIG_RESET);
     repeat (cycles)
       @(negedge hclk);
     hresetn = 1'b1;
@@ -601,26 +676,48 @@ module worsted_omb_tb;
     return cfg;
   endfunction
 
-  task automatic push_probe_tile();
+  task automatic push_probe_near();
     for (int index = 0; index < NEAR_POINTS; index++)
       push_point(random_range(0, 2047), random_range(0, 2047), random_range(0, 2047));
-    for (int index = 0; index < FAR_POINTS; index++)
+  endtask
+
+  task automatic push_probe_far(int count = FAR_POINTS);
+    for (int index = 0; index < count; index++)
       push_point(random_range(4096, 6143), random_range(4096, 6143), random_range(4096, 6143));
+  endtask
+
+  task automatic push_probe_tile();
+    push_probe_near();
+    push_probe_far();
     push_last();
   endtask
 
-  // send one probe tile and check which set it used
+  // the next tile may run on expected or other, and the first of them is the one to check
+  function automatic void expect_sets(tile_t tile, config_t expected, config_t other);
+    tile.cfg.delete();
+    tile.cfg.push_back(expected);
+    tile.cfg.push_back(other);
+    tile.cfg_given = 1;
+  endfunction
+
+  function automatic void check_set(tile_t tile, bit far, string what);
+    if (!tile.exported)
+      fail($sformatf("%s: tile was not exported", what));
+    else if (tile.chosen != 0)
+      fail($sformatf("%s: tile ran on the set with origin %0d, not %0d", what, far ? 0 : 4096, far ? 4096 : 0));
+  endfunction
+
+  // Send one probe tile and check which set it used. The source starts a new tile, whatever it was sending.
   task automatic probe(bit far, string what, input bit strict = 1);
     tile_t tile;
     wait_sent(what);
     tile = open_tile;
-    tile.cfg.delete();
-    tile.cfg.push_back(origin_set(far));
-    tile.cfg.push_back(origin_set(!far));
+    expect_sets(tile, origin_set(far), origin_set(!far));
+    source_restart();
     push_probe_tile();
     wait_exported(what);
-    if (strict && tile.chosen != 0)
-      fail($sformatf("%s: tile used the %s set", what, far ? "origin 0" : "origin 4096"));
+    if (strict)
+      check_set(tile, far, what);
   endtask
 
   // random traffic
@@ -746,7 +843,7 @@ module worsted_omb_tb;
     @(posedge clk_core);
     start = core_cycle;
     foreach (window_beats[index])
-      pt_queue.push_back(window_beats[index]);
+      queue_beat(window_beats[index]);
     window_start_ns = $realtime / 1ns;
     wait_transfers(first + count, what);
     window_end_ns = $realtime / 1ns;
@@ -802,10 +899,22 @@ module worsted_omb_tb;
     cfg.ratio = case_cfg[5][7:0];
     $display("case %s: %0d beats in, %0d beats out, %s", name, beats, out_beats, config_text(cfg));
 
-    // apply the set with an empty tile
+    // every tile of the case must open with the first-beat flag
+    begin
+      bit between = 1;
+      for (int index = 1; index <= beats; index++) begin
+        if (between && !case_in[index][FLAG_FIRST]) begin
+          fail($sformatf("case %s: beat %0d starts a tile without bit 50, so the case files are older than the design",
+                         name, index));
+          return;
+        end
+        between = next_between(between, case_in[index]);
+      end
+    end
+
+    // The set applies to the next tile once COMMIT [0] reads 0.
     name_tile(name);
     set_config(cfg, name);
-    end_tile({name, " set-up tile"});
 
     // one beat at a time, each tile against its slice of the reference
     out_index = 1;
@@ -817,7 +926,7 @@ module worsted_omb_tb;
           if (case_out[out_index-1][127:124] == BEAT_TRAILER)
             break;
         end
-      pt_queue.push_back(case_in[index]);
+      queue_raw(case_in[index]);
       if (case_in[index][FLAG_LAST]) begin
         wait_exported($sformatf("case %s beat %0d", name, index));
       end else if (case_in[index][FLAG_STREAM] && index < beats) begin
@@ -874,7 +983,6 @@ module worsted_omb_tb;
     scan_noise = 1;
     cfg = random_config();
     set_config(cfg, "first random set");
-    end_tile("random set-up tile");
     for (int tile = 0; tile < tiles; tile++) begin
       gap_percent = (seed % 2 == 1) ? 30 : random_below(3) * 10;
       gap_max = random_range(1, 12);
@@ -889,8 +997,15 @@ module worsted_omb_tb;
       $display("random tile %0d: %0d beats, %0d in the tile, %s, gaps %0d%%, ex_ready %0d%%", tile, beats.size(),
                taken, config_text(cfg), gap_percent, ex_ready_percent);
       half = beats.size() / 2;
+
+      // beats between tiles without bit 50, which ingest must discard
+      repeat (random_below(4)) begin
+        logic [63:0] stray = {random32(), random32()};
+        stray[FLAG_FIRST] = 1'b0;
+        queue_raw(stray);
+      end
       for (int index = 0; index < half; index++)
-        pt_queue.push_back(beats[index]);
+        queue_beat(beats[index]);
 
       // the set for the next tile is sent once this tile has started
       while (open_tile == prior)
@@ -906,7 +1021,7 @@ module worsted_omb_tb;
         wait_quiescent("random tile middle", status);
       end
       for (int index = half; index < beats.size(); index++)
-        pt_queue.push_back(beats[index]);
+        queue_beat(beats[index]);
       if (random_below(2) == 0)
         mark_last();
       else
@@ -926,7 +1041,6 @@ module worsted_omb_tb;
     int count = 8192;
     cfg.threshold = 8;
     set_config(cfg, "workload set");
-    end_tile("workload set-up tile");
     name_tile("workload");
 
     // octant (r + 3k) mod 8 at level k differs between regions at every level
@@ -1033,7 +1147,6 @@ module worsted_omb_tb;
     int crossing_size [4] = '{2048, 2048, 2048, 1024};
     cfg.threshold = 8;
     set_config(cfg, "repeated octant set");
-    end_tile("repeated octant set-up tile");
     lane_latency();
 
     // one region whose path repeats octant 3 for six levels, leaves avoid octant 3 below it
@@ -1172,7 +1285,6 @@ module worsted_omb_tb;
     longint cycles;
     int count = 65540;
     set_config(cfg, "saturation set");
-    end_tile("saturation set-up tile");
     tile = open_tile;
     name_tile("saturation");
 
@@ -1293,7 +1405,6 @@ module worsted_omb_tb;
     record_t r;
     cfg.threshold = 8;
     set_config(cfg, "crossing set");
-    end_tile("crossing set-up tile");
 
     // level 1, then all 64 level-2 leaves at once, then 128 level-3 leaves until the free list runs out
     tile = open_tile;
@@ -1361,9 +1472,9 @@ module worsted_omb_tb;
 
   task automatic start_traffic(int points);
     logic [63:0] beats [$];
-    random_points(open_tile.cfg[0], points, beats);
+    random_points(held_cfg, points, beats);
     foreach (beats[index])
-      pt_queue.push_back(beats[index]);
+      queue_beat(beats[index]);
   endtask
 
   // back-to-back write and read of one register, the read in the write's data phase
@@ -1413,25 +1524,40 @@ module worsted_omb_tb;
   task automatic test_resets();
     real offset;
     logic [31:0] data;
+    tile_t tile;
     test_registers();
     scan_noise = 1;
     gap_percent = 20;
     ex_ready_percent = 60;
 
-    // core reset alone in mid-traffic, with a beat held on the port through it
+    // Core reset alone in mid-traffic, with a beat of the tile held on the port through it. Ingest takes the beat
+    // when it opens and discards it, because it does not carry bit 50.
     set_config(origin_set(1), "far set");
-    end_tile("set-up tile");
     name_tile("reset traffic");
     start_traffic(800);
     repeat (random_range(300, 900))
       @(posedge clk_core);
     pt_queue.delete();
-    pt_queue.push_back(point_beat(4200, 4300, 4400));
-    core_reset(MIN_RESET_NS);
+
+    // Present the beat only once pt_ready has fallen, so that it waits on the port for the whole reset.
+    fork
+      core_reset(MIN_RESET_NS);
+      begin
+        wait (core_reset_age >= RESET_GRACE);
+        queue_beat(point_beat(4200, 4300, 4400));
+      end
+    join
     wait_sent("first beat after core reset");
-    $display("core reset in mid-traffic: the held beat was taken %0d cycles after release",
-             first_beat_cycle - release_cycle);
+    if (pt_transfers == release_transfers)
+      fail("no beat was taken after the core reset");
+    else
+      $display("core reset in mid-traffic: the held beat was taken %0d cycles after release",
+               first_beat_cycle - release_cycle);
+    tile = open_tile;
     probe(1, "after core reset in mid-traffic");
+    if (tile.accepted != FAR_POINTS)
+      fail($sformatf("the tile after the core reset counts %0d points, so the held beat was not discarded",
+                     tile.accepted));
     expect_sticky(1, "core reset in mid-traffic");
     expect_staging(origin_set(1), "staging after core reset");
 
@@ -1441,7 +1567,7 @@ module worsted_omb_tb;
       @(posedge clk_core);
     ahb_reset(8, 1, 32'd48);
     wait_send_done("resend after hresetn");
-    next_cfg = CONFIG_RESET;
+    config_arrived(CONFIG_RESET);
     expect_register(REG_THRESHOLD, 32'h0000_ffff, 32'd48, "write in the first cycle after hresetn");
     expect_register(REG_ORIGIN_X, 32'h0000_ffff, 32'd0, "origin after hresetn");
     expect_register(REG_RATIO, 32'h0000_00ff, 32'h40, "ratio after hresetn");
@@ -1453,7 +1579,7 @@ module worsted_omb_tb;
     // AHB reset with a read in its first cycle
     ahb_reset(8, 2);
     wait_send_done("resend after second hresetn");
-    next_cfg = CONFIG_RESET;
+    config_arrived(CONFIG_RESET);
 
     // both resets at their minimum length from random states
     for (int round = 0; round < 3; round++) begin
@@ -1476,6 +1602,7 @@ module worsted_omb_tb;
         end
       join
       wait_send_done("resend after both resets");
+      config_arrived(staged_cfg);
       $display("both resets, core %0.3f ns after hresetn", offset);
       probe(0, $sformatf("after both resets, round %0d", round));
       expect_sticky(2, "both resets");
@@ -1524,13 +1651,15 @@ module worsted_omb_tb;
     int sweep;
     int old_used = 0;
     int new_used = 0;
+    longint last_old = -1;
+    longint first_new = -1;
     bit far = 1;
     tile_t middle;
     tile_t after;
-    longint start;
 
     // measure one send
     write_staging(origin_set(1));
+    arriving_cfg.push_back(staged_cfg);
     ahb_write(REG_COMMIT, 32'h1);
     send_hclk = 0;
     forever begin
@@ -1539,15 +1668,15 @@ module worsted_omb_tb;
       if (!data[0] || send_hclk > 3000)
         break;
     end
-    next_cfg = staged_cfg;
+    config_arrived(staged_cfg);
     sweep = (send_hclk * 8 + 2) / 3 + 12;
     $display("a configuration send takes about %0d hclk cycles, core resets swept over %0d cycles", send_hclk, sweep);
-    end_tile("handshake set-up tile");
 
     // core reset in each core cycle of a send
     for (int offset = 0; offset < sweep; offset++) begin
       far = !far;
       write_staging(origin_set(far));
+      arriving_cfg.push_back(staged_cfg);
       ahb_write(REG_COMMIT, 32'h1);
       repeat (offset)
         @(posedge clk_core);
@@ -1559,68 +1688,371 @@ module worsted_omb_tb;
     // AHB reset in each hclk cycle of a send
     for (int offset = 0; offset < send_hclk + 4; offset++) begin
       write_staging(origin_set(1));
+      arriving_cfg.push_back(staged_cfg);
       ahb_write(REG_COMMIT, 32'h1);
       repeat (offset)
         @(posedge hclk);
       ahb_reset(8);
       wait_send_done("resend after hresetn");
-      next_cfg = CONFIG_RESET;
-      end_tile("tile through hresetn");
+      config_arrived(CONFIG_RESET);
       probe(0, $sformatf("hresetn %0d cycles into a send", offset));
     end
 
-    // commit around a tile boundary
-    for (int offset = -8; offset <= 40; offset++) begin
+    // Commit against the first beat of a tile. Each step starts the COMMIT write 4 hclk cycles (about 11 clk_core
+    // cycles) in, and sends the first beat of a probe tile 0 to 3 x (send + 8) clk_core cycles in. A tile whose
+    // first beat was taken before the write runs on the old set, the tile sent after COMMIT [0] reads 0 runs on the
+    // new one, and a tile in between runs on either one alone.
+    far = held_cfg == origin_set(1);
+    for (int delay = 0; delay <= 3 * (send_hclk + 8); delay++) begin
       bit previous = far;
+      longint commit_cycle;
+      longint offset;
       far = !far;
       write_staging(origin_set(far));
-      for (int index = 0; index < 4; index++)
-        push_point(random_range(0, 2047), random_range(0, 2047), random_range(0, 2047));
-      wait_sent("points before the boundary");
-      if (offset < 0) begin
-        ahb_write(REG_COMMIT, 32'h1);
-        repeat (-offset)
-          @(posedge hclk);
-        push_last();
-        wait_sent("last beat");
-      end else begin
-        push_last();
-        wait_sent("last beat");
-        repeat (offset)
-          @(posedge hclk);
-        ahb_write(REG_COMMIT, 32'h1);
-      end
+      wait_ingest_open("commit sweep");
       middle = open_tile;
-      middle.cfg.delete();
-      middle.cfg.push_back(origin_set(previous));
-      middle.cfg.push_back(origin_set(far));
-      push_probe_tile();
-      wait_sent("probe tile");
+      expect_sets(middle, origin_set(previous), origin_set(far));
+      @(negedge hclk);
+      fork
+        begin
+          logic [31:0] unused;
+          repeat (4)
+            @(negedge hclk);
+          commit_cycle = core_cycle;
+          ahb_access(1'b1, REG_COMMIT, 32'h1, unused, 1'b1);
+        end
+        begin
+          repeat (delay)
+            @(posedge clk_core);
+          push_probe_tile();
+          wait_started(middle, "commit sweep");
+        end
+      join
+      wait_sent("probe tile at the commit");
       after = open_tile;
-      wait_send_done("commit at the boundary");
-      next_cfg = staged_cfg;
-      after.cfg.delete();
-      after.cfg.push_back(origin_set(far));
-      after.cfg.push_back(origin_set(previous));
+      wait_send_done("commit at the first beat");
+      config_arrived(staged_cfg);
+      expect_sets(after, origin_set(far), origin_set(previous));
       push_probe_tile();
-      wait_exported("tiles around the boundary");
+      wait_exported("tiles around the commit");
+      offset = middle.first_cycle - commit_cycle;
       if (after.chosen != 0)
-        fail($sformatf("commit %0d hclk cycles after the last beat never applied", offset));
-      if (middle.chosen == 0)
+        fail($sformatf("%s %0d cycles from the COMMIT write: the tile sent after COMMIT [0] read 0 ran on the old set",
+                       "first beat", offset));
+      if (offset <= 0) begin
+        if (middle.chosen != 0)
+          fail($sformatf("first beat taken %0d cycles before the COMMIT write, and the tile ran on the new set",
+                         -offset));
+      end else if (middle.chosen == 0) begin
         old_used++;
-      else
+        last_old = offset;
+      end else begin
         new_used++;
+        if (first_new < 0)
+          first_new = offset;
+      end
     end
-    $display("commit around the boundary: %0d tiles kept the old set, %0d took the new one", old_used, new_used);
+    $display("first beats after the COMMIT write: %0d tiles kept the old set, up to %0d cycles after it, %s",
+             old_used, last_old, $sformatf("and %0d took the new one, from %0d cycles", new_used, first_new));
     if (old_used == 0 || new_used == 0)
-      fail("the commit sweep did not straddle a tile start");
+      fail("the commit sweep did not straddle the moment the set arrives");
+  endtask
+
+  // two leaves of moment bank 0 that cross together
+
+  // Points that a leaf crossing the threshold in a busy bank may take beyond T. Each analysis is budgeted at
+  // ANALYSIS_CYCLES, and IN_FLIGHT covers the points taken but not yet added when the node crosses.
+  localparam int ANALYSIS_CYCLES = 700;
+  localparam int IN_FLIGHT = 64;
+
+  task automatic test_bank_pair();
+    config_t cfg = CONFIG_RESET;
+    tile_t tile;
+    record_t r;
+    real rate;
+    longint cycles;
+    int count = 4000;
+    int bound;
+    cfg.threshold = 64;
+    set_config(cfg, "bank pair set");
+    tile = open_tile;
+    name_tile("bank pair");
+
+    // nodes 0 and 4, rows 0 and 1 of moment bank 0, in alternation from the first beat
+    window_beats.delete();
+    for (int index = 0; index < count; index++)
+      window_beats.push_back(point_beat(random_below(2048), random_below(2048),
+                                        random_below(2048) + (index % 2) * 2048));
+    timed_window(count, "nodes 0 and 4 in alternation", rate, cycles);
+    end_tile("bank pair tile");
+
+    // Each node takes at most half the beats, and may wait for the other's analysis before its own.
+    bound = int'(cfg.threshold) + IN_FLIGHT + ANALYSIS_CYCLES;
+    for (int node = 0; node <= 4; node += 4) begin
+      r = find_record(tile, node);
+      if (!r.found || !r.internal || !r.analyzed)
+        fail($sformatf("node %0d: found %0b internal %0b analyzed %0b pending %0b, expected a split", node, r.found,
+                       r.internal, r.analyzed, r.pending));
+      else if (int'(r.count) > bound)
+        fail($sformatf("node %0d holds %0d points, more than T + %0d = %0d", node, r.count, bound - cfg.threshold,
+                       bound));
+      else
+        $display("node %0d split holding %0d points, bound %0d", node, r.count, bound);
+    end
+  endtask
+
+  // an analysis of a row that the hits of its bank never touch
+
+  function automatic logic [63:0] pair_beat(int index);
+    return point_beat(100, 100, index % 2 == 0 ? 100 : 1100);
+  endfunction
+
+  task automatic test_analysis_guard();
+    config_t cfg = CONFIG_RESET;
+    tile_t tile;
+    record_t r;
+    real rate;
+    longint cycles;
+    logic [31:0] status;
+    logic [63:0] crossing [$];
+    int threshold = 64;
+    int early_beats = 2000;
+    int late_beats = 3000;
+    int pair_index = 0;
+    int crossing_index;
+    int total;
+    longint first;
+    longint crossing_cycle = -1;
+    longint split_cycle = -1;
+    longint split_transfers = 0;
+    cfg.threshold = threshold;
+    set_config(cfg, "analysis guard set");
+    tile = open_tile;
+    name_tile("analysis guard");
+
+    // node 0 splits into block 1, so nodes 8 and 12 are rows 2 and 3 of moment bank 0
+    push_corners(0, 0, 0, 2048, threshold / 8);
+    wait_sent("node 0 growth");
+    expect_free_blocks(126, "node 0 split");
+
+    // one repeated point each, so nodes 8 and 12 are analyzed and never split
+    repeat (threshold)
+      push_point(100, 100, 100);
+    repeat (threshold)
+      push_point(100, 100, 1100);
+    wait_sent("nodes 8 and 12");
+    expect_free_blocks(126, "nodes 8 and 12 analyzed");
+
+    // Nodes 8 and 12 in alternation at full rate. Node 4 (row 1) takes every fourth beat in the middle until it
+    // crosses, and the alternation goes on.
+    corner_beats(crossing, 0, 0, 2048, 2048, threshold / 8);
+    window_beats.delete();
+    for (int index = 0; index < early_beats; index++)
+      window_beats.push_back(pair_beat(pair_index++));
+    foreach (crossing[index]) begin
+      window_beats.push_back(crossing[index]);
+      repeat (3)
+        window_beats.push_back(pair_beat(pair_index++));
+    end
+    crossing_index = early_beats + 4 * (crossing.size() - 1);
+    for (int index = 0; index < late_beats; index++)
+      window_beats.push_back(pair_beat(pair_index++));
+    total = window_beats.size();
+    first = pt_transfers;
+    fork
+      timed_window(total, "nodes 8 and 12 in alternation", rate, cycles);
+      begin
+        wait_transfers(first + crossing_index + 1, "node 4 crossing");
+        crossing_cycle = last_transfer_cycle;
+        while (pt_transfers < first + total) begin
+          read_core_status(status);
+          if (int'(status[14:8]) == 125) begin
+            split_cycle = core_cycle;
+            split_transfers = pt_transfers - first;
+            break;
+          end
+        end
+      end
+    join
+    end_tile("analysis guard tile");
+
+    if (split_cycle < 0)
+      fail($sformatf("node 4 did not split in the %0d beats after its crossing", total - crossing_index - 1));
+    else
+      $display("node 4 split seen %0d cycles after its crossing beat, %0d beats before the end",
+               split_cycle - crossing_cycle, total - split_transfers);
+    r = find_record(tile, 4);
+    if (!r.found || !r.internal || !r.analyzed || int'(r.count) != threshold)
+      fail($sformatf("node 4: found %0b count %0d internal %0b analyzed %0b pending %0b, expected a split at %0d",
+                     r.found, r.count, r.internal, r.analyzed, r.pending, threshold));
+    for (int node = 8; node <= 12; node += 4) begin
+      r = find_record(tile, node);
+      if (!r.found || r.internal || !r.analyzed || r.lambda_max != 0)
+        fail($sformatf("node %0d should be an analyzed leaf without eigenvalues", node));
+    end
+  endtask
+
+  // tile start and configuration
+
+  task automatic test_tile_start();
+    logic [31:0] status;
+    tile_t tile;
+
+    // After power-up ingest opens on the reset set, and no tile runs until a first beat.
+    if (tiles_opened != 1 || core_resets != 0) begin
+      fail("test tile_start must come first in the run, straight after power-up");
+      return;
+    end
+    name_tile("commit after power-up");
+    wait_ingest_open("ingest after power-up");
+    read_core_status(status);
+    if (status[5] !== 1'b1 || status[1] !== 1'b1 || status[2] !== 1'b0 || status[31:16] !== 16'd0)
+      fail($sformatf("status word %08h after power-up, expected running with a set and no tile exported", status));
+
+    // a set committed before the first beat applies to the first tile
+    write_staging(origin_set(1));
+    commit("far set after power-up");
+    probe(1, "first tile after a commit at power-up");
+
+    // a set committed while tile N runs applies to tile N + 1 only
+    tile = open_tile;
+    name_tile("tile N");
+    expect_sets(tile, origin_set(1), origin_set(0));
+    push_probe_near();
+    push_probe_far(FAR_POINTS / 2);
+    wait_started(tile, "tile N");
+    write_staging(origin_set(0));
+    commit("near set during tile N");
+    push_probe_far(FAR_POINTS - FAR_POINTS / 2);
+    push_last();
+    wait_exported("tile N");
+    check_set(tile, 1, "tile N, with the next set committed while it ran");
+    name_tile("tile N + 1");
+    probe(0, "tile N + 1");
+
+    // a set committed between tiles applies to the next one
+    wait_ingest_open("ingest after tile N + 1");
+    write_staging(origin_set(1));
+    commit("far set between tiles");
+    name_tile("commit between tiles");
+    probe(1, "tile after a commit between tiles");
+
+    // tiles of one beat, bits 50 and 49 together, with and without a point
+    tile = open_tile;
+    name_tile("one beat");
+    push_last();
+    wait_exported("empty tile of one beat");
+    if (tile.packet.size() != 1)
+      fail($sformatf("a tile of one beat without a point exported %0d beats, expected the trailer alone",
+                     tile.packet.size()));
+    tile = open_tile;
+    push_point(5000, 5000, 5000, 1);
+    wait_exported("tile of one point");
+    if (tile.records != 1 || tile.accepted != 1)
+      fail($sformatf("a tile of one point exported %0d records with %0d points", tile.records, tile.accepted));
+  endtask
+
+  // a source that keeps streaming through a core reset
+
+  task automatic test_reset_discard();
+    tile_t following;
+    longint first;
+    longint discarded;
+    int points = 10000;
+    int next_points = 500;
+    int delays [4] = '{0, 3, 40, -1};
+    gap_percent = 0;
+    ex_ready_percent = 100;
+    set_config(CONFIG_RESET, "reset set");
+    name_tile("interrupted");
+
+    // A 10,000-point tile and the next one queued behind it. The reset comes after 6,000 beats, and the source goes
+    // on with beats 6,001 to 10,000, which carry no bit 50.
+    for (int index = 0; index < points; index++)
+      push_point(random_below(4096), random_below(4096), random_below(4096), index == points - 1);
+    for (int index = 0; index < next_points; index++)
+      push_point(random_below(2048), random_below(2048), random_below(2048), index == next_points - 1);
+    first = pt_transfers;
+    wait_transfers(first + 6000, "interrupted tile");
+    core_reset(MIN_RESET_NS);
+    discarded = discarded_beats;
+    following = open_tile;
+    name_tile("following");
+    wait_exported("tile after the interrupted one");
+    $display("core reset after %0d beats: %0d beats discarded after release", release_transfers - first,
+             discarded_beats - discarded);
+    if (tiles_since_reset != 1 || !following.exported)
+      fail($sformatf("%0d tiles exported after the reset, expected the following tile alone", tiles_since_reset));
+    else if (following.accepted != next_points || following.beats.size() != next_points)
+      fail($sformatf("the tile after the reset counts %0d points and took %0d beats, expected %0d", following.accepted,
+                     following.beats.size(), next_points));
+    expect_sticky(1, "core reset in a streaming tile");
+
+    // A core reset just after the last beat of a tile, then before and during its export. The next tile is queued
+    // behind it and must be taken whole.
+    foreach (delays[round]) begin
+      tile_t cut = open_tile;
+      longint start;
+      name_tile("cut after its last beat");
+      for (int index = 0; index < 300; index++)
+        push_point(random_below(4096), random_below(4096), random_below(4096), index == 299);
+      for (int index = 0; index < 200; index++)
+        push_point(random_below(4096), random_below(4096), random_below(4096), index == 199);
+      start = core_cycle;
+      while (open_tile == cut) begin
+        @(posedge clk_core);
+        if (core_cycle - start > 100000) begin
+          fail("the tile to cut never took its last beat");
+          finish_bench();
+        end
+      end
+      if (delays[round] >= 0) begin
+        repeat (delays[round])
+          @(posedge clk_core);
+      end else begin
+        ex_ready_percent = 30;
+        while (packet.size() < 5 && core_cycle - start < 200000)
+          @(posedge clk_core);
+        if (packet.size() < 5)
+          fail("the export to cut never began");
+      end
+      core_reset(MIN_RESET_NS);
+      following = open_tile;
+      name_tile($sformatf("after a reset %s", delays[round] >= 0 ? $sformatf("%0d cycles after the last beat",
+                delays[round]) : "in the export"));
+      wait_exported("tile after the cut one");
+      ex_ready_percent = 100;
+      if (tiles_since_reset != 1 || !following.exported || following.accepted != 200 || following.beats.size() != 200)
+        fail($sformatf("%s: %0d tiles exported, the next tile counts %0d points of 200", following.label,
+                       tiles_since_reset, following.accepted));
+      expect_sticky(1, "core reset after the last beat");
+    end
   endtask
 
   // start, watchdog and end
 
+  task automatic run_test(string name);
+    $display("running test %s", name);
+    case (name)
+      "directed": test_directed();
+      "random": test_random();
+      "workload": test_workload();
+      "bank_rates": test_bank_rates();
+      "saturation": test_saturation();
+      "crossings": test_crossings();
+      "resets": test_resets();
+      "handshake": test_handshake();
+      "bank_pair": test_bank_pair();
+      "analysis_guard": test_analysis_guard();
+      "tile_start": test_tile_start();
+      "reset_discard": test_reset_discard();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task automatic finish_bench();
-    $display("%s: %0d tiles checked, %0d core resets, %0d point beats, %0d export beats, %0d cycles", test_name,
-             tiles_checked, core_resets, pt_transfers, export_beats, core_cycle);
+    $display("%s: %0d tiles checked, %0d core resets, %0d point beats (%0d discarded), %0d export beats, %0d cycles",
+             test_name, tiles_checked, core_resets, pt_transfers, discarded_beats, export_beats, core_cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1649,7 +2081,7 @@ module worsted_omb_tb;
         #(MIN_RESET_NS * 1ns);
         @(negedge clk_core);
         rst_core_n = 1'b1;
-        open_tile = start_tile("first", CONFIG_RESET);
+        open_tile = start_tile("first");
       end
       begin
         repeat (8)
@@ -1667,18 +2099,20 @@ module worsted_omb_tb;
     wait (clocks_on);
     wait (ahb_checks);
     wait_send_done("power-up send");
-    case (test_name)
-      "directed": test_directed();
-      "random": test_random();
-      "workload": test_workload();
-      "bank_rates": test_bank_rates();
-      "saturation": test_saturation();
-      "crossings": test_crossings();
-      "resets": test_resets();
-      "handshake": test_handshake();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_exported("end of run");
+
+    // run the tests of a comma-separated list in turn
+    begin
+      string name = "";
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          run_test(name);
+          wait_exported({"end of ", name});
+          name = "";
+        end else begin
+          name = {name, string'(test_name[index])};
+        end
+      end
+    end
     finish_bench();
   end
 

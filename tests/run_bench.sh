@@ -8,18 +8,18 @@ build=${BENCH_BUILD:-build/bench}
 period_ns=0.9375
 
 default_runs=(
-  "+test=directed +cases=single_octant,tile_bounds,zero_spread,planar,split_cascade,depth_limit,back_to_back"
+  "+test=workload"
+  "+test=directed +cases=back_to_back,depth_limit,planar,single_octant,split_cascade,tile_bounds,wide_spread,zero_spread"
   "+test=random +seed=1"
   "+test=random +seed=2"
-  "+test=workload"
   "+test=bank_rates"
   "+test=saturation"
   "+test=crossings"
   "+test=resets +seed=1"
-  "+test=resets +seed=2"
   "+test=handshake +seed=1"
-  "+test=handshake +seed=2"
-  "+test=random +seed=3"
+  "+test=bank_pair,analysis_guard,random +seed=3"
+  "+test=reset_discard,resets +seed=2"
+  "+test=tile_start,handshake +seed=2"
 )
 
 # take the runs from design.json where it lists them

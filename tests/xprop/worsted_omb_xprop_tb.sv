@@ -121,7 +121,7 @@ module worsted_omb_xprop_tb;
     ahb_write(12'h01c, 32'd1);
     repeat (100) @(posedge clk_core);
     for (int index = 0; index < 12; index++) begin
-      send_beat({16'h0001, 16'(index * 37), 16'(index * 91), 16'(index * 53)});
+      send_beat({(index == 0) ? 16'h0005 : 16'h0001, 16'(index * 37), 16'(index * 91), 16'(index * 53)});
     end
     send_beat({16'h0002, 48'd0});
     repeat (3000) @(posedge clk_core);
