@@ -14,7 +14,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/mac
   flow/platform/layer_rc.tcl flow/platform/margins.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl \
   flow/platform/layer_rc.tcl
-CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/cts.tcl flow/cts_post.tcl flow/platform/margins.tcl \
+CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/port_buffers.tcl flow/cts.tcl flow/balance_gates.tcl flow/cts_post.tcl flow/platform/margins.tcl \
   flow/platform/layer_rc.tcl
 GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 ROUTE_SCRIPTS := flow/config.mk

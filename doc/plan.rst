@@ -700,7 +700,16 @@ width.
 
 The measured figures are taken from the routed run and kept in runs/.
 Clock gates are LVT ICG cells behind a wrapper, with scan_en on their test
-enable. hclk has a small tree in the south.
+enable. Each gate hangs on the root, and the tree builder balances the tree
+below it only within itself, so the eigen unit's 783 registers first came out
+about 35 ps before the rest. The flow therefore adds clock buffers ahead of
+each gate until the gated registers are within half a buffer's delay of the
+mean arrival of the others (one BUFx4, 28 ps, in the recorded run). hclk has
+a small tree in the south.
+
+Every port switches through a buffer or an inverter. Timing repair after the
+clock tree once merged the inverter behind two pt_data inputs into an AO22,
+so the flow marks the cell next to each port don't-touch before the tree.
 
 Power grid
 ==========

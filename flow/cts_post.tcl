@@ -76,6 +76,9 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# bring the gated trees level with the rest
+source $::env(FLOW_DIR)/balance_gates.tcl
+
 # Repair and legalize
 repair_timing_helper
 detailed_placement

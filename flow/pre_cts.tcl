@@ -6,5 +6,8 @@ set ::env(SETUP_SLACK_MARGIN) [dict get $stage_setup_margin cts]
 set ::env(HOLD_SLACK_MARGIN) [dict get $stage_hold_margin cts]
 puts "pre_cts: setup margin $::env(SETUP_SLACK_MARGIN) ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
 
+# keep the port buffers through repair
+source $::env(FLOW_DIR)/port_buffers.tcl
+
 # build the trunk and set up the trees
 source $::env(FLOW_DIR)/cts.tcl
