@@ -929,14 +929,21 @@ Each run is selected by plusargs, and tb/README.rst describes every check.
        that reach it after its crossing (DR-15).
    * - test=analysis_guard
      - 3
-     - Node 4 crosses the threshold while nodes 8 and 12, two other rows of
-       moment bank 0, take back-to-back hits. Node 4 must split before the
-       tile ends (DR-15).
+     - On each moment bank b in turn, node b + 4 crosses the threshold while
+       nodes 8 + b and 12 + b, two other rows of the bank, take back-to-back
+       hits. Node b + 4 must split before the tile ends, and the four nodes'
+       sums must be exact (DR-15).
    * - test=tile_start
      - 2
      - A set committed after power-up, and one committed during a tile,
        apply to the first tile whose first beat is sent after COMMIT [0]
        reads 0 (DR-16). One-beat tiles.
+   * - test=reset_sets
+     - 1, 2
+     - A probe tile whose first beat waits at the port while ingest opens,
+       after a core reset with uncommitted staging writes, after both resets
+       and after an AHB reset alone. It must run on the set that the
+       interface reference gives for that reset.
    * - test=reset_discard
      - 2
      - A core reset after 6,000 beats of a 10,000-beat tile whose source goes

@@ -268,6 +268,40 @@ package omb_tb_pkg;
     sums[M_YZ] += y * z;
   endfunction
 
+  function automatic string field_name(int field);
+    string names [FIELDS] = '{"count", "x", "y", "z", "xx", "yy", "zz", "xy", "xz", "yz"};
+    return names[field];
+  endfunction
+
+  // every field of a record against the sums of the points that it must hold
+  function automatic void check_record_sums(string what, record_t r, logic [63:0] beats [$], config_t cfg);
+    longint held [FIELDS];
+    longint sums [FIELDS];
+    point_t q;
+    held[M_COUNT] = longint'(r.count);
+    held[M_SX] = longint'(r.sx);
+    held[M_SY] = longint'(r.sy);
+    held[M_SZ] = longint'(r.sz);
+    held[M_XX] = longint'(r.xx);
+    held[M_YY] = longint'(r.yy);
+    held[M_ZZ] = longint'(r.zz);
+    held[M_XY] = longint'(r.xy);
+    held[M_XZ] = longint'(r.xz);
+    held[M_YZ] = longint'(r.yz);
+    for (int field = 0; field < FIELDS; field++)
+      sums[field] = 0;
+    foreach (beats[index])
+      if (beats[index][FLAG_POINT] && quantize(beats[index], cfg, q))
+        add_point(sums, q);
+    for (int field = 0; field < FIELDS; field++) begin
+      if (held[field] != sums[field]) begin
+        fail($sformatf("%s: %s holds %0d, its %0d points give %0d", what, field_name(field), held[field],
+                       sums[M_COUNT], sums[field]));
+        return;
+      end
+    end
+  endfunction
+
   // sums of points that all lie in the cube of a node
   function automatic void check_in_cube(string where, string what, longint sums [FIELDS], int node);
     longint count = sums[M_COUNT];

@@ -1803,66 +1803,78 @@ module worsted_omb_tb;
 
   // an analysis of a row that the hits of its bank never touch
 
-  function automatic logic [63:0] pair_beat(int index);
-    return point_beat(100, 100, index % 2 == 0 ? 100 : 1100);
+  // A repeated point in child octant bank or bank + 4 of level-1 node bank. Both children have their rows in the
+  // moment bank of the node.
+  function automatic logic [63:0] guard_point(int bank, bit upper);
+    return point_beat(bank[0] * 3072 + 100, bank[1] * 3072 + 100, upper ? 1100 : 100);
   endfunction
 
-  task automatic test_analysis_guard();
-    config_t cfg = CONFIG_RESET;
+  // Node bank (row 0 of its moment bank) splits into block 1, whose nodes 8 + bank and 12 + bank are rows 2 and 3
+  // of the same bank. Node bank + 4 is row 1.
+  task automatic guard_bank(int bank, int threshold);
     tile_t tile;
     record_t r;
     real rate;
     longint cycles;
     logic [31:0] status;
+    logic [63:0] growth [$];
     logic [63:0] crossing [$];
-    int threshold = 64;
+    logic [63:0] child_beats [2][$];
+    int children [2];
     int early_beats = 2000;
     int late_beats = 3000;
     int pair_index = 0;
     int crossing_index;
     int total;
+    int x0 = bank[0] * 2048;
+    int y0 = bank[1] * 2048;
     longint first;
     longint crossing_cycle = -1;
     longint split_cycle = -1;
     longint split_transfers = 0;
-    cfg.threshold = threshold;
-    set_config(cfg, "analysis guard set");
+    children[0] = 8 + bank;
+    children[1] = 12 + bank;
     tile = open_tile;
-    name_tile("analysis guard");
+    name_tile($sformatf("analysis guard, moment bank %0d", bank));
 
-    // node 0 splits into block 1, so nodes 8 and 12 are rows 2 and 3 of moment bank 0
-    push_corners(0, 0, 0, 2048, threshold / 8);
-    wait_sent("node 0 growth");
-    expect_free_blocks(126, "node 0 split");
+    // split node bank into block 1
+    corner_beats(growth, x0, y0, 0, 2048, threshold / 8);
+    foreach (growth[index])
+      queue_beat(growth[index]);
+    wait_sent($sformatf("node %0d growth", bank));
+    expect_free_blocks(126, $sformatf("node %0d split", bank));
 
-    // one repeated point each, so nodes 8 and 12 are analyzed and never split
-    repeat (threshold)
-      push_point(100, 100, 100);
-    repeat (threshold)
-      push_point(100, 100, 1100);
-    wait_sent("nodes 8 and 12");
-    expect_free_blocks(126, "nodes 8 and 12 analyzed");
+    // one repeated point each, so the two children are analyzed and never split
+    for (int child = 0; child < 2; child++)
+      repeat (threshold) begin
+        child_beats[child].push_back(guard_point(bank, child[0]));
+        queue_beat(guard_point(bank, child[0]));
+      end
+    wait_sent($sformatf("nodes %0d and %0d", children[0], children[1]));
+    expect_free_blocks(126, $sformatf("nodes %0d and %0d analyzed", children[0], children[1]));
 
-    // Nodes 8 and 12 in alternation at full rate. Node 4 (row 1) takes every fourth beat in the middle until it
+    // The children in alternation at full rate. Node bank + 4 takes every fourth beat in the middle until it
     // crosses, and the alternation goes on.
-    corner_beats(crossing, 0, 0, 2048, 2048, threshold / 8);
+    corner_beats(crossing, x0, y0, 2048, 2048, threshold / 8);
     window_beats.delete();
     for (int index = 0; index < early_beats; index++)
-      window_beats.push_back(pair_beat(pair_index++));
+      window_beats.push_back(guard_point(bank, pair_index++ % 2));
     foreach (crossing[index]) begin
       window_beats.push_back(crossing[index]);
       repeat (3)
-        window_beats.push_back(pair_beat(pair_index++));
+        window_beats.push_back(guard_point(bank, pair_index++ % 2));
     end
     crossing_index = early_beats + 4 * (crossing.size() - 1);
     for (int index = 0; index < late_beats; index++)
-      window_beats.push_back(pair_beat(pair_index++));
+      window_beats.push_back(guard_point(bank, pair_index++ % 2));
+    for (int index = 0; index < pair_index; index++)
+      child_beats[index % 2].push_back(guard_point(bank, index % 2));
     total = window_beats.size();
     first = pt_transfers;
     fork
-      timed_window(total, "nodes 8 and 12 in alternation", rate, cycles);
+      timed_window(total, $sformatf("nodes %0d and %0d in alternation", children[0], children[1]), rate, cycles);
       begin
-        wait_transfers(first + crossing_index + 1, "node 4 crossing");
+        wait_transfers(first + crossing_index + 1, $sformatf("node %0d crossing", bank + 4));
         crossing_cycle = last_transfer_cycle;
         while (pt_transfers < first + total) begin
           read_core_status(status);
@@ -1874,22 +1886,47 @@ module worsted_omb_tb;
         end
       end
     join
-    end_tile("analysis guard tile");
+    end_tile($sformatf("analysis guard tile, moment bank %0d", bank));
 
     if (split_cycle < 0)
-      fail($sformatf("node 4 did not split in the %0d beats after its crossing", total - crossing_index - 1));
+      fail($sformatf("node %0d did not split in the %0d beats after its crossing", bank + 4,
+                     total - crossing_index - 1));
     else
-      $display("node 4 split seen %0d cycles after its crossing beat, %0d beats before the end",
+      $display("node %0d split seen %0d cycles after its crossing beat, %0d beats before the end", bank + 4,
                split_cycle - crossing_cycle, total - split_transfers);
-    r = find_record(tile, 4);
+
+    // Every point of these nodes is known, so all ten sums must match.
+    r = find_record(tile, bank);
+    if (!r.found || !r.internal || int'(r.child) != 1)
+      fail($sformatf("node %0d: found %0b internal %0b child %0d, expected a split into block 1", bank, r.found,
+                     r.internal, r.child));
+    else
+      check_record_sums($sformatf("node %0d", bank), r, growth, tile.cfg[tile.chosen]);
+    r = find_record(tile, bank + 4);
     if (!r.found || !r.internal || !r.analyzed || int'(r.count) != threshold)
-      fail($sformatf("node 4: found %0b count %0d internal %0b analyzed %0b pending %0b, expected a split at %0d",
-                     r.found, r.count, r.internal, r.analyzed, r.pending, threshold));
-    for (int node = 8; node <= 12; node += 4) begin
-      r = find_record(tile, node);
+      fail($sformatf("node %0d: found %0b count %0d internal %0b analyzed %0b pending %0b, expected a split at %0d",
+                     bank + 4, r.found, r.count, r.internal, r.analyzed, r.pending, threshold));
+    else
+      check_record_sums($sformatf("node %0d", bank + 4), r, crossing, tile.cfg[tile.chosen]);
+    for (int child = 0; child < 2; child++) begin
+      r = find_record(tile, children[child]);
       if (!r.found || r.internal || !r.analyzed || r.lambda_max != 0)
-        fail($sformatf("node %0d should be an analyzed leaf without eigenvalues", node));
+        fail($sformatf("node %0d should be an analyzed leaf without eigenvalues", children[child]));
+      if (r.found && int'(r.count) != child_beats[child].size())
+        fail($sformatf("node %0d holds %0d points, %0d were sent to it", children[child], r.count,
+                       child_beats[child].size()));
+      else if (r.found)
+        check_record_sums($sformatf("node %0d", children[child]), r, child_beats[child], tile.cfg[tile.chosen]);
     end
+  endtask
+
+  // the same analysis wait on each moment bank in turn
+  task automatic test_analysis_guard();
+    config_t cfg = CONFIG_RESET;
+    cfg.threshold = 64;
+    set_config(cfg, "analysis guard set");
+    for (int bank = 0; bank < 4; bank++)
+      guard_bank(bank, int'(cfg.threshold));
   endtask
 
   // tile start and configuration
@@ -2029,6 +2066,208 @@ module worsted_omb_tb;
     end
   endtask
 
+  // the set of the first tile taken as ingest opens after each reset
+
+  // Wait for pt_ready to rise with the first beat of the tile already on the port. That beat must be taken in the
+  // first cycle of pt_ready, so that the tile starts exactly when ingest opens.
+  task automatic expect_taken_at_open(tile_t tile, string what, output longint open_cycle);
+    longint start = core_cycle;
+    forever begin
+      @(negedge clk_core);
+      if (pt_ready === 1'b1)
+        break;
+      if (core_cycle - start > 20000) begin
+        fail($sformatf("%s: pt_ready still low after 20000 cycles", what));
+        finish_bench();
+      end
+    end
+    open_cycle = core_cycle + 1;
+    if (pt_valid !== 1'b1 || pt_data[FLAG_FIRST] !== 1'b1)
+      fail($sformatf("%s: ingest opened without the first beat of the tile on the port", what));
+    @(posedge clk_core);
+    if (tile.first_cycle != open_cycle)
+      fail($sformatf("%s: ingest opened at cycle %0d, the tile started at %0d", what, open_cycle, tile.first_cycle));
+  endtask
+
+  // Queue a probe tile once the core is in reset, so that its first beat waits on the port.
+  task automatic probe_in_reset(string what, output longint open_cycle);
+    wait (core_reset_age >= RESET_GRACE);
+    source_restart();
+    push_probe_tile();
+    wait (rst_core_n === 1'b1);
+    @(posedge clk_core);
+    expect_taken_at_open(open_tile, what, open_cycle);
+  endtask
+
+  // End a probe tile with its export held by ex_ready, and queue the next probe tile behind it.
+  task automatic hold_export(string what, output tile_t waiting);
+    tile_t held = open_tile;
+    longint start = core_cycle;
+    ex_ready_percent = 0;
+    push_probe_tile();
+    while (open_tile == held || ex_valid !== 1'b1) begin
+      @(negedge clk_core);
+      if (core_cycle - start > 20000) begin
+        fail($sformatf("%s: the export to hold never began", what));
+        finish_bench();
+      end
+    end
+    waiting = open_tile;
+    push_probe_tile();
+  endtask
+
+  task automatic test_reset_sets();
+    real offset;
+    real low_ns;
+    tile_t tile;
+    longint open_cycle;
+    longint start_cycle;
+    longint latency;
+    longint release_cycle_ahb;
+    longint done_cycle;
+    int started_in_reset = 0;
+    int started_after_send = 0;
+    int old_used = 0;
+    int new_used = 0;
+    bit far;
+    gap_percent = 0;
+    ex_ready_percent = 100;
+    ex_stall_percent = 0;
+
+    // Core reset alone with a new set written but not committed. The AHB side sends the staging registers after
+    // the reset, and ingest opens only when they have arrived.
+    for (int round = 0; round < 6; round++) begin
+      string what = $sformatf("core reset with an uncommitted set, round %0d", round);
+      far = round % 2 == 0;
+      set_config(origin_set(!far), "set held before the core reset");
+      if (round >= 2) begin
+        start_traffic(random_range(50, 400));
+        repeat (random_range(20, 400))
+          @(posedge clk_core);
+        pt_queue.delete();
+        wait_sent("traffic before the core reset");
+      end
+      write_staging(origin_set(far));
+      repeat (random_below(60))
+        @(posedge clk_core);
+      low_ns = MIN_RESET_NS + random_below(8000) / 1000.0;
+      fork
+        begin
+          core_reset(low_ns);
+          tile = open_tile;
+          expect_sets(tile, origin_set(far), origin_set(!far));
+        end
+        probe_in_reset(what, open_cycle);
+      join
+      wait_exported(what);
+      check_set(tile, far, what);
+      $display("%s: reset %0.3f ns, ingest opened %0d cycles after release", what, low_ns,
+               open_cycle - release_cycle);
+      expect_sticky(1, what);
+    end
+
+    // Both resets from random offsets. The AHB side leaves reset with the reset values in its staging registers,
+    // and the core opens ingest only on a set sent after its own reset, so the first tile runs on the reset
+    // values whatever the release order.
+    for (int round = 0; round < 4; round++) begin
+      string what = $sformatf("both resets, round %0d", round);
+      set_config(origin_set(1), "set held before both resets");
+      offset = random_range(-12000, 12000) / 1000.0;
+      fork
+        begin
+          if (offset > 0)
+            #(offset * 1ns);
+          core_reset(MIN_RESET_NS);
+          tile = open_tile;
+          expect_sets(tile, CONFIG_RESET, origin_set(1));
+        end
+        begin
+          if (offset < 0)
+            #(-offset * 1ns);
+          ahb_reset(8);
+        end
+        probe_in_reset(what, open_cycle);
+      join
+      wait_exported(what);
+      check_set(tile, 0, what);
+      $display("%s: core reset %0.3f ns after hresetn, ingest opened %0d cycles after the core release", what,
+               offset, open_cycle - release_cycle);
+      wait_send_done(what);
+      config_arrived(CONFIG_RESET);
+      expect_sticky(2, what);
+    end
+
+    // AHB reset alone while the export of a probe tile is held by ex_ready, with the next probe tile waiting
+    // behind it. First measure how long ingest takes to open once ex_ready rises.
+    set_config(origin_set(1), "set held before hresetn");
+    hold_export("open latency", tile);
+    ex_ready_percent = 100;
+    start_cycle = core_cycle;
+    expect_taken_at_open(tile, "open latency", open_cycle);
+    latency = open_cycle - start_cycle;
+    wait_exported("open latency");
+    $display("ingest opens %0d cycles after ex_ready rises under a held export", latency);
+
+    // Place the tile start from 2 hclk cycles before hresetn falls to 27 after, so that it comes before the
+    // release, during the send of the reset values, or after it.
+    for (int round = 0; round < 6; round++) begin
+      string what = $sformatf("hresetn alone, round %0d", round);
+      int target = 5 * round - 2 + random_below(5);
+      int advance = $rtoi(latency * core_period_ns / hclk_period_ns) - target;
+      longint fall_cycle;
+      set_config(origin_set(1), "set held before hresetn");
+      hold_export(what, tile);
+      expect_sets(tile, origin_set(1), CONFIG_RESET);
+      fork
+        begin
+          repeat (advance > 0 ? advance : 0)
+            @(negedge hclk);
+          fall_cycle = core_cycle;
+          ahb_reset(8 + random_below(4));
+          release_cycle_ahb = core_cycle;
+          wait_send_done(what);
+          done_cycle = core_cycle;
+          config_arrived(CONFIG_RESET);
+        end
+        begin
+          repeat (advance < 0 ? -advance : 0)
+            @(negedge hclk);
+          ex_ready_percent = 100;
+        end
+        expect_taken_at_open(tile, what, open_cycle);
+      join
+      wait_exported(what);
+      if (!tile.exported) begin
+        fail($sformatf("%s: tile was not exported", what));
+      end else if (tile.first_cycle <= release_cycle_ahb) begin
+        started_in_reset++;
+        if (tile.chosen != 0)
+          fail($sformatf("%s: tile started %0d cycles before hresetn rose and ran on the reset values", what,
+                         release_cycle_ahb - tile.first_cycle));
+      end else if (tile.first_cycle > done_cycle) begin
+        started_after_send++;
+        if (tile.chosen != 1)
+          fail($sformatf("%s: tile started after COMMIT [0] read 0 and ran on the old set", what));
+      end else if (tile.chosen == 0) begin
+        old_used++;
+      end else begin
+        new_used++;
+      end
+      $display("%s: tile started %0d cycles after hresetn fell, %s, ran on the %s set", what,
+               tile.first_cycle - fall_cycle, $sformatf("released at %0d and send seen done at %0d",
+               release_cycle_ahb - fall_cycle, done_cycle - fall_cycle), tile.chosen == 0 ? string'("old") :
+               string'("reset"));
+      expect_sticky(0, what);
+    end
+
+    // Between the release and the end of the send either set may apply.
+    $display("hresetn alone: %0d tiles started during the send kept the old set and %0d took the reset values",
+             old_used, new_used);
+    if (started_in_reset == 0 || started_after_send == 0)
+      fail($sformatf("hresetn alone: %0d tiles started in the reset and %0d after the send, both must be above 0",
+                     started_in_reset, started_after_send));
+  endtask
+
   // start, watchdog and end
 
   task automatic run_test(string name);
@@ -2046,6 +2285,7 @@ module worsted_omb_tb;
       "analysis_guard": test_analysis_guard();
       "tile_start": test_tile_start();
       "reset_discard": test_reset_discard();
+      "reset_sets": test_reset_sets();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

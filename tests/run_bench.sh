@@ -15,10 +15,10 @@ default_runs=(
   "+test=bank_rates"
   "+test=saturation"
   "+test=crossings"
-  "+test=resets +seed=1"
+  "+test=resets,reset_sets +seed=1"
   "+test=handshake +seed=1"
   "+test=bank_pair,analysis_guard,random +seed=3"
-  "+test=reset_discard,resets +seed=2"
+  "+test=reset_discard,resets,reset_sets +seed=2"
   "+test=tile_start,handshake +seed=2"
 )
 
