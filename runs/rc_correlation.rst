@@ -178,3 +178,6 @@ Finer global-route cells and a different treatment of the pin-access wiring were
 not run. The global-route length tracks the routed length within 6.5% at the
 median on two-pin nets already, and the lumped analysis above bounds what either
 could gain by the routed-geometry case. No stage delay line was added.
+
+On the layout of the review fixes (run signoff-6, commit 1be6548) the same table gives 16.4% at the median and
+54.8% at the 95th percentile, and the stage margin is -3.6 ps.

@@ -20,7 +20,25 @@ reports and failing tests:
      - Address phase reset from ``hresetn`` itself, quiescent bit after eight settled cycles
      - Testbench runs ``test=resets`` and ``test=bank_rates`` failed (DR-7 and the directed-run procedure)
 
-From this commit on, an RTL change needs a reason from a report, a review or a failing test.
+From this commit on, an RTL change needs a reason from a report, a review or a failing test. The changes since the
+freeze are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - c0eb219
+     - The synchronizer of the core reset flag on the AHB side is never reset
+     - The configuration crossing bench failed with both resets released close together (DR-18,
+       tests/cdc/README.rst)
+   * - 0c0f0ac
+     - Analysis read guard in the moment slices, tile start at the first beat, first-beat flag (pt_data bit 50)
+     - Directed runs ``test=analysis_guard``, ``test=tile_start`` and ``test=reset_discard`` failed on the frozen
+       RTL (DR-15 to DR-17, runs/review_cases.rst)
+
+The core outline stays at the size fixed at the freeze, and ``flow/outline.tcl`` now sets it directly.
 
 Outline
 -------

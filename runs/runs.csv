@@ -12,3 +12,7 @@ signoff-3,2026-12-22,96392a0+route flow,sign-off slack and electrical,48.7,0,6.9
 signoff-4,2026-12-22,753f8e8,sign-off,48.7,0,6.9,0,0,71159,44927,whole sign-off via make signoff with --record at the frozen RTL: SIGNOFF PASS (28 passed); project checks passed but the layer RC correlation (16.0% / 54.1%)
 ci-clean-1,2026-12-22,6b79206,CI in a fresh clone,37.2,0,5.5,0,0,71159,44927,make ci with an empty HOME through the final stage: 10 passed 0 failed in 887 s on 4 cores
 signoff-clean-1,2026-12-22,6b79206,sign-off from a clean checkout,48.7,0,6.9,0,0,71159,44927,make signoff in the fresh CI clone after make ci: SIGNOFF PASS (29 passed including record); project checks passed but the layer RC correlation
+synth-review,2026-12-23,0c0f0ac,synthesis,-198,,,,,59319 synthesized,,review fixes DR-15 to DR-18; 10649 registers; slack is synthesis's own estimate before repair
+trial-review,2026-12-23,0c0f0ac,routed and extracted,40.5,0,5.7,0,0,70533,44927,flow's final report with the core held at its frozen size; trial build before the commit
+signoff-5,2026-12-23,0c0f0ac,sign-off,,,,0,0,70837,44927,whole sign-off via make signoff: failed electrical (pt_data[40] and [41] merged into an AO22 by repair) and the project's clock skew (72.4 ps at SS against 60); figures not recorded
+signoff-6,2026-12-23,1be6548,sign-off,53.0,0,4.5,0,0,70837,44927,whole sign-off via make signoff with --record: SIGNOFF PASS (28 passed); project checks passed but the layer RC correlation (16.4% / 54.8%); skew 45.6 ps and insertion 309.3 ps at SS; SLVT 7.90%; 73981 routed instances

@@ -16,36 +16,38 @@ and the integration notes [doc/integration.rst](doc/integration.rst). Run record
 
 ## Status
 
-The RTL is frozen at commit 48e4dc6 (runs/rtl_freeze.rst). The whole sign-off of the layout built by
-`make signoff` at commit 753f8e8 (run signoff-4) ended SIGNOFF PASS, and so did `make signoff` in a fresh clone of
-commit 6b79206 (run signoff-clean-1, 29 checks passed with the record check). Every project check passed except
-the layer RC correlation. That figure missed its target in three attempts and stands open in `signoff/pending`, so the block
-is **not signed off** to the statement of work, which requires both correlation figures.
+The RTL was frozen at commit 48e4dc6 (runs/rtl_freeze.rst). Two changes came after the freeze, for the design
+review findings DR-15 to DR-18 (runs/review_cases.rst): commits c0eb219 and 0c0f0ac. The whole sign-off of the
+layout built by `make signoff --record` at commit 1be6548 with the flow of 7cfc9e6 (run signoff-6) ended
+SIGNOFF PASS, with 28 checks passed. Every project check passed except the layer RC correlation. That figure
+missed its target in three attempts and stands open in `signoff/pending`, so the block is **not signed off** to
+the statement of work, which requires both correlation figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, func and capture at SS, 5% OCV, 28 ps uncertainty | >= 0 | +48.7 ps | sign-off, signoff-4 |
-| Hold at FF (worst mode) | >= 0 | +6.9 ps (shift) | sign-off, signoff-4 |
-| Scan shift at 100 MHz, setup at SS | >= 0 | +635.9 ps | sign-off, signoff-4 |
-| hclk 400 MHz, port budgets, crossings | met | passed (sdc, constrained, clocks, crossings) | sign-off, signoff-4 |
-| Clock insertion delay, clk_core at SS | <= 380 ps | 310 ps | scripts/clock_report.tcl, signoff-4 |
-| Clock skew, clk_core at SS | <= 60 ps | 49.5 ps (sign-off's own figure 30 ps) | scripts/clock_report.tcl, signoff-4 |
-| SLVT share of cells | <= 28% | 6.54% | scripts/vt_mix.py, signoff-4 |
-| Static IR drop per rail | <= 2% | 1.46% | sign-off, signoff-4 |
-| Outline 1.6:1, 62% at the floorplan | 1.6:1, 62% | 267.948 x 167.670 um core, 1.598:1, 61.9% | scripts/check_floorplan.py, signoff-4 |
-| Routing layers | M1 to M7 signals | M2 to M7 used, M8 and M9 supply only | sign-off routing, signoff-4 |
-| DRC, LVS, router violations | 0 | 0, 0, 0 | sign-off, signoff-4 |
+| clk_core setup, func and capture at SS, 5% OCV, 28 ps uncertainty | >= 0 | +53.0 ps | sign-off, signoff-6 |
+| Hold at FF (worst mode) | >= 0 | +4.5 ps (shift) | sign-off, signoff-6 |
+| Scan shift at 100 MHz, setup at SS | >= 0 | +643.4 ps | sign-off, signoff-6 |
+| hclk 400 MHz, port budgets, crossings | met | passed (sdc, constrained, clocks, crossings) | sign-off, signoff-6 |
+| Clock insertion delay, clk_core at SS | <= 380 ps | 309.3 ps | scripts/clock_report.tcl, signoff-6 |
+| Clock skew, clk_core at SS | <= 60 ps | 45.6 ps (sign-off's own figure 27 ps) | scripts/clock_report.tcl, signoff-6 |
+| SLVT share of cells | <= 28% | 7.90% | scripts/vt_mix.py, signoff-6 |
+| Static IR drop per rail | <= 2% | 1.45% | sign-off, signoff-6 |
+| Outline 1.6:1, 62% at the floorplan | 1.6:1, 62% | 267.948 x 167.670 um core, 1.598:1, 61.9% | scripts/check_floorplan.py, signoff-6 |
+| Routing layers | M1 to M7 signals | M2 to M7 used, M8 and M9 supply only | sign-off routing, signoff-6 |
+| DRC, LVS, router violations | 0 | 0, 0, 0 | sign-off, signoff-6 |
 | Throughput per lane at eight levels | >= 125 points / 1,000 cycles | 131.3 (656.6 at five lanes) | testbench test=workload |
-| Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | sign-off, signoff-4 |
-| Coverage, lines and branches | >= 90% | 99.2%, 98.4% | sign-off |
-| Stage margin, routed extracted WNS against global route | within 25 ps | -6.2 ps | scripts/stage_margin.py, signoff-4 |
-| Layer RC, global-route wire delay against OpenRCX, nets over 20 um | 5% median, 15% p95 | **16.0%, 54.1% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
-| Placed instances | about 80,000 | 71,159 after detailed placement (cells and taps), 74,356 routed | route-3, signoff-4 |
+| Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | sign-off, signoff-6 |
+| Coverage, lines and branches | >= 90% | 99.2%, 98.3% | sign-off, signoff-6 |
+| Stage margin, routed extracted WNS against global route | within 25 ps | -3.6 ps | scripts/stage_margin.py, signoff-6 |
+| Layer RC, global-route wire delay against OpenRCX, nets over 20 um | 5% median, 15% p95 | **16.4%, 54.8% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
+| Placed instances | about 80,000 | 70,837 after detailed placement (cells and taps), 73,981 routed | signoff-6 |
 
 The run names refer to rows of [runs/runs.csv](runs/runs.csv). Timing and power figures rest on the typical-only
 SRAM views and are estimates for paths through the macros. The placed count stays below the plan's 80,000 because
 the units synthesized smaller than estimated, even with LANES at the top of its range (runs/first_synthesis.rst).
-Nothing was added to close the gap.
+Nothing was added to close the gap. Hold margin is thin (+4.5 ps), and the flow has no repair stage after
+detailed routing.
 
 ## Building and testing
 
@@ -53,7 +55,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, the eigen unit test, the four-state reset simulation, sign-off's lock, design, bench,
+It runs the model tests, the eigen unit test, the four-state reset simulation, the configuration crossing bench,
+sign-off's lock, design, bench,
 coverage and mutant checks, the testbench, the flow from RTL through detailed routing and fill, the floorplan check, the early
 sign-off, the equivalence check of the final netlist against the RTL, and the flow gate. It took 15 minutes
 on 4 cores in a fresh clone and ends with a line `N passed, M failed`.
