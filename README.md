@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, the eigen unit test, the four-state reset simulation, the configuration crossing bench,
 sign-off's lock, design, bench,
 coverage and mutant checks, the testbench, the flow from RTL through detailed routing and fill, the floorplan check, the early
-sign-off, the equivalence check of the final netlist against the RTL, and the flow gate. It took 15 minutes
+sign-off, the equivalence check of the final netlist against the RTL, and the flow gate. It took 20 minutes
 on 4 cores in a fresh clone and ends with a line `N passed, M failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views` (GDS, LEF, Liberty per
