@@ -88,3 +88,8 @@ load_ff = 10.0
 figure = "points_per_kcycle_per_lane"
 value = "bench_points_per_kcycle / bench_lanes"
 min = 125.0
+
+# Outline fixed at the RTL freeze: a 1.6:1 die whose core holds the cells and macros at 62%
+[[goal]]
+figure = "die_area_um2"
+max = 46900.0
