@@ -10,9 +10,9 @@ NUM_CORES ?= 4
 export NUM_CORES
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk $(BUILD)/floorplan_settings.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/platform/layer_rc.tcl flow/platform/margins.tcl
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl \
+PLACE_SCRIPTS := flow/config.mk $(BUILD)/floorplan_settings.tcl flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl \
   flow/platform/layer_rc.tcl
 CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/port_buffers.tcl flow/cts.tcl flow/balance_gates.tcl flow/cts_post.tcl flow/platform/margins.tcl \
   flow/platform/layer_rc.tcl
@@ -21,7 +21,7 @@ ROUTE_SCRIPTS := flow/config.mk
 FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/platform/layer_rc.tcl
 LAYOUT := $(ORFS) -j 1 DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD))
 
-.PHONY: all platform synth floorplan place cts grt route final views image check early correlation signoff clean FORCE
+.PHONY: all platform floorplan-power synth floorplan place cts grt route final views image check early correlation signoff clean FORCE
 all: final
 
 platform: $(PLATFORM)/config.mk
@@ -54,8 +54,8 @@ $(BUILD)/%.sig: FORCE
 	@sha256sum $(SIGNED_$*) | cmp -s - $@ || sha256sum $(SIGNED_$*) > $@
 
 $(BUILD)/synth.sig: $(PLATFORM)/config.mk
-$(BUILD)/floorplan.sig: $(BUILD)/synth.v $(BUILD)/layout.sdc
-$(BUILD)/place.sig: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.sig: $(BUILD)/synth.v $(BUILD)/layout.sdc $(BUILD)/floorplan_settings.tcl
+$(BUILD)/place.sig: $(BUILD)/floorplan.odb $(BUILD)/floorplan_settings.tcl
 $(BUILD)/cts.sig: $(BUILD)/placed.odb
 $(BUILD)/grt.sig: $(BUILD)/cts.odb
 $(BUILD)/route.sig: $(BUILD)/grt.odb
@@ -64,6 +64,17 @@ $(BUILD)/final.sig: $(BUILD)/routed.odb
 # technology set-up
 $(PLATFORM)/config.mk: $(BUILD)/platform.sig
 	python3 flow/platform/make_platform.py --target $(PLATFORM)
+
+# floorplan numbers: the hooks' settings, and a check that the committed IR drop feed points are current
+MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+POWER_SOURCES := signoff/worsted_omb.power.toml
+FLOORPLAN_PLAN = python3 flow/floorplan.py --lef $(MACRO_LEFS) --config flow/config.mk --power $(POWER_SOURCES)
+$(BUILD)/floorplan_settings.tcl: flow/floorplan.py flow/config.mk $(POWER_SOURCES) $(PLATFORM)/config.mk
+	@mkdir -p $(@D)
+	$(FLOORPLAN_PLAN) --check --tcl $@
+
+floorplan-power: $(PLATFORM)/config.mk
+	$(FLOORPLAN_PLAN)
 
 # constraints for the layout steps, with the common file inlined
 $(BUILD)/layout.sdc: constraints/layout.sdc constraints/worsted_omb.sdc

@@ -6,28 +6,16 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-
 # The bumps stand on two 50 um grids, VDD at 25 + 50k um and VSS at 50k um in x and y of the die.
 # The M8 and M9 straps repeat every 50/7 um per net, so that three straps of the bump's own net run
-# under each 16 um pad and the VSS straps fall on the VSS bumps. Offsets place strap centres from the core's corner.
-set bump_pitch 50.0
-set top_pitch [expr {$bump_pitch / 7.0}]
-set top_width 1.6
-set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
-proc strap_offset {first_centre origin pitch} {
-  set offset [expr {fmod($first_centre - $origin, $pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $pitch}]
-  }
-  format %.3f $offset
-}
-set m9_offset [strap_offset 25.0 $core_x0 $top_pitch]
-set m8_offset [strap_offset 25.0 $core_y0 $top_pitch]
+# under each 16 um pad and the VSS straps fall on the VSS bumps. The floorplan generator gives the
+# offsets of the strap centres from the core's corner.
+source $::env(FLOORPLAN_SETTINGS)
+set top_pitch $floorplan_top_pitch
+set top_width $floorplan_top_width
+set top_spacing $floorplan_top_spacing
+set m8_offset $floorplan_m8_offset
+set m9_offset $floorplan_m9_offset
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER

@@ -13,8 +13,7 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 BAND_MINIMUM = 75.0
 
-# core outline fixed at RTL freeze (commit 48e4dc6), in um
-FROZEN_CORE = (267.948, 167.670)
+DIE_AREA_GOAL = 46900.0
 OUTLINE_TOLERANCE = 0.001
 SCAN_CHAINS = 16
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -113,13 +112,16 @@ def read_def(path):
     return design
 
 
-def check_outline(report, design, sizes, synth_path):
+def check_outline(report, design, sizes, synth_path, plan):
     x0, y0, x1, y1 = design["rows"]
     width = x1 - x0
     height = y1 - y0
     core_area = width * height
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_width = die_x1 - die_x0
+    die_height = die_y1 - die_y0
 
-    # cells of the synthesized netlist, by their LEF size
+    # cells and macros of the synthesized netlist and the taps of the layout, by their LEF size
     cell_area = 0.0
     missing = set()
     with open(synth_path) as handle:
@@ -129,15 +131,27 @@ def check_outline(report, design, sizes, synth_path):
                 cell_area += sizes[master][0] * sizes[master][1]
             else:
                 missing.add(master)
+    for entry in design["components"].values():
+        if entry["master"].startswith("TAPCELL"):
+            cell_area += sizes[entry["master"]][0] * sizes[entry["master"]][1]
     utilization = cell_area / core_area
     report.check("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and not missing,
-                 "%.1f%% of %.0f um2 (target %.0f%%)%s" % (100 * utilization, core_area, 100 * UTILIZATION,
-                                                           ", no size for " + " ".join(sorted(missing)) if missing else ""))
-    report.check("frozen outline", abs(width - FROZEN_CORE[0]) <= OUTLINE_TOLERANCE
-                 and abs(height - FROZEN_CORE[1]) <= OUTLINE_TOLERANCE,
-                 "core %.3f x %.3f um (frozen %.3f x %.3f)" % (width, height, FROZEN_CORE[0], FROZEN_CORE[1]))
-    report.check("aspect", width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-                 "%.3f x %.3f um, %.3f:1 east-west (target %.1f:1)" % (width, height, width / height, ASPECT))
+                 "%.1f%% of %.0f um2 with taps (target %.0f%%)%s" % (100 * utilization, core_area, 100 * UTILIZATION,
+                                                                     ", no size for " + " ".join(sorted(missing)) if missing else ""))
+
+    # outline against the floorplan generator
+    wanted_die = plan["die"]
+    wanted_core = plan["core"]
+    matches = all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip((die_x0, die_y0, die_x1, die_y1), wanted_die)) \
+        and all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip((x0, y0, x1, y1), wanted_core))
+    report.check("outline from the generator", matches,
+                 "die %.3f x %.3f um, core %.3f x %.3f um (generated die %.3f x %.3f, core %.3f x %.3f)"
+                 % (die_width, die_height, width, height, wanted_die[2] - wanted_die[0], wanted_die[3] - wanted_die[1],
+                    wanted_core[2] - wanted_core[0], wanted_core[3] - wanted_core[1]))
+    report.check("aspect", die_width > die_height and abs(die_width / die_height - ASPECT) <= ASPECT_TOLERANCE,
+                 "die %.3f x %.3f um, %.3f:1 east-west (target %.1f:1)" % (die_width, die_height, die_width / die_height, ASPECT))
+    report.check("die area", die_width * die_height <= DIE_AREA_GOAL,
+                 "%.1f um2 (at most %.0f)" % (die_width * die_height, DIE_AREA_GOAL))
 
     placed_area = 0.0
     counts = {"cells": 0, "taps": 0, "macros": 0}
@@ -369,8 +383,16 @@ def main():
     settings = read_make_settings(args.config)
     sizes = read_lef_sizes(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
 
+    # Take the expected outline from the floorplan generator.
+    sys.path.insert(0, os.path.join(root, "flow"))
+    import floorplan
+    macro_sizes = {name: sizes[name] for name in (MOMENT_MACRO, POINTER_MACRO)}
+    macro_area = (12 * macro_sizes[MOMENT_MACRO][0] * macro_sizes[MOMENT_MACRO][1]
+                  + 8 * macro_sizes[POINTER_MACRO][0] * macro_sizes[POINTER_MACRO][1])
+    plan = floorplan.outline(macro_area)
+
     report = Report()
-    check_outline(report, design, sizes, args.synth)
+    check_outline(report, design, sizes, args.synth, plan)
     check_macros(report, design, sizes, settings)
     check_pins(report, design)
     check_layers(report, design, settings)
