@@ -18,10 +18,11 @@ CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/port_buffers.tcl flow/cts.tc
   flow/platform/layer_rc.tcl
 GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 ROUTE_SCRIPTS := flow/config.mk
+ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/platform/layer_rc.tcl
 LAYOUT := $(ORFS) -j 1 DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD))
 
-.PHONY: all platform floorplan-power synth floorplan place cts grt route final views image check early correlation signoff clean FORCE
+.PHONY: all platform floorplan-power synth floorplan place cts grt route eco final views image check early correlation triage signoff clean FORCE
 all: final
 
 platform: $(PLATFORM)/config.mk
@@ -31,6 +32,7 @@ place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
 route: $(BUILD)/routed.def
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
 
 # A stage is redone only when the content of one of its inputs changes: each signature file
@@ -43,7 +45,9 @@ SIGNED_place := $(BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 SIGNED_cts := $(BUILD)/placed.odb $(CTS_SCRIPTS)
 SIGNED_grt := $(BUILD)/cts.odb $(GRT_SCRIPTS)
 SIGNED_route := $(BUILD)/grt.odb $(ROUTE_SCRIPTS)
-SIGNED_final := $(BUILD)/routed.odb $(FINAL_SCRIPTS)
+MODE_SDC := $(BUILD)/func_mode.sdc $(BUILD)/shift_mode.sdc $(BUILD)/capture_mode.sdc
+SIGNED_eco := $(BUILD)/routed.odb $(ECO_SCRIPTS) $(MODE_SDC)
+SIGNED_final := $(BUILD)/eco.odb $(FINAL_SCRIPTS)
 
 # A stage starts from the saved database and SDC of the one before, since the flow's own results
 # folder is emptied whenever the floorplan is redone.
@@ -59,7 +63,8 @@ $(BUILD)/place.sig: $(BUILD)/floorplan.odb $(BUILD)/floorplan_settings.tcl
 $(BUILD)/cts.sig: $(BUILD)/placed.odb
 $(BUILD)/grt.sig: $(BUILD)/cts.odb
 $(BUILD)/route.sig: $(BUILD)/grt.odb
-$(BUILD)/final.sig: $(BUILD)/routed.odb
+$(BUILD)/eco.sig: $(BUILD)/routed.odb $(MODE_SDC)
+$(BUILD)/final.sig: $(BUILD)/eco.odb
 
 # technology set-up
 $(PLATFORM)/config.mk: $(BUILD)/platform.sig
@@ -157,12 +162,32 @@ $(BUILD)/routed.odb: $(BUILD)/route.sig
 $(BUILD)/routed.def: $(BUILD)/routed.odb
 	IN_DB=$< OUT_DEF=$@ $(PNR) flow/write_def.tcl > $(BUILD)/routed_def.log
 
+# post-route ECO: repair on extracted wires in every mode at SS and FF, route the touched nets, then
+# extract and time every scene again; the report step fails on any violation
+ECO_DIR := $(BUILD)/eco
+ECO_RUN = ECO_DIR=$(abspath $(ECO_DIR)) SDC_DIR=$(abspath $(BUILD)) $(LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+$(BUILD)/eco.odb: $(BUILD)/eco.sig
+	rm -rf $(ECO_DIR) $@
+	mkdir -p $(ECO_DIR)
+	ECO_STEP=repair IN_DB=$(abspath $(BUILD)/routed.odb) OUT_DB=$(abspath $(ECO_DIR)/eco.odb) $(ECO_RUN) \
+	  RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1
+	@grep -E '^eco: ' $(BUILD)/eco.log
+	@test -f $(ECO_DIR)/eco.odb || (tail -20 $(BUILD)/eco.log; echo "eco: no database written"; exit 1)
+	ECO_STEP=report IN_DB=$(abspath $(ECO_DIR)/eco.odb) OUT_DB= $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_report \
+	  > $(BUILD)/eco_report.log 2>&1
+	@grep -E '^eco: (after|worst)' $(BUILD)/eco_report.log
+	@grep -q '^eco: PASS' $(BUILD)/eco_report.log || (tail -20 $(BUILD)/eco_report.log; exit 1)
+	cp $(ECO_DIR)/eco_timing.rpt $(BUILD)/eco_timing.rpt
+	cp $(BUILD)/routed.sdc $(BUILD)/eco.sdc
+	cp $(ECO_DIR)/eco.odb $@
+
 # final: density fill, extraction, timing at both corners and the merged GDS
 $(BUILD)/final.odb: $(BUILD)/final.sig
-	$(call restore,routed,5_route)
+	$(call restore,eco,5_route)
 	rm -f $(RESULTS)/6_*
 	$(LAYOUT) do-finish do-gds > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 	cp $(REPORTS)/6_final_timing.rpt $(BUILD)/final_timing.rpt
+	cp $(REPORTS)/6_final_paths.rpt $(BUILD)/final_paths.rpt
 	grep -E '^(routed|tns|wns|worst slack)' $(BUILD)/final_timing.rpt
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.odb $@
@@ -256,6 +281,16 @@ correlation: final
 	  status=$$?; grep -E "^rc_correlation: (delay|FAIL|PASS)" $(CORRELATION)/extract.log; \
 	  python3 scripts/stage_margin.py --grt $(BUILD)/grt_timing.rpt --routed $(CORRELATION)/routed_timing.rpt || status=1; \
 	  exit $$status
+
+# timing triage by launching and capturing unit, from the routed path report and the sign-off's timing reports
+# as they stand (run final and signoff first)
+TRIAGE_FLOW ?= $(BUILD)/final_paths.rpt
+TRIAGE_SIGNOFF ?= $(SIGNOFF_OUT)/timing
+triage:
+	@mkdir -p $(BUILD)
+	python3 scripts/timing_triage.py --flow $(TRIAGE_FLOW) --signoff $(TRIAGE_SIGNOFF) > $(BUILD)/triage.txt || \
+	  (rm -f $(BUILD)/triage.txt; exit 1)
+	@echo "triage: tables in $(BUILD)/triage.txt"
 
 # sign-off of the final layout, then the project's own checks; every check runs, and any failure fails the target
 SIGNOFF_CORES ?= 4

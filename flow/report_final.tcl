@@ -18,3 +18,9 @@ set report [open $::env(REPORTS_DIR)/6_final_timing.rpt w]
 puts $report $text
 close $report
 puts $text
+
+# Write the 100 worst paths of each group again with their input pins, so that cell and wire delay can be split.
+report_checks -path_delay max -group_path_count 100 -fields {slew cap input_pins} -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 100 -fields {slew cap input_pins} -format full_clock_expanded \
+  >> $::env(REPORTS_DIR)/6_final_paths.rpt

@@ -89,7 +89,7 @@ Make `build/` a link to a folder of your own outside the checkout if you want re
 | constraints/ | SDC by mode (func, capture, shift) and for the layout steps |
 | flow/ | technology set-up, floorplan, power grid, scan, clock tree and routing scripts |
 | signoff/ | sign-off configuration, locked limits, open items |
-| scripts/ | project checks: floorplan, Vt mix, clock report, scan flush, correlation, CI gate |
+| scripts/ | project checks: floorplan, Vt mix, clock report, scan flush, correlation, CI gate, timing triage |
 | tools/ | tool calls, synthesis script, equivalence job |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and records |
