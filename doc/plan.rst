@@ -549,20 +549,28 @@ fakeram7_128x64, so the project supplies one for simulation.
 Floorplan
 =========
 
-The outline is a rectangle with the long side east-west at 1.6 to 1, sized
-from the synthesized netlist for 62% utilization at the floorplan, where the
-utilization counts standard cells and macros over the core area. The macros
-take 12 x 16.72 x 84.0 + 8 x 16.72 x 21.6 = 19,743 um^2.
+The outline is the die, a rectangle with the long side east-west at 1.6 to 1.
+It is sized from the synthesized netlist for 62% utilization at the
+floorplan, where the utilization counts standard cells, well taps and macros
+over the core area. The macros take 12 x 16.72 x 84.0 + 8 x 16.72 x 21.6 =
+19,743 um^2, and the taps and end caps cover 0.427% of the core.
 
 .. code-block:: text
 
-   core area  A = (cell area + 19,743) / 0.62
-   width      W = sqrt(1.6 A),   height H = W / 1.6
-   W and H are rounded up to whole sites (0.054 um) and rows (0.270 um)
-   die        core + 8 rows (2.16 um) on every side
+   core area  A >= (cell area + 19,743) / (0.62 - 0.00427)
+   margin     m = 7 rows = 1.890 um on every side
+   die        W = 1.6 H,  W = core width + 2 m,  H = core height + 2 m
+   the core height is a whole number of rows (0.270 um), the core width a
+   whole number of sites (0.054 um); the fewest rows that hold A are taken
 
-The outline was computed from the first synthesis at five lanes and is fixed
-at RTL freeze.
+The floorplan generator (``flow/floorplan.py``) computes the outline, the
+macro places, the pin regions, the top straps and the IR feed points from
+these rules and from the macros' LEF sizes. It runs at build time and writes
+the settings that the floorplan scripts read. The cell area is the one
+synthesized at the RTL freeze (8,071.4 um^2), so the outline stays fixed when
+later RTL changes move the synthesized area by a fraction of a percent. The
+die must also stay within the area goal of 46,900 um^2. Seven rows of margin
+keep the pins clear of the outer rails and the die within that goal.
 
 .. list-table::
    :header-rows: 1
@@ -570,16 +578,14 @@ at RTL freeze.
 
    * - Item
      - As built
-   * - Core
-     - 267.786 x 167.400 um (44,827 um^2)
    * - Die
-     - 272.106 x 171.720 um
-   * - Utilization at the floorplan
-     - 62.0%
-   * - Utilization after placement (cells, taps and macros)
-     - 65.0%
+     - 273.888 x 171.180 um (46,884 um^2), 1.600 to 1
+   * - Core
+     - 270.108 x 167.400 um (45,216 um^2), 620 rows
+   * - Utilization at the floorplan (cells, taps and macros)
+     - 61.9%
    * - Moment macro channels
-     - 11.19 um
+     - 11.58 um
    * - Band height
      - 82.3 um
 
@@ -591,7 +597,7 @@ the logic in a band below them.
    face-to-face pairs flipped so that clock and address pins face the band
    (R180 west of each channel, MX east of it). Banks 0 to 3 run west to
    east. The macros take 12 x 16.72 = 200.64 um of the width, which leaves
-   (267.786 - 200.64) / 6 = 11.19 um per channel. Each slice is placed at
+   (270.108 - 200.64) / 6 = 11.58 um per channel. Each slice is placed at
    the mouth of its channel, and its wires run up the channel and over the
    macros on M5 to M7.
 2. The band below holds the logic west to east in the order of the data.
@@ -719,8 +725,10 @@ with M8 and M9 carrying supply only. Straps over the macros reach their M4
 supply pins. Supply comes from the SoC's bumps, VDD and VSS each on a 50 um
 grid with the two grids offset by 25 um, and each bump lands on the M9 straps
 over a 16 um square. Those bumps are the feed points of the IR analysis.
-The 272.1 x 171.7 um die holds 15 of each rail, in five columns and three
-rows, and the sign-off configuration lists their feed points.
+The 273.9 x 171.2 um die holds 15 of each rail, in five columns and three
+rows. The floorplan generator writes their feed points into the sign-off
+configuration, three M9 straps under each pad at the pad's centre and 6 um
+either side of it.
 
 Static drop must stay within 2% of the supply on each rail. Power is analyzed
 at the typical corner with the workload's activity, with 3.5 mW added for each
