@@ -18,11 +18,11 @@ CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/port_buffers.tcl flow/cts.tc
   flow/platform/layer_rc.tcl
 GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 ROUTE_SCRIPTS := flow/config.mk
-ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
+ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/libraries.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/platform/layer_rc.tcl
 LAYOUT := $(ORFS) -j 1 DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD))
 
-.PHONY: all platform floorplan-power synth floorplan place cts grt route eco final views image check early correlation triage signoff clean FORCE
+.PHONY: all platform floorplan-power synth floorplan place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage signoff clean FORCE
 all: final
 
 platform: $(PLATFORM)/config.mk
@@ -201,6 +201,7 @@ $(BUILD)/final.def: $(BUILD)/final.odb
 VIEWS ?= build/views
 VIEW_FILES := $(addprefix $(VIEWS)/worsted_omb, .gds .lef _ss.lib _tt.lib _ff.lib .v _max.spef _min.spef \
   _func.sdc _capture.sdc _shift.sdc)
+VIEW_SCRIPTS := flow/write_view.tcl flow/platform/libraries.tcl flow/platform/layer_rc.tcl
 VIEW = PLATFORM_DIR=$(abspath $(PLATFORM)) FLOW_DIR=$(abspath flow) IN_DB=$(BUILD)/final.odb $(PNR) flow/write_view.tcl
 CORNER_ss := SS
 CORNER_tt := TT
@@ -224,29 +225,44 @@ $(VIEWS)/worsted_omb.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/worsted_omb.lef: $(BUILD)/final.odb flow/write_view.tcl
+$(VIEWS)/worsted_omb.lef: $(BUILD)/final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=lef OUT=$@ $(VIEW) > $(BUILD)/view_lef.log 2>&1 || (tail -20 $(BUILD)/view_lef.log; exit 1)
 
-$(VIEWS)/worsted_omb.v: $(BUILD)/final.odb flow/write_view.tcl
+$(VIEWS)/worsted_omb.v: $(BUILD)/final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=netlist OUT=$@ $(VIEW) > $(BUILD)/view_netlist.log 2>&1 || (tail -20 $(BUILD)/view_netlist.log; exit 1)
 
 # each corner's model in a session of its own, so that no other corner's delays leak into it
-$(VIEWS)/worsted_omb_%.lib: $(BUILD)/final.odb $(BUILD)/model.sdc flow/write_view.tcl
+$(VIEWS)/worsted_omb_%.lib: $(BUILD)/final.odb $(BUILD)/model.sdc $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=lib CORNER=$(CORNER_$*) SDC=$(BUILD)/model.sdc OUT=$@ $(VIEW) > $(BUILD)/view_lib_$*.log 2>&1 || \
 	  (tail -20 $(BUILD)/view_lib_$*.log; exit 1)
 
-$(VIEWS)/worsted_omb_%.spef: $(BUILD)/final.odb flow/write_view.tcl
+$(VIEWS)/worsted_omb_%.spef: $(BUILD)/final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=spef CORNER=$(CORNER_$*) OUT=$@ $(VIEW) > $(BUILD)/view_spef_$*.log 2>&1 || \
 	  (tail -20 $(BUILD)/view_spef_$*.log; exit 1)
 
-$(VIEWS)/worsted_omb_%.sdc: $(BUILD)/final.odb $(BUILD)/%_mode.sdc flow/write_view.tcl
+$(VIEWS)/worsted_omb_%.sdc: $(BUILD)/final.odb $(BUILD)/%_mode.sdc $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=sdc SDC=$(BUILD)/$*_mode.sdc OUT=$@ $(VIEW) > $(BUILD)/view_sdc_$*.log 2>&1 || \
 	  (tail -20 $(BUILD)/view_sdc_$*.log; exit 1)
+
+# committed copies of the abstract and the timing models, which sign-off compares with the built ones
+COMMITTED_VIEWS := $(addprefix $(VIEWS)/worsted_omb, .lef _ss.lib _tt.lib _ff.lib)
+views-commit: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+# timing models against flat timing of the routed layout at SS and FF
+MODEL_CHECK := $(BUILD)/model_check
+model-check: $(BUILD)/model.sdc $(addprefix $(VIEWS)/worsted_omb, _ss.lib _ff.lib)
+	@mkdir -p $(MODEL_CHECK)
+	MODEL_CHECK_DESIGN=$(abspath $(BUILD)/final.odb) MODEL_CHECK_SDC=$(abspath $(BUILD)/model.sdc) \
+	  MODEL_CHECK_VIEWS=$(abspath $(VIEWS)) MODEL_CHECK_DIR=$(abspath $(MODEL_CHECK)) PLATFORM_DIR=$(abspath $(PLATFORM)) \
+	  $(PNR) scripts/model_check.tcl > $(MODEL_CHECK)/model_check.log 2>&1 || (tail -20 $(MODEL_CHECK)/model_check.log; exit 1)
+	tail -1 $(MODEL_CHECK)/model_check.log
 
 # checks on the placed design
 check: $(BUILD)/placed.def
@@ -261,6 +277,14 @@ image: $(BUILD)/final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(IMAGE_WIDTH) PLATFORM_DIR=$(abspath $(PLATFORM)) IN_DEF=$< OUT_IMAGE=doc/layout.png \
 	  openroad -no_init -exit flow/layout_image.tcl > $(BUILD)/image.log 2>&1 || (tail -20 $(BUILD)/image.log; exit 1)
 	ls -l doc/layout.png
+
+# floorplan picture for the documents, drawn with KLayout's Python
+FLOORPLAN_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS = $(foreach vt,L R SL,$(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef))
+floorplan-image: $(BUILD)/final.def flow/floorplan_image.py
+	$(FLOORPLAN_PYTHON) flow/floorplan_image.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out doc/floorplan.png --width 800 \
+	  > $(BUILD)/floorplan_image.log 2>&1 || (tail -20 $(BUILD)/floorplan_image.log; exit 1)
+	tail -1 $(BUILD)/floorplan_image.log
 
 # layer RC and stage margin correlation: estimate on the global route, OpenRCX on the final route
 CORRELATION := $(BUILD)/correlation

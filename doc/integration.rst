@@ -7,15 +7,81 @@ interfaces. The SoC feeds it map-frame lidar points from the scan matcher or
 from replayed scans, configures it over AHB-Lite, and takes each finished map
 tile into memory through a DMA channel on the export stream. Ports,
 registers and beat formats are given in the interface reference
-(doc/interface.rst), and the budgets behind them in the specification
-(doc/plan.rst).
+(Worsted-OMB ports and registers), and the budgets behind them in the
+specification (Worsted-OMB specification).
+
+The layout figures in this guide come from the layout at commit f91b80b and
+its hand-off views. The figures of the release sign-off will replace them.
+The outline and the pin regions are fixed by the floorplan script, while the
+place of each pin within its region comes from the layout.
+
+Outline and pins
+================
+
+The block is a rectangle of 273.888 x 171.180 um with its origin at the
+lower left corner. Every signal pin lies on the die edge and is 0.084 x
+0.024 um, on M4 on the west and east edges and on M5 on the south edge. The
+north edge has no pins. The table gives the span of each group as pin
+centres in the LEF, and the LEF holds the place of every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 40 30
+
+   * - Edge
+     - Layer
+     - Pins
+     - Centres (um)
+   * - West
+     - M4
+     - pt_valid, pt_ready, pt_data[63:0]
+     - y 1.548, y 6.444, y 0.780 to 85.260
+   * - East
+     - M4
+     - ex_last, ex_ready, ex_valid, ex_data[127:0]
+     - y 11.340, 11.436, 11.532, y 0.780 to 46.668
+   * - South
+     - M5
+     - rst_core_n, clk_core
+     - x 7.884, 7.980
+   * - South
+     - M5
+     - scan_in[15:0], scan_out[15:0], scan_en, test_mode
+     - x 12.012 to 109.548 (scan_en 17.580, test_mode 12.108)
+   * - South
+     - M5
+     - hclk
+     - x 205.068
+   * - South
+     - M5
+     - haddr, hsize, htrans, hwdata, hrdata, hresetn, hwrite, hready,
+       hsel, hresp, hreadyout
+     - x 123.276 to 246.444
+
+The abstract obstructs M1 to M9 over the whole outline, so you cannot route
+over the block, and you reach every pin from outside its edge. VDD and VSS
+are pins on the block's own grid, with 38 M9 straps each. The LEF marks
+clk_core and hclk as signal pins, so name them to your clock tree tool.
+
+Floorplan
+=========
+
+.. image:: floorplan.png
+   :width: 800
+
+The twelve moment macros stand in one row along the north edge, labelled by
+bank and slice (0A to 3C), and the eight pointer macros in two rows west of
+the centre (P0 to P7). The colours show where each unit was placed in the
+layout at commit f91b80b. Registers and macros are coloured by name, and
+other cells by the unit of the registers they connect to. ``make
+floorplan-image`` draws the picture from the final DEF.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 22 40
+   :widths: 12 18 22 48
 
    * - Clock
      - Frequency
@@ -23,22 +89,121 @@ Clocks
      - Notes
    * - clk_core
      - 1.0667 GHz (937.5 ps)
-     - southwest corner
+     - south edge, x 7.980 um
      - One eighth of the 8,533 MT/s LPDDR5X data rate. Drive it from the SoC
-       clock spine. The block builds its own tree, with at most 380 ps of
-       insertion delay.
+       clock spine. The block builds its own tree, with a target of at most
+       380 ps of insertion delay and 60 ps of skew at every corner.
    * - hclk
      - 400 MHz (2.5 ns)
-     - south edge
+     - south edge, x 205.068 um
      - The AHB fabric clock, asynchronous to clk_core. Every crossing is
        synchronized inside the block.
 
 Both clocks must run whenever a reset is asserted, because every reset is
 synchronous inside. In scan shift both clocks run at 100 MHz.
 
-Port budgets are external delays counted from the mean clock arrival at the
-port registers inside the block, not from the clock pin. Time the block in
-the SoC with its Liberty views, which carry that insertion delay.
+The insertion delay is the latest arrival at a register or SRAM clock pin
+after the clock pin, and the skew is the latest less the earliest. The
+figures come from the clock report of the sign-off target
+(``scripts/clock_report.tcl``) on the extracted views of the layout at
+commit f91b80b, with no derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 14 12
+
+   * - Clock
+     - Corner
+     - Earliest sink (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - clk_core
+     - SS
+     - 255.5
+     - 298.0
+     - 42.5
+   * - clk_core
+     - TT
+     - 195.8
+     - 227.1
+     - 31.3
+   * - clk_core
+     - FF
+     - 160.2
+     - 190.0
+     - 29.8
+   * - hclk
+     - SS
+     - 53.9
+     - 63.0
+     - 9.1
+   * - hclk
+     - TT
+     - 40.8
+     - 48.4
+     - 7.7
+   * - hclk
+     - FF
+     - 33.5
+     - 40.5
+     - 7.0
+
+The clock pins of the Liberty views carry the same two figures as their
+minimum and maximum clock-tree arcs. Use them to balance the block's clock
+pin against the rest of the SoC tree. clk_core has 10,430 sinks and hclk 239.
+The latest clk_core sink is an SRAM clock pin at every corner.
+
+Port budgets and timing models
+==============================
+
+The port budgets are external delays, counted from the mean clock arrival at
+the port registers inside the block, not from the clock pin. The insertion
+delay therefore cancels, and only the spread of the port registers about the
+mean is left. Every output except the constants hreadyout and hresp is driven
+straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30
+
+   * - Interface
+     - External delay
+     - Left inside the block
+   * - Point stream (pt_)
+     - 375 ps
+     - 534.5 ps
+   * - Export stream (ex_)
+     - 470 ps
+     - 439.5 ps
+   * - AHB-Lite
+     - 1.25 ns
+     - 1,175 ps
+   * - Test ports in shift
+     - 30% of 10 ns
+     - 6,972 ps
+
+Time the block in the SoC with its Liberty views. Their setup, hold and
+clock-to-output arcs count from the clock pin, so they hold the block's
+insertion delay. At the layout at commit f91b80b the views agree with flat
+timing of the routed block as follows (run record Hand-off views, section
+Models against flat timing):
+
+* The setup and hold arcs of the ports compared agree within 0.1 ps and
+  already hold the block's 5% OCV derate. The setup arcs of pt_valid and
+  pt_data[48] are the exception, up to 6.8 ps below flat timing at SS and
+  2.2 ps at FF, because the model leaves out paths that pass a full adder from one
+  of its outputs to the other. Keep that much margin on the point stream
+  inputs.
+* Clock-to-output and clock-tree arcs carry no derate. Apply your own cell
+  derate to the block, as to any cell. With 5% the flat figures come back
+  within 1 ps.
+* The views are written in func mode. scan_in and scan_en have no arcs, so
+  time shift with the netlist, the SPEF and the shift SDC of the views.
+  scan_out has clock-to-output arcs, but it is a false path outside shift.
+* rst_core_n has a setup arc against clk_core that counts the clock latency.
+  The block bounds the reset by a max delay of 937.5 ps from the pin and
+  ignores the latency, so constrain rst_core_n in the SoC as an asynchronous
+  input and not by that arc.
 
 Resets
 ======
@@ -74,8 +239,8 @@ packet is cut without ex_last, and the beats of the next tile would join it.
 Whenever you reset the core, or find STATUS [0] set, stop the DMA channel of
 the export stream, discard its partial packet, restart the channel and then
 clear STATUS [0] (DR-12). The tile that was being sent is lost. The source
-of the point stream need not stop: the block discards the rest of that tile
-and takes the next one from its first beat, which carries bit 50.
+of the point stream need not stop, because the block discards the rest of
+that tile and takes the next one from its first beat, which carries bit 50.
 
 Configuration
 =============
@@ -112,8 +277,8 @@ with bit 50 and the last with bit 49. Either may carry a point or not, and a
 tile of one beat has both bits set. After the last beat, pt_ready stays low
 while the block drains and exports the tile, and it rises again when the
 block is ready for the next one. Between tiles the block takes beats without
-bit 50 and discards them. Points dropped outside the tile are
-counted in the trailer of the export packet.
+bit 50 and discards them. Points dropped outside the tile are counted in the
+trailer of the export packet.
 
 Export stream
 =============
@@ -150,30 +315,80 @@ before the next, as in bring-up tests against the reference model.
 Test
 ====
 
-The block is full scan with 16 chains. Chains 0 to 14 are on clk_core and
-chain 15 on hclk, and every chain inverts, because the scan flop of the kit
-has only an inverted output. Hold scan_en at 0 in functional use and in
-capture, and set it to 1 for shift. test_mode reaches no logic in the block.
-It is kept at the boundary so that the SoC's test controller can connect
-it, and its value does not matter. The core reset synchronizer has no test
-bypass. Scan loads its flops like any other, so the core reset is controlled
-through the chains in capture. The chain lengths come from the synthesized
-netlist and are recorded with the views.
+The block is full scan with 16 chains. Chain n runs from scan_in[n] to
+scan_out[n]. Every chain inverts, because the scan flop of the kit has only
+an inverted output. The lengths are those of the layout at commit f91b80b,
+as the scan stitching recorded them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 14
+     - clk_core
+     - 694
+   * - 15
+     - hclk
+     - 239
+
+A pattern takes 694 shift cycles, 6.94 us at 10 ns. Hold scan_en at 0 in
+functional use and in capture, and set it to 1 for shift. Capture runs at
+the functional periods. test_mode reaches no logic in the block. It is kept
+at the boundary so that the SoC's test controller can connect it, and its
+value does not matter. The core reset synchronizer has no test bypass. Scan
+loads its flops like any other, so the core reset is controlled through the
+chains in capture.
 
 Power
 =====
 
-The block has one supply, VDD and VSS, fed from the SoC's bumps on a 50 um
-grid per rail, with the VDD and VSS grids offset by 25 um. Each bump lands on
-the block's M9 straps over a 16 um square. The 272.106 x 171.720 um die takes
-15 bumps of each rail. Signals use M1 to M7. M8 and M9 carry supply only.
-Static IR drop is held within 2% of the supply inside the block.
+The block has one supply, VDD and VSS, fed from the SoC's bumps. The VDD
+bumps stand at 25 + 50i um and the VSS bumps at 50 + 50i um in x and y
+(i = 0, 1, 2 and so on), so each rail is on a 50 um grid and the two grids
+are offset by 25 um. A bump is
+counted when its whole 16 um pad lies on the die, which gives 15 bumps of
+each rail in five columns and three rows. Each pad lands on the block's M9
+straps, and the IR analysis of sign-off feeds each bump on the three M9
+straps of its net under the pad, at nine points a bump.
+
+Signals use M1 to M7, and M8 and M9 carry supply only. Static IR drop must
+stay within 2% of the supply on each rail inside the block (14.0 mV at TT).
+The block is hardened as one level, so the whole 2% is allotted to its own
+grid. The analysis runs at
+TT with the workload's activity and adds 3.5 mW for each moment macro and
+1.5 mW for each pointer macro. If your bumps stand elsewhere, the block's
+drop must be analyzed again.
+
+SRAM views
+==========
+
+Both SRAM macros have a typical Liberty view only, which stands in at SS, TT
+and FF with a 10% derate on its delays both ways. Every timing figure of a
+path into or out of a macro is therefore an estimate, and so are the block's
+own setup and hold at the macros, which sign-off judges inside the block.
+The clock-to-output arcs of the Liberty views start at registers and pass
+no macro. The macro power in the IR analysis is an estimate too.
+
+Open item
+=========
+
+One item stands open in the sign-off configuration. The global-route
+estimate of wire delay differs from the OpenRCX extraction by 16.4% at the
+median and 54.8% at the 95th percentile (run signoff-6), against limits of
+5% and 15%. It concerns the flow's estimate before detailed routing. The
+hand-off views are timed and written from the OpenRCX extraction of the
+routed layout.
 
 Hand-off views
 ==============
 
 Run ``make views`` from a clean checkout. It builds every view into
-build/views/.
+build/views/ from the final layout. Each Liberty view is written in a
+session of its own, from the func constraints without driving cells, so that
+no other corner's delays and no driving cell enter its arcs.
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +417,32 @@ build/views/.
      - Routed netlist with scan, for gate-level simulation and equivalence
    * - Parasitics
      - worsted_omb_max.spef, worsted_omb_min.spef
-     - Extracted at maximum and minimum RC
+     - OpenRCX extraction with the kit's one set of rules, once at SS and
+       once at FF, so the two differ only in a few hundred values
    * - Constraints
      - worsted_omb_func.sdc, worsted_omb_capture.sdc, worsted_omb_shift.sdc
      - One per mode, with the port budgets and the crossings
 
-The SRAM macros have a typical Liberty view only, derated by 10% at the slow
-and fast corners, so timing figures of paths through them are estimates.
+The LEF and the three Liberty views are also kept in views/ of the
+repository, with a first line that names their generator. ``make
+views-commit`` copies them there from build/views/, and sign-off checks
+that the committed copies equal the built ones.
+
+Other targets rebuild the rest of what this guide shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60
+
+   * - Target
+     - Result
+   * - ``make model-check``
+     - The Liberty views at SS and FF against flat timing of the routed
+       layout, as a table in build/worsted_omb/model_check/
+   * - ``make floorplan-image``
+     - The floorplan picture above
+   * - ``make image``
+     - The routed layout picture
+   * - ``make signoff``
+     - The whole sign-off and the project's checks, the clock report among
+       them

@@ -13,8 +13,9 @@ tile is drained on a 128-bit stream to the SoC DMA. The block runs on clk_core
 at 1.0667 GHz (937.5 ps) and is configured over AHB-Lite on hclk (400 MHz).
 
 The block is hardened flat on ASAP7 as one level, ``worsted_omb``, with 20
-SRAM macros. It was planned at about 80,000 placed instances and places
-72,198 at five lanes. You will find its ports, registers and stream formats
+SRAM macros. The first estimate of about 80,000 placed instances was
+corrected by the first synthesis to about 71,000 at five lanes, the top of the
+range of LANES. You will find its ports, registers and stream formats
 in the interface reference (doc/interface.rst).
 
 Data flow
@@ -107,8 +108,9 @@ synthesis and placement gave these counts.
 At five lanes the placed count is made of 65,605 cells, 6,573 taps and the
 20 macros. LANES is therefore 5, the top of its range. The lanes, crossbar
 and moment slices came out smaller than estimated, and the control logic
-larger, mostly in the 1,024-bit pending vector. The block stays about 7,800
-instances below the planned 80,000, and no logic is added to close the gap.
+larger, mostly in the 1,024-bit pending vector. The planned size is
+therefore about 71,000 placed instances at five lanes, against the first
+estimate of 80,000, and no logic is added to reach the estimate.
 
 Octree and node addressing
 ==========================

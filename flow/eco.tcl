@@ -10,18 +10,7 @@ set setup_margin [dict get $stage_setup_margin eco]
 set modes {func shift capture}
 set corners {SS FF}
 
-# libraries of one corner, in the versions that the flow reads
-proc corner_libraries {platform corner} {
-  set libraries {}
-  foreach vt {L R SL} {
-    foreach pattern {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
-                     SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
-      lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $corner]
-    }
-  }
-  lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_128x64.lib
-  return $libraries
-}
+source $::env(FLOW_DIR)/platform/libraries.tcl
 
 # Extract the routed wires and hand them to every scene.
 proc extract {platform eco_dir name} {

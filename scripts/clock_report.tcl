@@ -86,19 +86,11 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
   exit [expr {$failures ? 1 : 0}]
 }
 
-# Load one corner
+# Load one corner, in the library versions that the flow reads
 set corner $::env(CLOCK_REPORT_CORNER)
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT RVT SLVT} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm*] {
-      read_liberty $library
-    }
-  }
-}
-
-# The SRAMs have a typical view only, which stands in at every corner
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow platform libraries.tcl]
+foreach library [corner_libraries $platform $corner] {
+  read_liberty $library
 }
 
 if {[file extension $design] eq ".odb"} {

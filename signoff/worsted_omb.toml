@@ -73,3 +73,12 @@ reason = "toggles of the configuration and status handshakes and the core reset 
 scheme = "qualified"
 from = ["u_ahb.cfg_data*", "u_core_cfg.snap_data*"]
 reason = "configuration set and status snapshot, held while their toggle crosses and loaded only after the synchronized toggle changes"
+
+# committed hand-off views, refreshed from the built ones by make views-commit
+[[rebuilt]]
+committed = "views/worsted_omb.lef"
+built = "build/views/worsted_omb.lef"
+
+[[rebuilt]]
+committed = "views/worsted_omb_*.lib"
+built = "build/views/worsted_omb_*.lib"

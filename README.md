@@ -62,8 +62,10 @@ sign-off, the equivalence check of the final netlist against the RTL, and the fl
 on 4 cores in a fresh clone and ends with a line `N passed, M failed`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views` (GDS, LEF, Liberty per
-corner, netlist, SPEF, SDC per mode in build/views/), `image`, `correlation`, and `make signoff`, which rebuilds
-every stage to GDS, runs the whole sign-off and then the project's own checks.
+corner, netlist, SPEF, SDC per mode in build/views/), `views-commit` (copies the LEF and Liberty views into views/),
+`model-check` (the Liberty views against flat timing of the routed layout), `image`, `floorplan-image`,
+`correlation`, and `make signoff`, which rebuilds every stage to GDS, runs the whole sign-off and then the project's
+own checks.
 
 Make `build/` a link to a folder of your own outside the checkout if you want results kept between clones.
 
@@ -89,7 +91,8 @@ Make `build/` a link to a folder of your own outside the checkout if you want re
 | constraints/ | SDC by mode (func, capture, shift) and for the layout steps |
 | flow/ | technology set-up, floorplan, power grid, scan, clock tree and routing scripts |
 | signoff/ | sign-off configuration, locked limits, open items |
-| scripts/ | project checks: floorplan, Vt mix, clock report, scan flush, correlation, CI gate, timing triage |
+| scripts/ | project checks: floorplan, Vt mix, clock report, scan flush, correlation, CI gate, timing triage, timing models |
 | tools/ | tool calls, synthesis script, equivalence job |
 | doc/ | specification, interface, design review, integration notes |
+| views/ | committed LEF and Liberty views of the block, which sign-off compares with the built ones |
 | runs/ | run table and records |
