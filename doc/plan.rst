@@ -959,6 +959,16 @@ Each run is selected by plusargs, and tb/README.rst describes every check.
      - A core reset after 6,000 beats of a 10,000-beat tile whose source goes
        on. The rest of the tile is discarded and the next tile is taken
        whole, also when the reset follows the last beat (DR-17).
+   * - test=reset_hold
+     - 1, 2
+     - A core reset with uncommitted staging writes, and hclk held low once
+       the core has left reset. Ingest must stay closed while no set can be
+       sent, and the probe tile must then run on the staging set.
+   * - test=lane_ports
+     - 1
+     - In every slot of every lane, a deep point that waits beside an older
+       point of its lane on another bank must descend as fast as when it
+       waits alone, so that both request ports are used.
 
 Random runs check the moments in the form of the split race invariant above.
 Where the testbench can settle which points are held above a node, every sum

@@ -43,6 +43,10 @@ a bad input and seen to fail before its passing result was trusted.
    * - Eigen unit against the model
      - ``tests/eigen/run.sh``
      - One arctangent table entry changed: mismatches, exit 1
+   * - Equivalence of a mutant of the multiply-accumulate
+     - ``tests/mutants/prove_mac.sh``
+     - ``digits_next[2]`` held at 1 in the term ``two``: the assertion on ``acc`` fails at step 2,
+       ``DONE (FAIL, rc=2)``, ``prove_mac: FAIL``, exit 1
 
 Note that the equivalence check gave no counterexample on the bad netlist, only "no answer" after its 600 s
 budget, so a faulty netlist costs CI about ten minutes before it fails.

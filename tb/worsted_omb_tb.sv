@@ -101,12 +101,16 @@ module worsted_omb_tb;
     end
   end
 
+  // While hclk_held is set, hclk stays low from its next falling edge and then resumes on the same grid.
+  bit hclk_held = 0;
+
   initial begin
     wait (clocks_on);
     #(hclk_phase_ns * 1ns);
     forever begin
       #(hclk_period_ns * 0.5 * 1ns);
-      hclk = ~hclk;
+      if (hclk || !hclk_held)
+        hclk = ~hclk;
     end
   end
 
@@ -1111,6 +1115,112 @@ module worsted_omb_tb;
       drain.push_back(drain_cycles);
     end
     check_same_drain(drain, "two deep points in one lane, second slot");
+  endtask
+
+  // both request ports of each lane
+
+  // Octants of levels 1 to 7 of the deep path. Deep points end at leaves 0 to 3 of the depth-8 block.
+  localparam int PORT_PATH [7] = '{0, 1, 2, 3, 0, 1, 2};
+
+  // For each slot s of a lane: the depth and the last octant of the short point X that holds slot s while the
+  // lane's other slots fill, and the non-point beats before the lane's second, third and fourth points and before
+  // D, in the tile where D waits beside an older point and in the tile where it waits alone.
+  localparam int PORT_X_DEPTH [4] = '{6, 4, 2, 1};
+  localparam int PORT_X_OCTANT [4] = '{2, 0, 0, 2};
+  localparam int PORT_GAPS_PAIR [4][4] = '{'{0, 0, 0, 0}, '{0, 1, 0, 1}, '{0, 0, 0, 0}, '{0, 0, 0, 0}};
+  localparam int PORT_GAPS_ALONE [4][4] = '{'{0, 1, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 2}, '{1, 0, 0, 1}};
+
+  function automatic int port_path_coord(int levels, int axis);
+    int coord = 0;
+    for (int level = 1; level <= levels; level++)
+      coord += ((PORT_PATH[level-1] >> axis) & 1) << (12 - level);
+    return coord;
+  endfunction
+
+  // a point at the centre of the child octant of the path's node at depth - 1, so a leaf at that depth
+  function automatic logic [63:0] port_beat(int depth, int octant, bit last);
+    int size = 4096 >> depth;
+    return point_beat(port_path_coord(depth - 1, 0) + (((octant >> 0) & 1) ? size : 0) + size / 2,
+                      port_path_coord(depth - 1, 1) + (((octant >> 1) & 1) ? size : 0) + size / 2,
+                      port_path_coord(depth - 1, 2) + (((octant >> 2) & 1) ? size : 0) + size / 2, last);
+  endfunction
+
+  // A filler ends at a level-1 leaf among nodes 4 to 7, whose pointer banks no other point of the burst reads.
+  function automatic logic [63:0] port_filler_beat(int index);
+    int octant = 4 + index % 4;
+    return point_beat((octant & 1) * 2048 + 1000 + index, ((octant >> 1) & 1) * 2048 + 1000, 3000 + index);
+  endfunction
+
+  // One tile: grow the deep path to a depth-8 block, then pad fillers and a burst of 21 points in which points 0, 5,
+  // 10, 15 and 20 share one lane. Of the lane's first four points, number slot is the short point X and the other
+  // three are deep, and its fifth point is the deep point D, the last beat. The first four take slots 0 to 3 in
+  // turn, and X leaves its slot before D arrives while the other three still hold theirs, so D takes X's slot.
+  // Non-point beats set the cycles between the lane's points. Returns the cycles from the last beat to the first
+  // export beat.
+  task automatic port_tile(int pad, int slot, bit pair, output longint drain);
+    int filler = 0;
+    int leaf = 0;
+    for (int level = 1; level <= 7; level++) begin
+      push_corners(port_path_coord(level, 0), port_path_coord(level, 1), port_path_coord(level, 2), 4096 >> level);
+      wait_sent("lane ports growth");
+      expect_free_blocks(127 - level, $sformatf("lane ports growth, level %0d", level));
+    end
+    repeat (pad)
+      queue_beat(port_filler_beat(filler++));
+    for (int index = 0; index < 5; index++) begin
+      if (index > 0)
+        repeat (pair ? PORT_GAPS_PAIR[slot][index-1] : PORT_GAPS_ALONE[slot][index-1])
+          queue_beat(64'h0);
+      if (index == slot)
+        queue_beat(port_beat(PORT_X_DEPTH[slot], PORT_X_OCTANT[slot], 0));
+      else
+        queue_beat(port_beat(8, leaf++, index == 4));
+      if (index < 4)
+        repeat (LANES - 1)
+          queue_beat(port_filler_beat(filler++));
+    end
+    wait_exported("lane ports tile");
+    drain = drain_cycles;
+  endtask
+
+  // By the specification (Descent pipeline), a lane offers its two oldest waiting points whose banks differ, one on
+  // each request port, and a level takes three cycles when the bank is free. In each pair of tiles, D takes the
+  // same slot of the same lane. The gaps are chosen so that in the first tile no other point of the lane waits in
+  // a cycle in which D waits, and in the second one older deep point does, in some of them, always on another
+  // bank. No more than two points of the lane ever wait in one cycle, and no requester of another lane reads the
+  // banks of the lane's points. Both are granted, so every level of D takes three cycles in both tiles, and the two
+  // tiles must drain in exactly as many cycles. A lane whose second port cannot offer the point on the other bank
+  // holds D back a cycle or more, and its lane bound falls from 4/24 to 1/8 points per cycle (Throughput).
+  task automatic test_lane_ports();
+    config_t cfg = CONFIG_RESET;
+    longint alone;
+    longint paired;
+    int handed = 0;
+    int pad;
+    cfg.threshold = 8;
+    set_config(cfg, "lane ports set");
+    gap_percent = 0;
+    ex_ready_percent = 100;
+    ex_stall_percent = 0;
+    name_tile("lane ports");
+
+    // Every point is handed out while every lane has room, so each one moves the lane pointer on by one. The pad
+    // puts the burst of the tiles for lane n of the run in the lane after that of lane n - 1.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        pad = ((lane - handed - 56) % LANES + 2 * LANES) % LANES;
+        port_tile(pad, slot, 0, alone);
+        handed += 56 + pad + 21;
+        pad = ((lane - handed - 56) % LANES + 2 * LANES) % LANES;
+        port_tile(pad, slot, 1, paired);
+        handed += 56 + pad + 21;
+        $display("lane ports, lane %0d of the run, slot %0d: %0d cycles to drain with an older point beside D, %0d with D alone",
+                 lane, slot, paired, alone);
+        if (paired != alone)
+          fail($sformatf("lane ports, lane %0d of the run, slot %0d: %0d cycles to drain with an older point on another bank beside D, %0d with D alone",
+                         lane, slot, paired, alone));
+      end
+    end
   endtask
 
   // eight corner points of a cube, each repeated copies times
@@ -2268,6 +2378,67 @@ module worsted_omb_tb;
                      started_in_reset, started_after_send));
   endtask
 
+  // Core reset alone with a new set written but not committed, and hclk held once the core has left reset. The
+  // AHB side sends the staging registers only after it has seen the core leave reset, which takes two rising hclk
+  // edges after the core's reset flag falls. The core leaves reset three clk_core cycles after the release and
+  // its flag falls a cycle later, so hclk is held from its first falling edge after that, when at most one rising
+  // edge has seen the flag low. While it is held no set can be sent, and a set that the core held before the reset
+  // does not count, so ingest must stay closed. Once hclk runs again the staging set is sent, and the probe tile,
+  // whose first beat waits on the port, must run on it. No outcome depends on when the set arrives.
+  task automatic test_reset_hold();
+    real low_ns;
+    tile_t tile;
+    longint open_cycle;
+    int hold_cycles;
+    int opened;
+    bit far;
+    gap_percent = 0;
+    ex_ready_percent = 100;
+    ex_stall_percent = 0;
+    for (int round = 0; round < 4; round++) begin
+      string what = $sformatf("core reset with hclk held, round %0d", round);
+      far = round % 2 == 0;
+      set_config(origin_set(!far), "set held before the core reset");
+      if (round >= 2) begin
+        start_traffic(random_range(50, 400));
+        repeat (random_range(20, 400))
+          @(posedge clk_core);
+        pt_queue.delete();
+        wait_sent("traffic before the core reset");
+      end
+      write_staging(origin_set(far));
+      low_ns = MIN_RESET_NS + random_below(8000) / 1000.0;
+      hold_cycles = random_range(64, 127);
+      opened = 0;
+      fork
+        begin
+          core_reset(low_ns);
+          tile = open_tile;
+          expect_sets(tile, origin_set(far), origin_set(!far));
+          repeat (4)
+            @(posedge clk_core);
+          @(negedge hclk);
+          hclk_held = 1;
+          repeat (hold_cycles) begin
+            @(negedge clk_core);
+            if (pt_ready !== 1'b0)
+              opened++;
+          end
+          hclk_held = 0;
+          if (opened > 0)
+            fail($sformatf("%s: pt_ready was high in %0d of the %0d cycles with hclk held, before any set could be sent",
+                           what, opened, hold_cycles));
+        end
+        probe_in_reset(what, open_cycle);
+      join
+      wait_exported(what);
+      check_set(tile, far, what);
+      $display("%s: reset %0.3f ns, hclk held for %0d cycles, ingest opened %0d cycles after release", what, low_ns,
+               hold_cycles, open_cycle - release_cycle);
+      expect_sticky(1, what);
+    end
+  endtask
+
   // start, watchdog and end
 
   task automatic run_test(string name);
@@ -2286,6 +2457,8 @@ module worsted_omb_tb;
       "tile_start": test_tile_start();
       "reset_discard": test_reset_discard();
       "reset_sets": test_reset_sets();
+      "reset_hold": test_reset_hold();
+      "lane_ports": test_lane_ports();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -12,13 +12,13 @@ default_runs=(
   "+test=directed +cases=back_to_back,depth_limit,planar,single_octant,split_cascade,tile_bounds,wide_spread,zero_spread"
   "+test=random +seed=1"
   "+test=random +seed=2"
-  "+test=bank_rates"
+  "+test=bank_rates,lane_ports"
   "+test=saturation"
   "+test=crossings"
-  "+test=resets,reset_sets +seed=1"
+  "+test=resets,reset_sets,reset_hold +seed=1"
   "+test=handshake +seed=1"
   "+test=bank_pair,analysis_guard,random +seed=3"
-  "+test=reset_discard,resets,reset_sets +seed=2"
+  "+test=reset_discard,resets,reset_sets,reset_hold +seed=2"
   "+test=tile_start,handshake +seed=2"
 )
 

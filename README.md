@@ -87,7 +87,7 @@ Make `build/` a link to a folder of your own outside the checkout if you want re
 | sim/ | simulation models of the SRAM macros and the clock-gate cell |
 | tb/ | self-checking testbench |
 | model/ | Python reference model, eigen algorithm and directed-case generator |
-| tests/ | directed cases, eigen unit test, four-state reset run, bench script |
+| tests/ | directed cases, eigen unit test, four-state reset run, mutant proof, bench script |
 | constraints/ | SDC by mode (func, capture, shift) and for the layout steps |
 | flow/ | technology set-up, floorplan, power grid, scan, clock tree and routing scripts |
 | signoff/ | sign-off configuration, locked limits, open items |
