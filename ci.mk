@@ -25,7 +25,7 @@ CI_DEF_route := $(CI_BUILD)/routed.def
 CI_DEF_final := $(CI_BUILD)/final.def
 CI_NETLIST := $(CI_DIR)/$(CI_STAGE).v
 
-CI_STEPS := model eigen xprop cdc front bench flow floorplan early equivalence gate
+CI_STEPS := model eigen xprop cdc proof front bench flow floorplan early equivalence gate
 
 include tools/equivalence.mk
 
@@ -62,6 +62,9 @@ ci-xprop:
 
 ci-cdc:
 	bash tests/cdc/run.sh
+
+ci-proof:
+	bash tests/mutants/prove_mac.sh
 
 # Sign-off's front checks must end PARTIAL, or OPEN where signoff/pending lists the misses.
 ci-front:

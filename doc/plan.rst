@@ -602,13 +602,17 @@ the logic in a band below them.
    (270.108 - 200.64) / 6 = 11.58 um per channel. Each slice is placed at
    the mouth of its channel, and its wires run up the channel and over the
    macros on M5 to M7.
-2. The band below holds the logic west to east in the order of the data.
-   Ingest is placed by the ``pt_`` pins on the west edge. The eight pointer
-   macros form two rows of two face-to-face pairs, with the lanes and the
-   crossbar in the channels and between the rows. The eigen unit, the
-   allocator and tile control follow. The AHB slave, the hclk registers and
-   the synchronizers sit at the south edge by the AHB pins. Export is placed
-   by the ``ex_`` pins on the east edge.
+2. The band below holds the logic. The eight pointer macros form two rows
+   of two face-to-face pairs west of the centre. Placement is timing-driven
+   and has no fences, so the units settle where their connections pull them.
+   In the closure layout the analysis unit and the pending vector fill the
+   west of the band, the eigen unit and tile control sit around the pointer
+   cluster, and the lanes, the crossbar and ingest sit in the south-east,
+   with the AHB slave below them by the AHB pins. Ingest is therefore about
+   200 um from the ``pt_`` pins, and the point stream's input paths cross the
+   band. They keep about 90 ps of setup at SS within their 375 ps budget.
+   The integration notes show the placed units (Worsted-OMB integration,
+   Floorplan).
 3. The leaf router runs east along the top of the band to the four banks,
    with a register stage where the distance needs it.
 
@@ -718,6 +722,16 @@ a small tree in the south.
 Every port switches through a buffer or an inverter. Timing repair after the
 clock tree once merged the inverter behind two pt_data inputs into an AO22,
 so the flow marks the cell next to each port don't-touch before the tree.
+
+After detailed routing an ECO stage extracts the layout and times func,
+shift and capture at SS and FF. A layout that meets setup and keeps 10 ps
+of hold slack beyond the 8 ps uncertainty at FF in every mode passes through
+unchanged. Otherwise the stage repairs setup and then hold on the extracted
+wires, aiming 2 ps further, moves only the new and resized cells, routes
+their nets again and times every scene once more. The 10 ps covers the 4 to
+6 ps that flat timing at the SoC top loses against the block alone and the
+difference between the flow's extraction and sign-off's. Later functional
+or metal-only changes go through the same stage.
 
 Power grid
 ==========
