@@ -376,9 +376,9 @@ Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by 16.4% at the
-median and 54.8% at the 95th percentile (run signoff-6), against limits of
-5% and 15%. It concerns the flow's estimate before detailed routing. The
+estimate of wire delay differs from the OpenRCX extraction by 16.2% at the
+median and 54.7% at the 95th percentile (run closure-pre, on this outline),
+against limits of 5% and 15%. It concerns the flow's estimate before detailed routing. The
 hand-off views are timed and written from the OpenRCX extraction of the
 routed layout.
 

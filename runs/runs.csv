@@ -17,3 +17,4 @@ trial-review,2026-12-23,0c0f0ac,routed and extracted,40.5,0,5.7,0,0,70533,44927,
 signoff-5,2026-12-23,0c0f0ac,sign-off,,,,0,0,70837,44927,whole sign-off via make signoff: failed electrical (pt_data[40] and [41] merged into an AO22 by repair) and the project's clock skew (72.4 ps at SS against 60); figures not recorded
 signoff-6,2026-12-23,1be6548,sign-off,53.0,0,4.5,0,0,70837,44927,whole sign-off via make signoff with --record: SIGNOFF PASS (28 passed); project checks passed but the layer RC correlation (16.4% / 54.8%); skew 45.6 ps and insertion 309.3 ps at SS; SLVT 7.90%; 73981 routed instances
 ci-clean-2,2026-12-23,64155cb,CI in a fresh clone,44.2,0,1.5,0,0,70837,44927,make ci with an empty HOME through the final stage: 11 passed 0 failed in 1196 s on 4 cores; slack from the flow's own final report
+closure-pre,2026-12-23,44b2a61,sign-off,47.5,0,9.8,0,0,70948,45216,whole sign-off (signoff run without --record) of the 1.6:1 closure layout from the floorplan generator: SIGNOFF PASS (29 passed; rebuilt not yet configured); IR 1.64%; insertion 298.0 ps and skew 42.5 ps at SS; layer RC 16.2% / 54.7%; stage margin -3.6 ps
