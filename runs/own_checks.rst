@@ -47,6 +47,10 @@ a bad input and seen to fail before its passing result was trusted.
      - ``tests/mutants/prove_mac.sh``
      - ``digits_next[2]`` held at 1 in the term ``two``: the assertion on ``acc`` fails at step 2,
        ``DONE (FAIL, rc=2)``, ``prove_mac: FAIL``, exit 1
+   * - Zero writes of the split allocator, original and mutant 109
+     - ``tests/mutants/prove_split_zero.sh``
+     - The zero-write state left after the first zero write of every bank: the assertions of the parent write fail
+       at step 12, ``DONE (FAIL, rc=2)``, ``prove_split_zero: FAIL``, exit 1
 
 Note that the equivalence check gave no counterexample on the bad netlist, only "no answer" after its 600 s
 budget, so a faulty netlist costs CI about ten minutes before it fails.
