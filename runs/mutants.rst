@@ -150,24 +150,93 @@ own proof of this mutant stays undecided: in the last run its log says ``No outp
 ``Reached limit on the number of timeframes (8)``, and in the run before it was empty. The check therefore still
 counts 11 as a survivor.
 
-Survivor 109: neither a test nor a proof
-----------------------------------------
+Survivor 109: a proof of safety
+-------------------------------
 
 Mutant 109 holds ``done_count_q[bank] == 2'd2`` at 1 for bank 2, so the split allocator leaves its zero-write
-state when banks 0, 1 and 3 have done both zero writes, whatever bank 2 has done.
+state when banks 0, 1 and 3 have counted both zero writes, whatever bank 2 has done.
 
-It is not unreachable. In a copy of the RTL outside the repository, a line that printed every cycle in the
-zero-write state with banks 0, 1 and 3 done and bank 2 not done printed twice over the twelve runs, both in
-``test=reset_discard,resets,reset_sets,reset_hold +seed=2``, for the splits into blocks 4 and 8, each time with one
-zero write of bank 2 still to come. In those splits the mutant leaves the state, and writes the parent entry, a
-cycle before the original does, so it is not equivalent, and no proof was run.
+No test was added, because no scenario that the specification allows gives a wrong result. Count the cycles from
+the child write, which starts the zero writes. No read is held in a bank then, because the analysis commits only
+after its rows have arrived and the export never overlaps the allocator, so every bank takes its first zero write
+at once. By the specification (Worsted-OMB specification, Moment banks) a zero write waits at most one cycle for a
+write-back, and the cycle after that write-back the add stage holds no fresh read data, so it cannot wait twice.
+Each bank's second zero write therefore reaches its SRAM 3 to 5 cycles after the child write, while the other
+banks' counts reach two no earlier than cycle 5, so the mutant writes the parent at cycle 6 at the earliest and
+goes idle at cycle 7. Stalls from hits, back-pressure on the export stream, a core reset (which clears the
+allocator and the banks together) and a split right after another do not change this order. What the mutant changes
+is the cycle of the parent write and of ``done``, by this count at most two cycles earlier, which moves only the
+points in flight that the interface reference leaves free to land at the parent or at a child (Worsted-OMB ports
+and registers, Ordering and races).
 
-No test was found either. By the specification (Worsted-OMB specification, Moment banks) a zero write waits at
-most one cycle, and a point that reads the parent as internal still needs a pointer read of the child level and
-the hit path before it reaches a moment row, several cycles more, so the earlier parent write leaves every row
-correct. What it can change is which points in flight are held at the parent, which the interface reference
-leaves free (Worsted-OMB ports and registers, Ordering and races). The timing argument is reasoning, not a proof:
-no formal property of it was run. 109 stays a survivor.
+In copies of the RTL outside the repository the early exit was not seen in simulation. A line printed at every exit
+of the zero-write state in the mutant showed bank 2 with both zero writes counted in all 1,239 exits of the twelve
+runs of ``tests/run_bench.sh`` (694 splits, 545 tree resets), and in the original, a line with the earlier record's
+condition printed nothing in ``test=reset_discard,resets,reset_sets,reset_hold +seed=2`` under the simulator of
+``tools/sim.sh``. The earlier record's two sightings were therefore not reproduced. The proof's cover below does
+reach the early exit.
+
+``tests/mutants/prove_split_zero.sh`` proves the safety with SymbiYosys. ``tests/mutants/split_zero_check.sv``
+joins the allocator, the maintenance block and the twelve moment slices, with hits, reads, commits, resets and
+SRAM read data as free inputs (limits in ``tests/mutants/README.rst``), and asserts for every slice:
+
+* When the parent entry is written as internal, both child rows hold a zero word written since the child write,
+  and no zero write is still held.
+* A tree reset ends the same way for block 0.
+* While the allocator is idle, no zero write is held or reaches the SRAM, so no late done can enter the next
+  count.
+* A zero write never meets a hit in the slice on its row (the slice's ``zero_row_free``).
+
+The same check is proved on the original and on the mutant, by k-induction of depth 14, and a cover must reach a
+parent write made while bank 2 has counted fewer than two zero writes. The run exited 0 in 2 min 12 s on 4
+cores:
+
+.. code-block:: text
+
+   [proof_reach] summary:   reached cover statement omb_split_zero_check._witness_.check_4469 at split_zero_check.sv:423.5-423.64 step 17
+   [proof_changed] summary: successful proof by k-induction.
+   [proof_changed] DONE (PASS, rc=0)
+   [proof_original] summary: successful proof by k-induction.
+   [proof_original] DONE (PASS, rc=0)
+   prove_split_zero: PASS
+
+In the cover's trace bank 2's second zero write waits once and reaches the SRAM 5 cycles after the child write,
+the parent is written at cycle 6, and bank 2 has counted one zero write. On a bad input, the state left after the
+first zero write of every bank (``done_count_q[bank] >= 2'd1``), the script exited 1 in 2 min 22 s:
+
+.. code-block:: text
+
+   [proof_changed] summary:   failed assertion omb_split_zero_check._witness_.check_1332 at split_zero_check.sv:390.11-390.28 step 12
+   [proof_changed] DONE (FAIL, rc=2)
+   [proof_original] DONE (PASS, rc=0)
+   prove_split_zero: the changed allocator is not proved
+   prove_split_zero: FAIL
+
+The failed assertions are those of the parent write, on the cleared rows and on the held zero write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allocator
+     - Proof
+     - Cover of the early parent write
+   * - Original
+     - passes, 131 s
+     - not run (the original cannot reach it)
+   * - Mutant 109
+     - passes, 114 s
+     - reached at step 17
+   * - First zero write only (bad input)
+     - fails at step 12
+     - not run
+
+The proof shows the mutant safe, not equivalent: its parent write and ``done`` may come earlier than the
+original's. It holds under the limits of the check, which stand for the pointer side (a point reaches a child only
+after its parent is published), the analysis and the export. The lanes, the crossbar and those units are not in the
+check, and the SRAM contents are not held, only the writes at its port. It also passes when only bank 0 is counted
+(``bank != 0`` in place of ``bank == 2``, exit 0 in 2 min 36 s), so the proof rests on the lockstep of the banks
+and the one-cycle wait, not on the four counts. A change that lets one bank's zero write wait longer, such as a
+second reason to defer it, would need the proof run again.
 
 Mutant 107: a catch without a race
 ----------------------------------
@@ -206,3 +275,7 @@ over all modules (96.7%) and 19 of 20 in control logic (95%). Mutant 4 was caugh
 from its ``.log.cmd``, failed 18 checks, 8 of them in ``reset_hold``. The survivors are 11, proved equivalent above at
 its module's ports, and 109. The design and bench checks passed before it, with 7.5 s of simulation over the
 twelve runs. Coverage was not run again.
+
+109 is now proved safe by ``tests/mutants/prove_split_zero.sh`` (above), not caught, so the catch count stays
+at 29 of 30. The sign-off's own mutant check was not run again after the proof was added, and it still counts 109
+as a survivor.
