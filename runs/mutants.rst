@@ -238,6 +238,11 @@ check, and the SRAM contents are not held, only the writes at its port. It also 
 and the one-cycle wait, not on the four counts. A change that lets one bank's zero write wait longer, such as a
 second reason to defer it, would need the proof run again.
 
+The proof also brought out a weakness of the maintenance block, listed here and not changed. Its ``read_wait_q``
+flag, one bit a bank, is cleared by the done of an earlier read even when a new read of that bank is already in
+flight. This is harmless today because the analysis and the export read one row a bank at a time, which the
+check assumes (no read is issued while one is held). A unit that pipelined its reads would break it.
+
 Mutant 107: a catch without a race
 ----------------------------------
 
