@@ -10,8 +10,8 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-The layout figures in this guide come from the layout at commit f91b80b and
-its hand-off views. The figures of the release sign-off will replace them.
+The layout figures in this guide come from the release layout, built and
+signed off in run signoff-7 (commit 14f2c5d), and from its hand-off views.
 The outline and the pin regions are fixed by the floorplan script, while the
 place of each pin within its region comes from the layout.
 
@@ -72,7 +72,7 @@ Floorplan
 The twelve moment macros stand in one row along the north edge, labelled by
 bank and slice (0A to 3C), and the eight pointer macros in two rows west of
 the centre (P0 to P7). The colours show where each unit was placed in the
-layout at commit f91b80b. Registers and macros are coloured by name, and
+release layout. Registers and macros are coloured by name, and
 other cells by the unit of the registers they connect to. ``make
 floorplan-image`` draws the picture from the final DEF.
 
@@ -106,7 +106,7 @@ The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
 (``scripts/clock_report.tcl``) on the extracted views of the layout at
-commit f91b80b, with no derates.
+the release layout (run signoff-7), with no derates.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ straight from a register.
 
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
-insertion delay. At the layout at commit f91b80b the views agree with flat
+insertion delay. On the release layout the views agree with flat
 timing of the routed block as follows (run record Hand-off views, section
 Models against flat timing):
 
@@ -317,7 +317,7 @@ Test
 
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Every chain inverts, because the scan flop of the kit has only
-an inverted output. The lengths are those of the layout at commit f91b80b,
+an inverted output. The lengths are those of the release layout,
 as the scan stitching recorded them.
 
 .. list-table::

@@ -18,3 +18,7 @@ signoff-5,2026-12-23,0c0f0ac,sign-off,,,,0,0,70837,44927,whole sign-off via make
 signoff-6,2026-12-23,1be6548,sign-off,53.0,0,4.5,0,0,70837,44927,whole sign-off via make signoff with --record: SIGNOFF PASS (28 passed); project checks passed but the layer RC correlation (16.4% / 54.8%); skew 45.6 ps and insertion 309.3 ps at SS; SLVT 7.90%; 73981 routed instances
 ci-clean-2,2026-12-23,64155cb,CI in a fresh clone,44.2,0,1.5,0,0,70837,44927,make ci with an empty HOME through the final stage: 11 passed 0 failed in 1196 s on 4 cores; slack from the flow's own final report
 closure-pre,2026-12-23,44b2a61,sign-off,47.5,0,9.8,0,0,70948,45216,whole sign-off (signoff run without --record) of the 1.6:1 closure layout from the floorplan generator: SIGNOFF PASS (29 passed; rebuilt not yet configured); IR 1.64%; insertion 298.0 ps and skew 42.5 ps at SS; layer RC 16.2% / 54.7%; stage margin -3.6 ps
+eco-trial-1,2026-12-23,f91b80b,post-route ECO,44.16,0,14.61,0,0,,44927,ECO stage on a route of the 1.583:1 outline with a hold target of 10 ps: 874 hold buffers added and 58 cells resized; FF hold 7.39 to 14.61 ps and SS setup 44.17 to 44.16 ps on the flow's own extraction; 0 router violations
+signoff-7,2026-12-23,14f2c5d,sign-off,47.5,0,9.8,0,0,70948,45216,make signoff with --record in a fresh clone: SIGNOFF PASS (29 passed including rebuilt); project checks passed but the layer RC correlation (16.2% / 54.7%); ECO stage changed nothing (hold 10.06 ps at FF on the flow's extraction); IR 1.64%; insertion 298.0 ps and skew 42.5 ps at SS; SLVT 7.26%; stage margin -3.58 ps; 73932 routed instances
+ci-clean-3,2026-12-23,14f2c5d,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,make ci with an empty HOME through the final stage: 12 passed 0 failed in 2530 s on 4 cores with signoff-7 running beside it; slack from the flow's own final report
+eco-trial-2,2026-12-23,14f2c5d,post-route ECO,37.28,0,23.48,0,0,,45216,ECO stage on the signoff-7 route with the hold target raised to 20 ps in a scratch copy: 4380 cells added and 118 resized; FF hold 10.06 to 23.48 ps and SS setup 37.32 to 37.28 ps; 0 router violations; not signed off

@@ -4,17 +4,17 @@ worsted_omb,bench_lanes,5
 worsted_omb,bench_points_per_kcycle,656.6
 worsted_omb,bench_window_end_ns,67218.5
 worsted_omb,bench_window_start_ns,55516.9
-worsted_omb,cell_area_um2,9530.54
-worsted_omb,core_area_um2,44926.8
-worsted_omb,die_area_um2,46827.4
+worsted_omb,cell_area_um2,9515.97
+worsted_omb,core_area_um2,45216.1
+worsted_omb,die_area_um2,46884.1
 worsted_omb,excepted_endpoints,940
 worsted_omb,exceptions,11
-worsted_omb,hold_slack_ns,0.004542
+worsted_omb,hold_slack_ns,0.009813
 worsted_omb,max_delays_ns,0.9375
 worsted_omb,period_ns,0.9375
 worsted_omb,points_per_kcycle_per_lane,131.32
-worsted_omb,power_mw,134.68
-worsted_omb,setup_slack_ns,0.05296
+worsted_omb,power_mw,134.84
+worsted_omb,setup_slack_ns,0.047475
 worsted_omb,synth_cells,59583
 worsted_omb,timed_endpoints,70553
-worsted_omb,wire_length_um,628577
+worsted_omb,wire_length_um,629706

@@ -12,8 +12,13 @@ them into ``views/``, where the ``rebuilt`` check of sign-off compares them
 with the built ones. That check passed on the first copy (``signoff run
 --only rebuilt``, 4 of 4 items), and again after the views were built a
 second time. Writing the LEF and the SS model twice gave files identical byte
-for byte. These committed views come from the layout at commit f91b80b, and
-the release sign-off layout will replace them.
+for byte. These committed views come from the layout at commit f91b80b.
+
+In run signoff-7, ``make signoff`` built the layout and the views again from a
+fresh clone at commit 14f2c5d, and the ``rebuilt`` check passed (4 of 4
+items), so the committed views are those of the release layout. ``make
+model-check`` on that layout gave a table in which every figure quoted below
+appears unchanged.
 
 Two faults in the view script were found and fixed on the way.
 
@@ -320,7 +325,8 @@ east of the pointer cluster, and the pending vector west of the cluster
 Not run or not checked
 ----------------------
 
-* The committed views are the first copy, from the layout at commit f91b80b.
+* The committed views are the first copy, from the layout at commit f91b80b,
+  and equal the views of the release layout (run signoff-7).
 * The TT model was not compared with flat timing, and shift mode was not
   compared at all.
 * ``scripts/clock_report.tcl`` still reads the libraries by a glob, which
