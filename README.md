@@ -5,8 +5,8 @@ stream, quantizes them to 12-bit tile coordinates, walks them down an octree of 
 pointer SRAMs, and adds each point to the count and first and second moments of its leaf in twelve moment SRAMs.
 A shared eigen unit analyzes leaves whose count reaches a threshold and splits the non-planar ones. Finished tiles
 leave on a 128-bit stream to the SoC DMA, and software configures the block over AHB-Lite. The block runs on
-clk_core at 1.0667 GHz (937.5 ps) and is hardened flat on ASAP7 with five descent lanes, 20 SRAM macros and
-about 74,000 placed instances.
+clk_core at 1.0667 GHz (937.5 ps) and is hardened flat on ASAP7 as a 273.888 x 171.180 um block with five
+descent lanes, 20 SRAM macros and about 71,000 placed instances.
 
 ![Routed layout](doc/layout.png)
 
@@ -16,38 +16,56 @@ and the integration notes [doc/integration.rst](doc/integration.rst). Run record
 
 ## Status
 
-The RTL was frozen at commit 48e4dc6 (runs/rtl_freeze.rst). Two changes came after the freeze, for the design
-review findings DR-15 to DR-18 (runs/review_cases.rst): commits c0eb219 and 0c0f0ac. The whole sign-off of the
-layout built by `make signoff --record` at commit 1be6548 with the flow of 7cfc9e6 (run signoff-6) ended
-SIGNOFF PASS, with 28 checks passed. Every project check passed except the layer RC correlation. That figure
-missed its target in three attempts and stands open in `signoff/pending`, so the block is **not signed off** to
-the statement of work, which requires both correlation figures.
+Release 1.0 is the commit tagged `release-1.0`, recorded in [runs/release_1.0.rst](runs/release_1.0.rst). Its
+figures come from run signoff-7: `make signoff --record` in a fresh clone at commit 14f2c5d rebuilt every stage
+from synthesis to GDS and the hand-off views, and the whole sign-off ended **SIGNOFF PASS** with 29 checks
+passed, the committed views under its rebuilt check among them. `signoff run --release` on the same build also
+ended SIGNOFF PASS (run release-bars-1), and `make ci` passed in another fresh clone at the same commit (run
+ci-clean-3). The commits after 14f2c5d change no input of the layout: they add a mutant proof to CI, a tool
+note and the records. Every project check passed except the layer RC correlation, which missed its target in
+three attempts and stands open in `signoff/pending`. The block is therefore **not signed off** to the statement
+of work, which requires both correlation figures.
 
-| Target | Limit | Measured | Source |
+The RTL was frozen at commit 48e4dc6 (runs/rtl_freeze.rst), and changed after that only for the design review
+findings DR-15 to DR-18 (runs/review_cases.rst). The closure record ([runs/closure.rst](runs/closure.rst))
+covers the 1.6:1 die from the floorplan generator, the post-route ECO stage and the last mutant survivors.
+
+| Target | Limit | Measured (run signoff-7) | Source |
 |---|---|---|---|
-| clk_core setup, func and capture at SS, 5% OCV, 28 ps uncertainty | >= 0 | +53.0 ps | sign-off, signoff-6 |
-| Hold at FF (worst mode) | >= 0 | +4.5 ps (shift) | sign-off, signoff-6 |
-| Scan shift at 100 MHz, setup at SS | >= 0 | +643.4 ps | sign-off, signoff-6 |
-| hclk 400 MHz, port budgets, crossings | met | passed (sdc, constrained, clocks, crossings) | sign-off, signoff-6 |
-| Clock insertion delay, clk_core at SS | <= 380 ps | 309.3 ps | scripts/clock_report.tcl, signoff-6 |
-| Clock skew, clk_core at SS | <= 60 ps | 45.6 ps (sign-off's own figure 27 ps) | scripts/clock_report.tcl, signoff-6 |
-| SLVT share of cells | <= 28% | 7.90% | scripts/vt_mix.py, signoff-6 |
-| Static IR drop per rail | <= 2% | 1.45% | sign-off, signoff-6 |
-| Outline 1.6:1, 62% at the floorplan | 1.6:1, 62% | 267.948 x 167.670 um core, 1.598:1, 61.9% | scripts/check_floorplan.py, signoff-6 |
-| Routing layers | M1 to M7 signals | M2 to M7 used, M8 and M9 supply only | sign-off routing, signoff-6 |
-| DRC, LVS, router violations | 0 | 0, 0, 0 | sign-off, signoff-6 |
-| Throughput per lane at eight levels | >= 125 points / 1,000 cycles | 131.3 (656.6 at five lanes) | testbench test=workload |
-| Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | sign-off, signoff-6 |
-| Coverage, lines and branches | >= 90% | 99.2%, 98.3% | sign-off, signoff-6 |
-| Stage margin, routed extracted WNS against global route | within 25 ps | -3.6 ps | scripts/stage_margin.py, signoff-6 |
-| Layer RC, global-route wire delay against OpenRCX, nets over 20 um | 5% median, 15% p95 | **16.4%, 54.8% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
-| Placed instances | about 80,000 | 70,837 after detailed placement (cells and taps), 73,981 routed | signoff-6 |
+| clk_core setup, func and capture at SS, 5% OCV, 28 ps uncertainty | >= 0 | +47.5 ps | sign-off |
+| Hold at FF, every mode | >= 0 | +9.8 ps | sign-off |
+| Hold at FF on the flow's extraction, after the ECO stage | >= +10 ps slack (beyond the 8 ps uncertainty) | +10.06 ps | flow/eco.tcl |
+| Scan shift at 100 MHz, setup at SS | >= 0 | +646.5 ps | sign-off |
+| hclk 400 MHz, port budgets, crossings | met | passed (sdc, constrained, clocks, crossings) | sign-off |
+| Clock insertion delay, clk_core at SS | <= 380 ps | 298.0 ps | scripts/clock_report.tcl |
+| Clock skew, clk_core at SS | <= 60 ps | 42.5 ps (sign-off's own figure 25.1 ps) | scripts/clock_report.tcl |
+| SLVT share of cells | <= 28% | 7.26% | scripts/vt_mix.py |
+| Static IR drop per rail | <= 2% | 1.64% (VSS), 1.12% (VDD) | sign-off |
+| Power at TT, workload activity | estimate | 134.8 mW, 114.2 mW of it in the SRAM models | sign-off |
+| Die, 1.6:1 east-west, locked goal | <= 46,900 um2 | 273.888 x 171.180 um, 46,884 um2, 1.600:1 | sign-off goals, scripts/check_floorplan.py |
+| Utilization at the floorplan, cells, taps and macros over the core | 62% | 61.9% of 270.108 x 167.400 um | scripts/check_floorplan.py |
+| Routing layers | M1 to M7 signals | M2 to M7 used, M8 and M9 supply only | sign-off routing |
+| DRC, LVS, router violations | 0 | 0, 0, 0 | sign-off |
+| Throughput per lane at eight levels | >= 125 points / 1,000 cycles | 131.3 (656.6 at five lanes) | sign-off bench |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | sign-off |
+| Coverage, lines and branches | >= 90% | 99.2%, 98.3% | sign-off |
+| Stage margin, routed extracted WNS against global route | within 25 ps | -3.58 ps | scripts/stage_margin.py |
+| Layer RC, global-route wire delay against OpenRCX, nets over 20 um | 5% median, 15% p95 | **16.2%, 54.7% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
+| Placed instances | about 80,000 planned, corrected to about 71,000 | 70,948 after detailed placement, 73,932 routed | flow |
 
 The run names refer to rows of [runs/runs.csv](runs/runs.csv). Timing and power figures rest on the typical-only
-SRAM views and are estimates for paths through the macros. The placed count stays below the plan's 80,000 because
-the units synthesized smaller than estimated, even with LANES at the top of its range (runs/first_synthesis.rst).
-Nothing was added to close the gap. Hold margin is thin (+4.5 ps), and the flow has no repair stage after
-detailed routing.
+SRAM views and are estimates for paths through the macros. The planned size was corrected after the first
+synthesis to about 71,000 placed instances at LANES = 5, the top of its range (runs/first_synthesis.rst), and the
+layout has 70,948. Nothing was added to reach the first plan's 80,000.
+
+Open items:
+
+- Layer RC correlation: 16.2% at the median and 54.7% at the 95th percentile, against 5% and 15%. Coupling makes
+  the extracted capacitance of one layer vary from 0.13 to 0.23 fF/um, which a per-layer table cannot follow.
+- Mutant 109 is not caught by a test. It is reachable and not equivalent, and `tests/mutants/prove_split_zero.sh`
+  proves it safe under stated limits; sign-off still counts it as a survivor. Mutant 11 is proved equivalent at its
+  module by `tests/mutants/prove_mac.sh`, while sign-off's own proof of it stays undecided.
+- The SRAM views are typical only, so every figure through a macro is an estimate.
 
 ## Building and testing
 
@@ -56,16 +74,19 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the eigen unit test, the four-state reset simulation, the configuration crossing bench,
-sign-off's lock, design, bench,
-coverage and mutant checks, the testbench, the flow from RTL through detailed routing and fill, the floorplan check, the early
-sign-off, the equivalence check of the final netlist against the RTL, and the flow gate. It took 20 minutes
-on 4 cores in a fresh clone and ends with a line `N passed, M failed`.
+the two mutant proofs, sign-off's lock, design, bench, coverage and mutant checks, the testbench, the flow from RTL
+through detailed routing, the ECO stage and fill, the floorplan check, the early sign-off, the equivalence check of
+the final netlist against the RTL, and the flow gate. It ends with a line `N passed, M failed`. In a fresh clone on
+4 cores it took 42 minutes with a whole sign-off running beside it (run ci-clean-3), and 20 minutes alone before
+the second mutant proof was added (run ci-clean-2).
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `views` (GDS, LEF, Liberty per
-corner, netlist, SPEF, SDC per mode in build/views/), `views-commit` (copies the LEF and Liberty views into views/),
-`model-check` (the Liberty views against flat timing of the routed layout), `image`, `floorplan-image`,
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (post-route repair, which changes
+nothing when its targets are met), `final`, `views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode in
+build/views/), `views-commit` (copies the LEF and Liberty views into views/), `model-check` (the Liberty views
+against flat timing of the routed layout), `floorplan-power` (writes the IR feed points of the generated
+floorplan into the sign-off configuration), `triage` (worst paths grouped by unit), `image`, `floorplan-image`,
 `correlation`, and `make signoff`, which rebuilds every stage to GDS, runs the whole sign-off and then the project's
-own checks.
+own checks. `make signoff` ends in an error while the layer RC correlation stays open.
 
 Make `build/` a link to a folder of your own outside the checkout if you want results kept between clones.
 
@@ -87,9 +108,9 @@ Make `build/` a link to a folder of your own outside the checkout if you want re
 | sim/ | simulation models of the SRAM macros and the clock-gate cell |
 | tb/ | self-checking testbench |
 | model/ | Python reference model, eigen algorithm and directed-case generator |
-| tests/ | directed cases, eigen unit test, four-state reset run, mutant proof, bench script |
+| tests/ | directed cases, eigen unit test, four-state reset run, mutant proofs, bench script |
 | constraints/ | SDC by mode (func, capture, shift) and for the layout steps |
-| flow/ | technology set-up, floorplan, power grid, scan, clock tree and routing scripts |
+| flow/ | technology set-up, floorplan generator, power grid, scan, clock tree, routing, ECO and view scripts |
 | signoff/ | sign-off configuration, locked limits, open items |
 | scripts/ | project checks: floorplan, Vt mix, clock report, scan flush, correlation, CI gate, timing triage, timing models |
 | tools/ | tool calls, synthesis script, equivalence job |
