@@ -359,7 +359,9 @@ stay within 2% of the supply on each rail inside the block (14.0 mV at TT).
 The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
 TT with the workload's activity and adds 3.5 mW for each moment macro and
-1.5 mW for each pointer macro. If your bumps stand elsewhere, the block's
+1.5 mW for each pointer macro. On the release layout (run signoff-7) the
+block drew 134.8 mW at TT, and the worst drop was 1.64% on VSS (11.5 mV, at a
+pointer macro) and 1.12% on VDD. If your bumps stand elsewhere, the block's
 drop must be analyzed again.
 
 SRAM views

@@ -17,8 +17,9 @@ the core, with a margin of seven rows on every side, and snapped to the site wid
 east-west. The generator also places the moment macro row and its channels, the pointer cluster, the pin regions
 by interface and the 135 bump feed points of each rail, which it writes to ``signoff/worsted_omb.power.toml``.
 That file is committed and names its generator on its first line. The build fails when the committed copy
-differs from a fresh one, and ``make floorplan-power`` writes it again. ``scripts/check_floorplan.py`` compares the placed layout with the
-generator. It was seen to fail on the old outline (aspect 1.583:1) before it passed on the new one.
+differs from a fresh one, and ``make floorplan-power`` writes it again. ``scripts/check_floorplan.py`` compares
+the placed layout with the generator. It was seen to fail on the old outline (aspect 1.583:1) before it passed
+on the new one.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Worsted-OMB is the commit tagged ``release-1.0``. It holds the layout inputs of commit 14f2c5d
+Release 1.0 of Worsted-OMB is commit 78e36e2, tagged ``release-1.0``. It holds the layout inputs of commit 14f2c5d
 unchanged: the RTL, the constraints, the flow and layout scripts, the floorplan generator, the sign-off
 configuration and the committed views. The commits after 14f2c5d add the safety proof of mutant 109 to CI, a
 tool note, and the records. The integration notes (Worsted-OMB integration) and the hand-off views in views/
@@ -130,6 +130,22 @@ Continuous integration
 ``12 passed, 0 failed`` in 2,530 s on 4 cores, while the sign-off above ran beside it. The flow's own final
 report gave +37.32 ps setup and +10.06 ps hold, with no router violation.
 
+Runs at the tagged commit
+-------------------------
+
+Both runs were repeated in fresh clones at the tagged commit 78e36e2, side by side on 4 and 6 cores.
+
+* ``make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` (run signoff-8) ended ``SIGNOFF PASS
+  worsted_omb: 29 passed``, with the project's checks as above: every one passed but the layer RC correlation
+  (16.2% and 54.7%). It wrote the same figures to ``runs/signoff.csv``, which therefore did not change. The final
+  DEF, the synthesized netlist, the LEF and the SS Liberty view were identical byte for byte to those of run
+  signoff-7. The GDS differed only in the time stamps of its library and structure headers.
+* ``HOME=$(mktemp -d) .ci/run`` (run ci-clean-4) ended ``12 passed, 0 failed`` in 2,844 s, of which 176 s went
+  to the two mutant proofs. The flow's final report gave +37.32 ps setup and +10.06 ps hold.
+* ``signoff run signoff/worsted_omb.toml --release`` on the signoff-8 build (run release-bars-2) ended
+  ``SIGNOFF PASS worsted_omb: 30 passed``, with its record check comparing 21 figures with the row of run
+  signoff-7 (``record 21 of 21 items passed``).
+
 Open items
 ----------
 
@@ -141,6 +157,8 @@ Open items
 * Mutant 11 is proved equivalent at its module's ports by ``tests/mutants/prove_mac.sh``. Sign-off's own proof of
   it stays undecided, so sign-off counts it as a survivor too.
 * The SRAM views are typical only.
+* The sign-off's equivalence check passed with a note that it is not a full proof: 419 of 34,372 compare points,
+  the add_term registers of the moment slices, rest on 20,000 random cycles. It compares only with scan_en at 0.
 * test_mode reaches no logic in the block, and the core reset synchronizer has no test bypass, so the core reset
   is controlled through the chains in capture. No ATPG run or fault simulation was made; the chains were only
   flushed.

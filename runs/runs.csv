@@ -23,3 +23,6 @@ signoff-7,2026-12-23,14f2c5d,sign-off,47.5,0,9.8,0,0,70948,45216,make signoff wi
 ci-clean-3,2026-12-23,14f2c5d,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,make ci with an empty HOME through the final stage: 12 passed 0 failed in 2530 s on 4 cores with signoff-7 running beside it; slack from the flow's own final report
 eco-trial-2,2026-12-23,14f2c5d,post-route ECO,37.28,0,23.48,0,0,,45216,ECO stage on the signoff-7 route with the hold target raised to 20 ps in a scratch copy: 4380 cells added and 118 resized; FF hold 10.06 to 23.48 ps and SS setup 37.32 to 37.28 ps; 0 router violations; not signed off
 release-bars-1,2026-12-23,14f2c5d,sign-off with the release bars,47.5,0,9.8,0,0,70948,45216,signoff run --release on the signoff-7 build: SIGNOFF PASS (30 passed; record compared 21 figures with the signoff-6 row within tolerance); the project checks are not part of it and the layer RC item stays open
+signoff-8,2026-12-23,78e36e2,sign-off,47.5,0,9.8,0,0,70948,45216,make signoff with --record in a fresh clone at the release-1.0 tag: SIGNOFF PASS (29 passed); the same figures as signoff-7 and runs/signoff.csv unchanged; final DEF and views identical to signoff-7's byte for byte; project checks passed but the layer RC correlation (16.2% / 54.7%)
+ci-clean-4,2026-12-23,78e36e2,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,make ci with an empty HOME at the release-1.0 tag: 12 passed 0 failed in 2844 s on 4 cores with signoff-8 running beside it; proof step 176 s with both mutant proofs
+release-bars-2,2026-12-23,78e36e2,sign-off with the release bars,47.5,0,9.8,0,0,70948,45216,signoff run --release on the signoff-8 build at the release-1.0 tag: SIGNOFF PASS (30 passed; record compared 21 figures with the signoff-7 row); the project checks are not part of it and the layer RC item stays open

@@ -16,15 +16,18 @@ and the integration notes [doc/integration.rst](doc/integration.rst). Run record
 
 ## Status
 
-Release 1.0 is the commit tagged `release-1.0`, recorded in [runs/release_1.0.rst](runs/release_1.0.rst). Its
+Release 1.0 is commit 78e36e2, tagged `release-1.0` and recorded in [runs/release_1.0.rst](runs/release_1.0.rst). Its
 figures come from run signoff-7: `make signoff --record` in a fresh clone at commit 14f2c5d rebuilt every stage
 from synthesis to GDS and the hand-off views, and the whole sign-off ended **SIGNOFF PASS** with 29 checks
 passed, the committed views under its rebuilt check among them. `signoff run --release` on the same build also
 ended SIGNOFF PASS (run release-bars-1), and `make ci` passed in another fresh clone at the same commit (run
 ci-clean-3). The commits after 14f2c5d change no input of the layout: they add a mutant proof to CI, a tool
-note and the records. Every project check passed except the layer RC correlation, which missed its target in
-three attempts and stands open in `signoff/pending`. The block is therefore **not signed off** to the statement
-of work, which requires both correlation figures.
+note and the records. At the tagged commit 78e36e2, `make signoff --record` and `make ci` passed again in fresh
+clones (runs signoff-8 and ci-clean-4) with the same figures, `--release` ended SIGNOFF PASS there too (run
+release-bars-2), and the final DEF and the views were identical byte for byte. Every project check passed
+except the layer RC correlation, which missed its target in three attempts and stands open in
+`signoff/pending`. The block is therefore **not signed off** to the statement of work, which
+requires both correlation figures.
 
 The RTL was frozen at commit 48e4dc6 (runs/rtl_freeze.rst), and changed after that only for the design review
 findings DR-15 to DR-18 (runs/review_cases.rst). The closure record ([runs/closure.rst](runs/closure.rst))
@@ -77,8 +80,8 @@ It runs the model tests, the eigen unit test, the four-state reset simulation, t
 the two mutant proofs, sign-off's lock, design, bench, coverage and mutant checks, the testbench, the flow from RTL
 through detailed routing, the ECO stage and fill, the floorplan check, the early sign-off, the equivalence check of
 the final netlist against the RTL, and the flow gate. It ends with a line `N passed, M failed`. In a fresh clone on
-4 cores it took 42 minutes with a whole sign-off running beside it (run ci-clean-3), and 20 minutes alone before
-the second mutant proof was added (run ci-clean-2).
+4 cores it took 47 minutes at the release tag with a whole sign-off running beside it (run ci-clean-4), and 20
+minutes alone before the ECO stage and the mutant proofs were added (run ci-clean-2).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (post-route repair, which changes
 nothing when its targets are met), `final`, `views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode in
