@@ -8,6 +8,7 @@ netlist=${1:?usage: tools/eqcheck.sh NETLIST [WORK_DIR]}
 work=${2:-build/ci/eqcheck}
 platform=build/platform/asap7
 stages=${EQCHECK_STAGES:-build/worsted_omb/stages}
+design=${EQCHECK_DESIGN:-design.json}
 threads=${EQCHECK_THREADS:-${NUM_CORES:-4}}
 wall=${EQCHECK_WALL:-600}
 
@@ -35,8 +36,8 @@ done
 libs+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_128x64.lib")
 
 # write the reference without the scan outputs, which the RTL ties low
-echo "eqcheck: writing the reference from the RTL"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+echo "eqcheck: writing the reference from the RTL of $design"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
