@@ -338,8 +338,14 @@ Trailer beat
      - Field
    * - [127:124]
      - 4'hf
-   * - [123:112]
+   * - [123:120]
      - 0
+   * - [119:112]
+     - splits refused because no block was free, saturating at 255. An
+       analysis counts when it asks for its split as it writes its result
+       and the free list is empty. An analysis that was running when the
+       last beat was taken has its split skipped and does not count. Added
+       in release 1.1, and 0 in release 1.0.
    * - [111:96]
      - node records in the packet
    * - [95:64]
@@ -353,7 +359,7 @@ Trailer beat
    * - [7:0]
      - refusals, saturating. Every analysis that does not split counts,
        whether the split rule said no, no block was free or the tile ended
-       during the analysis.
+       during the analysis. The refusals of [119:112] count here too.
 
 Memory formats
 ==============
@@ -603,6 +609,15 @@ timing.
        eigenvalues and keeps its node a leaf.
      - Every node whose count reached T is exported either analyzed or
        pending, never both. No analysis of a tile acts on the next one.
+   * - The last beat during an analysis that meets the split rule, with no
+       block free
+     - The split is skipped as for any analysis in progress at the last
+       beat. The analysis counts in the refusals [7:0] but not among the
+       refusals for want of a block [119:112] (release 1.1).
+     - With a block still free at the end of the tile, [119:112] is 0. With
+       all 127 taken, it equals the analyzed leaves shallower than depth 8
+       whose eigenvalues meet the split rule, less the one whose analysis
+       the tile end caught, if any, saturating at 255.
    * - A commit against a tile start
      - The tile runs on the set that the core holds when its first beat is
        taken. Whether a set that arrives in the same cycle applies is free.

@@ -369,6 +369,15 @@ eigenvalues. A refusal is counted for every analysis that does not split,
 whether the split rule said no, no block was free or the tile ended during
 the analysis and its split was skipped.
 
+From release 1.1 the refusals for want of a block are also counted on their
+own, in trailer bits [119:112]. An analysis is counted there when it asks for
+a split as it writes its result and the free list is empty at that moment.
+Once the last beat of the tile has been taken, an analysis still in progress
+no longer asks for its split, so it is not counted there, even when its
+eigenvalues meet the split rule and no block is free. The count saturates at
+255 and is cleared with the other tile counters, at tile start and by a core
+reset. Release 1.0 has no such count, and its bits [119:112] read 0.
+
 Blocks are taken lowest first and freed only together when the tree is
 reset, so the free list is held as a count. With f blocks free, blocks 0 to
 127 - f are allocated and the lowest free block is 128 - f. At the ports this
@@ -496,7 +505,8 @@ Tile control runs four states.
      - Entered when the last beat of the tile has been taken. No analysis is
        started. Waits until ingest, lanes, router and banks are idle and an
        analysis in progress has finished. That analysis writes its
-       eigenvalues, its split is skipped and a refusal is counted.
+       eigenvalues, its split is skipped and a refusal is counted, but not
+       as a refusal for want of a block.
    * - EXPORT
      - For every allocated block in ascending order and its nodes in order,
        reads the entry and the three rows, and sends a record of four beats
@@ -848,7 +858,12 @@ in progress at the end of a tile finishes, writes its eigenvalues and keeps
 the node a leaf (DR-5).
 
 Full free list. A leaf that the eigen unit would split while no block is free
-stays an analyzed leaf, and a refusal is counted.
+stays an analyzed leaf, and a refusal is counted, also among the refusals for
+want of a block from release 1.1. That count can reach its saturation at 255
+in one tile. Once the 127 free blocks are taken the tree has 1,024 nodes, 127
+of them internal, and each of the other 897 is a leaf that can cross the
+threshold once in the tile. Every such leaf shallower than depth 8 whose
+points meet the split rule adds one.
 
 Empty tile. A tile with no points exports the trailer alone.
 
