@@ -287,12 +287,13 @@ floorplan-image: $(BUILD)/final.def flow/floorplan_image.py
 	tail -1 $(BUILD)/floorplan_image.log
 
 # layer RC and stage margin correlation: estimate on the global route, OpenRCX on the final route
-CORRELATION := $(BUILD)/correlation
+CORRELATION ?= $(BUILD)/correlation
+CORRELATION_ROUTED ?= $(BUILD)/final.def
 CORRELATION_ENV = P=$(abspath $(PLATFORM)); \
   export LIB_FILES="$$(ls $$P/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* | grep -v SRAM) $$P/lib/NLDM/fakeram_256x128.lib $$P/lib/NLDM/fakeram7_128x64.lib"; \
   export CORRELATION_DIR=$(abspath $(CORRELATION)) LAYER_PARASITICS_FILE=$(abspath flow/platform/layer_rc.tcl); \
   export GRT_DB=$(abspath $(BUILD)/grt.odb) GRT_SDC=$(abspath $(BUILD)/grt.sdc); \
-  export ROUTED_DEF=$(abspath $(BUILD)/final.def) ROUTED_SDC=$(abspath $(BUILD)/routed.sdc); \
+  export ROUTED_DEF=$(abspath $(CORRELATION_ROUTED)) ROUTED_SDC=$(abspath $(BUILD)/routed.sdc); \
   export RCX_RULES=$$P/rcx_patterns.rules SET_RC_TCL=$$P/setRC.tcl TECH_LEF=$$P/lef/asap7_tech_1x_201209.lef; \
   export SC_LEF="$$P/lef/asap7sc7p5t_28_L_1x_220121a.lef $$P/lef/asap7sc7p5t_28_R_1x_220121a.lef $$P/lef/asap7sc7p5t_28_SL_1x_220121a.lef"; \
   export ADDITIONAL_LEFS="$$P/lef/fakeram_256x128.lef $$P/lef/fakeram7_128x64.lef"
@@ -316,42 +317,54 @@ triage:
 	  (rm -f $(BUILD)/triage.txt; exit 1)
 	@echo "triage: tables in $(BUILD)/triage.txt"
 
-# sign-off of the final layout, then the project's own checks; every check runs, and any failure fails the target
+# sign-off of a final layout, then the project's own checks on it; every check runs, and any failure fails the
+# target. Words: name, configuration, build folder, views folder, scan chain list, source folder, sign-off output.
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?= build/signoff/worsted_omb
 SIGNOFF_FLAGS ?=
 CHECKS := $(BUILD)/checks
-signoff: final views
-	@mkdir -p $(CHECKS)
+define signoff_layout
+	@mkdir -p $(3)/checks
 	@status=0; \
-	echo "signoff: sign-off run, reports in $(SIGNOFF_OUT)"; \
-	signoff run signoff/worsted_omb.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff.log 2>&1 || status=1; \
-	tail -1 $(CHECKS)/signoff.log; \
-	echo "signoff: floorplan and layout settings"; \
-	python3 scripts/check_floorplan.py --def $(BUILD)/final.def > $(CHECKS)/floorplan.log 2>&1 || status=1; \
-	tail -1 $(CHECKS)/floorplan.log; \
-	echo "signoff: threshold-voltage mix"; \
-	python3 scripts/vt_mix.py $(BUILD)/final.def > $(CHECKS)/vt_mix.log 2>&1 || status=1; \
-	tail -1 $(CHECKS)/vt_mix.log; \
-	echo "signoff: clock insertion and skew"; \
-	CLOCK_REPORT_DESIGN=$(abspath $(BUILD)/final.odb) CLOCK_REPORT_DIR=$(abspath $(CHECKS)/clock_report) \
-	  CLOCK_REPORT_SPEF_SS=$(abspath $(VIEWS)/worsted_omb_max.spef) CLOCK_REPORT_SPEF_TT=$(abspath $(VIEWS)/worsted_omb_max.spef) \
-	  CLOCK_REPORT_SPEF_FF=$(abspath $(VIEWS)/worsted_omb_min.spef) \
-	  $(PNR) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
-	tail -1 $(CHECKS)/clock_report.log; \
-	echo "signoff: scan chain flush"; \
-	python3 scripts/scan_flush.py --netlist $(VIEWS)/worsted_omb.v --chains $(BUILD)/scan_chains.txt \
-	  --out $(CHECKS)/scan_flush > $(CHECKS)/scan_flush.log 2>&1 || status=1; \
-	tail -1 $(CHECKS)/scan_flush.log; \
-	echo "signoff: layer RC and stage margin correlation"; \
-	$(MAKE) --no-print-directory correlation > $(CHECKS)/correlation.log 2>&1 || status=1; \
-	tail -2 $(CHECKS)/correlation.log; \
-	echo "signoff: four-state reset simulation"; \
-	tests/xprop/run.sh > $(CHECKS)/xprop.log 2>&1 || status=1; \
-	tail -1 $(CHECKS)/xprop.log; \
-	exit $$status
+	echo "signoff: $(1): sign-off run, reports in $(7)"; \
+	signoff run $(2) -j $(SIGNOFF_CORES) --out $(7) $(SIGNOFF_FLAGS) > $(3)/checks/signoff.log 2>&1 || status=1; \
+	tail -1 $(3)/checks/signoff.log; \
+	echo "signoff: $(1): floorplan and layout settings"; \
+	python3 scripts/check_floorplan.py --def $(3)/final.def > $(3)/checks/floorplan.log 2>&1 || status=1; \
+	tail -1 $(3)/checks/floorplan.log; \
+	echo "signoff: $(1): threshold-voltage mix"; \
+	python3 scripts/vt_mix.py $(3)/final.def > $(3)/checks/vt_mix.log 2>&1 || status=1; \
+	tail -1 $(3)/checks/vt_mix.log; \
+	echo "signoff: $(1): clock insertion and skew"; \
+	CLOCK_REPORT_DESIGN=$(abspath $(3)/final.odb) CLOCK_REPORT_DIR=$(abspath $(3)/checks/clock_report) \
+	  CLOCK_REPORT_SPEF_SS=$(abspath $(4)/worsted_omb_max.spef) CLOCK_REPORT_SPEF_TT=$(abspath $(4)/worsted_omb_max.spef) \
+	  CLOCK_REPORT_SPEF_FF=$(abspath $(4)/worsted_omb_min.spef) \
+	  $(PNR) scripts/clock_report.tcl > $(3)/checks/clock_report.log 2>&1 || status=1; \
+	tail -1 $(3)/checks/clock_report.log; \
+	echo "signoff: $(1): scan chain flush"; \
+	python3 scripts/scan_flush.py --netlist $(4)/worsted_omb.v --chains $(5) \
+	  --out $(3)/checks/scan_flush > $(3)/checks/scan_flush.log 2>&1 || status=1; \
+	tail -1 $(3)/checks/scan_flush.log; \
+	echo "signoff: $(1): layer RC and stage margin correlation"; \
+	$(MAKE) --no-print-directory correlation CORRELATION=$(3)/correlation CORRELATION_ROUTED=$(3)/final.def \
+	  > $(3)/checks/correlation.log 2>&1 || status=1; \
+	tail -2 $(3)/checks/correlation.log; \
+	echo "signoff: $(1): four-state reset simulation"; \
+	bash $(6)/tests/xprop/run.sh > $(3)/checks/xprop.log 2>&1 || status=1; \
+	tail -1 $(3)/checks/xprop.log; \
+	echo $$status > $(3)/checks/status
+endef
+
+# Release 1.0 and ECO 1 are signed off one after the other.
+signoff: final views eco1 eco1-views
+	$(call signoff_layout,release 1.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
+	$(call signoff_layout,ECO 1,signoff/worsted_omb_eco1.toml,$(ECO1),$(ECO1_VIEWS),$(ECO1)/scan_chains.txt,$(ECO1_SRC),$(ECO1_SIGNOFF_OUT))
+	@status=0; for layout in $(BUILD) $(ECO1); do \
+	  if [ "$$(cat $$layout/checks/status)" != 0 ]; then echo "signoff: a check failed on $$layout"; status=1; fi; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
 include ci.mk
+include eco/eco.mk

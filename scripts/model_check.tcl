@@ -26,6 +26,7 @@ set outputs {
   hrdata[0] hclk  hrdata[31] hclk
   scan_out[0] clk_core  scan_out[15] hclk
 }
+set outputs [concat $outputs [setting MODEL_CHECK_OUTPUTS ""]]
 set input_figures {setup hold capture_latency}
 set output_figures {max min launch_latency max_underated min_underated}
 set clock_figures {earliest mean latest tree_min tree_max}
