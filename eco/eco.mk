@@ -4,7 +4,7 @@ ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_SIGNOFF_OUT ?= build/signoff/worsted_omb_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_COPIED := rtl sim tb model tests design.json
+ECO1_COPIED := rtl sim tb model tests tools design.json
 SIGNED_ECO1_src := $(ECO1_PATCHES) eco/design.py $(shell find $(ECO1_COPIED) -type f -not -name '*.pyc' | sort)
 
 .PHONY: eco-src eco-bench
