@@ -181,3 +181,81 @@ and the last column says what that run showed.
        now stays out of the AHB reset.
      - tests/cdc/run.sh (the case passed before the fix, the sweep of both
        resets failed, and both pass now, with a mutant caught)
+
+ECO 1 review
+============
+
+The ECO 1 part of the plan (release 1.1, the count of splits refused for
+lack of a free block) was read once against the statement of work, the plan
+and the release 1.0 documents, RTL and scripts. Runs named eco1-... are rows
+of runs/runs.csv, and the record of the ECO is runs/eco_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ER-1
+     - The release's post-route stage (flow/eco.tcl) repairs the whole
+       block. Release 1.0 meets its 10 ps hold trigger by 0.06 ps, so any
+       new hop would make it pad every end, about 330 buffers a picosecond,
+       and resize start cells that it leaves free to move. It also lists its
+       changes after the patch is in, so it never places or routes the
+       patch.
+     - Serious
+     - The ECO has its own script, eco/place_route.tcl. It locks every
+       start cell for the whole session, takes the fillers out, places only
+       the patch, repairs only the patch's own ends (setup by resizing and
+       buffering patch cells, hold by a buffer in front of the end), routes
+       the nets that changed incrementally and fills again. flow/eco.tcl is
+       unchanged and still builds release 1.0.
+     - The ECO configuration's frozen check (pins, pin order, outline,
+       placement, clock tree) and its goals in run signoff-9: 0 cells moved,
+       18 removed, 131 added, 327 nets rerouted; release 1.0 rebuilt byte
+       for byte and signed off in the same run
+   * - ER-2
+     - A tile that ends while an analysis that meets the split rule is
+       running, with all 127 blocks taken, is counted by a definition that
+       follows the split rule alone, although the allocator sees
+       commit_split at 0.
+     - Minor
+     - The field counts commits with commit_split set and the free list
+       empty. The trailer table and the table of ordering and races in the
+       interface reference say so.
+     - Directed case tile_end_analysis (run eco1-bench-1: 4 refusals, 2 of
+       them for want of a block), and the bench's check of bits [119:112]
+       in every trailer, seen failing on an allocator that counts every
+       kept leaf (run eco1-bench-bad)
+   * - ER-3
+     - The scan flush reads the release's chain list, so a chain that gains
+       flops fails at its new length, and its polarity flips for an odd
+       count.
+     - Minor
+     - The ECO writes its own chain list (build/eco1/scan_chains.txt), which
+       the flush of the ECO layout and the documents use.
+     - Scan flush of the ECO netlist from the ECO's chain list in run
+       signoff-9: 16 of 16 chains pass (chains 4, 5 and 6 at 701, 695 and
+       695 flops); with the release's list chains 4, 5 and 6 fail
+   * - ER-4
+     - Bounds on cells added and nets rerouted taken from nine flops and a
+       hundred gates fail, because the router also reroutes neighbours and
+       new hops may need hold buffers.
+     - Minor
+     - The bounds come from the trial run eco1-trial and are written beside
+       the goals with its figures: 131 cells added (35 of them setup repair
+       buffers; no hold buffer was needed), 327 nets rerouted. The goals
+       allow a tenth more.
+     - The goals of the ECO configuration
+   * - ER-5
+     - Tile control sits by the hclk registers of chain 15. A clk_core flop
+       stitched there would make a shift hop with a hold miss of over
+       100 ps, hidden by the false path between the clocks.
+     - Minor
+     - The ECO stitches each new register after the nearest member of a
+       clk_core chain, 0 to 14, and never into chain 15.
+     - The chain list (the nine registers went into chains 4, 5 and 6) and
+       the scan flush of every chain

@@ -10,10 +10,19 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-The layout figures in this guide come from the release layout, built and
-signed off in run signoff-7 (commit 14f2c5d), and from its hand-off views.
-The outline and the pin regions are fixed by the floorplan script, while the
-place of each pin within its region comes from the layout.
+This guide describes release 1.1, the layout of ECO 1 (Release 1.1 record).
+Release 1.1 adds trailer bits [119:112] of the export stream, the splits
+refused for want of a free block, as a functional ECO on the release 1.0
+layout: the outline, pins, pin order, placement and clock tree of release
+1.0 are kept, 131 cells are added and 18 removed. Its hand-off views are in
+views/release_1.1/ of the repository. Release 1.0 (commit 78e36e2) stays
+buildable with ``make final views``, and its views stay in views/.
+
+The layout figures in this guide come from the release 1.0 layout, built and
+signed off in run signoff-7 (commit 14f2c5d), where release 1.1 keeps them,
+and from the ECO 1 layout of run signoff-9 where it changes them. The outline
+and the pin regions are fixed by the floorplan script, while the place of
+each pin within its region comes from the layout.
 
 Outline and pins
 ================
@@ -59,8 +68,11 @@ centres in the LEF, and the LEF holds the place of every pin.
      - x 123.276 to 246.444
 
 The abstract obstructs M1 to M9 over the whole outline, so you cannot route
-over the block, and you reach every pin from outside its edge. VDD and VSS
-are pins on the block's own grid, with 38 M9 straps each. The LEF marks
+over the block, and you reach every pin from outside its edge. In the release
+1.1 LEF, VDD and VSS are each given as the 15 M9 straps of the block's grid
+that the bumps land on, three under each column of bumps; the release 1.0
+LEF gave every rail, strap and via of the grid as pin shapes, which made it
+5.6 MB against 50 kB. Both abstracts obstruct M1 to M9 alike. The LEF marks
 clk_core and hclk as signal pins, so name them to your clock tree tool.
 
 Floorplan
@@ -184,9 +196,11 @@ straight from a register.
 
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
-insertion delay. On the release layout the views agree with flat
+insertion delay. On the release 1.0 layout the views agree with flat
 timing of the routed block as follows (run record Hand-off views, section
-Models against flat timing):
+Models against flat timing). On the release 1.1 layout the same six figures
+stand out, and the new outputs ex_data[119:112] agree with flat timing
+without derates within 0.5 ps (run eco1-model-check-1, ECO 1 record):
 
 * The setup and hold arcs of the ports compared agree within 0.1 ps and
   already hold the block's 5% OCV derate. The setup arcs of pt_valid and
@@ -301,6 +315,14 @@ threshold but was not analyzed before the tile ended. The trailer carries the
 tile's counters, which software should check for dropped points and
 saturated leaves.
 
+From release 1.1, trailer bits [119:112] count the splits refused because
+no block was free, saturating at 255; release 1.0 sends 0 there. A tile with
+a nonzero count ran out of blocks, so parts of it stay coarser than the
+split rule asks: send it again with a larger shift if you need the detail.
+The refusals in bits [7:0] still count these too. An analysis that the tile
+end catches has its split skipped and is not counted in [119:112], so the
+count can be one short of the leaves that meet the split rule.
+
 Status
 ======
 
@@ -317,8 +339,10 @@ Test
 
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Every chain inverts, because the scan flop of the kit has only
-an inverted output. The lengths are those of the release layout,
-as the scan stitching recorded them.
+an inverted output. The lengths are those of the release 1.1 layout, as
+the ECO's chain list records them: ECO 1 stitched its nine new registers
+into chains 4, 5 and 6, next to the nearest register of each chain. In
+release 1.0 every clk_core chain holds 694 flops.
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +351,21 @@ as the scan stitching recorded them.
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 14
+   * - 0 to 3 and 7 to 14
      - clk_core
      - 694
+   * - 4
+     - clk_core
+     - 701
+   * - 5 and 6
+     - clk_core
+     - 695
    * - 15
      - hclk
      - 239
 
-A pattern takes 694 shift cycles, 6.94 us at 10 ns. Hold scan_en at 0 in
+A pattern takes 701 shift cycles in release 1.1, 7.01 us at 10 ns (694 in
+release 1.0). Hold scan_en at 0 in
 functional use and in capture, and set it to 1 for shift. Capture runs at
 the functional periods. test_mode reaches no logic in the block. It is kept
 at the boundary so that the SoC's test controller can connect it, and its
@@ -361,7 +392,8 @@ grid. The analysis runs at
 TT with the workload's activity and adds 3.5 mW for each moment macro and
 1.5 mW for each pointer macro. On the release layout (run signoff-7) the
 block drew 134.8 mW at TT, and the worst drop was 1.64% on VSS (11.5 mV, at a
-pointer macro) and 1.12% on VDD. If your bumps stand elsewhere, the block's
+pointer macro) and 1.12% on VDD. On the release 1.1 layout (run signoff-9) it
+drew 134.86 mW, and the drops were 1.64% on VSS and 1.12% on VDD. If your bumps stand elsewhere, the block's
 drop must be analyzed again.
 
 SRAM views
@@ -387,8 +419,10 @@ routed layout.
 Hand-off views
 ==============
 
-Run ``make views`` from a clean checkout. It builds every view into
-build/views/ from the final layout. Each Liberty view is written in a
+Run ``make eco1-views`` from a clean checkout for the release 1.1 views. It
+builds release 1.0 to its final layout, applies ECO 1 to it and builds every
+view into build/eco1/views/ from the ECO layout. ``make views`` builds the
+release 1.0 views into build/views/ in the same way. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
 no other corner's delays and no driving cell enter its arcs.
 
@@ -425,10 +459,12 @@ no other corner's delays and no driving cell enter its arcs.
      - worsted_omb_func.sdc, worsted_omb_capture.sdc, worsted_omb_shift.sdc
      - One per mode, with the port budgets and the crossings
 
-The LEF and the three Liberty views are also kept in views/ of the
-repository, with a first line that names their generator. ``make
-views-commit`` copies them there from build/views/, and sign-off checks
-that the committed copies equal the built ones.
+The LEF and the three Liberty views are also kept in the repository, with a
+first line that names their generator: release 1.1's in views/release_1.1/,
+copied there by ``make eco1-views-commit``, and release 1.0's in views/,
+copied by ``make views-commit``. The sign-off of each release checks that
+its committed copies equal the ones built from its own layout. Release
+1.1's are the hand-off views.
 
 Other targets rebuild the rest of what this guide shows:
 
@@ -438,9 +474,13 @@ Other targets rebuild the rest of what this guide shows:
 
    * - Target
      - Result
+   * - ``make eco1-model-check``
+     - The release 1.1 Liberty views at SS and FF against flat timing of the
+       ECO layout, ex_data[119:112] included, as a table in
+       build/eco1/model_check/
    * - ``make model-check``
-     - The Liberty views at SS and FF against flat timing of the routed
-       layout, as a table in build/worsted_omb/model_check/
+     - The release 1.0 Liberty views at SS and FF against flat timing of the
+       routed layout, as a table in build/worsted_omb/model_check/
    * - ``make floorplan-image``
      - The floorplan picture above
    * - ``make image``

@@ -51,6 +51,22 @@ a bad input and seen to fail before its passing result was trusted.
      - ``tests/mutants/prove_split_zero.sh``
      - The zero-write state left after the first zero write of every bank: the assertions of the parent write fail
        at step 12, ``DONE (FAIL, rc=2)``, ``prove_split_zero: FAIL``, exit 1
+   * - Supply pins of the abstract against the release LEF
+     - ``scripts/check_lef.py``
+     - A reduced LEF with one signal pin shape moved, one with an obstruction dropped, one with an extra supply
+       strap, and one cut short so that it no longer parses: FAIL each time, exit 1
+   * - ECO cone matching
+     - ``eco/cones.py``
+     - A register list with a pattern that matches no register of the patched netlist, and a layout copy with one
+       changed register renamed: an error naming it, exit 1, no edit list written
+   * - Trailer bits [119:112] in the testbench (ECO 1)
+     - ``eco/tb.patch``, run by ``make eco-bench``
+     - The patched RTL with the allocator flagging every kept leaf (``refusal_full <= 1'b1``): the directed run
+       failed at ``reset_refusals`` (trailer beat differs from the reference in bits [119:112]),
+       ``0 passed, 1 failed`` (run eco1-bench-bad)
+   * - Scan flush of the ECO netlist
+     - ``scripts/scan_flush.py``
+     - The ECO netlist with release 1.0's chain list: chains 4, 5 and 6 fail, the other 13 pass (finding ER-3)
 
 Note that the equivalence check gave no counterexample on the bad netlist, only "no answer" after its 600 s
 budget, so a faulty netlist costs CI about ten minutes before it fails.

@@ -1,11 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 of Worsted-OMB is commit 78e36e2, tagged ``release-1.0``. It holds the layout inputs of commit 14f2c5d
-unchanged: the RTL, the constraints, the flow and layout scripts, the floorplan generator, the sign-off
-configuration and the committed views. The commits after 14f2c5d add the safety proof of mutant 109 to CI, a
-tool note, and the records. The integration notes (Worsted-OMB integration) and the hand-off views in views/
-describe this layout.
+Release 1.0 of Worsted-OMB is commit 78e36e2. The repository holds no tag for it; the release is named by that
+commit alone. It holds the layout inputs of commit 14f2c5d unchanged: the RTL, the constraints, the flow and layout
+scripts, the floorplan generator, the sign-off configuration and the committed views. The commits after 14f2c5d add
+the safety proof of mutant 109 to CI, a tool note, and the records. The views in views/ describe this layout. The
+integration notes (Worsted-OMB integration) were later brought to release 1.1 (Release 1.1 record), and say where
+its figures differ from this layout's.
 
 Sign-off
 --------
@@ -130,10 +131,10 @@ Continuous integration
 ``12 passed, 0 failed`` in 2,530 s on 4 cores, while the sign-off above ran beside it. The flow's own final
 report gave +37.32 ps setup and +10.06 ps hold, with no router violation.
 
-Runs at the tagged commit
--------------------------
+Runs at the release commit
+--------------------------
 
-Both runs were repeated in fresh clones at the tagged commit 78e36e2, side by side on 4 and 6 cores.
+Both runs were repeated in fresh clones at the release commit 78e36e2, side by side on 4 and 6 cores.
 
 * ``make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` (run signoff-8) ended ``SIGNOFF PASS
   worsted_omb: 29 passed``, with the project's checks as above: every one passed but the layer RC correlation

@@ -23,6 +23,14 @@ signoff-7,2026-12-23,14f2c5d,sign-off,47.5,0,9.8,0,0,70948,45216,make signoff wi
 ci-clean-3,2026-12-23,14f2c5d,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,make ci with an empty HOME through the final stage: 12 passed 0 failed in 2530 s on 4 cores with signoff-7 running beside it; slack from the flow's own final report
 eco-trial-2,2026-12-23,14f2c5d,post-route ECO,37.28,0,23.48,0,0,,45216,ECO stage on the signoff-7 route with the hold target raised to 20 ps in a scratch copy: 4380 cells added and 118 resized; FF hold 10.06 to 23.48 ps and SS setup 37.32 to 37.28 ps; 0 router violations; not signed off
 release-bars-1,2026-12-23,14f2c5d,sign-off with the release bars,47.5,0,9.8,0,0,70948,45216,signoff run --release on the signoff-7 build: SIGNOFF PASS (30 passed; record compared 21 figures with the signoff-6 row within tolerance); the project checks are not part of it and the layer RC item stays open
-signoff-8,2026-12-23,78e36e2,sign-off,47.5,0,9.8,0,0,70948,45216,make signoff with --record in a fresh clone at the release-1.0 tag: SIGNOFF PASS (29 passed); the same figures as signoff-7 and runs/signoff.csv unchanged; final DEF and views identical to signoff-7's byte for byte; project checks passed but the layer RC correlation (16.2% / 54.7%)
-ci-clean-4,2026-12-23,78e36e2,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,make ci with an empty HOME at the release-1.0 tag: 12 passed 0 failed in 2844 s on 4 cores with signoff-8 running beside it; proof step 176 s with both mutant proofs
-release-bars-2,2026-12-23,78e36e2,sign-off with the release bars,47.5,0,9.8,0,0,70948,45216,signoff run --release on the signoff-8 build at the release-1.0 tag: SIGNOFF PASS (30 passed; record compared 21 figures with the signoff-7 row); the project checks are not part of it and the layer RC item stays open
+signoff-8,2026-12-23,78e36e2,sign-off,47.5,0,9.8,0,0,70948,45216,make signoff with --record in a fresh clone at commit 78e36e2 (release 1.0): SIGNOFF PASS (29 passed); the same figures as signoff-7 and runs/signoff.csv unchanged; final DEF and views identical to signoff-7's byte for byte; project checks passed but the layer RC correlation (16.2% / 54.7%)
+ci-clean-4,2026-12-23,78e36e2,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,make ci with an empty HOME at commit 78e36e2 (release 1.0): 12 passed 0 failed in 2844 s on 4 cores with signoff-8 running beside it; proof step 176 s with both mutant proofs
+release-bars-2,2026-12-23,78e36e2,sign-off with the release bars,47.5,0,9.8,0,0,70948,45216,signoff run --release on the signoff-8 build at commit 78e36e2 (release 1.0): SIGNOFF PASS (30 passed; record compared 21 figures with the signoff-7 row); the project checks are not part of it and the layer RC item stays open
+eco1-trial,2026-12-23,1fba309 with the ECO 1 files uncommitted,ECO 1 layout,37.32,0,10.06,0,0,,45216,trial of make eco1 on the release 1.0 final database: 87 gates and 9 registers built; 35 setup repair cells on the patch's own ends in two rounds; no hold buffer; 131 cells added; 18 removed; 0 moved; 327 nets rerouted by the frozen check; slack and hold on the flow's extraction (hold target 10 ps met); 0 router violations; the bounds of the ECO goals come from this run
+eco1-preview,2026-12-23,1fba309 with the ECO 1 files uncommitted,sign-off of ECO 1 without its front checks,45.9,0,9.8,0,0,,45216,signoff run of the ECO configuration with --only every check but the front ones and gatesim; rebuilt and record on the eco1-trial layout (-j 8; 26 min): every check run passed (frozen 0 moved; equiv and rtl against the patched RTL; drc; lvs; IR 1.637%; 134.86 mW; shift +646.5 ps); goals failed only for want of the bench figure that the front checks give
+eco1-bench-1,2026-12-23,f140f23,ECO 1 testbench,,,,,,,,make eco-bench on the patched RTL: 12 passed 0 failed; full_refusal_limit 255 of 255; tile_end_analysis 4 refusals with 2 for want of a block; reset_refusals 0 after the reset; crossing burst 73 of 73; model tests 67 passed on the patched copy and 49 on the release model
+eco1-bench-bad,2026-12-23,f140f23 with refusal_full <= 1'b1 in a scratch copy,ECO 1 testbench on a bad input,,,,,,,,the directed run with reset_refusals; tile_end_analysis and split_cascade on an allocator that flags every kept leaf: 0 passed 1 failed at reset_refusals (trailer bits [119:112] differ from the reference)
+eco1-front-1,2026-12-23,722e3a1,sign-off front checks of ECO 1,,,,,,,,signoff run of the ECO configuration --only lock;design;bench;coverage;mutants -j 8: all 5 passed in 4 min 52 s (SIGNOFF PARTIAL as expected for a partial run); lines 99.2% and branches 98.3%; mutants 96.7% and control 95.0%; survivors 11 and 109 as in release 1.0
+eco1-model-check-1,2026-12-23,722e3a1,ECO 1 timing views against flat timing,,,,,,,,make eco1-model-check: ex_data[112] to [119] clock-to-output of the release 1.1 views within 0.5 ps (SS) and 0.4 ps (FF) of flat timing without derates; the same 6 figures over 1 ps as release 1.0 (setup of pt_valid; pt_data[48]; rst_core_n); 0 failures
+signoff-9,2026-12-23,722e3a1,sign-off of release 1.0 and ECO 1,45.9,0,9.8,0,0,70948,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (81 min): release 1.0 SIGNOFF PASS (29 passed) with the figures of signoff-7 and its record unchanged; final DEF and views byte-identical; ECO 1 SIGNOFF PASS (30 passed incl. frozen and 6 goals: 131 added; 18 removed; 0 moved; 327 nets rerouted); ECO setup +45.9 ps (ex_ready to ex_data[119]); hold +9.8 ps; IR 1.637%; 134.86 mW; project checks on both layouts passed but the layer RC correlation (16.2% / 54.7%) and the ECO's four-state reset run; which stopped on a missing tools/sim.sh in the ECO source copy
+signoff-9-xprop,2026-12-23,f455fc4,four-state reset simulation of ECO 1,,,,,,,,the step of make signoff that failed in signoff-9; run again in the signoff-9 clone after commit f455fc4 copies the tool calls into the ECO source folder: XPROP PASS on the patched RTL (3527 cycles; 0 faults)

@@ -10,51 +10,64 @@ descent lanes, 20 SRAM macros and about 71,000 placed instances.
 
 ![Routed layout](doc/layout.png)
 
+The picture shows the release 1.0 layout (`make image`); ECO 1 adds 131 cells to it and removes 18, which do not
+show at this scale.
+
 The specification is [doc/plan.rst](doc/plan.rst), the port and register reference
 [doc/interface.rst](doc/interface.rst), the design review table [doc/design_review.rst](doc/design_review.rst)
 and the integration notes [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/).
 
 ## Status
 
-Release 1.0 is commit 78e36e2, tagged `release-1.0` and recorded in [runs/release_1.0.rst](runs/release_1.0.rst). Its
-figures come from run signoff-7: `make signoff --record` in a fresh clone at commit 14f2c5d rebuilt every stage
-from synthesis to GDS and the hand-off views, and the whole sign-off ended **SIGNOFF PASS** with 29 checks
-passed, the committed views under its rebuilt check among them. `signoff run --release` on the same build also
-ended SIGNOFF PASS (run release-bars-1), and `make ci` passed in another fresh clone at the same commit (run
-ci-clean-3). The commits after 14f2c5d change no input of the layout: they add a mutant proof to CI, a tool
-note and the records. At the tagged commit 78e36e2, `make signoff --record` and `make ci` passed again in fresh
-clones (runs signoff-8 and ci-clean-4) with the same figures, `--release` ended SIGNOFF PASS there too (run
-release-bars-2), and the final DEF and the views were identical byte for byte. Every project check passed
-except the layer RC correlation, which missed its target in three attempts and stands open in
-`signoff/pending`. The block is therefore **not signed off** to the statement of work, which
-requires both correlation figures.
+**Release 1.1** is the layout of ECO 1 on release 1.0, built from the layout inputs of commit 722e3a1 and recorded
+in [runs/release_1.1.rst](runs/release_1.1.rst) and [runs/eco_1.rst](runs/eco_1.rst). It adds trailer bits
+[119:112] of the export stream, the splits refused because no block was free. Its views in
+[views/release_1.1/](views/release_1.1/) are the **hand-off views**. ECO 1 keeps the outline, pins, pin order,
+placement and clock tree of release 1.0: it added 131 cells (87 gates and 9 registers of the patch, 35 cells of
+setup repair on the patch's own ends), removed the 18 gates of the old cones and moved none. The RTL, model and
+testbench changes are patches in eco/ that make applies to a copy in the build folder, so rtl/, tb/, model/ and
+the release flow stay as release 1.0 has them.
+
+**Release 1.0** is commit 78e36e2, recorded in [runs/release_1.0.rst](runs/release_1.0.rst), with its views in
+views/. The repository holds no tags: each release is named by its commit.
+
+Run signoff-9, `make signoff` in a fresh clone at commit 722e3a1, rebuilt release 1.0 and the ECO from an empty
+build folder and signed off both: **SIGNOFF PASS** for release 1.0 (29 checks, the figures of runs signoff-7 and
+signoff-8, final DEF and views identical byte for byte) and **SIGNOFF PASS** for ECO 1 (30 checks, its frozen
+check and goals among them). The project's checks passed on both layouts except the layer RC correlation, and
+except the four-state reset simulation of the ECO's sources, which could not run there because the ECO's source
+folder held no tool calls; after commit f455fc4 that step passed in the same clone (run signoff-9-xprop). The
+layer RC correlation missed its target in three attempts and stands open in `signoff/pending`, so neither release
+is **signed off** to the statement of work, which requires both correlation figures.
 
 The RTL was frozen at commit 48e4dc6 (runs/rtl_freeze.rst), and changed after that only for the design review
-findings DR-15 to DR-18 (runs/review_cases.rst). The closure record ([runs/closure.rst](runs/closure.rst))
-covers the 1.6:1 die from the floorplan generator, the post-route ECO stage and the last mutant survivors.
+findings DR-15 to DR-18 (runs/review_cases.rst) and, as a patch, for ECO 1 (findings ER-1 to ER-5). The closure
+record ([runs/closure.rst](runs/closure.rst)) covers the 1.6:1 die from the floorplan generator, the post-route ECO
+stage and the last mutant survivors.
 
-| Target | Limit | Measured (run signoff-7) | Source |
-|---|---|---|---|
-| clk_core setup, func and capture at SS, 5% OCV, 28 ps uncertainty | >= 0 | +47.5 ps | sign-off |
-| Hold at FF, every mode | >= 0 | +9.8 ps | sign-off |
-| Hold at FF on the flow's extraction, after the ECO stage | >= +10 ps slack (beyond the 8 ps uncertainty) | +10.06 ps | flow/eco.tcl |
-| Scan shift at 100 MHz, setup at SS | >= 0 | +646.5 ps | sign-off |
-| hclk 400 MHz, port budgets, crossings | met | passed (sdc, constrained, clocks, crossings) | sign-off |
-| Clock insertion delay, clk_core at SS | <= 380 ps | 298.0 ps | scripts/clock_report.tcl |
-| Clock skew, clk_core at SS | <= 60 ps | 42.5 ps (sign-off's own figure 25.1 ps) | scripts/clock_report.tcl |
-| SLVT share of cells | <= 28% | 7.26% | scripts/vt_mix.py |
-| Static IR drop per rail | <= 2% | 1.64% (VSS), 1.12% (VDD) | sign-off |
-| Power at TT, workload activity | estimate | 134.8 mW, 114.2 mW of it in the SRAM models | sign-off |
-| Die, 1.6:1 east-west, locked goal | <= 46,900 um2 | 273.888 x 171.180 um, 46,884 um2, 1.600:1 | sign-off goals, scripts/check_floorplan.py |
-| Utilization at the floorplan, cells, taps and macros over the core | 62% | 61.9% of 270.108 x 167.400 um | scripts/check_floorplan.py |
-| Routing layers | M1 to M7 signals | M2 to M7 used, M8 and M9 supply only | sign-off routing |
-| DRC, LVS, router violations | 0 | 0, 0, 0 | sign-off |
-| Throughput per lane at eight levels | >= 125 points / 1,000 cycles | 131.3 (656.6 at five lanes) | sign-off bench |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | sign-off |
-| Coverage, lines and branches | >= 90% | 99.2%, 98.3% | sign-off |
-| Stage margin, routed extracted WNS against global route | within 25 ps | -3.58 ps | scripts/stage_margin.py |
-| Layer RC, global-route wire delay against OpenRCX, nets over 20 um | 5% median, 15% p95 | **16.2%, 54.7% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
-| Placed instances | about 80,000 planned, corrected to about 71,000 | 70,948 after detailed placement, 73,932 routed | flow |
+| Target | Limit | Release 1.0 (run signoff-9) | Release 1.1 (run signoff-9) | Source |
+|---|---|---|---|---|
+| clk_core setup, func and capture at SS, 5% OCV, 28 ps uncertainty | >= 0 | +47.5 ps | +45.9 ps | sign-off |
+| Hold at FF, every mode | >= 0 | +9.8 ps | +9.8 ps | sign-off |
+| Hold at FF on the flow's extraction, after the post-route stage | >= +10 ps slack (beyond the 8 ps uncertainty) | +10.06 ps | +10.06 ps | flow/eco.tcl |
+| Scan shift at 100 MHz, setup at SS | >= 0 | +646.5 ps | +646.5 ps | sign-off |
+| hclk 400 MHz, port budgets, crossings | met | passed | passed | sign-off |
+| Clock insertion delay, clk_core at SS | <= 380 ps | 298.0 ps | 298.2 ps | scripts/clock_report.tcl |
+| Clock skew, clk_core at SS | <= 60 ps | 42.5 ps (sign-off's 25.1 ps) | 42.7 ps (sign-off's 25.3 ps) | scripts/clock_report.tcl |
+| SLVT share of cells | <= 28% | 7.26% | 7.35% | scripts/vt_mix.py |
+| Static IR drop per rail | <= 2% | 1.64% (VSS), 1.12% (VDD) | 1.64% (VSS), 1.12% (VDD) | sign-off |
+| Power at TT, workload activity | estimate | 134.84 mW, 114.2 mW of it in the SRAM models | 134.86 mW | sign-off |
+| Die, 1.6:1 east-west, locked goal | <= 46,900 um2 | 273.888 x 171.180 um, 46,884 um2, 1.600:1 | unchanged | sign-off goals, scripts/check_floorplan.py |
+| Utilization at the floorplan, cells, taps and macros over the core | 62% | 61.9% of 270.108 x 167.400 um | unchanged (ECO after routing) | scripts/check_floorplan.py |
+| ECO: start cells moved, cells removed, added, nets rerouted | goals 0, 18, 145, 360 | | 0, 18, 131, 327 | sign-off frozen and goals |
+| Routing layers | M1 to M7 signals | M2 to M7 used, M8 and M9 supply only | the same | sign-off routing |
+| DRC, LVS, router violations | 0 | 0, 0, 0 | 0, 0, 0 | sign-off |
+| Throughput per lane at eight levels | >= 125 points / 1,000 cycles | 131.3 (656.6 at five lanes) | 131.3 | sign-off bench |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% | sign-off |
+| Coverage, lines and branches | >= 90% | 99.2%, 98.3% | 99.2%, 98.3% | sign-off |
+| Stage margin, routed extracted WNS against global route | within 25 ps | -3.58 ps | -3.58 ps | scripts/stage_margin.py |
+| Layer RC, global-route wire delay against OpenRCX, nets over 20 um | 5% median, 15% p95 | **16.2%, 54.7% (open)** | **16.2%, 54.7% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
+| Placed instances | about 80,000 planned, corrected to about 71,000 | 70,948 after detailed placement, 73,932 routed | 113 more (131 added, 18 removed) | flow |
 
 The run names refer to rows of [runs/runs.csv](runs/runs.csv). Timing and power figures rest on the typical-only
 SRAM views and are estimates for paths through the macros. The planned size was corrected after the first
@@ -63,11 +76,14 @@ layout has 70,948. Nothing was added to reach the first plan's 80,000.
 
 Open items:
 
-- Layer RC correlation: 16.2% at the median and 54.7% at the 95th percentile, against 5% and 15%. Coupling makes
-  the extracted capacitance of one layer vary from 0.13 to 0.23 fF/um, which a per-layer table cannot follow.
+- Layer RC correlation: 16.2% at the median and 54.7% at the 95th percentile, against 5% and 15%, on both layouts.
+  Coupling makes the extracted capacitance of one layer vary from 0.13 to 0.23 fF/um, which a per-layer table
+  cannot follow.
 - Mutant 109 is not caught by a test. It is reachable and not equivalent, and `tests/mutants/prove_split_zero.sh`
   proves it safe under stated limits; sign-off still counts it as a survivor. Mutant 11 is proved equivalent at its
   module by `tests/mutants/prove_mac.sh`, while sign-off's own proof of it stays undecided.
+- That a core reset clears the new count of release 1.1 cannot be seen at the ports, because the next tile start
+  clears it too.
 - The SRAM views are typical only, so every figure through a macro is an estimate.
 
 ## Building and testing
@@ -78,18 +94,22 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, the eigen unit test, the four-state reset simulation, the configuration crossing bench,
 the two mutant proofs, sign-off's lock, design, bench, coverage and mutant checks, the testbench, the flow from RTL
-through detailed routing, the ECO stage and fill, the floorplan check, the early sign-off, the equivalence check of
-the final netlist against the RTL, and the flow gate. It ends with a line `N passed, M failed`. In a fresh clone on
-4 cores it took 47 minutes at the release tag with a whole sign-off running beside it (run ci-clean-4), and 20
-minutes alone before the ECO stage and the mutant proofs were added (run ci-clean-2).
+through detailed routing, the post-route stage and fill, the floorplan check, the early sign-off, the equivalence
+check of the final netlist against the RTL and the flow gate, and then for ECO 1 sign-off's front checks on the
+patched RTL, the ECO layout on the release database and the equivalence proof of the ECO's final netlist against
+the patched RTL. It ends with a line `N passed, M failed`. CI_TIME
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (post-route repair, which changes
 nothing when its targets are met), `final`, `views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode in
 build/views/), `views-commit` (copies the LEF and Liberty views into views/), `model-check` (the Liberty views
 against flat timing of the routed layout), `floorplan-power` (writes the IR feed points of the generated
 floorplan into the sign-off configuration), `triage` (worst paths grouped by unit), `image`, `floorplan-image`,
-`correlation`, and `make signoff`, which rebuilds every stage to GDS, runs the whole sign-off and then the project's
-own checks. `make signoff` ends in an error while the layer RC correlation stays open.
+`correlation`. For ECO 1: `eco-src` (the patched sources in build/eco1/src), `eco-bench` (the testbench on them),
+`eco1` (the ECO layout, from the release 1.0 final database), `eco1-views` (the release 1.1 views in
+build/eco1/views/), `eco1-views-commit` (copies its LEF and Liberty views into views/release_1.1/) and
+`eco1-model-check`. `make signoff` rebuilds release 1.0 and ECO 1 to GDS and their views, runs the whole sign-off
+of both configurations (signoff/worsted_omb.toml and signoff/worsted_omb_eco1.toml) one after the other, and the
+project's own checks on both layouts. It ends in an error while the layer RC correlation stays open.
 
 Make `build/` a link to a folder of your own outside the checkout if you want results kept between clones.
 
@@ -114,9 +134,10 @@ Make `build/` a link to a folder of your own outside the checkout if you want re
 | tests/ | directed cases, eigen unit test, four-state reset run, mutant proofs, bench script |
 | constraints/ | SDC by mode (func, capture, shift) and for the layout steps |
 | flow/ | technology set-up, floorplan generator, power grid, scan, clock tree, routing, ECO and view scripts |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configurations of release 1.0 and ECO 1, locked limits, open items |
 | scripts/ | project checks: floorplan, Vt mix, clock report, scan flush, correlation, CI gate, timing triage, timing models |
 | tools/ | tool calls, synthesis script, equivalence job |
 | doc/ | specification, interface, design review, integration notes |
-| views/ | committed LEF and Liberty views of the block, which sign-off compares with the built ones |
+| eco/ | ECO 1: patches to the RTL, model, testbench and design file, cone matcher, placement and routing script, make rules |
+| views/ | committed LEF and Liberty views of release 1.0, and in views/release_1.1/ those of release 1.1 (the hand-off views), which each sign-off compares with the ones built from its own layout |
 | runs/ | run table and records |
