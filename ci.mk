@@ -25,7 +25,9 @@ CI_DEF_route := $(CI_BUILD)/routed.def
 CI_DEF_final := $(CI_BUILD)/final.def
 CI_NETLIST := $(CI_DIR)/$(CI_STAGE).v
 
-CI_STEPS := model eigen xprop cdc proof front bench flow floorplan early equivalence gate eco-front eco-flow eco-equivalence
+# The testbench runs in sign-off's bench check of the front step (every run of design.json), so ci-bench, which
+# runs the same runs again through the bench script, is left out of the list and stays for use by hand.
+CI_STEPS := model eigen xprop cdc proof front flow floorplan early equivalence gate eco-front eco-flow eco-equivalence
 
 include tools/equivalence.mk
 

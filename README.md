@@ -93,7 +93,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the eigen unit test, the four-state reset simulation, the configuration crossing bench,
-the two mutant proofs, sign-off's lock, design, bench, coverage and mutant checks, the testbench, the flow from RTL
+the two mutant proofs, sign-off's lock, design, bench (the testbench runs), coverage and mutant checks, the flow from RTL
 through detailed routing, the post-route stage and fill, the floorplan check, the early sign-off, the equivalence
 check of the final netlist against the RTL and the flow gate, and then for ECO 1 sign-off's front checks on the
 patched RTL, the ECO layout on the release database and the equivalence proof of the ECO's final netlist against
