@@ -13,8 +13,8 @@ What changed
 ------------
 
 Trailer bits [119:112] of the export stream count the splits refused because no block was free, saturating at
-255; bits [123:120] stay 0 and the refusals field [7:0] keeps its meaning. The interface reference (Trailer beat;
-Ordering and races) and the specification give the definition. On the layout, ECO 1 added 131 cells, removed 18
+255; bits [123:120] stay 0 and the refusals field [7:0] keeps its meaning. Worsted-OMB ports and registers
+(sections Trailer beat, and Ordering and races) and Worsted-OMB specification give the definition. On the layout, ECO 1 added 131 cells, removed 18
 and moved none, stitched its 9 new registers into clk_core chains 4, 5 and 6, and kept the outline, pins, pin
 order, placement and clock tree of release 1.0.
 
@@ -102,7 +102,13 @@ Figures
 Continuous integration
 ----------------------
 
-CI_TEXT
+``HOME=$(mktemp -d) .ci/run`` ran alone in a fresh clone on 4 cores at commit f455fc4 (run ci-clean-5) and ended
+``15 passed, 0 failed`` in 2,160 s, with the ECO's front checks (432 s), layout (89 s) and equivalence proof of
+its final netlist against the patched RTL (13 s) among them. Commit 6d8d9a7 left out the second run of the
+testbench, which sign-off's bench check already makes, and run ci-clean-6 there ended ``14 passed, 0 failed`` in
+1,884 s (31.4 minutes), 1.4 minutes over the aim of 30. The largest steps are the front checks of ECO 1 (505 s)
+and release 1.0 (433 s) and the early sign-off (409 s). The flow's own final report gave +37.32 ps setup and
++10.06 ps hold for release 1.0.
 
 Open items
 ----------

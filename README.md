@@ -97,7 +97,14 @@ the two mutant proofs, sign-off's lock, design, bench (the testbench runs), cove
 through detailed routing, the post-route stage and fill, the floorplan check, the early sign-off, the equivalence
 check of the final netlist against the RTL and the flow gate, and then for ECO 1 sign-off's front checks on the
 patched RTL, the ECO layout on the release database and the equivalence proof of the ECO's final netlist against
-the patched RTL. It ends with a line `N passed, M failed`. CI_TIME
+the patched RTL. It ends with a line `N passed, M failed`. In a fresh clone with an empty HOME, alone on the machine on 4 cores, it took
+31.4 minutes (1,884 s, run ci-clean-6 at commit 6d8d9a7), 1.4 minutes over the aim of 30. The steps that grew are
+those of ECO 1, above all its front checks (505 s: sign-off builds the testbench again for the patched RTL and
+runs its mutants), and the front checks of release 1.0 (433 s) and the early sign-off (409 s) are the other large
+ones. What was done: the testbench ran twice, once in sign-off's bench check and again through the bench script,
+and the second run (495 s of 2,160 s in run ci-clean-5) was left out. The steps that both runs have took 8 to 29% longer in
+ci-clean-6 than in ci-clean-5 (the mutant proofs 8% less), so the time varies by minutes from run to run. The 47 minutes of ci-clean-4
+had a sign-off running beside it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (post-route repair, which changes
 nothing when its targets are met), `final`, `views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode in
