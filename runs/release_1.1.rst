@@ -47,6 +47,13 @@ clone, because the ECO's source folder held no tool calls, and ``make signoff`` 
 the same step passed there (run signoff-9-xprop). On release 1.0 every project check but the layer RC correlation
 passed, as before.
 
+``make signoff`` with the same settings then ran again in another fresh clone at commit 6d8d9a7 (run signoff-10, 86
+minutes). Both configurations ended SIGNOFF PASS with the same checks and figures, ``runs/signoff.csv`` did not
+change, the final DEFs and the release 1.1 LEF and SS Liberty view were identical byte for byte to those of
+signoff-9, and every project check on both layouts passed, the four-state reset simulation of the ECO's sources
+included, except the layer RC correlation (16.2% and 54.7% on each). ``make signoff`` therefore still ends in an
+error, on that item alone.
+
 Figures
 -------
 

@@ -36,3 +36,4 @@ signoff-9,2026-12-23,722e3a1,sign-off of release 1.0 and ECO 1,45.9,0,9.8,0,0,70
 signoff-9-xprop,2026-12-23,f455fc4,four-state reset simulation of ECO 1,,,,,,,,the step of make signoff that failed in signoff-9; run again in the signoff-9 clone after commit f455fc4 copies the tool calls into the ECO source folder: XPROP PASS on the patched RTL (3527 cycles; 0 faults)
 ci-clean-5,2026-12-23,f455fc4,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 15 passed 0 failed in 2160 s (36.0 min); bench 495 s; front 396 s; early 380 s; eco-front 432 s; eco-flow 89 s; eco-equivalence 13 s; proof 84 s; flow 226 s; slack from the flow's own final report
 ci-clean-6,2026-12-23,6d8d9a7,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores after the second testbench run was left out: 14 passed 0 failed in 1884 s (31.4 min); eco-front 505 s; front 433 s; early 409 s; flow 273 s; eco-flow 115 s; proof 77 s; front; flow; early; eco-front and eco-flow took 8 to 29% longer than in ci-clean-5 and proof 8% less; slack from the flow's own final report
+signoff-10,2026-12-23,6d8d9a7,sign-off of release 1.0 and ECO 1,45.9,0,9.8,0,0,70948,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in another fresh clone with an empty HOME (86 min): release 1.0 SIGNOFF PASS (29 passed) and ECO 1 SIGNOFF PASS (30 passed incl. frozen and 6 goals: 131 added; 18 removed; 0 moved; 327 nets rerouted); the same figures as signoff-9 and runs/signoff.csv unchanged; final DEFs and release 1.1 views identical to signoff-9's; project checks on both layouts all passed (four-state reset run of the ECO sources included) but the layer RC correlation (16.2% / 54.7%) on each

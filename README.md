@@ -36,7 +36,10 @@ build folder and signed off both: **SIGNOFF PASS** for release 1.0 (29 checks, t
 signoff-8, final DEF and views identical byte for byte) and **SIGNOFF PASS** for ECO 1 (30 checks, its frozen
 check and goals among them). The project's checks passed on both layouts except the layer RC correlation, and
 except the four-state reset simulation of the ECO's sources, which could not run there because the ECO's source
-folder held no tool calls; after commit f455fc4 that step passed in the same clone (run signoff-9-xprop). The
+folder held no tool calls; after commit f455fc4 that step passed in the same clone (run signoff-9-xprop). Run
+signoff-10 repeated `make signoff` in another fresh clone at commit 6d8d9a7: both configurations ended SIGNOFF PASS
+with the same figures, the layouts and views came out identical, and every project check on both layouts passed,
+the ECO's four-state reset simulation included, except the layer RC correlation. The
 layer RC correlation missed its target in three attempts and stands open in `signoff/pending`, so neither release
 is **signed off** to the statement of work, which requires both correlation figures.
 
