@@ -355,16 +355,11 @@ define signoff_layout
 	echo $$status > $(3)/checks/status
 endef
 
-# Release 1.0 and ECO 1 are signed off one after the other.
-signoff: final views eco1 eco1-views
-	$(call signoff_layout,release 1.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
-	$(call signoff_layout,ECO 1,signoff/worsted_omb_eco1.toml,$(ECO1),$(ECO1_VIEWS),$(ECO1)/scan_chains.txt,$(ECO1_SRC),$(ECO1_SIGNOFF_OUT))
-	@status=0; for layout in $(BUILD) $(ECO1); do \
-	  if [ "$$(cat $$layout/checks/status)" != 0 ]; then echo "signoff: a check failed on $$layout"; status=1; fi; \
-	done; exit $$status
+signoff: final views
+	$(call signoff_layout,release 2.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
+	@if [ "$$(cat $(BUILD)/checks/status)" != 0 ]; then echo "signoff: a check failed on $(BUILD)"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
 include ci.mk
-include eco/eco.mk

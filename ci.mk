@@ -27,7 +27,7 @@ CI_NETLIST := $(CI_DIR)/$(CI_STAGE).v
 
 # The testbench runs in sign-off's bench check of the front step (every run of design.json), so ci-bench, which
 # runs the same runs again through the bench script, is left out of the list and stays for use by hand.
-CI_STEPS := model eigen xprop cdc proof front flow floorplan early equivalence gate eco-front eco-flow eco-equivalence
+CI_STEPS := model eigen xprop cdc proof front flow floorplan early equivalence gate
 
 include tools/equivalence.mk
 
@@ -119,26 +119,3 @@ ci-gate:
 	  (tail -20 $(CI_DIR)/logs/flow_checks.log; exit 1)
 	python3 scripts/ci_gate.py --timing $(CI_TIMING_$(CI_STAGE)) --checks $(CI_DIR)/$(CI_STAGE)_checks.rpt \
 	  $(if $(CI_DRC_$(CI_STAGE)),--drc $(CI_DRC_$(CI_STAGE)))
-
-# ECO 1: sign-off's front checks on the patched RTL, the ECO layout, and its final netlist against the patched RTL
-ECO1_CI_NETLIST := $(CI_DIR)/eco1_final.v
-
-ci-eco-front: eco-src
-	@mkdir -p $(CI_DIR)/logs
-	signoff run signoff/worsted_omb_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out $(CI_DIR)/signoff_eco1_front > $(CI_DIR)/logs/eco_front.log 2>&1 || (tail -40 $(CI_DIR)/logs/eco_front.log; exit 1)
-	tail -20 $(CI_DIR)/logs/eco_front.log
-	@tail -1 $(CI_DIR)/logs/eco_front.log | grep -qE '^SIGNOFF (PARTIAL|OPEN)' || (echo "ci: the verdict is not PARTIAL or OPEN"; exit 1)
-	@if grep -qE '^N/A +lock' $(CI_DIR)/logs/eco_front.log; then echo "ci: the lock check did not apply"; exit 1; fi
-
-ci-eco-flow:
-	$(MAKE) --no-print-directory eco1 NUM_CORES=$(CI_CORES)
-
-$(ECO1_CI_NETLIST): FORCE
-	@mkdir -p $(@D)
-	IN_DB=$(ECO1)/final.odb OUT_NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(CI_DIR)/logs/eco1_netlist.log 2>&1 || \
-	  (tail -20 $(CI_DIR)/logs/eco1_netlist.log; exit 1)
-
-ci-eco-equivalence: $(ECO1_CI_NETLIST) eco-src
-	NUM_CORES=$(CI_CORES) $(call EQUIV_OF,$(ECO1)/design.json,$(ECO1)/synth/stages) \
-	  $(ECO1_CI_NETLIST) $(CI_DIR)/eco1_equivalence

@@ -10,9 +10,23 @@ from omb_model import COORD_BITS, FLAG_FIRST, FLAG_LAST, Config, MapBuilder, par
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
-# Bench-only mark in a flag bit that the design ignores: the bench sends the next beat without waiting for
-# the quiescent status.
+# Bench-only marks in flag bits that the design ignores. After a beat with FLAG_STREAM the bench sends the next
+# beat without waiting for the quiescent status. After one with FLAG_OVERLAP it sends the next beat as soon as the
+# status shows an analysis busy. After one with FLAG_RESET it waits for the quiescent status and resets the core.
+# The last two count only with the other mark bits clear, because older cases set bits 61 to 63 together to show
+# that the design ignores them, and those beats are streamed.
 FLAG_STREAM = 1 << 63
+FLAG_OVERLAP = 1 << 62
+FLAG_RESET = 1 << 61
+MARKS = FLAG_STREAM | FLAG_OVERLAP | FLAG_RESET
+
+
+def overlaps(beat):
+    return beat & MARKS == FLAG_OVERLAP
+
+
+def resets(beat):
+    return beat & MARKS == FLAG_RESET
 
 
 def cube(path):
@@ -54,6 +68,14 @@ class Stimulus:
     # mark the tile end on the last beat sent
     def end_tile(self):
         self.beats[-1] |= FLAG_LAST
+
+    # let the next beat in while the analysis started by the last beat sent runs
+    def overlap(self):
+        self.beats[-1] |= FLAG_OVERLAP
+
+    # reset the core after the last beat sent, which drops its tile
+    def core_reset(self):
+        self.beats[-1] |= FLAG_RESET
 
     # one point near the centre of each child cube, so the cloud is close to isotropic
     def batch(self, path, count=8):
@@ -324,7 +346,119 @@ def wide_spread():
     return "large spreads set every leading bit from 30 to 37 of the scatter matrix", stimulus, check
 
 
+# The eight level-1 nodes, the 64 level-2 nodes and the first 55 level-3 nodes split in turn, which takes every
+# block. The other 457 level-3 nodes stay leaves.
+GROWTH = [(a,) for a in range(8)] + [(a, b) for a in range(8) for b in range(8)]
+LEVEL3 = [(a, b, c) for a in range(8) for b in range(8) for c in range(8)]
+GROWTH += LEVEL3[:55]
+SPARE = LEVEL3[55:]
+
+
+def run_out(stimulus):
+    for path in GROWTH:
+        stimulus.points(stimulus.batch(path))
+
+
+# points on a line through a leaf cube, which the split rule refuses
+def line(stimulus, path, count=8):
+    origin, side = cube(path)
+    return [
+        (origin[0] + stimulus.rng.randrange(side), origin[1] + side // 2, origin[2] + side // 2) for _ in range(count)
+    ]
+
+
+def meets_rule(record, ratio):
+    return (
+        record["depth"] < 8 and record["lambda_max"] > 0 and record["lambda_min"] * 256 >= ratio * record["lambda_max"]
+    )
+
+
+def full_refusal_limit():
+    stimulus = Stimulus(Config(threshold=8, ratio=16), seed=10)
+    stimulus.stream = True
+    run_out(stimulus)
+    for path in SPARE[:256]:
+        stimulus.points(stimulus.batch(path))
+    stimulus.raw_point(0, 0, 0, point=False, last=True)
+
+    def check(tiles):
+        (tile,) = tiles
+        trailer = tile["trailer"]
+        assert trailer["splits"] == 127 and trailer["refusals"] == 255 and trailer["full_refusals"] == 255
+        refused = [record for record in tile["records"] if record["analyzed"] and not record["internal"]]
+        assert len(refused) == 256 and all(meets_rule(record, 16) for record in refused)
+
+    return "the free list runs out and 256 splits are refused, so both refusal counts stop at 255", stimulus, check
+
+
+def tile_end_analysis():
+    stimulus = Stimulus(Config(origin_x=500, origin_y=-2000, origin_z=0, shift=2, threshold=8, ratio=16), seed=11)
+    stimulus.stream = True
+    run_out(stimulus)
+    for path in SPARE[:2]:
+        stimulus.points(stimulus.batch(path))
+    stimulus.points(line(stimulus, SPARE[2]))
+
+    # the last beat arrives while this leaf is analyzed
+    stimulus.points(stimulus.batch(SPARE[3]))
+    stimulus.overlap()
+    stimulus.raw_point(0, 0, 0, point=False, last=True)
+
+    def check(tiles):
+        (tile,) = tiles
+        trailer = tile["trailer"]
+        assert trailer["splits"] == 127 and trailer["refusals"] == 4 and trailer["full_refusals"] == 2
+        refused = [record for record in tile["records"] if record["analyzed"] and not record["internal"]]
+        assert sum(meets_rule(record, 16) for record in refused) == 3
+        assert not any(record["pending"] for record in tile["records"])
+
+    return "the tile ends during an analysis that asks for a split with no block free", stimulus, check
+
+
+def reset_refusals():
+    stimulus = Stimulus(Config(origin_x=-4000, origin_y=0, origin_z=-300, shift=1, threshold=8, ratio=16), seed=12)
+    stimulus.stream = True
+
+    # a tile with refusals of both kinds, dropped by a core reset
+    run_out(stimulus)
+    for path in SPARE[:3]:
+        stimulus.points(stimulus.batch(path))
+    stimulus.points(line(stimulus, SPARE[3]))
+    stimulus.points(stimulus.scatter(4, path=SPARE[4]))
+    stimulus.core_reset()
+
+    # the next tile starts from an empty tree and cleared counters
+    stimulus.points(stimulus.batch((6,)))
+    stimulus.points(stimulus.batch((6, 1)))
+    stimulus.points(line(stimulus, (3,)))
+    stimulus.points(stimulus.scatter(6))
+    stimulus.raw_point(0, 0, 0, point=False, last=True)
+
+    def check(tiles):
+        (tile,) = tiles
+        trailer = tile["trailer"]
+        assert trailer["splits"] == 2 and trailer["refusals"] == 1 and trailer["full_refusals"] == 0
+        nodes = by_node(tile)
+        assert nodes[6]["child"] == 1 and nodes[8 + 1]["child"] == 2
+        assert trailer["accepted"] == 8 + 8 + 8 + 6
+
+    return "a core reset drops a tile with refusals counted, and the next tile counts from zero", stimulus, check
+
+
 CASES = [single_octant, split_cascade, tile_bounds, zero_spread, planar, depth_limit, back_to_back, wide_spread]
+CASES_1_1 = [full_refusal_limit, tile_end_analysis, reset_refusals]
+CASES += CASES_1_1
+
+
+# Send the beats as the bench does. The bench resets the core with the case's set held in the staging registers,
+# which the AHB side sends again.
+def play(model, config, beats):
+    exported = []
+    for beat in beats:
+        exported += model.send(beat, overlap=overlaps(beat))
+        if resets(beat):
+            model.core_reset(config)
+    return exported
 
 
 # Mark the beats after which no analysis runs, so that the bench streams them. A crossing beat stays
@@ -334,8 +468,8 @@ def mark_streams(stimulus):
     model.commit(stimulus.config)
     for index, beat in enumerate(stimulus.beats):
         analyses = model.splits + model.refusals
-        model.send(beat)
-        if not beat & FLAG_LAST and model.splits + model.refusals == analyses:
+        play(model, stimulus.config, [beat])
+        if not (beat & FLAG_LAST or overlaps(beat) or resets(beat)) and model.splits + model.refusals == analyses:
             stimulus.beats[index] |= FLAG_STREAM
 
 
@@ -345,7 +479,7 @@ def mark_tiles(stimulus):
     for index, beat in enumerate(stimulus.beats):
         if first:
             stimulus.beats[index] |= FLAG_FIRST
-        first = bool(beat & FLAG_LAST)
+        first = bool(beat & FLAG_LAST) or resets(beat)
 
 
 def build(case):
@@ -355,7 +489,7 @@ def build(case):
         mark_streams(stimulus)
     model = MapBuilder()
     model.commit(stimulus.config)
-    exported = model.run(stimulus.beats)
+    exported = play(model, stimulus.config, stimulus.beats)
     assert stimulus.beats[-1] & FLAG_LAST, "a case must end on a last beat"
     tiles = parse_export(exported)
     check(tiles)
@@ -409,16 +543,36 @@ next beat without waiting. The design ignores that bit. Such beats only add to
 moments, and a node crosses its threshold only once all of its points up to
 the crossing beat are stored, so the export is the same.
 
+Two more marks, which the design also ignores, count only when bits 63 to 61
+read exactly 010 or 001. Some cases set all three bits as flags, and such a
+beat is streamed as above.
+
+* After a beat whose bits 63 to 61 read 010, send the next beat as soon as
+  the core status word shows an analysis busy (bit 3). That beat is then taken
+  while the analysis started by the marked beat runs, which takes over 500
+  cycles. When it is the last beat, the analysis keeps its leaf.
+* After a beat whose bits 63 to 61 read 001, wait until the core is quiescent
+  and reset the core. The tile in progress is dropped and exports nothing.
+  Keep the case's set in the staging registers, because the AHB side sends it
+  again after the reset, and the next beat starts a tile on it.
+
+The cases of release 1.0 are marked 1.0 in the table below. Those marked 1.1
+came with the count of splits refused for want of a block (trailer bits
+[119:112]). The 1.0 cases are written exactly as before, because none of them
+runs out of blocks, so their bits [119:112] are 0.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
+     - Release
      - Tiles
      - Beats in
      - Beats out
      - Records
      - Splits
      - Refusals
+     - Without a block
      - Purpose
 """
 
@@ -437,13 +591,16 @@ def main():
         records = sum(tile["trailer"]["records"] for tile in tiles)
         splits = sum(tile["trailer"]["splits"] for tile in tiles)
         refusals = sum(tile["trailer"]["refusals"] for tile in tiles)
+        full_refusals = sum(tile["trailer"]["full_refusals"] for tile in tiles)
+        release = "1.1" if case in CASES_1_1 else "1.0"
         print(
             f"{name}: {len(tiles)} tile(s), {len(stimulus.beats)} beats in, {len(exported)} beats out, "
-            f"{records} records, {splits} splits, {refusals} refusals"
+            f"{records} records, {splits} splits, {refusals} refusals, {full_refusals} without a block"
         )
         rows.append(
-            f"   * - ``{name}``\n     - {len(tiles)}\n     - {len(stimulus.beats)}\n     - {len(exported)}\n"
-            f"     - {records}\n     - {splits}\n     - {refusals}\n     - {purpose[0].upper()}{purpose[1:]}.\n"
+            f"   * - ``{name}``\n     - {release}\n     - {len(tiles)}\n     - {len(stimulus.beats)}\n"
+            f"     - {len(exported)}\n     - {records}\n     - {splits}\n     - {refusals}\n     - {full_refusals}\n"
+            f"     - {purpose[0].upper()}{purpose[1:]}.\n"
         )
 
     (arguments.out / "README.rst").write_text(README_HEAD + "".join(rows))

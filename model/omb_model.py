@@ -185,9 +185,10 @@ def header_beat(node, entry, pending, saturated):
     )
 
 
-def trailer_beat(records, accepted, dropped, sat_drops, splits, refusals):
+def trailer_beat(records, accepted, dropped, sat_drops, splits, refusals, full_refusals=0):
     return (
         BEAT_TRAILER << 124
+        | saturate(full_refusals, 8) << 112
         | (records & 0xFFFF) << 96
         | (accepted & 0xFFFFFFFF) << 64
         | saturate(dropped, 24) << 40
@@ -232,6 +233,7 @@ def decode_beat(beat):
     if kind == BEAT_TRAILER:
         return {
             "kind": "trailer",
+            "full_refusals": field_of(beat, 119, 112),
             "records": field_of(beat, 111, 96),
             "accepted": field_of(beat, 95, 64),
             "dropped": field_of(beat, 63, 40),
@@ -263,6 +265,12 @@ class MapBuilder:
     def reset(self):
         self.__init__()
 
+    # A core reset drops the tile in progress. The AHB side then sends its staging set again, and the next tile
+    # runs on it.
+    def core_reset(self, staged):
+        self.reset()
+        self.commit(staged)
+
     # configuration and tile start
 
     # Ingest opens once a set has arrived. The tile starts with its first beat and
@@ -282,6 +290,7 @@ class MapBuilder:
         self.sat_drops = 0
         self.splits = 0
         self.refusals = 0
+        self.full_refusals = 0
         self.split_after = {}
 
     def _init_tree(self):
@@ -289,13 +298,15 @@ class MapBuilder:
         self.moments = {node: Moments() for node in range(8)}
         self.allocated = [True] + [False] * (BLOCKS - 1)
         self.pending = set()
+        self.analysis = None
 
     def free_blocks(self):
         return self.allocated.count(False)
 
     # point stream
 
-    def send(self, beat):
+    # With overlap set, the next beat is taken while the analysis that this beat starts is still running.
+    def send(self, beat, overlap=False):
         if not self.running:
             raise RuntimeError("pt_ready is low: no configuration has arrived")
 
@@ -309,11 +320,22 @@ class MapBuilder:
         if beat & FLAG_POINT:
             self._take_point(beat)
 
+        # An analysis that was running when this beat was taken read its rows
+        # before the beat's point arrived. It commits now, and its split is
+        # skipped if the beat ended the tile.
+        if self.analysis is not None:
+            node, split = self.analysis
+            self.analysis = None
+            self._commit(node, split and not beat & FLAG_LAST)
+
         # Analyses stop once the last beat is taken, so a crossing made by the
         # last beat's own point is exported pending.
         if beat & FLAG_LAST:
             return self._export()
-        self._run_pending()
+        if overlap:
+            self._start_analysis()
+        else:
+            self._run_pending()
         return []
 
     def run(self, beats):
@@ -358,7 +380,13 @@ class MapBuilder:
         while self.pending:
             node = min(self.pending)
             self.pending.remove(node)
-            self._analyze(node)
+            self._commit(node, self._analyze(node))
+
+    def _start_analysis(self):
+        if len(self.pending) != 1:
+            raise ValueError(f"an overlapped beat must start one analysis, it starts {len(self.pending)}")
+        node = self.pending.pop()
+        self.analysis = (node, self._analyze(node))
 
     def _analyze(self, node):
         entry = self.entries[node]
@@ -372,11 +400,18 @@ class MapBuilder:
         entry.lambda_max = lambda_max
         entry.lambda_mid = lambda_mid
         entry.lambda_min = lambda_min
+        return split
 
-        block = self.allocated.index(False) if split and not all(self.allocated) else None
-        if block is None:
+    # Every analysis that keeps its leaf is a refusal. One whose split was
+    # asked for while no block is free is also counted apart.
+    def _commit(self, node, split):
+        entry = self.entries[node]
+        if not split or all(self.allocated):
             self.refusals += 1
+            if split:
+                self.full_refusals += 1
             return
+        block = self.allocated.index(False)
 
         # allocate children
         self.allocated[block] = True
@@ -409,7 +444,9 @@ class MapBuilder:
                 beats.append(BEAT_SLICE_C << 124 | moments.slice_c())
                 records += 1
         beats.append(
-            trailer_beat(records, self.accepted, self.dropped, self.sat_drops, self.splits, self.refusals)
+            trailer_beat(
+                records, self.accepted, self.dropped, self.sat_drops, self.splits, self.refusals, self.full_refusals
+            )
         )
 
         self.tiles_exported += 1

@@ -248,6 +248,131 @@ def test_free_list_runs_out():
     assert children == set(range(1, BLOCKS))
     refused = [record for record in tile["records"] if record["analyzed"] and not record["internal"]]
     assert all(record["lambda_min"] * 256 >= 16 * record["lambda_max"] > 0 for record in refused)
+    assert tile["trailer"]["full_refusals"] == len(refused)
+
+
+# refusals for want of a block
+
+def grown_model(seed, config=Config(threshold=8, ratio=16)):
+    stimulus = make_cases.Stimulus(config, seed=seed)
+    model = MapBuilder()
+    model.commit(config)
+    model.send(point_beat(0, 0, 0, point=False, first=True))
+    for path in make_cases.GROWTH:
+        for point in stimulus.batch(path):
+            model.send(point_beat(*point))
+    assert model.free_blocks() == 0 and model.full_refusals == 0
+    return stimulus, model
+
+
+def send_points(model, points, **flags):
+    for point in points:
+        model.send(point_beat(*point), **flags)
+
+
+def end(model):
+    (tile,) = parse_export(model.send(point_beat(0, 0, 0, point=False, last=True)))
+    return tile["trailer"]
+
+
+def test_full_refusals_need_the_split_rule():
+    stimulus, model = grown_model(71)
+    send_points(model, stimulus.batch(make_cases.SPARE[0]))
+    send_points(model, make_cases.line(stimulus, make_cases.SPARE[1]))
+    send_points(model, [make_cases.cube(make_cases.SPARE[2])[0]] * 8)
+    print(f"refusals {model.refusals}, of which {model.full_refusals} for want of a block")
+    assert model.refusals == 3 and model.full_refusals == 1
+    trailer = end(model)
+    assert trailer["refusals"] == 3 and trailer["full_refusals"] == 1
+
+
+def test_full_refusals_only_once_blocks_run_out():
+    stimulus = make_cases.Stimulus(Config(threshold=8, ratio=16), seed=72)
+    model = MapBuilder()
+    model.commit(stimulus.config)
+    model.send(point_beat(0, 0, 0, point=False, first=True))
+    for path in make_cases.GROWTH[:-1]:
+        send_points(model, stimulus.batch(path))
+    send_points(model, make_cases.line(stimulus, make_cases.SPARE[0]))
+    assert model.free_blocks() == 1 and model.refusals == 1 and model.full_refusals == 0
+    send_points(model, stimulus.batch(make_cases.GROWTH[-1]))
+    send_points(model, stimulus.batch(make_cases.SPARE[1]))
+    assert model.free_blocks() == 0 and model.refusals == 2 and model.full_refusals == 1
+
+
+def test_full_refusals_saturate():
+    stimulus, model = grown_model(73)
+    for path in make_cases.SPARE[:300]:
+        send_points(model, stimulus.batch(path))
+    print(f"refusals {model.refusals}, of which {model.full_refusals} for want of a block")
+    assert model.full_refusals == model.refusals == 300
+    trailer = end(model)
+    assert trailer["full_refusals"] == trailer["refusals"] == 255
+
+
+# The analysis started by an overlapped beat commits when the next beat is taken, and the last beat skips its split.
+def test_tile_end_during_analysis_not_counted():
+    stimulus, model = grown_model(74)
+    send_points(model, stimulus.batch(make_cases.SPARE[0]))
+    points = stimulus.batch(make_cases.SPARE[1])
+    send_points(model, points[:-1])
+    model.send(point_beat(*points[-1]), overlap=True)
+    assert model.analysis is not None and model.refusals == 1
+    trailer = end(model)
+    assert trailer["refusals"] == 2 and trailer["full_refusals"] == 1
+
+
+def test_tile_end_during_analysis_with_free_blocks():
+    stimulus = make_cases.Stimulus(Config(threshold=8, ratio=16), seed=75)
+    model = MapBuilder()
+    model.commit(stimulus.config)
+    model.send(point_beat(0, 0, 0, point=False, first=True))
+    points = stimulus.batch((2,))
+    send_points(model, points[:-1])
+    model.send(point_beat(*points[-1]), overlap=True)
+    (tile,) = parse_export(model.send(point_beat(0, 0, 0, point=False, last=True)))
+    (record,) = tile["records"]
+    assert record["analyzed"] and not record["internal"] and not record["pending"]
+    assert record["lambda_min"] * 256 >= 16 * record["lambda_max"] > 0
+    trailer = tile["trailer"]
+    assert trailer["splits"] == 0 and trailer["refusals"] == 1 and trailer["full_refusals"] == 0
+
+
+# A beat taken during an analysis reaches the leaf that the analysis may split, and the split goes ahead.
+def test_overlapped_beat_before_split():
+    stimulus = make_cases.Stimulus(Config(threshold=8, ratio=16), seed=76)
+    model = MapBuilder()
+    model.commit(stimulus.config)
+    model.send(point_beat(0, 0, 0, point=False, first=True))
+    points = stimulus.batch((5,))
+    send_points(model, points[:-1])
+    model.send(point_beat(*points[-1]), overlap=True)
+    model.send(point_beat(*points[0]))
+    assert model.splits == 1 and model.moments[5].count == 9
+    model.send(point_beat(*points[1]))
+    assert model.moments[5].count == 9 and sum(model.moments[node].count for node in range(8, 16)) == 1
+
+
+def test_overlap_needs_an_analysis():
+    model = MapBuilder()
+    model.commit(Config(threshold=8))
+    with pytest.raises(ValueError):
+        model.send(point_beat(1, 2, 3, first=True), overlap=True)
+
+
+def test_core_reset_clears_counts():
+    stimulus, model = grown_model(77)
+    for path in make_cases.SPARE[:4]:
+        send_points(model, stimulus.batch(path))
+    assert model.full_refusals == 4
+    model.core_reset(stimulus.config)
+    assert model.full_refusals == model.refusals == 0 and model.free_blocks() == BLOCKS - 1
+    model.send(point_beat(0, 0, 0, point=False, first=True))
+    send_points(model, stimulus.batch((1,)))
+    send_points(model, make_cases.line(stimulus, (0,)))
+    trailer = end(model)
+    assert trailer["splits"] == 1 and trailer["refusals"] == 1 and trailer["full_refusals"] == 0
+    assert model.tiles_exported == 1
 
 
 def test_children_start_empty():
@@ -368,9 +493,14 @@ def test_trailer_layout():
     beat = trailer_beat(records=0x123, accepted=0x89ABCDEF, dropped=(1 << 24) + 5, sat_drops=77, splits=127, refusals=300)
     assert beat >> 124 == 0xF
     assert (beat >> 112) & 0xFFF == 0
+    beat = trailer_beat(0x123, 0x89ABCDEF, (1 << 24) + 5, 77, 127, 300, full_refusals=0x5A)
+    assert (beat >> 120) & 0xF == 0
+    assert (beat >> 112) & 0xFF == 0x5A
+    assert (trailer_beat(0, 0, 0, 0, 0, 0, full_refusals=256) >> 112) & 0xFFF == 0xFF
     decoded = decode_beat(beat)
     assert decoded == {
         "kind": "trailer",
+        "full_refusals": 0x5A,
         "records": 0x123,
         "accepted": 0x89ABCDEF,
         "dropped": 0xFFFFFF,
@@ -387,10 +517,23 @@ def test_case_intent(case):
     purpose, stimulus, exported, tiles = make_cases.build(case)
     print(f"{case.__name__}: {len(stimulus.beats)} beats in, {len(exported)} beats out")
 
-    # the bench waits for quiescence after every unmarked beat, and holds at most 32,768 beats
+    # The bench waits for quiescence after every unmarked beat, which takes an analysis no case can avoid and at
+    # most 300 others. It holds at most 32,768 beats.
     waits = sum(1 for beat in stimulus.beats if not beat & make_cases.FLAG_STREAM)
-    assert waits <= 300
+    analyses = sum(record["analyzed"] for tile in tiles for record in tile["records"])
+    assert waits - analyses <= 300
     assert len(stimulus.beats) <= 32768
+
+
+# Overlap and reset marks need bits 63 to 61 to read 010 and 001, which no beat of a release 1.0 case does.
+def test_release_cases_have_no_new_marks():
+    for case in make_cases.CASES:
+        if case in make_cases.CASES_1_1:
+            continue
+        _, stimulus, _, _ = make_cases.build(case)
+        assert not any(make_cases.overlaps(beat) or make_cases.resets(beat) for beat in stimulus.beats)
+    assert make_cases.overlaps(make_cases.FLAG_OVERLAP | FLAG_LAST)
+    assert not make_cases.overlaps(make_cases.MARKS) and not make_cases.resets(make_cases.MARKS)
 
 
 # A streamed beat must start no analysis, and the mark must not change the export.
@@ -402,7 +545,7 @@ def test_stream_marks(case):
     plain = []
     for beat in stimulus.beats:
         analyses = model.splits + model.refusals
-        plain += model.send(beat & ~make_cases.FLAG_STREAM)
+        plain += make_cases.play(model, stimulus.config, [beat & ~make_cases.FLAG_STREAM])
         if beat & make_cases.FLAG_STREAM:
             assert not beat & FLAG_LAST
             assert model.splits + model.refusals == analyses

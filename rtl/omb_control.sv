@@ -58,6 +58,7 @@ module omb_control
   logic any_pending;
   logic split;
   logic refusal;
+  logic refusal_full;
   logic [BLOCK_W-1:0] free_blocks;
   logic tree_init;
   logic alloc_done;
@@ -69,6 +70,7 @@ module omb_control
   logic [23:0] hits_dropped;
   logic [7:0] splits;
   logic [7:0] refusals;
+  logic [7:0] full_refusals;
 
   omb_tile_ctrl u_tile_ctrl (
     .clk(clk),
@@ -90,6 +92,7 @@ module omb_control
     .any_pending(any_pending),
     .split(split),
     .refusal(refusal),
+    .refusal_full(refusal_full),
     .free_blocks(free_blocks),
     .tree_init(tree_init),
     .tree_done(alloc_done),
@@ -101,6 +104,7 @@ module omb_control
     .hits_dropped(hits_dropped),
     .splits(splits),
     .refusals(refusals),
+    .full_refusals(full_refusals),
     .status(status)
   );
 
@@ -283,6 +287,7 @@ module omb_control
     .done(alloc_done),
     .split(split),
     .refusal(refusal),
+    .refusal_full(refusal_full),
     .busy(alloc_busy),
     .ptr_valid(alloc_ptr_valid),
     .ptr_mask(alloc_ptr_mask),
@@ -325,7 +330,8 @@ module omb_control
     .points_dropped(points_dropped),
     .hits_dropped(hits_dropped),
     .splits(splits),
-    .refusals(refusals)
+    .refusals(refusals),
+    .full_refusals(full_refusals)
   );
 
 endmodule

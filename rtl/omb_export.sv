@@ -34,6 +34,7 @@ module omb_export
   input  logic [23:0] hits_dropped,
   input  logic [7:0] splits,
   input  logic [7:0] refusals,
+  input  logic [7:0] full_refusals,
 
   // export stream
   output logic ex_valid,
@@ -88,6 +89,7 @@ module omb_export
 
     trailer = '0;
     trailer[127:124] = BEAT_TRAILER;
+    trailer[119:112] = full_refusals;
     trailer[111:96] = records_q;
     trailer[95:64] = points_accepted;
     trailer[63:40] = points_dropped;

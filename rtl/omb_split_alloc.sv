@@ -18,6 +18,7 @@ module omb_split_alloc
   output logic done,
   output logic split,
   output logic refusal,
+  output logic refusal_full,
   output logic busy,
 
   // pointer writes
@@ -115,11 +116,13 @@ module omb_split_alloc
       done <= 1'b0;
       split <= 1'b0;
       refusal <= 1'b0;
+      refusal_full <= 1'b0;
     end else begin
       ptr_valid <= 1'b0;
       done <= 1'b0;
       split <= 1'b0;
       refusal <= 1'b0;
+      refusal_full <= 1'b0;
 
       // advance each bank through its two zero writes
       for (int bank = 0; bank < MOM_BANKS; bank++) begin
@@ -161,6 +164,7 @@ module omb_split_alloc
           // keep the leaf
           end else if (commit_valid) begin
             refusal <= 1'b1;
+            refusal_full <= commit_split;
             ptr_valid <= 1'b1;
             ptr_mask <= PTR_BANKS'(1) << commit_node[2:0];
             ptr_row <= commit_node[NODE_W-1:3];

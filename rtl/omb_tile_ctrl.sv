@@ -28,6 +28,7 @@ module omb_tile_ctrl
   input  logic any_pending,
   input  logic split,
   input  logic refusal,
+  input  logic refusal_full,
   input  logic [BLOCK_W-1:0] free_blocks,
   output logic tree_init,
   input  logic tree_done,
@@ -41,6 +42,7 @@ module omb_tile_ctrl
   output logic [23:0] hits_dropped,
   output logic [7:0] splits,
   output logic [7:0] refusals,
+  output logic [7:0] full_refusals,
 
   output logic [31:0] status
 );
@@ -195,6 +197,7 @@ module omb_tile_ctrl
       hits_dropped <= '0;
       splits <= '0;
       refusals <= '0;
+      full_refusals <= '0;
     end else begin
       points_accepted <= points_accepted + 32'(accepted_q);
       if (dropped_q && !(&points_dropped)) begin
@@ -204,6 +207,9 @@ module omb_tile_ctrl
       splits <= splits + 8'(split);
       if (refusal && !(&refusals)) begin
         refusals <= refusals + 8'd1;
+      end
+      if (refusal_full && !(&full_refusals)) begin
+        full_refusals <= full_refusals + 8'd1;
       end
     end
   end

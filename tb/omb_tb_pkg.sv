@@ -20,9 +20,14 @@ package omb_tb_pkg;
   localparam int FLAG_POINT = 48;
   localparam int FLAG_LAST = 49;
   localparam int FLAG_FIRST = 50;
-  // Bench-only mark in a directed case beat, in a flag bit that the design ignores. The bench sends the next beat
-  // without waiting for the quiescent status.
+  // Bench-only marks in a directed case beat, in flag bits that the design ignores. After a beat with FLAG_STREAM the
+  // bench sends the next beat without waiting for the quiescent status. After one with FLAG_OVERLAP it sends the
+  // next beat once CORE_STATUS shows an analysis busy, and after one with FLAG_RESET it waits for the quiescent
+  // status and resets the core. The last two count only with the other mark bits clear, because older cases set
+  // bits 61 to 63 together, and those beats are streamed.
   localparam int FLAG_STREAM = 63;
+  localparam int FLAG_OVERLAP = 62;
+  localparam int FLAG_RESET = 61;
 
   // moment fields in a record
   localparam int M_COUNT = 0;
@@ -84,6 +89,14 @@ package omb_tb_pkg;
     return beat;
   endfunction
 
+  function automatic bit overlaps(logic [63:0] beat);
+    return beat[FLAG_STREAM:FLAG_RESET] == 3'b010;
+  endfunction
+
+  function automatic bit resets(logic [63:0] beat);
+    return beat[FLAG_STREAM:FLAG_RESET] == 3'b001;
+  endfunction
+
   function automatic logic [63:0] last_beat();
     logic [63:0] beat = '0;
     beat[FLAG_LAST] = 1'b1;
@@ -141,6 +154,7 @@ package omb_tb_pkg;
     int records;
     int splits;
     int refusals;
+    int full_refusals;
     int sat_drops;
     int pending;
     int saturated;
@@ -161,6 +175,7 @@ package omb_tb_pkg;
       records = 0;
       splits = 0;
       refusals = 0;
+      full_refusals = 0;
       sat_drops = 0;
       pending = 0;
       saturated = 0;
@@ -347,6 +362,11 @@ package omb_tb_pkg;
     int last_node;
     int internals;
     int analyzed_leaves;
+    int asked_leaves;
+    int late_analysis;
+    int full_low;
+    int full_high;
+    string caught;
     int chosen;
     int expect_accepted [$];
     int expect_dropped [$];
@@ -385,7 +405,7 @@ package omb_tb_pkg;
       return;
     end
     trailer = tile.packet[beats-1];
-    if (trailer[127:124] != BEAT_TRAILER || trailer[123:112] != 0)
+    if (trailer[127:124] != BEAT_TRAILER || trailer[123:120] != 0)
       fail($sformatf("%s: bad trailer %032h", where, trailer));
     nodes = (beats - 1) / 4;
     for (int node = 0; node < NODES; node++) begin
@@ -438,6 +458,7 @@ package omb_tb_pkg;
     last_node = -1;
     internals = 0;
     analyzed_leaves = 0;
+    asked_leaves = 0;
     count_total = 0;
     any_saturated = 0;
     tile.pending = 0;
@@ -554,6 +575,9 @@ package omb_tb_pkg;
           fail($sformatf("%s: leaf %0d has child block %0d", where, node, r.child));
         if (r.analyzed)
           analyzed_leaves++;
+        if (r.analyzed && r.depth < MAX_DEPTH && r.lambda_max > 0
+            && longint'(r.lambda_min) * 256 >= longint'(cfg.ratio) * longint'(r.lambda_max))
+          asked_leaves++;
       end
     end
 
@@ -734,6 +758,31 @@ package omb_tb_pkg;
     if (tile.refusals != (analyzed_leaves > 255 ? 255 : analyzed_leaves))
       fail($sformatf("%s: trailer says %0d refusals, %0d analyzed leaves exported", where, tile.refusals,
                      analyzed_leaves));
+
+    // Blocks are freed only at tree reset, so no split is refused for want of a block before the last split. An
+    // analyzed leaf that meets the split rule was refused for want of one, unless its analysis was still running
+    // when the last beat was taken. That can be so for the last analysis alone, and only if the bench did not see
+    // the core quiescent after the beat before the last.
+    tile.full_refusals = int'(trailer[119:112]);
+    late_analysis = tile.barrier_beat.size() > 0 && tile.barrier_beat[$] == tile.beats.size() - 1 ? 0 : 1;
+    if (internals < 127) begin
+      if (tile.full_refusals != 0)
+        fail($sformatf("%s: trailer says %0d splits refused for want of a block, with %0d blocks free", where,
+                       tile.full_refusals, 127 - internals));
+      if (asked_leaves > late_analysis)
+        fail($sformatf("%s: %0d analyzed leaves meet the split rule, with %0d blocks free", where, asked_leaves,
+                       127 - internals));
+    end else begin
+      full_high = asked_leaves > 255 ? 255 : asked_leaves;
+      full_low = asked_leaves - late_analysis > 255 ? 255 : asked_leaves - late_analysis;
+      caught = "";
+      if (late_analysis)
+        caught = ", and the tile end may have caught the last";
+      if (tile.full_refusals < full_low || tile.full_refusals > full_high)
+        fail($sformatf("%s: trailer counts %0d refused for want of a block, %0d analyzed leaves meet the split rule%s",
+                       where, tile.full_refusals, asked_leaves, caught));
+    end
+
     node_sum = longint'(expect_accepted[chosen]) - count_total;
     if (longint'(tile.sat_drops) != (node_sum > 64'hffffff ? 64'hffffff : node_sum))
       fail($sformatf("%s: %0d points accepted, counts add to %0d, trailer says %0d saturation drops", where,
@@ -741,11 +790,12 @@ package omb_tb_pkg;
     if (!any_saturated && tile.sat_drops != 0)
       fail($sformatf("%s: %0d saturation drops without a saturated node", where, tile.sat_drops));
 
-    $display("%s%s", $sformatf("tile %0d (%s): %0d records, %0d accepted, %0d dropped, %0d splits, %0d refusals, ",
-                               tiles_checked - 1, tile.label, nodes, tile.accepted, tile.dropped, tile.splits,
-                               tile.refusals),
-             $sformatf("%0d pending, %0d saturation drops, %0d exact and %0d bounded cubes, set %0d", tile.pending,
-                       tile.sat_drops, tile.exact_cubes, tile.bounded_cubes, chosen));
+    $display("%s%s%s", $sformatf("tile %0d (%s): %0d records, %0d accepted, %0d dropped, %0d splits, %0d refusals, ",
+                                 tiles_checked - 1, tile.label, nodes, tile.accepted, tile.dropped, tile.splits,
+                                 tile.refusals),
+             $sformatf("%0d of them for want of a block, %0d pending, %0d saturation drops, ", tile.full_refusals,
+                       tile.pending, tile.sat_drops),
+             $sformatf("%0d exact and %0d bounded cubes, set %0d", tile.exact_cubes, tile.bounded_cubes, chosen));
   endfunction
 
 endpackage

@@ -587,6 +587,22 @@ module worsted_omb_tb;
     end
   endfunction
 
+  // An analysis takes over 500 cycles from the snapshot that shows it busy, so the next beat is taken while it runs.
+  task automatic wait_analysis(string what, longint limit = 20000);
+    logic [31:0] status;
+    longint start = core_cycle;
+    forever begin
+      ahb_read(REG_CORE_STATUS, status);
+      status_seen |= status;
+      if (status[3])
+        break;
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%s: no analysis busy after %0d cycles, status %08h", what, limit, status));
+        finish_bench();
+      end
+    end
+  endtask
+
   task automatic expect_free_blocks(int expected, string what);
     logic [31:0] status;
     wait_quiescent(what, status);
@@ -870,6 +886,16 @@ module worsted_omb_tb;
     return 1;
   endfunction
 
+  // The reference beats taken for the dropped tile belong to the next one.
+  task automatic reset_in_case(string what);
+    logic [127:0] expected [$] = open_tile.expected;
+    string label = open_tile.label;
+    core_reset(MIN_RESET_NS);
+    open_tile.expected = expected;
+    open_tile.label = {label, " after a core reset"};
+    expect_sticky(1, what);
+  endtask
+
   task automatic run_case(string name);
     string stem = {"tests/cases/", name};
     config_t cfg;
@@ -912,7 +938,7 @@ module worsted_omb_tb;
                          name, index));
           return;
         end
-        between = next_between(between, case_in[index]);
+        between = next_between(between, case_in[index]) || resets(case_in[index]);
       end
     end
 
@@ -935,6 +961,13 @@ module worsted_omb_tb;
         wait_exported($sformatf("case %s beat %0d", name, index));
       end else if (case_in[index][FLAG_STREAM] && index < beats) begin
         continue;
+      end else if (overlaps(case_in[index]) && index < beats) begin
+        wait_sent($sformatf("case %s beat %0d", name, index));
+        wait_analysis($sformatf("case %s beat %0d", name, index));
+      end else if (resets(case_in[index]) && index < beats) begin
+        wait_sent($sformatf("case %s beat %0d", name, index));
+        wait_quiescent($sformatf("case %s beat %0d", name, index), status);
+        reset_in_case($sformatf("case %s beat %0d", name, index));
       end else begin
         wait_sent($sformatf("case %s beat %0d", name, index));
         if (index == beats) begin
@@ -1540,9 +1573,9 @@ module worsted_omb_tb;
     if (status_seen[4:3] != 2'b11)
       fail("the status word never showed an analysis busy and a node pending during the bursts");
     end_tile("crossing burst tile");
-    if (tile.splits != 127 || tile.refusals != 73 || tile.pending != 0)
-      fail($sformatf("burst tile: %0d splits, %0d refusals, %0d pending, expected 127, 73, 0", tile.splits,
-                     tile.refusals, tile.pending));
+    if (tile.splits != 127 || tile.refusals != 73 || tile.full_refusals != 73 || tile.pending != 0)
+      fail($sformatf("burst tile: %0d splits, %0d refusals, %0d without a block, %0d pending, expected 127, 73, 73, 0",
+                     tile.splits, tile.refusals, tile.full_refusals, tile.pending));
 
     // 64 crossings that end with the tile
     tile = open_tile;
