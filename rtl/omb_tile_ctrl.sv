@@ -231,4 +231,7 @@ module omb_tile_ctrl
     end
   end
 
+  // check the full-refusal count after a core reset
+  full_refusals_reset : assert property (@(posedge clk) $fell(rst) |-> full_refusals == '0);
+
 endmodule
