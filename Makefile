@@ -12,22 +12,26 @@ export NUM_CORES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOORPLAN_SCRIPTS := flow/config.mk $(BUILD)/floorplan_settings.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/platform/layer_rc.tcl flow/platform/margins.tcl
-PLACE_SCRIPTS := flow/config.mk $(BUILD)/floorplan_settings.tcl flow/scan_stitch.tcl flow/pins.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl \
-  flow/platform/layer_rc.tcl
+SPARES_SCRIPTS := flow/spares.tcl $(BUILD)/floorplan_settings.tcl
+REGIONS_SCRIPTS := flow/lane_region.tcl $(BUILD)/floorplan_settings.tcl $(BUILD)/lane_region.setting
+PLACE_SCRIPTS := flow/config.mk $(BUILD)/floorplan_settings.tcl flow/scan_stitch.tcl flow/pins.tcl flow/port_registers.tcl \
+  flow/post_global_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl flow/platform/layer_rc.tcl
 CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/port_buffers.tcl flow/cts.tcl flow/balance_gates.tcl flow/cts_post.tcl flow/platform/margins.tcl \
   flow/platform/layer_rc.tcl
-GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
+GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/report_units.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 ROUTE_SCRIPTS := flow/config.mk
 ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/libraries.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
-FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/platform/layer_rc.tcl
+FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/report_units.tcl flow/platform/layer_rc.tcl
 LAYOUT := $(ORFS) -j 1 DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD))
 
-.PHONY: all platform floorplan-power synth floorplan place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage signoff clean FORCE
+.PHONY: all platform floorplan-power synth floorplan spares regions place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage signoff clean FORCE
 all: final
 
 platform: $(PLATFORM)/config.mk
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
+spares: $(BUILD)/spares.odb
+regions: $(BUILD)/regions.odb
 place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
@@ -41,7 +45,9 @@ SIGNED_platform := flow/platform/make_platform.py $(wildcard flow/platform/*.txt
 SIGNED_synth := $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(wildcard flow/platform/*.txt) \
   flow/platform/layer_rc.tcl $(PLATFORM)/removed_cells.txt
 SIGNED_floorplan := $(BUILD)/synth.v $(BUILD)/layout.sdc $(FLOORPLAN_SCRIPTS)
-SIGNED_place := $(BUILD)/floorplan.odb $(PLACE_SCRIPTS)
+SIGNED_spares := $(BUILD)/floorplan.odb $(SPARES_SCRIPTS)
+SIGNED_regions := $(BUILD)/spares.odb $(REGIONS_SCRIPTS)
+SIGNED_place := $(BUILD)/regions.odb $(PLACE_SCRIPTS)
 SIGNED_cts := $(BUILD)/placed.odb $(CTS_SCRIPTS)
 SIGNED_grt := $(BUILD)/cts.odb $(GRT_SCRIPTS)
 SIGNED_route := $(BUILD)/grt.odb $(ROUTE_SCRIPTS)
@@ -59,7 +65,9 @@ $(BUILD)/%.sig: FORCE
 
 $(BUILD)/synth.sig: $(PLATFORM)/config.mk
 $(BUILD)/floorplan.sig: $(BUILD)/synth.v $(BUILD)/layout.sdc $(BUILD)/floorplan_settings.tcl
-$(BUILD)/place.sig: $(BUILD)/floorplan.odb $(BUILD)/floorplan_settings.tcl
+$(BUILD)/spares.sig: $(BUILD)/floorplan.odb $(BUILD)/floorplan_settings.tcl
+$(BUILD)/regions.sig: $(BUILD)/spares.odb $(BUILD)/floorplan_settings.tcl $(BUILD)/lane_region.setting
+$(BUILD)/place.sig: $(BUILD)/regions.odb $(BUILD)/floorplan_settings.tcl
 $(BUILD)/cts.sig: $(BUILD)/placed.odb
 $(BUILD)/grt.sig: $(BUILD)/cts.odb
 $(BUILD)/route.sig: $(BUILD)/grt.odb
@@ -73,8 +81,9 @@ $(PLATFORM)/config.mk: $(BUILD)/platform.sig
 # floorplan numbers: the hooks' settings, and a check that the committed IR drop feed points are current
 MACRO_LEFS := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 POWER_SOURCES := signoff/worsted_omb.power.toml
-FLOORPLAN_PLAN = python3 flow/floorplan.py --lef $(MACRO_LEFS) --config flow/config.mk --power $(POWER_SOURCES)
-$(BUILD)/floorplan_settings.tcl: flow/floorplan.py flow/config.mk $(POWER_SOURCES) $(PLATFORM)/config.mk
+RELEASED_PINS := views/release_1.1/worsted_omb.lef
+FLOORPLAN_PLAN = python3 flow/floorplan.py --lef $(MACRO_LEFS) --config flow/config.mk --power $(POWER_SOURCES) --pins $(RELEASED_PINS)
+$(BUILD)/floorplan_settings.tcl: flow/floorplan.py flow/config.mk $(POWER_SOURCES) $(RELEASED_PINS) $(PLATFORM)/config.mk
 	@mkdir -p $(@D)
 	$(FLOORPLAN_PLAN) --check --tcl $@
 
@@ -105,12 +114,34 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 	IN_DB=$< OUT_DEF=$@ $(PNR) flow/write_def.tcl > $(BUILD)/floorplan_def.log
 
+# spare cell islands, placed fixed on the floorplan generator's grid
+$(BUILD)/spares.odb: $(BUILD)/spares.sig
+	IN_DB=$(abspath $(BUILD)/floorplan.odb) OUT_DB=$(abspath $@) FLOORPLAN_SETTINGS=$(abspath $(BUILD)/floorplan_settings.tcl) \
+	  $(PNR) flow/spares.tcl > $(BUILD)/spares.log 2>&1 || (tail -20 $(BUILD)/spares.log; exit 1)
+	grep -h '^spares:' $(BUILD)/spares.log
+	cp $(BUILD)/floorplan.sdc $(BUILD)/spares.sdc
+
+# lane region: the lanes and the pointer crossbar, listed for the floorplan check, and with LANE_REGION = 1
+# fenced into the pointer cluster for global placement. Release 2.0 places them without the fence, which lost
+# in the comparison of runs/placement_regions.rst.
+LANE_REGION ?= 0
+$(BUILD)/lane_region.setting: FORCE
+	@mkdir -p $(@D)
+	@echo "LANE_REGION = $(LANE_REGION)" | cmp -s - $@ || echo "LANE_REGION = $(LANE_REGION)" > $@
+
+$(BUILD)/regions.odb: $(BUILD)/regions.sig
+	IN_DB=$(abspath $(BUILD)/spares.odb) OUT_DB=$(abspath $@) FLOORPLAN_SETTINGS=$(abspath $(BUILD)/floorplan_settings.tcl) \
+	  LANE_REGION=$(LANE_REGION) LANE_REGION_FILE=$(abspath $(BUILD)/lane_region.txt) \
+	  $(PNR) flow/lane_region.tcl > $(BUILD)/regions.log 2>&1 || (tail -20 $(BUILD)/regions.log; exit 1)
+	grep -h '^lane_region:' $(BUILD)/regions.log
+	cp $(BUILD)/floorplan.sdc $(BUILD)/regions.sdc
+
 # placement: global placement, pins, resizing and detailed placement
 $(BUILD)/placed.odb: $(BUILD)/place.sig
-	$(call restore,floorplan,2_floorplan)
+	$(call restore,regions,2_floorplan)
 	rm -f $(RESULTS)/3_*
 	$(LAYOUT) do-place > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
-	grep -hE '^(scan_stitch: [0-9]|scan_enable_tree:|pins:)' $(BUILD)/place.log
+	grep -hE '^(scan_stitch: [0-9]|scan_enable_tree:|pins:|port_registers:|post_global_place:)' $(BUILD)/place.log
 	cp $(REPORTS)/3_placed_timing.rpt $(BUILD)/placed_timing.rpt
 	cp $(RESULTS)/3_place.sdc $(BUILD)/placed.sdc
 	cp $(RESULTS)/3_place.odb $@
@@ -139,6 +170,7 @@ $(BUILD)/grt.odb: $(BUILD)/grt.sig
 	rm -f $(RESULTS)/5_1_*
 	$(LAYOUT) do-5_1_grt > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; exit 1)
 	cp $(REPORTS)/5_1_grt_timing.rpt $(BUILD)/grt_timing.rpt
+	cp $(REPORTS)/5_1_grt_units.rpt $(BUILD)/grt_units.rpt
 	grep -E '^(grt|tns|wns|worst slack)' $(BUILD)/grt_timing.rpt
 	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/grt.sdc
 	cp $(RESULTS)/5_1_grt.odb $@
@@ -188,6 +220,7 @@ $(BUILD)/final.odb: $(BUILD)/final.sig
 	$(LAYOUT) do-finish do-gds > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
 	cp $(REPORTS)/6_final_timing.rpt $(BUILD)/final_timing.rpt
 	cp $(REPORTS)/6_final_paths.rpt $(BUILD)/final_paths.rpt
+	cp $(REPORTS)/6_final_units.rpt $(BUILD)/final_units.rpt
 	grep -E '^(routed|tns|wns|worst slack)' $(BUILD)/final_timing.rpt
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.odb $@
@@ -225,9 +258,18 @@ $(VIEWS)/worsted_omb.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/worsted_omb.lef: $(BUILD)/final.odb $(VIEW_SCRIPTS)
+# The abstract keeps the supply pins only where the bumps land, on the M9 straps under each pad, so that the
+# SoC joins the block's grid at its bumps and nowhere else.
+$(VIEWS)/worsted_omb_grid.lef: $(BUILD)/final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
 	VIEW=lef OUT=$@ $(VIEW) > $(BUILD)/view_lef.log 2>&1 || (tail -20 $(BUILD)/view_lef.log; exit 1)
+
+$(VIEWS)/worsted_omb.lef: $(VIEWS)/worsted_omb_grid.lef flow/lef_supply_pins.py $(POWER_SOURCES) scripts/check_lef.py
+	python3 flow/lef_supply_pins.py --lef $< --power $(POWER_SOURCES) --out $@.tmp
+	python3 scripts/check_lef.py --original $< --reduced $@.tmp --power $(POWER_SOURCES) \
+	  > $(BUILD)/check_lef.log 2>&1 || (cat $(BUILD)/check_lef.log; exit 1)
+	tail -2 $(BUILD)/check_lef.log
+	mv $@.tmp $@
 
 $(VIEWS)/worsted_omb.v: $(BUILD)/final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(@D)
@@ -266,7 +308,7 @@ model-check: $(BUILD)/model.sdc $(addprefix $(VIEWS)/worsted_omb, _ss.lib _ff.li
 
 # checks on the placed design
 check: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --lane-region $(BUILD)/lane_region.txt
 
 early: $(BUILD)/placed.def
 	signoff run signoff/worsted_omb.toml --early $(BUILD)/placed.def
@@ -330,7 +372,7 @@ define signoff_layout
 	signoff run $(2) -j $(SIGNOFF_CORES) --out $(7) $(SIGNOFF_FLAGS) > $(3)/checks/signoff.log 2>&1 || status=1; \
 	tail -1 $(3)/checks/signoff.log; \
 	echo "signoff: $(1): floorplan and layout settings"; \
-	python3 scripts/check_floorplan.py --def $(3)/final.def > $(3)/checks/floorplan.log 2>&1 || status=1; \
+	python3 scripts/check_floorplan.py --def $(3)/final.def --lane-region $(3)/lane_region.txt > $(3)/checks/floorplan.log 2>&1 || status=1; \
 	tail -1 $(3)/checks/floorplan.log; \
 	echo "signoff: $(1): threshold-voltage mix"; \
 	python3 scripts/vt_mix.py $(3)/final.def > $(3)/checks/vt_mix.log 2>&1 || status=1; \

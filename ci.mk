@@ -93,7 +93,7 @@ ci-flow:
 	$(MAKE) --no-print-directory place $(CI_STAGE) NUM_CORES=$(CI_CORES)
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(CI_DEF_$(CI_STAGE))
+	python3 scripts/check_floorplan.py --def $(CI_DEF_$(CI_STAGE)) --lane-region $(CI_BUILD)/lane_region.txt
 
 ci-early:
 	@mkdir -p $(CI_DIR)/logs

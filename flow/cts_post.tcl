@@ -70,6 +70,16 @@ foreach pin $::clock_macro_pins {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Keep repair and resizing off the spare flops, now that they are sinks of the tree
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts_post: $spare_flops spare flops on the tree, kept from repair"
+
 # Time ports from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

@@ -39,6 +39,19 @@ POINTER_CHANNEL = 14.0
 POINTER_ROW_GAP = 16.0
 BAND_MINIMUM = 75.0
 
+# Lanes and pointer crossbar: their synthesized cell area with scan flops (make place reports it as
+# lane_region), placed at PLACE_DENSITY in the gap between the pointer rows and the channels of the pairs
+LANE_AREA = 1275.0
+
+# spare cell islands: every row point within SPARE_REACH of an island centre, laid out to SPARE_RADIUS to leave
+# room for snapping the centres to the rows
+SPARE_REACH = 20.0
+SPARE_RADIUS = 19.5
+SPARE_HALF_WIDTH = 1.6
+SPARE_HALF_HEIGHT = 0.3
+SPARE_SAMPLE_STEP = 1.0
+AHB_DEPTH = 20.0
+
 # bumps and top straps
 BUMP_PITCH = 50.0
 VDD_BUMP_OFFSET = 25.0
@@ -121,8 +134,9 @@ def moment_row(plan, sizes):
     return {"channel": round(channel, 3), "y": round(y, 3), "places": places}
 
 
-def pointer_cluster(plan, sizes, moment, rows_halo_y):
-    # Stack two rows of two face-to-face pairs in the band under the moment row, centred in height.
+def pointer_cluster(plan, sizes, moment, rows_halo_x, rows_halo_y, density):
+    # Stack two rows of two face-to-face pairs in the band under the moment row, centred in height, with a gap
+    # between the rows that makes the lane region big enough for the lanes and the crossbar.
     core_x0, core_y0, core_x1, _ = plan["core"]
     width, height = sizes[POINTER_MACRO]
     band_top = moment["y"] - rows_halo_y
@@ -130,8 +144,12 @@ def pointer_cluster(plan, sizes, moment, rows_halo_y):
     if band_height < BAND_MINIMUM:
         sys.exit("floorplan: the band under the moment row is %.3f um high, under %.1f" % (band_height, BAND_MINIMUM))
     cluster_x = core_x0 + POINTER_CLUSTER_X * (core_x1 - core_x0)
-    lower_y = core_y0 + (band_height - 2 * height - POINTER_ROW_GAP) / 2.0
-    upper_y = lower_y + height + POINTER_ROW_GAP
+    cluster_width = 4 * width + 2 * POINTER_CHANNEL
+    channel_area = 4 * (POINTER_CHANNEL - 2 * rows_halo_x) * (height + 2 * rows_halo_y)
+    needed_gap = (LANE_AREA / density - channel_area) / cluster_width + 2 * rows_halo_y
+    row_gap = POINTER_ROW_GAP if needed_gap <= POINTER_ROW_GAP else math.ceil(needed_gap / ROW_HEIGHT) * ROW_HEIGHT
+    lower_y = core_y0 + (band_height - 2 * height - row_gap) / 2.0
+    upper_y = lower_y + height + row_gap
     places = {}
     for bank in range(POINTER_BANKS):
         row = bank // 4
@@ -143,7 +161,20 @@ def pointer_cluster(plan, sizes, moment, rows_halo_y):
             x = pair_x + width + POINTER_CHANNEL
             orientation = "R0" if row == 0 else "MX"
         places[bank] = (round(x, 3), round(lower_y if row == 0 else upper_y, 3), orientation)
-    return {"x": round(cluster_x, 3), "band_height": round(band_height, 3), "places": places}
+
+    # The lane region is the gap between the rows and the channel of each pair, clear of the macro halos.
+    lower_top = round(lower_y, 3) + height
+    upper_bottom = round(upper_y, 3)
+    region = [(round(cluster_x, 3), lower_top + rows_halo_y, round(cluster_x + cluster_width, 3), upper_bottom - rows_halo_y)]
+    for row_y in (round(lower_y, 3), upper_bottom):
+        for pair in range(2):
+            west = round(cluster_x, 3) + pair * (2 * width + POINTER_CHANNEL) + width
+            region.append((west + rows_halo_x, row_y - rows_halo_y, west + POINTER_CHANNEL - rows_halo_x,
+                           row_y + height + rows_halo_y))
+    region = [tuple(round(value, 3) for value in box) for box in region]
+    region_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in region)
+    return {"x": round(cluster_x, 3), "band_height": round(band_height, 3), "places": places,
+            "row_gap": row_gap, "region": region, "region_area": region_area}
 
 
 def pin_regions(plan):
@@ -156,6 +187,133 @@ def pin_regions(plan):
         ("scan_* test_mode", "bottom", "12-%.3f" % (0.40 * die_width)),
         ("h*", "bottom", "%.3f-%.3f" % (0.45 * die_width, 0.90 * die_width)),
     ]
+
+
+def keepouts(moment, pointer, sizes, halo_x, halo_y):
+    # List every macro with its row halo.
+    boxes = []
+    for name, layout in ((MOMENT_MACRO, moment), (POINTER_MACRO, pointer)):
+        width, height = sizes[name]
+        for x, y, _ in layout["places"].values():
+            boxes.append((x - halo_x, y - halo_y, x + width + halo_x, y + height + halo_y))
+    return boxes
+
+
+def overlaps(box, boxes):
+    x0, y0, x1, y1 = box
+    return any(x0 < bx1 and x1 > bx0 and y0 < by1 and y1 > by0 for bx0, by0, bx1, by1 in boxes)
+
+
+def row_points(plan, boxes, step):
+    # Sample the row centres of the core outside the macro halos.
+    core_x0, core_y0, core_x1, core_y1 = plan["core"]
+    points = []
+    for row in range(plan["rows"]):
+        y = core_y0 + (row + 0.5) * ROW_HEIGHT
+        columns = int((core_x1 - core_x0) / step)
+        for column in range(columns + 1):
+            x = min(core_x0 + column * step, core_x1)
+            if not any(bx0 <= x <= bx1 and by0 <= y <= by1 for bx0, by0, bx1, by1 in boxes):
+                points.append((x, y))
+    return points
+
+
+def island_fits(plan, boxes, x, y):
+    core_x0, core_y0, core_x1, core_y1 = plan["core"]
+    box = (x - SPARE_HALF_WIDTH, y - SPARE_HALF_HEIGHT, x + SPARE_HALF_WIDTH, y + SPARE_HALF_HEIGHT)
+    inside = box[0] >= core_x0 + 1.0 and box[1] >= core_y0 and box[2] <= core_x1 - 1.0 and box[3] <= core_y1
+    return inside and not overlaps(box, boxes)
+
+
+def island_place(plan, boxes, x, y):
+    # Snap a centre to a row boundary and the site grid, then step away from any halo until the island fits.
+    core_x0, core_y0 = plan["core"][0], plan["core"][1]
+    for radius in range(0, 40):
+        for dx, dy in ((0, 0), (1, 0), (-1, 0), (0, 1), (0, -1), (1, 1), (-1, 1), (1, -1), (-1, -1)):
+            if radius == 0 and (dx, dy) != (0, 0):
+                continue
+            cx = core_x0 + snap(x + 0.5 * radius * dx - core_x0, SITE_WIDTH)
+            cy = core_y0 + snap(y + 0.5 * radius * dy - core_y0, 2 * ROW_HEIGHT)
+            if island_fits(plan, boxes, cx, cy):
+                return (round(cx, 3), round(cy, 3))
+    return None
+
+
+def spare_islands(plan, sizes, moment, boxes, ahb_span):
+    core_x0, core_y0, core_x1, core_y1 = plan["core"]
+    pitch = SPARE_RADIUS * math.sqrt(2.0)
+    centres = []
+
+    # Lay a grid over the band under the moment row, with cells whose corners lie SPARE_RADIUS from the centre.
+    band_top = moment["y"]
+    rows = int(math.ceil((band_top - core_y0) / (SPARE_RADIUS * math.sqrt(2.0))))
+    step_y = (band_top - core_y0) / rows
+    columns = int(math.ceil((core_x1 - core_x0) / (2 * math.sqrt(SPARE_RADIUS ** 2 - (step_y / 2.0) ** 2))))
+    step_x = (core_x1 - core_x0) / columns
+    for row in range(rows):
+        for column in range(columns):
+            place = island_place(plan, boxes, core_x0 + (column + 0.5) * step_x, core_y0 + (row + 0.5) * step_y)
+            if place:
+                centres.append(place)
+
+    # Stand islands on the centre line of every moment channel.
+    places = sorted(moment["places"].values())
+    for first, second in zip(places[0::2], places[1::2]):
+        west = first[0]
+        east = second[0]
+        x = (west + east + sizes[MOMENT_MACRO][0]) / 2.0
+        spacing = 2 * math.sqrt(SPARE_RADIUS ** 2 - (moment["channel"] / 2.0) ** 2)
+        count = int(math.ceil((core_y1 - moment["y"]) / spacing))
+        for index in range(count):
+            y = moment["y"] + (index + 0.5) * (core_y1 - moment["y"]) / count
+            place = island_place(plan, boxes, x, y)
+            if place is None:
+                sys.exit("floorplan: no spare island fits the channel at x %.3f" % x)
+            centres.append(place)
+
+    # Add islands where a row point is still out of reach.
+    points = row_points(plan, boxes, SPARE_SAMPLE_STEP)
+    while True:
+        far = [point for point in points
+               if min(math.hypot(point[0] - x, point[1] - y) for x, y in centres) > SPARE_RADIUS]
+        if not far:
+            break
+        place = island_place(plan, boxes, *far[0])
+        if place is None or place in centres:
+            sys.exit("floorplan: no spare island reaches the row point at %.3f %.3f" % far[0])
+        centres.append(place)
+    reach = max(min(math.hypot(px - x, py - y) for x, y in centres) for px, py in points)
+
+    # Clock the flops of the islands beside the AHB slave from hclk.
+    islands = []
+    for x, y in sorted(set(centres), key=lambda place: (place[1], place[0])):
+        beside_ahb = ahb_span[0] <= x <= ahb_span[1] and y - core_y0 <= AHB_DEPTH
+        islands.append((x, y, "hclk" if beside_ahb else "clk_core"))
+    return {"islands": islands, "reach": reach, "points": len(points)}
+
+
+def island_plan(plan, sizes, moment, pointer, rows_halo_x, rows_halo_y, pins):
+    # Lay the islands around the macros, counting the AHB slave's reach from the span of its pins.
+    ahb = [x0 for name, _, x0, _, _, _ in pins if name.startswith("h") and name != "hclk"]
+    boxes = keepouts(moment, pointer, sizes, rows_halo_x, rows_halo_y)
+    return spare_islands(plan, sizes, moment, boxes, (min(ahb) - 10.0, max(ahb) + 10.0))
+
+
+def released_pins(path):
+    # Take every signal pin's layer and rectangle from the released abstract.
+    pins = []
+    with open(path) as handle:
+        text = handle.read()
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
+        if name in ("VDD", "VSS"):
+            continue
+        shape = re.search(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
+        if not shape:
+            sys.exit("floorplan: pin %s of %s has no rectangle" % (name, path))
+        pins.append((name, shape.group(1)) + tuple(float(value) for value in shape.groups()[1:]))
+    if not pins:
+        sys.exit("floorplan: no signal pins in %s" % path)
+    return pins
 
 
 def bumps(plan, offset):
@@ -196,7 +354,7 @@ def feed_points(centres, pitch):
     return points
 
 
-def tcl_text(plan, moment, pointer, regions, straps):
+def tcl_text(plan, moment, pointer, regions, straps, spares, pins):
     lines = ["# Floorplan settings, written by flow/floorplan.py", ""]
     lines.append("set floorplan_die {%s}" % " ".join("%.3f" % value for value in plan["die"]))
     lines.append("set floorplan_core {%s}" % " ".join("%.3f" % value for value in plan["core"]))
@@ -214,9 +372,25 @@ def tcl_text(plan, moment, pointer, regions, straps):
         lines.append("  %d {%.3f %.3f %s}" % (bank, x, y, orientation))
     lines.append("}")
     lines.append("")
+    lines.append("set floorplan_lane_region {")
+    for box in pointer["region"]:
+        lines.append("  {%s}" % " ".join("%.3f" % value for value in box))
+    lines.append("}")
+    lines.append("set floorplan_lane_density %.2f" % pointer["density"])
+    lines.append("set floorplan_rows_halo {%.3f %.3f}" % pointer["rows_halo"])
+    lines.append("")
+    lines.append("set floorplan_spares {")
+    for x, y, clock in spares["islands"]:
+        lines.append("  {%.3f %.3f %s}" % (x, y, clock))
+    lines.append("}")
+    lines.append("")
     lines.append("set floorplan_pins {")
     for names, edge, interval in regions:
         lines.append("  {{%s} %s %s}" % (names, edge, interval))
+    lines.append("}")
+    lines.append("set floorplan_pin_places {")
+    for name, layer, x0, y0, x1, y1 in pins:
+        lines.append("  {{%s} %s %.3f %.3f %.3f %.3f}" % (name, layer, x0, y0, x1, y1))
     lines.append("}")
     lines.append("")
     lines.append("set floorplan_top_pitch %.6f" % straps["pitch"])
@@ -250,6 +424,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the two SRAM macros")
     parser.add_argument("--config", required=True, help="the flow's settings, for the macro row halo")
     parser.add_argument("--tcl", help="settings for the floorplan hooks")
+    parser.add_argument("--pins", required=True, help="released abstract, whose pin places the block keeps")
     parser.add_argument("--power", required=True, help="sign-off power sources (TOML)")
     parser.add_argument("--check", action="store_true", help="fail if --power differs from what is generated")
     args = parser.parse_args()
@@ -268,12 +443,28 @@ def main():
         sys.exit("floorplan: the die's %.1f um2 is over the %.0f um2 goal" % (die_area, DIE_AREA_GOAL))
 
     # Place the macros and the pin regions.
+    rows_halo_x = float(read_make_setting(args.config, "MACRO_ROWS_HALO_X"))
     rows_halo_y = float(read_make_setting(args.config, "MACRO_ROWS_HALO_Y"))
+    density = float(read_make_setting(args.config, "PLACE_DENSITY"))
     moment = moment_row(plan, sizes)
-    pointer = pointer_cluster(plan, sizes, moment, rows_halo_y)
+    pointer = pointer_cluster(plan, sizes, moment, rows_halo_x, rows_halo_y, density)
+    pointer["density"] = density
+    pointer["rows_halo"] = (rows_halo_x, rows_halo_y)
     regions = pin_regions(plan)
     print("floorplan: moment row at y %.3f with %.3f um channels, pointer cluster at x %.3f, band %.3f um"
           % (moment["y"], moment["channel"], pointer["x"], pointer["band_height"]))
+    print("floorplan: lane region of %.1f um2 in %d boxes with a %.3f um row gap, for %.1f um2 of lanes and crossbar at %.2f"
+          % (pointer["region_area"], len(pointer["region"]), pointer["row_gap"], LANE_AREA, density))
+
+    # Keep the released pins, and lay the spare islands over the rows.
+    pins = released_pins(args.pins)
+    spares = island_plan(plan, sizes, moment, pointer, rows_halo_x, rows_halo_y, pins)
+    print("floorplan: %d signal pins from %s" % (len(pins), args.pins))
+    print("floorplan: %d spare islands (%d on hclk), every one of %d row points within %.2f um of one"
+          % (len(spares["islands"]), sum(1 for island in spares["islands"] if island[2] == "hclk"), spares["points"],
+             spares["reach"]))
+    if spares["reach"] > SPARE_REACH:
+        sys.exit("floorplan: a row point is %.2f um from the nearest island, over %.1f" % (spares["reach"], SPARE_REACH))
 
     # Derive the top straps and the bump feed points.
     straps = top_straps(plan)
@@ -293,7 +484,7 @@ def main():
             handle.write(power)
     if args.tcl:
         with open(args.tcl, "w") as handle:
-            handle.write(tcl_text(plan, moment, pointer, regions, straps))
+            handle.write(tcl_text(plan, moment, pointer, regions, straps, spares, pins))
 
 
 if __name__ == "__main__":

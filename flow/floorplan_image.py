@@ -75,7 +75,7 @@ def read_def(path):
         name = match.group(1).replace("\\", "")
         components[name] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units, match.group(5))
     pins = {}
-    for match in re.finditer(r"^\s*- (\S+) \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \)", section(text, "PINS"), re.M | re.S):
+    for match in re.finditer(r"^\s*- (\S+) \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section(text, "PINS"), re.M | re.S):
         pins[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
     nets = []
     for entry in section(text, "NETS").split("\n    - ")[1:]:

@@ -1,10 +1,11 @@
-# Pin sides
+# Pin places
 
-# Constrain each interface to the edge and interval that the floorplan generator gave it.
+# Place every signal pin where the released abstract has it, so that the pins and their order stay as
+# integration holds them.
 source $::env(FLOORPLAN_SETTINGS)
-foreach region $floorplan_pins {
-  lassign $region names edge interval
-  set_io_pin_constraint -pin_names [get_ports $names] -region $edge:$interval
-  puts "pins: $names on the $edge edge at $interval um"
+foreach pin $floorplan_pin_places {
+  lassign $pin name layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
-puts "pins: [llength [get_ports *]] ports constrained to their edges"
+puts "pins: [llength $floorplan_pin_places] pins placed as released, of [llength [get_ports *]] ports"

@@ -24,3 +24,6 @@ report_checks -path_delay max -group_path_count 100 -fields {slew cap input_pins
   > $::env(REPORTS_DIR)/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 100 -fields {slew cap input_pins} -format full_clock_expanded \
   >> $::env(REPORTS_DIR)/6_final_paths.rpt
+
+set ::env(UNIT_REPORT) $::env(REPORTS_DIR)/6_final_units.rpt
+source $::env(FLOW_DIR)/report_units.tcl

@@ -16,3 +16,6 @@ set report [open $::env(REPORTS_DIR)/5_1_grt_timing.rpt w]
 puts $report $text
 close $report
 puts $text
+
+set ::env(UNIT_REPORT) $::env(REPORTS_DIR)/5_1_grt_units.rpt
+source $::env(FLOW_DIR)/report_units.tcl

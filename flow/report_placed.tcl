@@ -4,6 +4,7 @@
 estimate_parasitics -placement
 with_output_to_variable text {
   puts "placed: [llength [get_cells *]] instances"
+  puts "placed: [llength [get_cells spare_*]] of them spare cells"
   report_tns
   report_wns
   report_worst_slack -max

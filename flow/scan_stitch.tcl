@@ -124,14 +124,19 @@ proc port_net {block name} {
   return $net
 }
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock, leaving the spare flops off the chains with their inputs tied
 array unset ::clock_of_net
 set flops(clk_core) {}
 set flops(hclk) {}
 set plain {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match SDFH* $master]} {
+      lappend spares [list [$inst getName] [clock_source [[$inst findITerm CLK] getNet]]]
+    }
+  } elseif {[string match SDFH* $master]} {
     set clock [clock_source [[$inst findITerm CLK] getNet]]
     if {![info exists flops($clock)]} {
       error "scan_stitch: [$inst getName] is clocked by '$clock', not clk_core or hclk"
@@ -144,7 +149,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
   error "scan_stitch: [llength $plain] flops have no scan twin, such as [lindex $plain 0]"
 }
-puts "scan_stitch: [llength $flops(clk_core)] clk_core flops, [llength $flops(hclk)] hclk flops"
+puts "scan_stitch: [llength $flops(clk_core)] clk_core flops, [llength $flops(hclk)] hclk flops, [llength $spares] spare flops left out"
 
 # Cut the clk_core flops into stripes of equal count, west to east
 set by_x [lsort -integer -index 0 [lmap flop $flops(clk_core) {list [lindex [$flop getLocation] 0] $flop}]]
@@ -215,6 +220,10 @@ for {set chain 0} {$chain <= $hclk_chain} {incr chain} {
     }
   }
   puts "scan_stitch: chain $chain, $clock_of_chain($chain), [llength $members($chain)] flops, ends on [[lindex $members($chain) end] getName]"
+}
+foreach spare $spares {
+  lassign $spare name clock
+  puts $listing "spare - $name $clock"
 }
 close $listing
 puts "scan_stitch: chain order written to $chains_file"

@@ -11,6 +11,9 @@ if {$scan_enable eq "NULL"} {
 
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> drive vt]} {
     lappend flops [list $inst $drive $vt]
   }

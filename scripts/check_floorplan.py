@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -19,6 +20,22 @@ SCAN_CHAINS = 16
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 MOMENT_MACRO = "fakeram_256x128"
 POINTER_MACRO = "fakeram7_128x64"
+
+# spare islands
+SPARE_REACH = 20.0
+SPARE_AREA_SHARE = 0.01
+SPARE_MIX = {
+    "tielo": "TIELOx1_ASAP7_75t_L", "tiehi": "TIEHIx1_ASAP7_75t_L", "inv0": "INVx1_ASAP7_75t_L",
+    "inv1": "INVx1_ASAP7_75t_L", "buf": "BUFx4_ASAP7_75t_L", "nand2": "NAND2x1_ASAP7_75t_L",
+    "nor2": "NOR2x1_ASAP7_75t_L", "aoi22": "AOI22x1_ASAP7_75t_L", "oai22": "OAI22x1_ASAP7_75t_L",
+    "xor2": "XOR2x1_ASAP7_75t_L", "flop": "SDFHx1_ASAP7_75t_L",
+}
+SPARE_TIE_PINS = {"tielo": "L", "tiehi": "H"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+
+# registers behind the ports, and how far they may stand from their pins
+PORT_REGISTER_REACH = 40.0
+SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL|fakeram)")
 
 # DEF orientation names: R180 is S, MX is FS, MY is FN, R0 is N
 MOMENT_ORIENTATION = ("S", "FS")
@@ -65,6 +82,24 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    directions[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    directions[macro][pin] = words[1]
+    return directions
+
+
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
@@ -81,6 +116,7 @@ def read_def(path):
     y1 = max(int(row[1]) for row in rows) / scale + 0.27
     design["rows"] = (x0, y0, x1, y1)
     design["row_count"] = len(rows)
+    design["row_list"] = [(int(row[0]) / scale, int(row[1]) / scale, int(row[2]) * int(row[4]) / scale) for row in rows]
 
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
@@ -96,16 +132,21 @@ def read_def(path):
     for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.M | re.S):
         name, net, rest = match.groups()
         place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", rest)
-        layer = re.search(r"\+ LAYER (\S+)", rest)
-        entry = {"net": unescape(net), "layer": layer.group(1) if layer else None}
+        layer = re.search(r"\+ LAYER (\S+)(?: MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        entry = {"net": unescape(net), "layer": layer.group(1) if layer else None,
+                 "direction": re.search(r"\+ DIRECTION (\S+)", rest).group(1)}
         if place:
             entry.update(x=int(place.group(2)) / scale, y=int(place.group(3)) / scale)
+            if layer:
+                low_x, low_y, high_x, high_y = (int(value) / scale for value in layer.groups()[1:])
+                entry["shape"] = (entry["x"] + low_x, entry["y"] + low_y, entry["x"] + high_x, entry["y"] + high_y)
         design["pins"][unescape(name)] = entry
 
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
         name, body = match.groups()
-        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
+        head = re.split(r"\s\+ ", body, 1)[0]
+        connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         design["nets"][unescape(name)] = connections
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", body):
             design["wired_layers"].add(layer)
@@ -155,9 +196,9 @@ def check_outline(report, design, sizes, synth_path, plan):
 
     placed_area = 0.0
     counts = {"cells": 0, "taps": 0, "macros": 0}
-    for entry in design["components"].values():
+    for name, entry in design["components"].items():
         master = entry["master"]
-        if master.startswith(("FILLER", "DECAP")):
+        if master.startswith(("FILLER", "DECAP")) or SPARE_NAME.match(name):
             continue
         if master in sizes:
             placed_area += sizes[master][0] * sizes[master][1]
@@ -167,7 +208,7 @@ def check_outline(report, design, sizes, synth_path, plan):
             counts["macros"] += 1
         else:
             counts["cells"] += 1
-    print("info  placed instances             %d cells, %d taps, %d macros, %d in all; utilization %.1f%%"
+    print("info  placed instances             %d cells, %d taps, %d macros, %d in all without spares; utilization %.1f%%"
           % (counts["cells"], counts["taps"], counts["macros"], sum(counts.values()), 100 * placed_area / core_area))
 
 
@@ -287,7 +328,7 @@ def check_scan(report, design):
         pin_net[("PIN", name)] = entry["net"]
 
     plain = [name for name, entry in components.items() if re.match(r"DFF", entry["master"])]
-    scan = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
+    scan = {name for name, entry in components.items() if entry["master"].startswith("SDFH") and not SPARE_NAME.match(name)}
     report.check("flops swapped", not plain and scan, "%d scan flops, %d plain flops" % (len(scan), len(plain)))
     unconnected = [name for name in scan if (name, "SE") not in pin_net or (name, "SI") not in pin_net]
     report.check("scan pins connected", not unconnected,
@@ -301,7 +342,7 @@ def check_scan(report, design):
             master = components[inst]["master"] if inst in components else ""
             if pin in pin_names and inst in scan:
                 found.append(inst)
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                 found.extend(loads(pin_net.get((inst, "Y")), pin_names))
         return found
 
@@ -312,7 +353,7 @@ def check_scan(report, design):
             return True
         for inst, pin in nets.get(net, []):
             master = components[inst]["master"] if inst in components else ""
-            if re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            if re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                 if reaches_port(pin_net.get((inst, "Y")), port, depth + 1):
                     return True
         return False
@@ -369,6 +410,377 @@ def check_scan(report, design):
                  "; ".join(problems[:4]) or "%d chains of %d to %d flops, %d flops" % (SCAN_CHAINS, min(lengths), max(lengths), len(seen)))
 
 
+def pin_centre(entry):
+    if "shape" in entry:
+        x0, y0, x1, y1 = entry["shape"]
+        return ((x0 + x1) / 2.0, (y0 + y1) / 2.0)
+    return (entry["x"], entry["y"])
+
+
+def check_released_pins(report, design, path):
+    # Hold every signal pin to the layer and rectangle of the released abstract.
+    released = {}
+    with open(path) as handle:
+        text = handle.read()
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
+        shape = re.search(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
+        if name not in ("VDD", "VSS") and shape:
+            released[name] = (shape.group(1),) + tuple(float(value) for value in shape.groups()[1:])
+    pins = {name: entry for name, entry in design["pins"].items() if entry["net"] not in ("VDD", "VSS")}
+    moved = []
+    for name, (layer, x0, y0, x1, y1) in released.items():
+        entry = pins.get(name)
+        if entry is None or "shape" not in entry:
+            moved.append(name + " (missing)")
+            continue
+        got = entry["shape"]
+        if entry["layer"] != layer or max(abs(a - b) for a, b in zip(got, (x0, y0, x1, y1))) > 0.001:
+            moved.append(name)
+    extra = sorted(set(pins) - set(released))
+    report.check("pins as released", released and not moved and not extra,
+                 "%d of %d pins on the released layer and place%s%s" % (len(released) - len(moved), len(released),
+                 ", moved: " + " ".join(moved[:4]) if moved else "", ", not released: " + " ".join(extra[:4]) if extra else ""))
+
+
+def connectivity(design, directions):
+    # Map each pin to its net, and each net to its driver and loads, with the LEF pin directions.
+    components = design["components"]
+    pin_net = {}
+    drivers = {}
+    loads = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                direction = design["pins"].get(pin, {}).get("direction", "INPUT")
+                (drivers if direction == "INPUT" else loads).setdefault(net, []).append((inst, pin))
+                continue
+            master = components[inst]["master"] if inst in components else ""
+            direction = directions.get(master, {}).get(pin, "INPUT")
+            (drivers if direction == "OUTPUT" else loads).setdefault(net, []).append((inst, pin))
+    return pin_net, drivers, loads
+
+
+def outputs_of(inst, master, directions):
+    return [pin for pin, direction in directions.get(master, {}).items() if direction == "OUTPUT"]
+
+
+def inputs_of(inst, master, directions):
+    return [pin for pin, direction in directions.get(master, {}).items() if direction == "INPUT"]
+
+
+def check_spares(report, design, sizes, directions, islands):
+    components = design["components"]
+    pin_net, drivers, loads = connectivity(design, directions)
+
+    # find the islands by name
+    found = {}
+    for name, entry in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            found.setdefault(int(match.group(1)), {})[match.group(2)] = (name, entry)
+    problems = []
+    missing = [index for index in range(len(islands)) if index not in found]
+    extra = [index for index in found if index >= len(islands)]
+    if missing:
+        problems.append("%d islands missing, such as island %d" % (len(missing), missing[0]))
+    if extra:
+        problems.append("%d islands not in the plan" % len(extra))
+
+    centres = []
+    area = 0.0
+    for index in sorted(found):
+        cells = found[index]
+        if set(cells) != set(SPARE_MIX) or any(cells[role][1]["master"] != master for role, master in SPARE_MIX.items()
+                                               if role in cells):
+            problems.append("island %d holds %s" % (index, " ".join(sorted(cells[role][1]["master"] for role in cells))))
+            continue
+
+        # place: fixed, around the planned centre
+        boxes = []
+        for role, (name, entry) in cells.items():
+            width, height = sizes[entry["master"]]
+            boxes.append((entry["x"], entry["y"], entry["x"] + width, entry["y"] + height))
+            area += width * height
+            if entry["status"] != "FIXED":
+                problems.append("%s is %s, not FIXED" % (name, entry["status"]))
+        centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0,
+                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0)
+        centres.append(centre)
+        if index < len(islands):
+            planned_x, planned_y, clock = islands[index]
+            if abs(centre[0] - planned_x) > 2.5 or abs(centre[1] - planned_y) > 0.5:
+                problems.append("island %d at %.2f %.2f, planned at %.2f %.2f" % (index, centre[0], centre[1], planned_x, planned_y))
+        else:
+            clock = None
+
+        # tied inputs, open outputs and the flop's clock
+        low = pin_net.get((cells["tielo"][0], SPARE_TIE_PINS["tielo"]))
+        high = pin_net.get((cells["tiehi"][0], SPARE_TIE_PINS["tiehi"]))
+        for role, (name, entry) in cells.items():
+            master = entry["master"]
+            for pin in inputs_of(name, master, directions):
+                net = pin_net.get((name, pin))
+                if role == "flop" and pin == "CLK":
+                    continue
+                if net is None or net not in (low, high):
+                    problems.append("%s/%s is not tied to island %d" % (name, pin, index))
+            if role in SPARE_TIE_PINS:
+                continue
+            for pin in outputs_of(name, master, directions):
+                net = pin_net.get((name, pin))
+                if net is not None and len(design["nets"].get(net, [])) > 1:
+                    problems.append("%s/%s drives %s" % (name, pin, net))
+        flop = cells["flop"][0]
+        source, gated = clock_path(design, pin_net, flop)
+        if source != clock or gated:
+            problems.append("%s is clocked by %s%s, not the ungated %s" % (flop, source, " through a clock gate" if gated else "", clock))
+
+    # reach: every row point within SPARE_REACH of an island centre
+    worst = 0.0
+    worst_point = None
+    if centres:
+        for row_x, row_y, length in design["row_list"]:
+            y = row_y + 0.135
+            steps = int(length / 1.0)
+            for step in range(steps + 1):
+                x = row_x + min(step * 1.0, length)
+                distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+                if distance > worst:
+                    worst, worst_point = distance, (x, y)
+        if worst > SPARE_REACH:
+            problems.append("row point at %.2f %.2f is %.2f um from the nearest island" % (worst_point + (worst,)))
+
+    # area against the design's own cells
+    cell_area = 0.0
+    for name, entry in components.items():
+        master = entry["master"]
+        if SPARE_NAME.match(name) or master.startswith(("FILLER", "DECAP", "TAPCELL", "fakeram")) or master not in sizes:
+            continue
+        cell_area += sizes[master][0] * sizes[master][1]
+    share = area / cell_area if cell_area else 1.0
+    if share >= SPARE_AREA_SHARE:
+        problems.append("spares take %.2f%% of the cell area" % (100 * share))
+    report.check("spare islands", islands and not problems,
+                 "; ".join(problems[:4]) + (" (%d problems)" % len(problems) if len(problems) > 4 else "") or
+                 "%d islands of %d cells, fixed, inputs tied, outputs open, flops on the ungated tree; %.1f um2, "
+                 "%.2f%% of %.0f um2 of cells; every row point within %.2f um of an island"
+                 % (len(found), len(SPARE_MIX), area, 100 * share, cell_area, worst))
+
+
+def clock_path(design, pin_net, inst):
+    # Follow a clock pin back to its port, noting any clock gate on the way.
+    components = design["components"]
+    nets = design["nets"]
+    net = pin_net.get((inst, "CLK"))
+    gated = False
+    for _ in range(48):
+        if net is None:
+            return None, gated
+        for other, pin in nets.get(net, []):
+            if other == "PIN":
+                return pin, gated
+        driver = None
+        for other, pin in nets.get(net, []):
+            if other in components and pin in ("Y", "GCLK"):
+                driver = other
+        if driver is None:
+            return None, gated
+        master = components[driver]["master"]
+        if master.startswith("ICG"):
+            gated = True
+        net = pin_net.get((driver, "CLK" if master.startswith("ICG") else "A"))
+    return None, gated
+
+
+def port_groups(design):
+    groups = {}
+    for name, entry in design["pins"].items():
+        if name.startswith("pt_"):
+            groups[name] = "pt_"
+        elif name.startswith("ex_") and entry["direction"] == "OUTPUT":
+            groups[name] = "ex_"
+        elif name.startswith("h") and name != "hclk":
+            groups[name] = "AHB"
+    return groups
+
+
+def check_port_registers(report, design, directions):
+    components = design["components"]
+    pin_net, drivers, loads = connectivity(design, directions)
+
+    def sequential(inst):
+        return bool(SEQUENTIAL.match(components[inst]["master"]))
+
+    def reached(port, direction):
+        found = set()
+        stack = [design["pins"][port]["net"]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if direction == "INPUT":
+                for inst, pin in loads.get(net, []):
+                    if inst == "PIN":
+                        continue
+                    if sequential(inst):
+                        if pin not in ("CLK", "SE", "SI") and not components[inst]["master"].startswith("fakeram"):
+                            found.add(inst)
+                    else:
+                        stack.extend(pin_net.get((inst, out)) for out in outputs_of(inst, components[inst]["master"], directions))
+            else:
+                for inst, pin in drivers.get(net, []):
+                    if inst == "PIN":
+                        continue
+                    if sequential(inst):
+                        if not components[inst]["master"].startswith("fakeram"):
+                            found.add(inst)
+                    else:
+                        stack.extend(pin_net.get((inst, pin_in)) for pin_in in inputs_of(inst, components[inst]["master"], directions))
+        return found
+
+    # Give each register the pins that reach the fewest registers, as the placement step does
+    behind = {}
+    groups = port_groups(design)
+    for port, group in groups.items():
+        registers = reached(port, design["pins"][port]["direction"])
+        for inst in registers:
+            behind.setdefault(inst, []).append((len(registers), port, group))
+    worst = {}
+    for inst, ports in behind.items():
+        fewest = min(count for count, _, _ in ports)
+        entry = components[inst]
+        width, height = (0.0, 0.0)
+        x = entry["x"]
+        y = entry["y"]
+        for count, port, group in ports:
+            if count != fewest:
+                continue
+            pin_x, pin_y = pin_centre(design["pins"][port])
+            distance = math.hypot(x - pin_x, y - pin_y)
+            if distance > worst.get(group, (0.0, None, None))[0]:
+                worst[group] = (distance, inst, port)
+    for group in ("pt_", "ex_", "AHB"):
+        count = sum(1 for ports in behind.values() if any(item[2] == group for item in ports))
+        distance, inst, port = worst.get(group, (None, None, None))
+        report.check("registers behind %s pins" % group, count and distance is not None and distance <= PORT_REGISTER_REACH,
+                     "%d registers, worst %s um (%s from %s), at most %.0f"
+                     % (count, "%.1f" % distance if distance is not None else "none", inst, port, PORT_REGISTER_REACH))
+
+
+def lane_members(design, directions):
+    # Take the registers of the lanes and the crossbar, and the logic that feeds them and the pointer macros'
+    # inputs back to the first register or port, as the region step does, but on this netlist.
+    components = design["components"]
+    pin_net, drivers, loads = connectivity(design, directions)
+    members = set()
+    stack = []
+    for name, entry in components.items():
+        master = entry["master"]
+        is_register = bool(SEQUENTIAL.match(master)) and not master.startswith("fakeram")
+        if re.match(r"^(g_lane\[\d+\]|u_ptr_xbar)\.", name) and is_register:
+            members.add(name)
+        elif master != POINTER_MACRO:
+            continue
+        for pin in inputs_of(name, master, directions):
+            if pin not in ("CLK", "SE", "SI", "clk"):
+                stack.append(pin_net.get((name, pin)))
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in drivers.get(net, []):
+            if inst == "PIN" or inst in members or SEQUENTIAL.match(components[inst]["master"]):
+                continue
+            members.add(inst)
+            stack.extend(pin_net.get((inst, other)) for other in inputs_of(inst, components[inst]["master"], directions))
+    return members
+
+
+def check_lane_region(report, design, path, sizes, directions):
+    # Measure the lanes and the crossbar against the region of the region step.
+    boxes = []
+    fenced = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "box":
+                boxes.append(tuple(float(value) for value in words[1:5]))
+            elif words[0] == "fenced":
+                fenced = words[1] == "1"
+    if fenced is None or not boxes:
+        report.check("lane region", False, "%s gives no region or no fence setting" % path)
+        return
+    members = lane_members(design, directions)
+    components = design["components"]
+    pointers = [entry for entry in components.values() if entry["master"] == POINTER_MACRO]
+    cluster = (min(entry["x"] for entry in pointers), min(entry["y"] for entry in pointers),
+               max(entry["x"] + sizes[POINTER_MACRO][0] for entry in pointers),
+               max(entry["y"] + sizes[POINTER_MACRO][1] for entry in pointers))
+    present = [name for name in members if name in components]
+    inside = 0
+    outside_cluster = []
+    for name in present:
+        entry = components[name]
+        width, height = sizes.get(entry["master"], (0.0, 0.0))
+        x = entry["x"] + width / 2.0
+        y = entry["y"] + height / 2.0
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes):
+            inside += 1
+        if not (cluster[0] - 0.5 <= x <= cluster[2] + 0.5 and cluster[1] - 0.5 <= y <= cluster[3] + 0.5):
+            outside_cluster.append(name)
+
+    # A crossbar wire runs from a pointer macro pin through its repeaters to cells of the lanes and the crossbar,
+    # and every such cell must stand inside the cluster of the pointer macros. The same wire may also reach the
+    # split allocator or maintenance, which read the banks themselves and stand outside.
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    pointer_names = {name for name, entry in components.items() if entry["master"] == POINTER_MACRO}
+    crossbar = 0
+    leaving = []
+    done = set()
+    for net, connections in design["nets"].items():
+        if net in done or not any(inst in pointer_names and pin != "clk" for inst, pin in connections):
+            continue
+        wire = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current is None or current in wire:
+                continue
+            wire.add(current)
+            for inst, pin in design["nets"].get(current, []):
+                entry = components.get(inst)
+                if entry and re.match(r"(BUF|INV|HB|CKINV)", entry["master"]):
+                    stack.extend(pin_net.get((inst, other)) for other in ("A", "Y"))
+        done |= wire
+        ends = {inst for current in wire for inst, _ in design["nets"][current]
+                if inst in components and not re.match(r"(BUF|INV|HB|CKINV)", components[inst]["master"])}
+        if not (ends - pointer_names) & members:
+            continue
+        crossbar += 1
+        for inst in (ends - pointer_names) & members:
+            entry = components[inst]
+            if not (cluster[0] - 0.5 <= entry["x"] <= cluster[2] + 0.5 and cluster[1] - 0.5 <= entry["y"] <= cluster[3] + 0.5):
+                leaving.append(net)
+                break
+    detail = "%d of %d cells of the lanes and crossbar in the region and %d outside the cluster, %d of %d crossbar " \
+        "nets leave the cluster" % (inside, len(present), len(outside_cluster), len(leaving), crossbar)
+    if fenced:
+        report.check("lane region", present and not leaving and not outside_cluster,
+                     detail + (", such as " + (leaving + outside_cluster)[0] if leaving or outside_cluster else ""))
+    else:
+        print("info  lane region                  not fenced: " + detail)
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description=__doc__)
@@ -376,12 +788,17 @@ def main():
     parser.add_argument("--config", default=os.path.join(root, "flow/config.mk"))
     parser.add_argument("--synth", default=os.path.join(root, "build/worsted_omb/synth.v"))
     parser.add_argument("--lef-dir", default=os.path.join(root, "build/platform/asap7/lef"))
+    parser.add_argument("--pins", default=os.path.join(root, "views/release_1.1/worsted_omb.lef"),
+                        help="released abstract whose pins the layout keeps")
+    parser.add_argument("--lane-region", help="lane region and its members, from the region step")
     args = parser.parse_args()
 
     print("check_floorplan: reading %s" % args.def_file)
     design = read_def(args.def_file)
     settings = read_make_settings(args.config)
-    sizes = read_lef_sizes(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
+    lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
+    sizes = read_lef_sizes(lefs)
+    directions = read_lef_directions(lefs)
 
     # Take the expected outline from the floorplan generator.
     sys.path.insert(0, os.path.join(root, "flow"))
@@ -391,12 +808,25 @@ def main():
                   + 8 * macro_sizes[POINTER_MACRO][0] * macro_sizes[POINTER_MACRO][1])
     plan = floorplan.outline(macro_area)
 
+    # Take the planned spare islands from the generator too.
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    moment = floorplan.moment_row(plan, macro_sizes)
+    pointer = floorplan.pointer_cluster(plan, macro_sizes, moment, halo_x, halo_y, float(settings["PLACE_DENSITY"]))
+    released = floorplan.released_pins(args.pins)
+    islands = floorplan.island_plan(plan, macro_sizes, moment, pointer, halo_x, halo_y, released)["islands"]
+
     report = Report()
     check_outline(report, design, sizes, args.synth, plan)
     check_macros(report, design, sizes, settings)
     check_pins(report, design)
+    check_released_pins(report, design, args.pins)
     check_layers(report, design, settings)
     check_scan(report, design)
+    check_spares(report, design, sizes, directions, islands)
+    check_port_registers(report, design, directions)
+    if args.lane_region:
+        check_lane_region(report, design, args.lane_region, sizes, directions)
 
     print("check_floorplan: %d failed" % report.failures)
     return 1 if report.failures else 0

@@ -121,12 +121,17 @@ endmodule
 
 def read_chains(path):
     lengths = collections.Counter()
+    spares = 0
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
+            if words[0] == "spare":
+                spares += 1
+                continue
             lengths[int(words[0])] += 1
+    print("scan_flush: %d spare flops listed off the chains" % spares)
     count = max(lengths) + 1
     return [lengths[chain] for chain in range(count)]
 

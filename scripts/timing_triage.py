@@ -16,6 +16,13 @@ NUMBER = r"-?\d+(?:\.\d+)?"
 LINE = re.compile(rf"^((?:{NUMBER}\s+)*{NUMBER})\s+(?:([\^v])\s+)?(\S.*)$")
 PIN = re.compile(r"^(\S+) \([^()]*\)$")
 PORT = re.compile(r"\((input|output|inout) port")
+SUMMARY = re.compile(r"^(\S+) \(([^()]*)\)\s+(\S+) \(([^()]*)\)\s+(-?\d+(?:\.\d+)?)$")
+PORT_KINDS = ("input", "output", "inout")
+
+# unit groups of the descent loop and its neighbours, by launching and capturing unit
+# unit groups of the flow's unit report: paths from the pt_ ports, into and out of the pointer macros, into and
+# out of the leaf router, into the moment slices, and every endpoint
+UNIT_GROUPS = ("pt_inputs", "grant_cycle", "read_cycle", "leaf_router", "moment_slices", "all")
 CLOCK_EDGE = re.compile(r"^clock \S+ \((rise|fall) edge\)$")
 CLOCK_LINES = ("clock source latency", "clock network delay (propagated)", "clock network delay (ideal)")
 CHECK_LINES = ("clock uncertainty", "library setup time", "library hold time", "max_delay", "min_delay",
@@ -189,6 +196,36 @@ def read_slacks(path):
     return ends
 
 
+def read_units(path):
+    """Return, for each unit group of a unit report, the slack (ps), launch unit, capture unit and endpoint of
+    the worst setup path into each of its endpoints."""
+    groups, group = {}, None
+    for number, line in enumerate(source(path), 1):
+        line = line.strip()
+        if not line or line.startswith(("Startpoint", "---")):
+            continue
+        if line.startswith("unit group "):
+            group = groups.setdefault(line.split()[2], [])
+            continue
+        match = SUMMARY.match(line)
+        if not match or group is None:
+            fail(f"{path}:{number}: cannot parse '{line}'")
+        start, start_kind, end, end_kind, slack = match.groups()
+        group.append((float(slack), unit(start, start_kind in PORT_KINDS), unit(end, end_kind in PORT_KINDS), end, None))
+    for name in UNIT_GROUPS:
+        if not groups.get(name):
+            fail(f"{path}: no paths in the unit group {name}")
+    return groups
+
+
+def unit_table(title, groups):
+    lines = [title, f"{'group':<14}  {'endpoints':>9}  {'worst':>7}  worst endpoint"]
+    for name in UNIT_GROUPS:
+        worst = min(groups[name])
+        lines.append(f"{name:<14}  {len(groups[name]):>9}  {text(worst[0]):>7}  {worst[3]} (from {worst[1]})")
+    return "\n".join(lines) + "\n"
+
+
 def group_paths(rows, margin):
     groups = {}
     for slack, start, end, endpoint, path in rows:
@@ -223,11 +260,13 @@ def main():
     parser.add_argument("--flow", type=Path, action="append", default=[],
                         help="a path report of the flow in ps, from report_checks with the cap and input_pins fields")
     parser.add_argument("--signoff", type=Path, help="the sign-off's timing folder, with MODE/CORNER/ reports in ns")
+    parser.add_argument("--units", type=Path, action="append", default=[],
+                        help="a unit report of the flow in ps, with the worst setup path into every endpoint of each group")
     parser.add_argument("--rows", type=int, default=12, help="unit pairs per table")
     parser.add_argument("--margin", type=float, default=50.0, help="slack (ps) under which a path counts as near")
     args = parser.parse_args()
-    if not args.flow and not args.signoff:
-        parser.error("give --flow, --signoff or both")
+    if not args.flow and not args.signoff and not args.units:
+        parser.error("give --flow, --signoff, --units or more than one")
     tables = []
 
     # Sign-off: every endpoint from sta.tsv, the worst paths from setup.rpt and hold.rpt
@@ -259,6 +298,14 @@ def main():
                       if (path["corner"], path["check"]) == (corner, check)]
             title = f"flow {report.name} {corner} {check}: {len(chosen)} paths, worst {text(min(row[0] for row in chosen))} ps"
             tables.append(table(title, group_paths(chosen, args.margin), args.rows, args.margin, merged))
+
+    # Flow: the unit groups of the descent loop, and every endpoint by unit pair
+    for report in args.units:
+        groups = read_units(report)
+        tables.append(unit_table(f"flow {report} setup by unit group", groups))
+        rows = groups["all"]
+        title = f"flow {report} setup: {len(rows)} endpoints, worst {text(min(rows)[0])} ps"
+        tables.append(table(title, group_paths(rows, args.margin), args.rows, args.margin, False))
 
     print("\n".join(tables), end="")
     print(f"timing_triage: {len(tables)} tables written", file=sys.stderr)

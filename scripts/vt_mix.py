@@ -7,6 +7,7 @@ import sys
 
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 SKIPPED = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def count_flavours(path):
@@ -27,7 +28,7 @@ def count_flavours(path):
                 continue
             master = match.group(2)
             suffix = re.search(r"_ASAP7_75t_(SL|L|R|SRAM)$", master)
-            if not suffix or SKIPPED.match(master):
+            if not suffix or SKIPPED.match(master) or SPARE.match(match.group(1)):
                 continue
             counts[FLAVOURS[suffix.group(1)]] += 1
     if not in_components:
