@@ -350,13 +350,15 @@ correlation: final
 	  exit $$status
 
 # timing triage by launching and capturing unit, from the routed path report and the sign-off's timing reports
-# as they stand (run final and signoff first)
+# as they stand (run final and signoff first), and by the unit groups of the descent loop at global route and
+# after routing
 TRIAGE_FLOW ?= $(BUILD)/final_paths.rpt
 TRIAGE_SIGNOFF ?= $(SIGNOFF_OUT)/timing
+TRIAGE_UNITS ?= $(BUILD)/grt_units.rpt $(BUILD)/final_units.rpt
 triage:
 	@mkdir -p $(BUILD)
-	python3 scripts/timing_triage.py --flow $(TRIAGE_FLOW) --signoff $(TRIAGE_SIGNOFF) > $(BUILD)/triage.txt || \
-	  (rm -f $(BUILD)/triage.txt; exit 1)
+	python3 scripts/timing_triage.py --flow $(TRIAGE_FLOW) --signoff $(TRIAGE_SIGNOFF) $(addprefix --units ,$(TRIAGE_UNITS)) \
+	  > $(BUILD)/triage.txt || (rm -f $(BUILD)/triage.txt; exit 1)
 	@echo "triage: tables in $(BUILD)/triage.txt"
 
 # sign-off of a final layout, then the project's own checks on it; every check runs, and any failure fails the

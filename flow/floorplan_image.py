@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 # Units by instance name, the first match winning, with RGB colours
 UNITS = [
+    ("spares", "Spare cell islands", r"spare_\d+_", 0x000000),
     ("ingest", "Ingest", r"u_ingest\.", 0xE6194B),
     ("lanes", "Descent lanes", r"g_lane\[", 0x3CB44B),
     ("crossbar", "Pointer crossbar", r"(u_ptr_xbar|g_ptr_bank\[\d+\])\.", 0x911EB4),
@@ -175,6 +176,9 @@ def main():
             else:
                 label = "%s%s" % (macro.group(2), "ABC"[int(macro.group(3))])
             add_text(top, text_layer, label, shape.center().x, shape.center().y, TEXT_HEIGHT, "centre")
+        elif unit_of.get(name) == "spares":
+            # Spares are a few um across, so draw each island larger to show it at this scale.
+            top.shapes(layers["spares"]).insert(shape.enlarged(1.5, 1.5))
         else:
             top.shapes(layers.get(unit_of.get(name), other_layer)).insert(shape)
     if missing:

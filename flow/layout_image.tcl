@@ -22,6 +22,8 @@ proc save_layout_image {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  select -type Inst -name spare_* -highlight 0
+  gui::clear_selections
   save_image -width $::env(IMAGE_WIDTH) $::env(OUT_IMAGE)
 }
 gui::show save_layout_image false
