@@ -188,7 +188,9 @@ ECO 1 review
 The ECO 1 part of the plan (release 1.1, the count of splits refused for
 lack of a free block) was read once against the statement of work, the plan
 and the release 1.0 documents, RTL and scripts. Runs named eco1-... are rows
-of runs/runs.csv, and the record of the ECO is runs/eco_1.rst.
+of runs/runs.csv, and the record of the ECO is runs/eco_1.rst. The ECO's
+files named below (eco/) are those of commit 6d8d9a7; release 2.0 carries
+the ECO in its RTL and no longer has them.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +261,83 @@ of runs/runs.csv, and the record of the ECO is runs/eco_1.rst.
        clk_core chain, 0 to 14, and never into chain 15.
      - The chain list (the nine registers went into chains 4, 5 and 6) and
        the scan flush of every chain
+
+Release 2.0 review
+==================
+
+The release 2.0 part of the plan (the next base layout, with ECO 1 in the
+RTL, spare cell islands and placement by the data flow) was read once with
+the statement of work, the plan and the released design's documents, RTL and
+scripts. The runs named below are rows of runs/runs.csv, and the record of
+the release is runs/release_2.0.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - BR-1
+     - The scan stitching step connects every SDFH cell to a chain, so the
+       islands' flops would lose their tied SI and SE to chains 0 to 15.
+       Added after stitching, about 30 spare flops would show as scan flops
+       on no chain and fail the scan check in CI.
+     - Serious
+     - The scan swap and stitching steps find the spares by name
+       (``spare_*``) and leave them tied. The chain list names each spare flop
+       on a ``spare`` line with its clock, and the floorplan and scan check
+       and the scan flush leave the spares out.
+     - The floorplan and scan check on the release 2.0 layout (16 chains of
+       239 to 695 flops, 10,658 flops; 55 islands with D, SI and SE tied) and
+       the scan flush of every chain (16 of 16), run signoff-11
+   * - BR-2
+     - Sign-off's design check refuses a bench that reaches inside the
+       design, and the gate-level runs have only flat register names, so a
+       bench assertion on the new count would break the front checks.
+     - Serious
+     - The assertion ``full_refusals_reset`` stands in tile control's RTL,
+       written by the testbench's author, and the bench still drives and
+       reads the ports alone.
+     - Sign-off's design and bench checks on the RTL (run front-2.0), and a
+       copy whose core reset keeps the count: sign-off's bench and
+       ``tests/assertions/run_reset_count.sh`` fail on the assertion (runs
+       reset-count-bad and reset-count-signoff-bad)
+   * - BR-3
+     - The plan sent later metal-only changes through the post-route stage,
+       which adds and resizes cells and fills again. With about 10 ps of hold
+       against its 10 ps trigger, a fix that costs a fraction of a picosecond
+       on any end would add buffers that need new base masks.
+     - Serious
+     - A metal-only change has its own script that keeps every cell and
+       filler, reconnects only spares and routes only the nets it touches on
+       M2 to M7, and its configuration keeps ``base_layers`` in its
+       ``[frozen]`` table. The specification says so (Worsted-OMB
+       specification, Post-route stage and later changes), and the sentence
+       that sent such changes through the stage is gone.
+     - The specification. The frozen check of the first metal-only ECO has
+       not been run, because no such ECO has been made.
+   * - BR-4
+     - The moment channels are 11.58 um wide and 85 um tall and hold slice
+       logic up to about 56 um into them. With no island in a channel, a row
+       point at its top would be 85 um from an island, and a spare used on a
+       slice path there would add over 110 um of wire.
+     - Serious
+     - Three islands stand on each channel's centre line, 28 um apart.
+     - The floorplan check's reach figure on the release 2.0 layout: every
+       row point within 19.11 um of an island centre, run signoff-11, and the
+       check failing on a layout with island 7 removed (31.19 um)
+   * - BR-5
+     - The worst path is cell-bound in the moment slices, so a region could
+       cost the ``pt_`` inputs or the crossbar 40 ps without moving the worst
+       slack or TNS, and the release 1.1 placement is of another netlist.
+     - Minor
+     - The release 2.0 netlist was placed with and without the lane region
+       with the same settings, and each unit group's worst setup slack was
+       compared at global route and after routing. The region lost on the
+       moment slices and the leaf router, so release 2.0 places the lanes
+       without it.
+     - The record of the comparison (runs/placement_regions.rst, runs
+       place-fence-1 and place-free-1)

@@ -10,19 +10,34 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-This guide describes release 1.1, the layout of ECO 1 (Release 1.1 record).
-Release 1.1 adds trailer bits [119:112] of the export stream, the splits
-refused for want of a free block, as a functional ECO on the release 1.0
-layout: the outline, pins, pin order, placement and clock tree of release
-1.0 are kept, 131 cells are added and 18 removed. Its hand-off views are in
-views/release_1.1/ of the repository. Release 1.0 (commit 78e36e2) stays
-buildable with ``make final views``, and its views stay in views/.
+This guide describes release 2.0, the next base layout (Release 2.0 record).
+Its RTL is that of release 1.1, so the export stream's trailer bits [119:112]
+carry the splits refused for want of a free block, and it is laid out afresh
+with spare cell islands for later metal-only fixes and with the registers
+behind the ports placed by their pins. The outline, the pins and their order,
+the macros, clocks, modes, constraints and scan architecture are those of
+release 1.0, and the abstract is byte for byte release 1.1's. The hand-off
+views are in views/ of the repository. Releases 1.0 and 1.1 are rebuilt from
+their own commits, which the README names.
 
-The layout figures in this guide come from the release 1.0 layout, built and
-signed off in run signoff-7 (commit 14f2c5d), where release 1.1 keeps them,
-and from the ECO 1 layout of run signoff-9 where it changes them. The outline
-and the pin regions are fixed by the floorplan script, while the place of
-each pin within its region comes from the layout.
+The layout figures in this guide come from the release 2.0 layout, built and
+signed off from a clean checkout in run signoff-11.
+
+What changes for you
+--------------------
+
+* The LEF is unchanged, so the block drops into the release 1.1 floorplan of
+  the SoC as it is.
+* The Liberty views, netlist, SPEF and GDS are new, because every cell was
+  placed and routed again. Time the SoC against the release 2.0 Liberty views
+  and check hold at the block's ports again (Port budgets and timing models).
+* The netlist holds 605 spare cells in 55 islands, named
+  ``spare_ISLAND_ROLE``. Their outputs are open, their inputs are tied to the
+  island's own tie cells, and each island's scan flop holds 0 and stays off
+  the scan chains. Equivalence and LVS tools see them as cells that drive
+  nothing. Spare cells (below) gives the map.
+* A fix found after tape-out is made in metal only with the spares
+  (Worsted-OMB specification, Post-route stage and later changes).
 
 Outline and pins
 ================
@@ -68,11 +83,11 @@ centres in the LEF, and the LEF holds the place of every pin.
      - x 123.276 to 246.444
 
 The abstract obstructs M1 to M9 over the whole outline, so you cannot route
-over the block, and you reach every pin from outside its edge. In the release
-1.1 LEF, VDD and VSS are each given as the 15 M9 straps of the block's grid
-that the bumps land on, three under each column of bumps; the release 1.0
-LEF gave every rail, strap and via of the grid as pin shapes, which made it
-5.6 MB against 50 kB. Both abstracts obstruct M1 to M9 alike. The LEF marks
+over the block, and you reach every pin from outside its edge. In the LEF of
+releases 1.1 and 2.0, VDD and VSS are each given as the 15 M9 straps of the
+block's grid that the bumps land on, three under each column of bumps. The
+release 1.0 LEF gave every rail, strap and via of the grid as pin shapes,
+which made it 5.6 MB against 50 kB. The abstracts obstruct M1 to M9 alike. The LEF marks
 clk_core and hclk as signal pins, so name them to your clock tree tool.
 
 Floorplan
@@ -84,9 +99,53 @@ Floorplan
 The twelve moment macros stand in one row along the north edge, labelled by
 bank and slice (0A to 3C), and the eight pointer macros in two rows west of
 the centre (P0 to P7). The colours show where each unit was placed in the
-release layout. Registers and macros are coloured by name, and
-other cells by the unit of the registers they connect to. ``make
-floorplan-image`` draws the picture from the final DEF.
+release 2.0 layout. Registers and macros are coloured by name, and other
+cells by the unit of the registers they connect to. The black marks are the
+spare islands, drawn larger than they are. ``make floorplan-image`` draws the
+picture from the final DEF.
+
+Ingest sits at the ``pt_`` pins in the south-west corner, export at the
+``ex_`` pins and the AHB slave along the south edge, because the registers
+behind the ports stand within 40 um of their pins (``pt_`` 6.6 um, ``ex_`` 9.6 um
+and AHB 7.6 um at worst). The lanes settle around the west and south sides of
+the pointer cluster.
+
+Spare cells
+-----------
+
+Each island holds two INVx1, one BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1,
+XOR2x1 and SDFHx1, and its own TIEHIx1 and TIELOx1, all LVT and placed fixed.
+The inputs of the NAND2 and the AOI22 are tied high and every other input
+low, and the flop's D, SI and SE are tied low. Every row point lies within
+20 um of an island centre (19.1 um at worst on the layout), the moment
+channels included, where three islands stand on each channel's centre line.
+The flops of the four islands nearest the AHB pins are clocked from hclk,
+the other 51 from the ungated clk_core tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 15
+
+   * - Islands
+     - Centres (um)
+     - Flop clock
+   * - 0 to 36, the band
+     - rows at y 11.6 to 12.2, 33.2, 54.3 and 74.8 and columns at x 16.9 to
+       257.0, 30 um apart. Where a pointer macro stands, the island moves into
+       the gap between the macro rows (x 106.9 and 136.9, y 36.5 and 49.4),
+       and one more stands in the channel of the upper east pair (x 121.9,
+       y 61.8)
+     - clk_core, but hclk for islands 1, 5, 6 and 7 (x 136.9 to 227.0 at
+       y 11.6 to 12.2)
+   * - 37 to 54, the moment channels
+     - x 24.4, 69.4, 114.4, 159.5, 204.5 and 249.5, each at y 99.1, 127.2 and
+       155.3
+     - clk_core
+
+The exact place of every island is in the DEF and in the floorplan settings
+that ``flow/floorplan.py`` writes, and the chain list
+(``build/worsted_omb/scan_chains.txt``) names every spare flop with its
+clock.
 
 Clocks
 ======
@@ -117,8 +176,9 @@ synchronous inside. In scan shift both clocks run at 100 MHz.
 The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
-(``scripts/clock_report.tcl``) on the extracted views of the layout at
-the release layout (run signoff-7), with no derates.
+(``scripts/clock_report.tcl``) on the extracted views of the release 2.0
+layout (run signoff-11), with no derates. The spare flops are among the
+sinks.
 
 .. list-table::
    :header-rows: 1
@@ -131,39 +191,40 @@ the release layout (run signoff-7), with no derates.
      - Skew (ps)
    * - clk_core
      - SS
-     - 255.5
-     - 298.0
-     - 42.5
+     - 275.8
+     - 321.8
+     - 46.1
    * - clk_core
      - TT
-     - 195.8
-     - 227.1
-     - 31.3
+     - 211.4
+     - 246.9
+     - 35.4
    * - clk_core
      - FF
-     - 160.2
-     - 190.0
-     - 29.8
+     - 173.9
+     - 205.2
+     - 31.3
    * - hclk
      - SS
-     - 53.9
-     - 63.0
-     - 9.1
+     - 52.9
+     - 62.8
+     - 9.9
    * - hclk
      - TT
-     - 40.8
-     - 48.4
-     - 7.7
+     - 40.3
+     - 48.3
+     - 8.0
    * - hclk
      - FF
-     - 33.5
+     - 33.4
      - 40.5
-     - 7.0
+     - 7.1
 
 The clock pins of the Liberty views carry the same two figures as their
 minimum and maximum clock-tree arcs. Use them to balance the block's clock
-pin against the rest of the SoC tree. clk_core has 10,430 sinks and hclk 239.
-The latest clk_core sink is an SRAM clock pin at every corner.
+pin against the rest of the SoC tree. clk_core has 10,490 sinks (51 of them
+spare flops) and hclk 243 (4 spare flops). The latest clk_core sink is an
+SRAM clock pin at every corner.
 
 Port budgets and timing models
 ==============================
@@ -181,10 +242,10 @@ straight from a register.
    * - Interface
      - External delay
      - Left inside the block
-   * - Point stream (pt_)
+   * - Point stream (``pt_``)
      - 375 ps
      - 534.5 ps
-   * - Export stream (ex_)
+   * - Export stream (``ex_``)
      - 470 ps
      - 439.5 ps
    * - AHB-Lite
@@ -196,16 +257,16 @@ straight from a register.
 
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
-insertion delay. On the release 1.0 layout the views agree with flat
-timing of the routed block as follows (run record Hand-off views, section
-Models against flat timing). On the release 1.1 layout the same six figures
-stand out, and the new outputs ex_data[119:112] agree with flat timing
-without derates within 0.5 ps (run eco1-model-check-1, ECO 1 record):
+insertion delay. The views agree with flat timing of the routed block as
+follows. This was measured on the release 1.0 layout (run record Hand-off
+views, section Models against flat timing) and again on the release 2.0
+layout (Release 2.0 record, Timing views), where the same kinds of figure
+stand out:
 
 * The setup and hold arcs of the ports compared agree within 0.1 ps and
   already hold the block's 5% OCV derate. The setup arcs of pt_valid and
   pt_data[48] are the exception, up to 6.8 ps below flat timing at SS and
-  2.2 ps at FF, because the model leaves out paths that pass a full adder from one
+  2.2 ps at FF in release 1.0 and 10.2 ps and 4.2 ps in release 2.0, because the model leaves out paths that pass a full adder from one
   of its outputs to the other. Keep that much margin on the point stream
   inputs.
 * Clock-to-output and clock-tree arcs carry no derate. Apply your own cell
@@ -339,10 +400,8 @@ Test
 
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Every chain inverts, because the scan flop of the kit has only
-an inverted output. The lengths are those of the release 1.1 layout, as
-the ECO's chain list records them: ECO 1 stitched its nine new registers
-into chains 4, 5 and 6, next to the nearest register of each chain. In
-release 1.0 every clk_core chain holds 694 flops.
+an inverted output. The 55 spare flops are on no chain, and the chain list
+names them as spares.
 
 .. list-table::
    :header-rows: 1
@@ -351,21 +410,18 @@ release 1.0 every clk_core chain holds 694 flops.
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 3 and 7 to 14
+   * - 0, 2, 5, 7, 10 and 12
      - clk_core
      - 694
-   * - 4
-     - clk_core
-     - 701
-   * - 5 and 6
+   * - 1, 3, 4, 6, 8, 9, 11, 13 and 14
      - clk_core
      - 695
    * - 15
      - hclk
      - 239
 
-A pattern takes 701 shift cycles in release 1.1, 7.01 us at 10 ns (694 in
-release 1.0). Hold scan_en at 0 in
+A pattern takes 695 shift cycles in release 2.0, 6.95 us at 10 ns (701 in
+release 1.1, 694 in release 1.0). Hold scan_en at 0 in
 functional use and in capture, and set it to 1 for shift. Capture runs at
 the functional periods. test_mode reaches no logic in the block. It is kept
 at the boundary so that the SoC's test controller can connect it, and its
@@ -390,11 +446,11 @@ stay within 2% of the supply on each rail inside the block (14.0 mV at TT).
 The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
 TT with the workload's activity and adds 3.5 mW for each moment macro and
-1.5 mW for each pointer macro. On the release layout (run signoff-7) the
+1.5 mW for each pointer macro. On the release 1.0 layout (run signoff-7) the
 block drew 134.8 mW at TT, and the worst drop was 1.64% on VSS (11.5 mV, at a
-pointer macro) and 1.12% on VDD. On the release 1.1 layout (run signoff-9) it
-drew 134.86 mW, and the drops were 1.64% on VSS and 1.12% on VDD. If your bumps stand elsewhere, the block's
-drop must be analyzed again.
+pointer macro) and 1.12% on VDD. On the release 2.0 layout (run signoff-11)
+it draws 135.13 mW, and the drops are 1.75% on VSS (12.2 mV) and 1.19% on
+VDD. If your bumps stand elsewhere, the block's drop must be analyzed again.
 
 SRAM views
 ==========
@@ -411,18 +467,17 @@ Open item
 
 One item stands open in the sign-off configuration. The global-route
 estimate of wire delay differs from the OpenRCX extraction by 16.2% at the
-median and 54.7% at the 95th percentile (run closure-pre, on this outline),
-against limits of 5% and 15%. It concerns the flow's estimate before detailed routing. The
+median and 54.2% at the 95th percentile on the release 2.0 layout (run
+signoff-11), against limits of 5% and 15%. It concerns the flow's estimate before detailed routing. The
 hand-off views are timed and written from the OpenRCX extraction of the
 routed layout.
 
 Hand-off views
 ==============
 
-Run ``make eco1-views`` from a clean checkout for the release 1.1 views. It
-builds release 1.0 to its final layout, applies ECO 1 to it and builds every
-view into build/eco1/views/ from the ECO layout. ``make views`` builds the
-release 1.0 views into build/views/ in the same way. Each Liberty view is written in a
+Run ``make views`` from a clean checkout for the release 2.0 views. It builds
+the layout and writes every view into build/views/, and the LEF and Liberty
+views equal the committed ones in views/. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
 no other corner's delays and no driving cell enter its arcs.
 
@@ -460,11 +515,10 @@ no other corner's delays and no driving cell enter its arcs.
      - One per mode, with the port budgets and the crossings
 
 The LEF and the three Liberty views are also kept in the repository, with a
-first line that names their generator: release 1.1's in views/release_1.1/,
-copied there by ``make eco1-views-commit``, and release 1.0's in views/,
-copied by ``make views-commit``. The sign-off of each release checks that
-its committed copies equal the ones built from its own layout. Release
-1.1's are the hand-off views.
+first line that names their generator: release 2.0's in views/, copied by
+``make views-commit``, and release 1.1's in views/release_1.1/, whose pins
+release 2.0 keeps. The sign-off checks that the committed copies in views/
+equal the ones built from the layout. Release 2.0's are the hand-off views.
 
 Other targets rebuild the rest of what this guide shows:
 
@@ -474,13 +528,9 @@ Other targets rebuild the rest of what this guide shows:
 
    * - Target
      - Result
-   * - ``make eco1-model-check``
-     - The release 1.1 Liberty views at SS and FF against flat timing of the
-       ECO layout, ex_data[119:112] included, as a table in
-       build/eco1/model_check/
    * - ``make model-check``
-     - The release 1.0 Liberty views at SS and FF against flat timing of the
-       routed layout, as a table in build/worsted_omb/model_check/
+     - The Liberty views at SS and FF against flat timing of the routed
+       layout, as a table in build/worsted_omb/model_check/
    * - ``make floorplan-image``
      - The floorplan picture above
    * - ``make image``

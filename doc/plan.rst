@@ -170,12 +170,16 @@ are derated by 10% to 240 ps and 55 ps.
      - 937.5 - 28 - 60 - 240
      - 609.5 ps
 
-The lanes and the crossbar sit between the eight pointer macros, so no
-crossbar wire leaves the cluster (about 100 x 70 um). The longest wire is
-under 170 um. On M5 with the platform's per-layer RC (19.3 ohm/um,
-0.172 fF/um) that is 3.3 kOhm and 29 fF, and the distributed delay RC/2 is
-about 48 ps before repeaters. The read cycle therefore keeps more than
-500 ps for the 8:1 return mux, the lane's flop setup and repeater delay.
+In the layout the lanes stand around the west and south sides of the pointer
+cluster (94.9 x 59.2 um) and partly inside it, and the crossbar between the
+pairs (Floorplan, Lane region). Of the 136 wires from a pointer macro to a
+lane or crossbar cell, 64 leave the cluster. The longest, with its
+repeaters, has 134 um of routed wire. On M5 with the platform's per-layer RC
+(19.3 ohm/um, 0.172 fF/um) that is 2.6 kOhm and 23 fF, and the distributed
+delay RC/2 is about 30 ps before repeaters. After routing the flow's
+extraction gives the read cycle 223 ps and the grant cycle 133 ps of setup
+slack at SS (run place-free-1), so the 8:1 return mux, the lane's flop setup
+and the repeaters fit with room to spare.
 
 Throughput
 ==========
@@ -612,17 +616,17 @@ the logic in a band below them.
    (270.108 - 200.64) / 6 = 11.58 um per channel. Each slice is placed at
    the mouth of its channel, and its wires run up the channel and over the
    macros on M5 to M7.
-2. The band below holds the logic. The eight pointer macros form two rows
-   of two face-to-face pairs west of the centre. Placement is timing-driven
-   and has no fences, so the units settle where their connections pull them.
-   In the closure layout the analysis unit and the pending vector fill the
-   west of the band, the eigen unit and tile control sit around the pointer
-   cluster, and the lanes, the crossbar and ingest sit in the south-east,
-   with the AHB slave below them by the AHB pins. Ingest is therefore about
-   200 um from the ``pt_`` pins, and the point stream's input paths cross the
-   band. They keep about 90 ps of setup at SS within their 375 ps budget.
-   The integration notes show the placed units (Worsted-OMB integration,
-   Floorplan).
+2. The band below holds the logic in the order of the data. The eight
+   pointer macros form two rows of two face-to-face pairs west of the centre.
+   The registers behind the ports are placed by their pins (Port registers,
+   below), so ingest sits at the ``pt_`` pins in the south-west corner,
+   export at the ``ex_`` pins and the AHB slave along the south edge.
+   Placement is timing-driven and has no fences, and with ingest in the west
+   the lanes settle around the west and south sides of the pointer cluster
+   and partly inside it, with the crossbar between the pairs. The eigen unit
+   and tile control follow east of the cluster, and the analysis unit and the
+   pending vector stand further east by the export pins. The integration
+   notes show the placed units (Worsted-OMB integration, Floorplan).
 3. The leaf router runs east along the top of the band to the four banks,
    with a register stage where the distance needs it.
 
@@ -631,6 +635,139 @@ The band height is H - 84 - h, where h is the halo below the moment row
 floorplan script checks that it keeps at least 75 um. Halos give room for
 pin access and for the hold buffers that every SRAM input needs (about 50 ps
 at every corner). Pins and macros are placed by script from queries.
+
+Pins
+----
+
+Every signal pin keeps the layer, rectangle and order that release 1.0 gave
+it, so the SoC's wiring to the block does not change. The floorplan generator
+reads the pins from the released abstract (``views/release_1.1/worsted_omb.lef``,
+whose pins are those of release 1.0), the pin script places each one where
+that abstract has it, and the floorplan check compares every pin of the
+layout with the abstract.
+
+Port registers
+--------------
+
+The registers behind the ports stand within 40 um of their pins. These are
+the ``pt_`` input registers and ``pt_ready``'s register at the west edge, the
+``ex_`` output registers at the east edge and the registers behind the AHB
+ports at the south edge. A register is behind a port when the port reaches it
+through logic alone. Where several ports reach a register, its own pins are
+those that reach the fewest registers, because a shared enable such as
+``pt_valid`` or ``hsel`` reaches a whole bank and says nothing about where one
+register belongs. Before the main global placement each of these registers is
+locked on the free slot nearest its own pins, so the logic behind it follows
+it, and it is freed again for legalization and repair. The floorplan check
+finds the registers by the same rule on the final layout and measures each
+group's worst distance from a register to its own pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 40
+
+   * - Group
+     - Registers
+     - Worst distance to its pins (run signoff-11)
+   * - ``pt_`` (west)
+     - 54
+     - 6.6 um
+   * - ``ex_`` outputs (east)
+     - 130
+     - 9.6 um
+   * - AHB (south)
+     - 121
+     - 7.6 um
+
+Lane region
+-----------
+
+The region step lists the lanes and the pointer crossbar: their registers and
+the logic that feeds them and the pointer macros' inputs back to the first
+register or port (9,265 cells and 1,329 um^2 at the floorplan). The region
+that could hold them inside the pointer cluster is the 16 um gap between the
+two macro rows and the 14 um channel of each pair, clear of the halos, five
+boxes of 2,359 um^2 in all. At the placement density of 0.68 the lanes and
+the crossbar need 1,955 um^2, so the released macro places hold the region
+and no macro moves. With ``LANE_REGION=1`` the step fences the members into
+the region for global placement and releases the fence before legalization.
+
+Release 2.0 places the lanes without the fence. Placed with and without it,
+with every other setting the same, the fence gained 14 to 16 ps on the
+``pt_`` inputs and 40 ps on the read cycle, but lost 39 ps at global route and
+46 ps after routing on the moment slices, 10 to 34 ps on the leaf router,
+6% of the total wire length and 16% of the crossbar's, and it left 685
+global-route tracks over the adjusted capacity against 103. The fence packs
+the lanes' hit and request wiring into a cluster whose exits cross the upper
+macro row, where the macros block M1 to M4, and the moment slices of banks
+1 and 2 above it lose their tracks. The runs are in the record of the
+placement comparison (runs/placement_regions.rst). The floorplan check still
+measures the lanes against the region. Without the fence 5,450 of the 9,928
+cells of the routed lanes and crossbar stand in the region, and 64 of the 136
+wires from a pointer macro to a lane cell leave the cluster.
+
+Spare cells
+-----------
+
+Spare cells let a fix found after tape-out be made in metal alone. They stand
+in 55 islands on a grid that the floorplan generator lays from the outline
+and the macro places, and each island is placed fixed.
+
+* The band under the moment row gets a grid of 4 rows and 9 columns, sized so
+  that no point of a grid cell lies over 19.5 um from its centre. That leaves
+  0.5 um for snapping a centre onto a row boundary and the site grid. An
+  island that would touch a macro halo steps away from it, and one that finds
+  no place within 20 um is left out.
+* Every moment channel gets three islands on its centre line, 28 um apart,
+  since a channel is 11.58 um wide and 84 um tall.
+* Where a row point is still over 19.5 um from every island centre, an island
+  is added at the nearest place that fits. The generator then checks that
+  every row point lies within 20 um of an island centre (19.37 um at worst).
+* The four islands within 20 um of the south edge under the AHB pins clock
+  their flop from hclk. Every other island clocks it from clk_core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 40
+
+   * - Cell
+     - Per island
+     - Inputs
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the island's tie nets
+   * - INVx1
+     - 2
+     - TIELO
+   * - BUFx4
+     - 1
+     - TIELO
+   * - NAND2x1, AOI22x1
+     - 1 each
+     - TIEHI
+   * - NOR2x1, OAI22x1, XOR2x1
+     - 1 each
+     - TIELO
+   * - SDFHx1 (scan flop)
+     - 1
+     - D, SI and SE on TIELO, CLK on the ungated clk_core tree or on hclk
+
+The inverter, the scan flop and NOR2 are among the functions that the netlist
+uses most, and the rest round out what a gate-level fix needs. Every cell is
+LVT. Every spare output is left open, and the island's two tie nets are its
+own. The spares are named ``spare_ISLAND_ROLE`` (``spare_12_nand2``), so the
+scan steps and the checks find them by name. Each island holds 11 cells of
+1.28 um^2, so the 605 spare cells take 70.6 um^2, 0.72% of the routed cell
+area, and they are counted apart from the design's placed instances.
+
+The spare gates and their tie nets are marked don't-touch when they are
+placed, so that no repair or resizing touches them. A spare flop is a sink of
+the clock tree, and the tree builder stops on a sink that it may not touch,
+so the flop is marked don't-touch once the tree is built. The flop's D, SI
+and SE stay tied, so the flop holds 0 and drives nothing. The floorplan check
+finds every island by name and holds its place, its mix, its tied inputs,
+its open outputs, its flop's clock (the ungated tree of its island's clock)
+and the 20 um reach, and it fails when an island is missing.
 
 Clocks and constraints
 ======================
@@ -727,11 +864,17 @@ below it only within itself, so the eigen unit's 783 registers first came out
 about 35 ps before the rest. The flow therefore adds clock buffers ahead of
 each gate until the gated registers are within half a buffer's delay of the
 mean arrival of the others (one BUFx4, 28 ps, in the recorded run). hclk has
-a small tree in the south.
+a small tree in the south. The flops of the spare islands are sinks too: 51
+on the ungated clk_core tree and the 4 of the islands by the AHB pins on
+hclk's tree, so that a metal-only change that uses one keeps the trees as
+signed off.
 
 Every port switches through a buffer or an inverter. Timing repair after the
 clock tree once merged the inverter behind two pt_data inputs into an AO22,
 so the flow marks the cell next to each port don't-touch before the tree.
+
+Post-route stage and later changes
+----------------------------------
 
 After detailed routing an ECO stage extracts the layout and times func,
 shift and capture at SS and FF. A layout that meets setup and keeps 10 ps
@@ -740,8 +883,20 @@ unchanged. Otherwise the stage repairs setup and then hold on the extracted
 wires, aiming 2 ps further, moves only the new and resized cells, routes
 their nets again and times every scene once more. The 10 ps covers the 4 to
 6 ps that flat timing at the SoC top loses against the block alone and the
-difference between the flow's extraction and sign-off's. Later functional
-or metal-only changes go through the same stage.
+difference between the flow's extraction and sign-off's. A later functional
+change made as an ECO has its own script, which places and repairs only its
+own cells, as ECO 1 did.
+
+A metal-only change is made with the spare cells. Its own script keeps every
+cell and filler in place, reconnects only spares, and routes only the nets
+that it touches again, on M2 to M7 and their vias. Every layer below M2, the
+cells' own M1 included, and the M8 and M9 grid stay as they are. Its sign-off
+configuration keeps ``base_layers`` in its ``[frozen]`` table, which holds the
+same cells in the same places, fill included. The post-route stage is never
+used for it, because it adds and resizes cells and fills again. This layout
+keeps about 10 ps of hold at FF on the flow's extraction, so a fix that costs
+a fraction of a picosecond on any end would set off that stage's hold repair
+and add buffers that need new base masks.
 
 Power grid
 ==========
@@ -777,6 +932,11 @@ placement. No chain mixes clock domains. Chains 0 to 14 hold the clk_core
 flops and chain 15 holds the hclk flops, and no chain ends on the first stage
 of a synchronizer. The scan flop of the kit has only QN, so the chains invert.
 scan_en gets a buffer tree. Shift runs at 100 MHz.
+
+The spare flops stay out of the chains. The scan swap and stitching steps
+find them by name (``spare_*``) and leave them with D, SI and SE tied, the
+chain list names them as spares, and the scan checks and the flush leave them
+out.
 
 The core reset synchronizer has no test bypass. Scan loads its three flops
 like any other flop, so the tester controls the core reset through the

@@ -55,11 +55,38 @@ a bad input and seen to fail before its passing result was trusted.
      - ``scripts/check_lef.py``
      - A reduced LEF with one signal pin shape moved, one with an obstruction dropped, one with an extra supply
        strap, and one cut short so that it no longer parses: FAIL each time, exit 1
-   * - ECO cone matching
+   * - Pins against the released abstract in the floorplan check (release 2.0)
+     - ``scripts/check_floorplan.py``
+     - The release 2.0 final DEF with ``ex_data[0]`` moved 1 um north: ``FAIL pins as released 320 of 321 pins on
+       the released layer and place, moved: ex_data[0]``, exit 1
+   * - Spare islands in the floorplan check (release 2.0)
+     - ``scripts/check_floorplan.py``
+     - The release 2.0 final DEF with the 11 cells of island 7 taken out: ``FAIL spare islands 1 islands missing,
+       such as island 7; row point at 226.89 2.02 is 31.19 um from the nearest island``, exit 1
+   * - Registers behind the ports in the floorplan check (release 2.0)
+     - ``scripts/check_floorplan.py``
+     - The release 2.0 final DEF with ``u_ingest.beat_x[0]`` moved to (150.012, 50.220) um: ``FAIL registers behind
+       pt_ pins ... worst 155.3 um``, exit 1
+   * - Lane region in the floorplan check (release 2.0)
+     - ``scripts/check_floorplan.py --lane-region``
+     - The fenced layout of run place-fence-1: ``FAIL lane region``, 301 cells of the routed lanes and crossbar
+       outside the cluster, exit 1
+   * - Reset count assertion (release 2.0)
+     - ``tests/assertions/run_reset_count.sh``
+     - A tree whose clear is already changed, so that the edit finds nothing, and one with the assertion made always
+       true: ``the edit did not apply`` and ``the run passed on the copy``, ``run_reset_count: FAIL``, exit 1 each
+   * - Unit groups in the timing triage (release 2.0)
+     - ``scripts/timing_triage.py --units``
+     - A unit report without its moment_slices group, and one with a garbled line: an error naming the group or the
+       line, exit 1 each
+   * - Routed wire lengths (release 2.0)
+     - ``scripts/net_lengths.py``
+     - A final DEF cut off inside its NETS section: exit 1
+   * - ECO cone matching (release 1.1, eco/ at commit 6d8d9a7)
      - ``eco/cones.py``
      - A register list with a pattern that matches no register of the patched netlist, and a layout copy with one
        changed register renamed: an error naming it, exit 1, no edit list written
-   * - Trailer bits [119:112] in the testbench (ECO 1)
+   * - Trailer bits [119:112] in the testbench (ECO 1, as a patch at commit 6d8d9a7)
      - ``eco/tb.patch``, run by ``make eco-bench``
      - The patched RTL with the allocator flagging every kept leaf (``refusal_full <= 1'b1``): the directed run
        failed at ``reset_refusals`` (trailer beat differs from the reference in bits [119:112]),

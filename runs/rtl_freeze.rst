@@ -37,7 +37,7 @@ freeze are:
      - Analysis read guard in the moment slices, tile start at the first beat, first-beat flag (pt_data bit 50)
      - Directed runs ``test=analysis_guard``, ``test=tile_start`` and ``test=reset_discard`` failed on the frozen
        RTL (DR-15 to DR-17, runs/review_cases.rst)
-   * - (release 2.0)
+   * - d790528
      - ECO 1 merged into rtl/, model/ and tb/: the split allocator's refusal flag for an empty free list, its
        count in tile control and trailer bits [119:112] of the export stream, with the directed cases
        full_refusal_limit, tile_end_analysis and reset_refusals

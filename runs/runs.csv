@@ -37,3 +37,15 @@ signoff-9-xprop,2026-12-23,f455fc4,four-state reset simulation of ECO 1,,,,,,,,t
 ci-clean-5,2026-12-23,f455fc4,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 15 passed 0 failed in 2160 s (36.0 min); bench 495 s; front 396 s; early 380 s; eco-front 432 s; eco-flow 89 s; eco-equivalence 13 s; proof 84 s; flow 226 s; slack from the flow's own final report
 ci-clean-6,2026-12-23,6d8d9a7,CI in a fresh clone,37.3,0,10.1,0,0,70948,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores after the second testbench run was left out: 14 passed 0 failed in 1884 s (31.4 min); eco-front 505 s; front 433 s; early 409 s; flow 273 s; eco-flow 115 s; proof 77 s; front; flow; early; eco-front and eco-flow took 8 to 29% longer than in ci-clean-5 and proof 8% less; slack from the flow's own final report
 signoff-10,2026-12-23,6d8d9a7,sign-off of release 1.0 and ECO 1,45.9,0,9.8,0,0,70948,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in another fresh clone with an empty HOME (86 min): release 1.0 SIGNOFF PASS (29 passed) and ECO 1 SIGNOFF PASS (30 passed incl. frozen and 6 goals: 131 added; 18 removed; 0 moved; 327 nets rerouted); the same figures as signoff-9 and runs/signoff.csv unchanged; final DEFs and release 1.1 views identical to signoff-9's; project checks on both layouts all passed (four-state reset run of the ECO sources included) but the layer RC correlation (16.2% / 54.7%) on each
+merge-2.0,2026-12-23,d790528,RTL merge,,,,,,,,ECO 1 patches applied to rtl/ model/ tb/ and the cases: make_cases.py regenerates tests/cases unchanged; model tests pass
+front-2.0,2026-12-23,ff21823 (assertion uncommitted then),sign-off front checks on the release 2.0 RTL,,,,,,,,signoff run --only lock;design;bench;coverage;mutants -j 6: 5 passed (SIGNOFF PARTIAL); 656.6 points per 1000 cycles; lines 99.235% branches 98.282%; mutants 96.667% and 95%; survivors 11 and 109 as before
+reset-count-bad,2026-12-23,ff21823,reset assertion on a bad copy,,,,,,,,tests/assertions/run_reset_count.sh: the directed run with reset_refusals fails on full_refusals_reset in a copy whose core reset keeps the count; run_reset_count: PASS (runs/reset_count_assertion.rst)
+reset-count-signoff-bad,2026-12-23,ff21823,sign-off bench on the bad copy,,,,,,,,signoff run --only design;bench on a configuration naming the bad copy: bench FAIL 15 of 16 items on full_refusals_reset (SIGNOFF FAIL)
+place-fence-1,2026-12-23,a306068,final with the lane region fenced,29.0,0,14.72,685 over adjusted capacity (0 short),0,73559,45216,LANE_REGION=1: unit groups at global route pt_ 67.2 grant 153.5 read 274.3 leaf router 126.8 moment slices 42.1 ps; routed 59.2 126.3 262.9 99.5 29.0; wire 744778 um (runs/placement_regions.rst)
+place-free-1,2026-12-23,a306068,final without the lane region,43.6,0,14.35,103 over adjusted capacity (0 short),0,73483,45216,LANE_REGION=0: unit groups at global route pt_ 53.4 grant 142.1 read 234.1 leaf router 136.7 moment slices 81.0 ps; routed 43.6 133.3 223.0 133.1 75.0; wire 700474 um; same final DEF as signoff-11
+place-fence-signoff,2026-12-23,a306068,sign-off slack and power of place-fence-1,43.4,0,14.5,,,,45216,signoff run --only slack;power: worst func SS in slice 2.1; 135.08 mW at TT
+place-free-signoff,2026-12-23,a306068,sign-off slack and power of place-free-1,48.0,0,14.3,,,,45216,signoff run --only slack;power: worst func SS in the pt_ inputs; worst slice path 82.5 ps; 135.13 mW at TT
+model-check-2.0,2026-12-23,63aad31,release 2.0 timing views against flat timing,,,,,,,,make model-check: 4 figures differ by more than 1 ps (rst_core_n setup at SS and FF; pt_data[48] setup 10.2 ps at SS and 4.2 ps at FF below flat timing)
+signoff-11,2026-12-23,63aad31,sign-off of release 2.0,48.0,0,14.3,0,0,73483,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (33 min): SIGNOFF PASS (28 passed; lock n/a as no locked limits lie beside the clone); floorplan; Vt mix 12.86%; clock 321.8/46.1 ps at SS; scan flush 16 of 16; xprop pass; layer RC 15.7%/54.2% FAIL (pending); stage margin -2.90 ps; IR 1.75%/1.19%; 135.13 mW
+lock-2.0,2026-12-23,63aad31,sign-off lock check,,,,,,,,signoff run --only lock in the working checkout beside the locked limits: PASS 2 of 2
+ci-clean-7,2026-12-23,eef71ec,CI in a fresh clone,43.6,0,14.35,103 over adjusted capacity (0 short),0,73483,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores at release 2.0: 11 passed 0 failed in 1039 s (17.3 min); front 387 s; early 316 s; flow 236 s; proof 58 s; equivalence 15 s (EQUIVALENT with the spares in the netlist); floorplan 12 s
