@@ -70,11 +70,24 @@ open(sys.argv[2], "w").write(text)
 EOF
 
 # Guide the search with the inner stages of synthesis. Where the flow kept none, synthesize again
-# with them, which gives the same netlist.
-if [ -d "$stages" ]; then
-  echo "eqcheck: hints from $stages"
-  cp -r "$stages" "$work/in/stages"
+# with them, which gives the same netlist. EQCHECK_STAGES may name several folders: a metal-only ECO's
+# netlist is the release's with a patch, so the release's stages and the patched RTL's both serve.
+read -r -a stage_dirs <<< "$stages"
+hints=()
+if [ -d "${stage_dirs[0]}" ]; then
+  for index in "${!stage_dirs[@]}"; do
+    dir=${stage_dirs[$index]}
+    if [ ! -d "$dir" ]; then
+      echo "eqcheck: no stages in $dir"
+      exit 1
+    fi
+    name=stages$([ "$index" -gt 0 ] && echo "_$index" || true)
+    echo "eqcheck: hints from $dir"
+    cp -r "$dir" "$work/in/$name"
+    hints+=("'in/$name'")
+  done
 else
+  hints=("'in/stages'")
   echo "eqcheck: synthesizing again to keep the stages"
   mkdir -p "$work/synth"
   sed 's#^synthesize .*#& -stages $out_dir/stages#' tools/synth.tcl > "$work/synth/synth.tcl"
@@ -93,7 +106,8 @@ fi
 
 # fill in the job
 liberty=$(printf "'%s', " "${libs[@]}")
-sed -e "s#@LIBERTY@#${liberty%, }#" \
+hint_list=$(IFS=,; echo "${hints[*]}")
+sed -e "s#@LIBERTY@#${liberty%, }#" -e "s#@HINTS@#${hint_list//,/, }#" \
   -e "s#@THREADS@#$threads#" -e "s#@WALL@#$wall#" "$root/tools/eqcheck.yaml" > "$work/job.yaml"
 
 # run in the real folder
