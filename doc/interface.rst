@@ -402,8 +402,13 @@ Registers are 32-bit words at haddr[11:2], reset by hresetn. Use word
 accesses only, because the slave does not decode the size or the byte
 address. A transfer is taken when hsel, htrans[1] and hready are high. Reads
 of unused bits and of unmapped addresses return 0, and writes to unmapped
-addresses are ignored. A read that follows a write to the same register
-returns the written value.
+addresses change no register. From release 2.1 every transfer taken at an
+unmapped address, offset 0x028 (haddr[11:2] above 9) and above, read or
+write, sets STATUS [2]. A read that follows a write to the same register
+returns the written value. STATUS and COMMIT return their bits as they stand
+after the edge that takes the read: a read right behind an unmapped access
+returns STATUS [2] set, and one right behind a write of 1 to STATUS [2]
+returns it clear.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +422,9 @@ returns the written value.
    * - 0x000
      - ID
      - RO
-     - 0x4F4D4201
-     - Block identifier
+     - 0x4F4D4202
+     - Block identifier. [7:0] is the revision: 0x02 from release 2.1,
+       0x01 in releases 1.0 to 2.0, which read 0x4F4D4201.
    * - 0x004
      - ORIGIN_X
      - RW
@@ -460,7 +466,13 @@ returns the written value.
      - W1C, RO
      - 0
      - [0] core reset seen, sticky, write 1 to clear. [1] send waiting or in
-       progress, as COMMIT [0].
+       progress, as COMMIT [0]. [2] unmapped access seen, from release 2.1
+       (0 in releases 1.0 to 2.0): set by every transfer taken at offset
+       0x028 or above, read or write; sticky, write 1 to clear. When the
+       data phase of a write that clears it meets the address phase of a
+       new unmapped transfer, the set wins. Only hresetn clears it: a core
+       reset alone leaves it. An unmapped transfer taken on the first edge
+       after hresetn ends sets it. [31:3] read 0.
    * - 0x024
      - CORE_STATUS
      - RO

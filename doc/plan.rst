@@ -532,6 +532,14 @@ sends the staging set again after either reset ends, and a commit written
 during a core reset or during a send waits and is sent afterwards. The core
 status word returns to hclk by a free-running snapshot handshake.
 
+From release 2.1 (ECO 2, made in metal only) STATUS [2] records that a
+transfer was taken at an unmapped offset, 0x028 and above, read or write.
+It is sticky, cleared by writing 1, set in preference to a clear in the same
+cycle, and cleared by hresetn but not by a core reset. Like the address-phase
+write flag it resets from the hresetn pin, so a transfer taken on the first
+edge after hresetn ends still sets it. ID [7:0] gives the revision: 0x01 in
+releases 1.0 to 2.0 and 0x02 from release 2.1, so ID reads 0x4F4D4202.
+
 Memories
 ========
 
@@ -763,11 +771,15 @@ area, and they are counted apart from the design's placed instances.
 The spare gates and their tie nets are marked don't-touch when they are
 placed, so that no repair or resizing touches them. A spare flop is a sink of
 the clock tree, and the tree builder stops on a sink that it may not touch,
-so the flop is marked don't-touch once the tree is built. The flop's D, SI
-and SE stay tied, so the flop holds 0 and drives nothing. The floorplan check
-finds every island by name and holds its place, its mix, its tied inputs,
-its open outputs, its flop's clock (the ungated tree of its island's clock)
-and the 20 um reach, and it fails when an island is missing.
+so the flop is marked don't-touch once the tree is built. An unused flop's
+D, SI and SE stay tied, so it holds 0 and drives nothing. The floorplan check
+finds every island by name and holds its place, its mix, its flop's clock
+(the ungated tree of its island's clock) and the 20 um reach, and it fails
+when an island is missing. It holds every spare that no metal-only change
+uses to tied inputs and open outputs. The spares that a change uses are read
+from the list that the change writes: each must drive a net and have no input
+left on a tie, and a used flop must be a member of a chain in the chain list.
+Release 2.1 uses 14 spares of islands 6, 7, 13 and 24 (runs/eco_2.rst).
 
 Clocks and constraints
 ======================
@@ -887,13 +899,18 @@ difference between the flow's extraction and sign-off's. A later functional
 change made as an ECO has its own script, which places and repairs only its
 own cells, as ECO 1 did.
 
-A metal-only change is made with the spare cells. Its own script keeps every
-cell and filler in place, reconnects only spares, and routes only the nets
-that it touches again, on M2 to M7 and their vias. Every layer below M2, the
-cells' own M1 included, and the M8 and M9 grid stay as they are. Its sign-off
+A metal-only change is made with the spare cells. Its own script starts
+from the final database, the one that gives the release's final DEF, keeps
+every cell and filler in place, and reconnects only the spares that it uses
+and the released pins that it names, such as a register's D pin whose read
+term changes or the SI pin after a new chain element. It writes the list of
+both. It routes only the nets that it touches, on M2 to M7 and their vias,
+and holds every other net's wiring as it was. Every layer below M2, the
+cells' own M1 included, and V8, M8 and M9 stay as they are. Its sign-off
 configuration keeps ``base_layers`` in its ``[frozen]`` table, which holds the
-same cells in the same places, fill included. The post-route stage is never
-used for it, because it adds and resizes cells and fills again. This layout
+same cells in the same places, fill included, and its layers entry holds M1,
+V8, M8 and M9. The post-route stage, fill and placement never run on it,
+because the post-route stage adds and resizes cells and fills again. This layout
 keeps about 10 ps of hold at FF on the flow's extraction, so a fix that costs
 a fraction of a picosecond on any end would set off that stage's hold repair
 and add buffers that need new base masks.
@@ -933,10 +950,16 @@ flops and chain 15 holds the hclk flops, and no chain ends on the first stage
 of a synchronizer. The scan flop of the kit has only QN, so the chains invert.
 scan_en gets a buffer tree. Shift runs at 100 MHz.
 
-The spare flops stay out of the chains. The scan swap and stitching steps
-find them by name (``spare_*``) and leave them with D, SI and SE tied, the
-chain list names them as spares, and the scan checks and the flush leave them
-out.
+Unused spare flops stay out of the chains. The scan swap and stitching steps
+find them by name (``spare_*``) and leave them with D, SI and SE tied, and the
+chain list names them as spares. A spare flop that a metal-only change uses
+joins a chain in metal: its SE takes its neighbours' scan-enable net, its SI
+the QN of the element before it, and its QN feeds the next element's SI. The
+chain list then names it as a member. The scan checks trace each chain over
+the chain list's flops, and the flush takes each chain's length from the
+list. Each added flop flips the chain's end-to-end inversion. From release
+2.1, chain 15 holds 240 flops, spare_6_flop among them, and passes its data
+through uninverted.
 
 The core reset synchronizer has no test bypass. Scan loads its three flops
 like any other flop, so the tester controls the core reset through the
