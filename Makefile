@@ -362,7 +362,8 @@ triage:
 	@echo "triage: tables in $(BUILD)/triage.txt"
 
 # sign-off of a final layout, then the project's own checks on it; every check runs, and any failure fails the
-# target. Words: name, configuration, build folder, views folder, scan chain list, source folder, sign-off output.
+# target. Words: name, configuration, build folder, views folder, scan chain list, source folder, sign-off output and,
+# for a metal-only ECO, its list of the spares used.
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?= build/signoff/worsted_omb
 SIGNOFF_FLAGS ?=
@@ -374,7 +375,8 @@ define signoff_layout
 	signoff run $(2) -j $(SIGNOFF_CORES) --out $(7) $(SIGNOFF_FLAGS) > $(3)/checks/signoff.log 2>&1 || status=1; \
 	tail -1 $(3)/checks/signoff.log; \
 	echo "signoff: $(1): floorplan and layout settings"; \
-	python3 scripts/check_floorplan.py --def $(3)/final.def --lane-region $(3)/lane_region.txt > $(3)/checks/floorplan.log 2>&1 || status=1; \
+	python3 scripts/check_floorplan.py --def $(3)/final.def --lane-region $(3)/lane_region.txt --chains $(5) \
+	  $(if $(8),--spares-used $(8)) > $(3)/checks/floorplan.log 2>&1 || status=1; \
 	tail -1 $(3)/checks/floorplan.log; \
 	echo "signoff: $(1): threshold-voltage mix"; \
 	python3 scripts/vt_mix.py $(3)/final.def > $(3)/checks/vt_mix.log 2>&1 || status=1; \
@@ -399,11 +401,20 @@ define signoff_layout
 	echo $$status > $(3)/checks/status
 endef
 
-signoff: final views
+# Release 2.0 and release 2.1 (ECO 2) are signed off one after the other. The floorplan and scan check must also
+# fail on a release 2.1 layout whose new chain hop is cut.
+signoff: final views eco2 eco2-views
 	$(call signoff_layout,release 2.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
-	@if [ "$$(cat $(BUILD)/checks/status)" != 0 ]; then echo "signoff: a check failed on $(BUILD)"; exit 1; fi
+	$(call signoff_layout,release 2.1,signoff/worsted_omb_eco2.toml,$(ECO2),$(ECO2_VIEWS),$(ECO2)/scan_chains.txt,$(ECO2_SRC),$(ECO2_SIGNOFF_OUT),$(ECO2)/eco_list.txt)
+	@echo "signoff: release 2.1: floorplan and scan check on the layout with the new hop cut"
+	@$(MAKE) --no-print-directory eco2-cut-hop > $(ECO2)/checks/cut_hop.log 2>&1; status=$$?; tail -1 $(ECO2)/checks/cut_hop.log; \
+	  if [ $$status != 0 ]; then echo 1 > $(ECO2)/checks/status; fi
+	@status=0; for layout in $(BUILD) $(ECO2); do \
+	  if [ "$$(cat $$layout/checks/status)" != 0 ]; then echo "signoff: a check failed on $$layout"; status=1; fi; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
+include eco/eco.mk
 include ci.mk

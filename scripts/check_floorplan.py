@@ -317,7 +317,32 @@ def check_layers(report, design, settings):
     report.check("signal wires", not above, "on %s" % (" ".join(sorted(design["wired_layers"])) or "no layer yet"))
 
 
-def check_scan(report, design):
+def read_chain_list(path):
+    """Chain members in order, and the spare flops listed off the chains, from the chain list"""
+    chains = {}
+    spares = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "spare":
+            spares.append(words[2])
+        else:
+            chains.setdefault(int(words[0]), []).append((int(words[1]), words[2]))
+    return {chain: [name for _, name in sorted(members)] for chain, members in chains.items()}, spares
+
+
+def read_spares_used(path):
+    """Spares that an ECO uses, from its list"""
+    used = {}
+    for line in open(path):
+        words = line.split()
+        if words and words[0] == "spare":
+            used[words[1]] = words[3]
+    return used
+
+
+def check_scan(report, design, chain_list):
     components = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -327,9 +352,21 @@ def check_scan(report, design):
     for name, entry in design["pins"].items():
         pin_net[("PIN", name)] = entry["net"]
 
+    # The scan flops are those of the chain list's chains; every flop of the design's own is one of them, and
+    # the spare flops listed off the chains are spares.
+    listed, listed_spares = chain_list
     plain = [name for name, entry in components.items() if re.match(r"DFF", entry["master"])]
-    scan = {name for name, entry in components.items() if entry["master"].startswith("SDFH") and not SPARE_NAME.match(name)}
-    report.check("flops swapped", not plain and scan, "%d scan flops, %d plain flops" % (len(scan), len(plain)))
+    scan = {name for members in listed.values() for name in members}
+    flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
+    own = {name for name in flops if not SPARE_NAME.match(name)}
+    unknown = sorted(name for name in scan | set(listed_spares) if name not in flops)
+    unlisted = sorted(own - scan)
+    misnamed = [name for name in listed_spares if not SPARE_NAME.match(name)]
+    report.check("flops swapped", not plain and scan and not unknown and not unlisted and not misnamed,
+                 "%d scan flops, %d plain flops%s%s%s" % (
+                     len(scan), len(plain), "; %d listed flops not in the layout, such as %s" % (len(unknown), unknown[0])
+                     if unknown else "", "; %d flops on no listed chain, such as %s" % (len(unlisted), unlisted[0])
+                     if unlisted else "", "; %s is listed as a spare" % misnamed[0] if misnamed else ""))
     unconnected = [name for name in scan if (name, "SE") not in pin_net or (name, "SI") not in pin_net]
     report.check("scan pins connected", not unconnected,
                  "%d flops without SE or SI%s" % (len(unconnected), ", such as " + unconnected[0] if unconnected else ""))
@@ -394,6 +431,12 @@ def check_scan(report, design):
             members.append(flop)
             net = pin_net.get((flop, "QN"))
         lengths.append(len(members))
+        if chain in listed and members != listed[chain][:len(members)]:
+            problems.append("chain %d leaves the chain list's order at position %d" % (
+                chain, next(index for index, (a, b) in enumerate(zip(members, listed[chain])) if a != b)))
+        elif chain in listed and len(members) != len(listed[chain]):
+            problems.append("chain %d stops after %d of its %d listed flops, at %s" % (
+                chain, len(members), len(listed[chain]), members[-1] if members else "scan_in[%d]" % chain))
         if not members:
             problems.append("chain %d is empty" % chain)
             continue
@@ -469,9 +512,29 @@ def inputs_of(inst, master, directions):
     return [pin for pin, direction in directions.get(master, {}).items() if direction == "INPUT"]
 
 
-def check_spares(report, design, sizes, directions, islands):
+def check_spares(report, design, sizes, directions, islands, used, chain_list):
     components = design["components"]
     pin_net, drivers, loads = connectivity(design, directions)
+
+    # Spares that an ECO uses are functional cells: each one exists, drives a net and has no input left on its
+    # island's ties; a used flop is a member of a chain.
+    problems_used = []
+    members = {name for chain in chain_list[0].values() for name in chain}
+    for name in sorted(used):
+        if name not in components or not SPARE_NAME.match(name):
+            problems_used.append("used spare %s is not in the layout" % name)
+            continue
+        master = components[name]["master"]
+        outputs = [pin for pin in outputs_of(name, master, directions) if pin_net.get((name, pin)) is not None
+                   and len(design["nets"].get(pin_net[(name, pin)], [])) > 1]
+        if not outputs:
+            problems_used.append("used spare %s drives nothing" % name)
+        tied = [pin for pin in inputs_of(name, master, directions)
+                if re.match(r"^spare_\d+_(low|high)$", pin_net.get((name, pin)) or "")]
+        if tied:
+            problems_used.append("used spare %s/%s is still tied" % (name, tied[0]))
+        if master.startswith("SDFH") and name not in members:
+            problems_used.append("used spare flop %s is on no chain" % name)
 
     # find the islands by name
     found = {}
@@ -519,6 +582,8 @@ def check_spares(report, design, sizes, directions, islands):
         high = pin_net.get((cells["tiehi"][0], SPARE_TIE_PINS["tiehi"]))
         for role, (name, entry) in cells.items():
             master = entry["master"]
+            if name in used:
+                continue
             for pin in inputs_of(name, master, directions):
                 net = pin_net.get((name, pin))
                 if role == "flop" and pin == "CLK":
@@ -561,11 +626,12 @@ def check_spares(report, design, sizes, directions, islands):
     share = area / cell_area if cell_area else 1.0
     if share >= SPARE_AREA_SHARE:
         problems.append("spares take %.2f%% of the cell area" % (100 * share))
+    problems = problems_used + problems
     report.check("spare islands", islands and not problems,
                  "; ".join(problems[:4]) + (" (%d problems)" % len(problems) if len(problems) > 4 else "") or
-                 "%d islands of %d cells, fixed, inputs tied, outputs open, flops on the ungated tree; %.1f um2, "
-                 "%.2f%% of %.0f um2 of cells; every row point within %.2f um of an island"
-                 % (len(found), len(SPARE_MIX), area, 100 * share, cell_area, worst))
+                 "%d islands of %d cells, fixed, flops on the ungated tree; %d used, the others' inputs tied and "
+                 "outputs open; %.1f um2, %.2f%% of %.0f um2 of cells; every row point within %.2f um of an island"
+                 % (len(found), len(SPARE_MIX), len(used), area, 100 * share, cell_area, worst))
 
 
 def clock_path(design, pin_net, inst):
@@ -791,7 +857,17 @@ def main():
     parser.add_argument("--pins", default=os.path.join(root, "views/release_1.1/worsted_omb.lef"),
                         help="released abstract whose pins the layout keeps")
     parser.add_argument("--lane-region", help="lane region and its members, from the region step")
+    parser.add_argument("--chains", default=os.path.join(root, "build/worsted_omb/scan_chains.txt"),
+                        help="chain list: the scan flops of each chain in order, and the spare flops off the chains")
+    parser.add_argument("--spares-used", help="an ECO's list of the spares that it uses")
     args = parser.parse_args()
+    for path in [args.chains] + ([args.spares_used] if args.spares_used else []):
+        if not os.path.isfile(path):
+            print("check_floorplan: missing input %s" % path)
+            print("check_floorplan: 1 failed")
+            return 1
+    chain_list = read_chain_list(args.chains)
+    used = read_spares_used(args.spares_used) if args.spares_used else {}
 
     print("check_floorplan: reading %s" % args.def_file)
     design = read_def(args.def_file)
@@ -822,8 +898,8 @@ def main():
     check_pins(report, design)
     check_released_pins(report, design, args.pins)
     check_layers(report, design, settings)
-    check_scan(report, design)
-    check_spares(report, design, sizes, directions, islands)
+    check_scan(report, design, chain_list)
+    check_spares(report, design, sizes, directions, islands, used, chain_list)
     check_port_registers(report, design, directions)
     if args.lane_region:
         check_lane_region(report, design, args.lane_region, sizes, directions)
