@@ -403,7 +403,7 @@ endef
 
 # Release 2.0 and release 2.1 (ECO 2) are signed off one after the other. The floorplan and scan check must also
 # fail on a release 2.1 layout whose new chain hop is cut.
-signoff: final views eco2 eco2-views
+signoff: final views eco2-src eco2-synth eco2 eco2-views
 	$(call signoff_layout,release 2.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
 	$(call signoff_layout,release 2.1,signoff/worsted_omb_eco2.toml,$(ECO2),$(ECO2_VIEWS),$(ECO2)/scan_chains.txt,$(ECO2_SRC),$(ECO2_SIGNOFF_OUT),$(ECO2)/eco_list.txt)
 	@echo "signoff: release 2.1: floorplan and scan check on the layout with the new hop cut"

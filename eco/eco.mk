@@ -30,7 +30,7 @@ $(ECO2)/design.json: $(ECO2)/src.sig
 
 # testbench runs on the patched sources
 eco2-bench: $(ECO2)/design.json
-	BENCH_BUILD=build/eco2_bench bash $(ECO2_SRC)/tests/run_bench.sh
+	BENCH_BUILD=$(abspath $(ECO2))/bench bash $(ECO2_SRC)/tests/run_bench.sh
 
 # synthesis of the patched RTL with the release's script: the reference netlist of the equivalence checks
 ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))')
