@@ -211,3 +211,11 @@ $(ECO2)/ends.txt: $(BUILD)/final.odb $(ECO2)/final.odb $(VIEWS)/worsted_omb_max.
 	done
 	mv $@.tmp $@
 	grep -E 'worst|spare_6_flop|hrdata\[2\]' $@ | grep '^2.1'
+
+# picture of the ECO area for the record
+.PHONY: eco2-image
+eco2-image: $(ECO2)/final.def eco/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=800 AREA="170 0 245 60" PLATFORM_DIR=$(abspath $(PLATFORM)) \
+	  IN_DEF=$(ECO2)/final.def ECO_LIST=$(ECO2)/eco_list.txt OUT_IMAGE=doc/eco2.png \
+	  openroad -no_init -exit eco/eco_image.tcl > $(ECO2)/image.log 2>&1 || (tail -20 $(ECO2)/image.log; exit 1)
+	tail -1 $(ECO2)/image.log
