@@ -317,8 +317,9 @@ the release is runs/release_2.0.rst.
        ``[frozen]`` table. The specification says so (Worsted-OMB
        specification, Post-route stage and later changes), and the sentence
        that sent such changes through the stage is gone.
-     - The specification. The frozen check of the first metal-only ECO has
-       not been run, because no such ECO has been made.
+     - The specification, and the frozen check of the first metal-only
+       change, ECO 2: base_layers held, 0 cells added, removed, moved or
+       resized (run signoff-12)
    * - BR-4
      - The moment channels are 11.58 um wide and 85 um tall and hold slice
        logic up to about 56 um into them. With no island in a channel, a row
@@ -341,3 +342,112 @@ the release is runs/release_2.0.rst.
        without it.
      - The record of the comparison (runs/placement_regions.rst, runs
        place-fence-1 and place-free-1)
+
+ECO 2 review
+============
+
+The ECO 2 part of the plan (release 2.1: STATUS [2], unmapped access seen, and
+the metal revision in ID [7:0], made in metal only with the spare cells) was
+read once with the statement of work, the plan and release 2.0's documents,
+RTL, constraints and scripts. The runs named below are rows of
+runs/runs.csv, and the record of the change is runs/eco_2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EM-1
+     - The floorplan and scan check left every ``spare_*`` flop out of the
+       scan set, so a spare flop between two elements of chain 15 would stop
+       the trace there, and the island check would call every used spare
+       input untied and every used output driven. make signoff runs the check
+       on every layout.
+     - Serious
+     - The ECO writes the list of the spares and pins that it uses, the
+       chain list names the used flop as a member of chain 15, the scan check
+       traces each chain over the chain list's flops in the list's order, and
+       the island check holds only the unused spares to ties and open
+       outputs; a used spare must drive a net, have no input on a tie and, as
+       a flop, be a chain member.
+     - The check on release 2.1 (16 chains of 240 to 695 flops, 10,659 flops;
+       14 spares used) in make signoff (run signoff-12) and CI; on the same
+       layout with the release 2.0 chain list and no list of used spares it
+       fails as the finding says; with the new hop cut it fails on the scan
+       chains (``make eco2-cut-hop``, in make signoff and CI)
+   * - EM-2
+     - With the interface description only in a patch, the handed-off
+       documents would give ID 0x4F4D4201 and no STATUS [2].
+     - Serious
+     - The specification, the interface description and the integration
+       notes are edited in place, with ID and STATUS [2] marked as from
+       release 2.1; only the RTL and the bench are patches.
+     - The interface description at release 2.1, and the tests ``unmapped``
+       and ``unmapped_resets`` written from it: 12 of 12 runs on the patched
+       copy (eco2-bench-1), sign-off's front checks (eco2-front-1), 78 and 8
+       failed checks on release 2.0's RTL (eco2-tests-bad)
+   * - EM-3
+     - The ID constant sits in the read muxes of hrdata [0] and [1], and the
+       new bit needs a read term on hrdata [2] and a chain hop, so released
+       cells' pins are cut into as well as spares.
+     - Minor
+     - The specification's rule reads "the spares that it uses and the
+       released pins that it names", and the ECO lists those pins: the D pins
+       of hrdata [0], [1] and [2] and the SI of snap_toggle.
+     - ``build/eco2/eco_list.txt`` from eco/map_spares.py, and the frozen
+       check (0 cells added, removed, moved or resized), run signoff-12
+   * - EM-4
+     - The [frozen] keep list holds cells, not wires, so a change to M1, M8 or
+       M9 would pass unseen.
+     - Minor
+     - The frozen table's layers entry holds M1, M8, V8 and M9. The check
+       counts each via on every layer it touches, so the 39 touched nets
+       whose new VIA12 stand on M1 pins are listed under ``except`` with the
+       reason, and the M1 mask and every base layer are held by the GDS
+       comparison (``make eco2-masks``), which finds them unchanged.
+     - The frozen check (run eco2-back-1 without the exception: layer/M1
+       failed on the 39 VIA12 alone; run signoff-12 with it), and the GDS
+       comparison (eco2-masks-1; with M2 held it fails, eco2-masks-bad)
+   * - EM-5
+     - The router moves neighbours and clock trunks whatever their wire type;
+       ECO 1 rerouted 327 nets for a patch of about 100 cells.
+     - Minor
+     - The routing session makes every other net near the patch special, its
+       shapes kept as special wiring, routes the touched nets alone, and the
+       splice takes only their wiring into release 2.0's DEF, which it keeps
+       line for line otherwise. nets_rerouted is bounded by the 40 touched
+       nets.
+     - The frozen check's nets_rerouted of 40 (runs eco2-back-1 and
+       signoff-12), the splice's own checks, and the list of changed masks
+       (M2 to M7, V1 to V6)
+   * - EM-6
+     - The spare gates, their tie nets and the spare flops carry dont_touch,
+       which refuses connection changes.
+     - Minor
+     - eco/edit.tcl clears dont_touch only on the 14 spares and 7 tie nets
+       that the edits use, and sets it again after them.
+     - The ECO layout run (eco2-layout-1: 14 spares and 7 tie nets, all
+       dont_touch, cleared and set again)
+   * - EM-7
+     - SDFHx1 has only QN, so chain 15 goes from 239 to 240 flops and its
+       end-to-end inversion flips.
+     - Minor
+     - The chain list gives chain 15 its 240 flops, the flush takes length
+       and polarity from it, and the integration notes give the new length
+       and polarity.
+     - The scan flush of chain 15 on the ECO netlist (run signoff-12)
+   * - EM-8
+     - Release 2.1's views over release 2.0's would break release 2.0's
+       rebuilt check, and a start from the routed database fails
+       base_layers against release 2.0's final DEF.
+     - Minor
+     - Release 2.1's LEF and Liberty views are in views/release_2.1/, named
+       by the ECO's configuration, and the ECO starts from the final
+       database.
+     - make signoff on both releases (run signoff-12): the rebuilt checks of
+       both configurations and the frozen check against release 2.0's final
+       DEF

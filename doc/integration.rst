@@ -10,34 +10,57 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-This guide describes release 2.0, the next base layout (Release 2.0 record).
-Its RTL is that of release 1.1, so the export stream's trailer bits [119:112]
-carry the splits refused for want of a free block, and it is laid out afresh
-with spare cell islands for later metal-only fixes and with the registers
-behind the ports placed by their pins. The outline, the pins and their order,
-the macros, clocks, modes, constraints and scan architecture are those of
-release 1.0, and the abstract is byte for byte release 1.1's. The hand-off
-views are in views/ of the repository. Releases 1.0 and 1.1 are rebuilt from
-their own commits, which the README names.
+This guide describes release 2.1, the metal revision of release 2.0 (ECO 2
+record, Release 2.1 record). Release 2.0 is the base layout (Release 2.0
+record): its RTL is that of release 1.1, so the export stream's trailer bits
+[119:112] carry the splits refused for want of a free block, and it was laid
+out afresh with spare cell islands for later metal-only fixes and with the
+registers behind the ports placed by their pins. Release 2.1 adds STATUS [2],
+which records an access at an unmapped offset, and gives the revision in ID
+[7:0] (0x02), in metal only: 14 spare cells were wired up on M2 to M7, and
+every cell, filler and base layer of release 2.0 is where it was. The
+outline, the pins and their order, the macros, clocks, modes, constraints and
+scan architecture are those of release 1.0, and the abstract is byte for byte
+release 1.1's and release 2.0's. The hand-off views are in views/ of the
+repository. Releases 1.0 and 1.1 are rebuilt from their own commits, which the
+README names, and release 2.0 and 2.1 from this one.
 
-The layout figures in this guide come from the release 2.0 layout, built and
-signed off from a clean checkout in run signoff-11.
+The layout figures in this guide come from the release 2.0 and 2.1 layouts,
+built and signed off from a clean checkout in run signoff-12 (release 2.0
+first in run signoff-11).
 
 What changes for you
 --------------------
 
+From release 2.0 to release 2.1:
+
+* Software reads ID as 0x4F4D4202, and STATUS [2] is 1 once a transfer has
+  been taken at offset 0x028 or above, until you write 1 to it or hresetn
+  clears it (Worsted-OMB ports and registers, Registers). Release 2.0 reads
+  0x4F4D4201 and 0 there.
+* The LEF is unchanged. The masks M2 to M7 and V1 to V6 change; every layer up
+  to M1, and V7, M8, V8 and M9, keep release 2.0's shapes (ECO 2 record).
+* The Liberty views, netlist, SPEF and GDS are new. Time the SoC against the
+  release 2.1 views (views/release_2.1/); the AHB inputs reach the spares'
+  logic, and their setup and hold arcs changed with it.
+* Chain 15 has 240 flops and no longer inverts (Test).
+* 14 of the 605 spare cells are now in use and 591 are left (Spare cells).
+
+From release 1.1 to release 2.0, for a SoC that still holds release 1.1:
+
 * The LEF is unchanged, so the block drops into the release 1.1 floorplan of
   the SoC as it is.
 * The Liberty views, netlist, SPEF and GDS are new, because every cell was
-  placed and routed again. Time the SoC against the release 2.0 Liberty views
-  and check hold at the block's ports again (Port budgets and timing models).
+  placed and routed again. Check hold at the block's ports again (Port
+  budgets and timing models).
 * The netlist holds 605 spare cells in 55 islands, named
-  ``spare_ISLAND_ROLE``. Their outputs are open, their inputs are tied to the
-  island's own tie cells, and each island's scan flop holds 0 and stays off
-  the scan chains. Equivalence and LVS tools see them as cells that drive
+  ``spare_ISLAND_ROLE``. The unused ones have open outputs, inputs tied to
+  the island's own tie cells, and a scan flop that holds 0 and stays off the
+  scan chains; equivalence and LVS tools see them as cells that drive
   nothing. Spare cells (below) gives the map.
 * A fix found after tape-out is made in metal only with the spares
-  (Worsted-OMB specification, Post-route stage and later changes).
+  (Worsted-OMB specification, Post-route stage and later changes), as ECO 2
+  was.
 
 Outline and pins
 ================
@@ -146,6 +169,37 @@ The exact place of every island is in the DEF and in the floorplan settings
 that ``flow/floorplan.py`` writes, and the chain list
 (``build/worsted_omb/scan_chains.txt``) names every spare flop with its
 clock.
+
+Release 2.1 uses 14 spares, listed with the released pins that it cut into in
+``build/eco2/eco_list.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 30
+
+   * - Island
+     - Used
+     - Left
+   * - 6 (hclk)
+     - NAND2, NOR2, AOI22, OAI22, XOR2 and the flop, which holds STATUS [2]
+     - both INVx1, BUFx4, the tie cells
+   * - 7 (hclk)
+     - NAND2, OAI22, XOR2
+     - both INVx1, BUFx4, NOR2, AOI22, the flop
+   * - 13
+     - NAND2, NOR2, OAI22, XOR2
+     - both INVx1, BUFx4, AOI22, the flop
+   * - 24
+     - NAND2
+     - all else
+   * - every other island
+     - nothing
+     - all 11 cells
+
+Islands 1 and 5 still hold an unused hclk flop, and island 7 one more, for a
+later hclk fix; island 6's is now STATUS [2]. The chain list of release 2.1
+(``build/eco2/scan_chains.txt``) names spare_6_flop as a member of chain 15
+and the other 54 spare flops as spares.
 
 Clocks
 ======
@@ -399,9 +453,13 @@ Test
 ====
 
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
-scan_out[n]. Every chain inverts, because the scan flop of the kit has only
-an inverted output. The 55 spare flops are on no chain, and the chain list
-names them as spares.
+scan_out[n]. Each flop inverts, because the scan flop of the kit has only an
+inverted output, so a chain of an odd number of flops inverts end to end and
+one of an even number does not. In release 2.1 chain 15 holds 240 flops and
+passes its data through uninverted; every other chain inverts. The 54 unused
+spare flops are on no chain, and the chain list names them as spares;
+spare_6_flop, which holds STATUS [2], stands in chain 15 between
+``u_ahb.u_cfg_ack_sync.stage1`` and ``u_ahb.snap_toggle`` (position 191 in the chain list, which counts from 0).
 
 .. list-table::
    :header-rows: 1
@@ -418,10 +476,11 @@ names them as spares.
      - 695
    * - 15
      - hclk
-     - 239
+     - 240 (239 in release 2.0, which inverts)
 
-A pattern takes 695 shift cycles in release 2.0, 6.95 us at 10 ns (701 in
-release 1.1, 694 in release 1.0). Hold scan_en at 0 in
+A pattern takes 695 shift cycles in releases 2.0 and 2.1, 6.95 us at 10 ns
+(701 in release 1.1, 694 in release 1.0). Regenerate the patterns of chain 15
+for release 2.1: its length and polarity changed. Hold scan_en at 0 in
 functional use and in capture, and set it to 1 for shift. Capture runs at
 the functional periods. test_mode reaches no logic in the block. It is kept
 at the boundary so that the SoC's test controller can connect it, and its
@@ -466,18 +525,20 @@ Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by 16.2% at the
+estimate of wire delay differs from the OpenRCX extraction by 15.7% at the
 median and 54.2% at the 95th percentile on the release 2.0 layout (run
-signoff-11), against limits of 5% and 15%. It concerns the flow's estimate before detailed routing. The
+signoff-11), against limits of 5% and 15%, and by 15.8% and 54.4% on release
+2.1 (run signoff-12). It concerns the flow's estimate before detailed routing. The
 hand-off views are timed and written from the OpenRCX extraction of the
 routed layout.
 
 Hand-off views
 ==============
 
-Run ``make views`` from a clean checkout for the release 2.0 views. It builds
-the layout and writes every view into build/views/, and the LEF and Liberty
-views equal the committed ones in views/. Each Liberty view is written in a
+Run ``make views`` from a clean checkout for the release 2.0 views, and
+``make eco2-views`` for release 2.1's. They build the layouts and write every
+view into build/views/ and build/eco2/views/, and the LEF and Liberty views
+equal the committed ones in views/ and views/release_2.1/. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
 no other corner's delays and no driving cell enter its arcs.
 
@@ -516,9 +577,10 @@ no other corner's delays and no driving cell enter its arcs.
 
 The LEF and the three Liberty views are also kept in the repository, with a
 first line that names their generator: release 2.0's in views/, copied by
-``make views-commit``, and release 1.1's in views/release_1.1/, whose pins
-release 2.0 keeps. The sign-off checks that the committed copies in views/
-equal the ones built from the layout. Release 2.0's are the hand-off views.
+``make views-commit``, release 2.1's in views/release_2.1/, copied by
+``make eco2-views-commit``, and release 1.1's in views/release_1.1/, whose pins
+releases 2.0 and 2.1 keep. The sign-off checks that the committed copies equal
+the ones built from each layout. Release 2.1's are the hand-off views.
 
 Other targets rebuild the rest of what this guide shows:
 

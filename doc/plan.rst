@@ -779,7 +779,7 @@ when an island is missing. It holds every spare that no metal-only change
 uses to tied inputs and open outputs. The spares that a change uses are read
 from the list that the change writes: each must drive a net and have no input
 left on a tie, and a used flop must be a member of a chain in the chain list.
-Release 2.1 uses 14 spares of islands 6, 7, 13 and 24 (runs/eco_2.rst).
+Release 2.1 uses 14 spares of islands 6, 7, 13 and 24 (ECO 2 record).
 
 Clocks and constraints
 ======================

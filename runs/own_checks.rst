@@ -97,3 +97,37 @@ a bad input and seen to fail before its passing result was trusted.
 
 Note that the equivalence check gave no counterexample on the bad netlist, only "no answer" after its 600 s
 budget, so a faulty netlist costs CI about ten minutes before it fails.
+
+ECO 2 (release 2.1) adds these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Bad input and result
+   * - Spares used, and chains traced over the chain list (release 2.1)
+     - ``scripts/check_floorplan.py --chains --spares-used``
+     - The release 2.1 layout with release 2.0's chain list and no list of used spares: ``FAIL scan chains`` (chain
+       15 stops after 191 of its 239 listed flops, at u_cfg_ack_sync.stage1) and ``FAIL spare islands`` (51
+       problems, the used spares' inputs not tied), exit 1. The release 2.1 layout with the new hop cut
+       (``tests/floorplan/cut_hop.py``, ``make eco2-cut-hop``): ``FAIL scan pins connected`` and ``FAIL scan
+       chains`` (chain 15 stops after 192 of its 240 listed flops, at spare_6_flop), which the test requires
+   * - Spare mapping with its simulated expectations
+     - ``eco/map_spares.py``
+     - The patch with the XOR2 of hrdata[0] given as a NOR2: ``expect eco2_hrdata0: 8135 of 8192 patterns
+       differ``, ``FAIL: 1 expectations not met``, exit 1 (run eco2-map-bad)
+   * - Splice of the routed nets into the release DEF
+     - ``eco/splice_def.py``
+     - The edit step's DEF handed over as the routed one: ``FAIL: 39 touched nets have no wires``, exit 1 (run
+       eco2-splice-bad)
+   * - Changed masks and frozen layers
+     - ``eco/gds_diff.py --frozen``
+     - M1 and M2 held: ``FAIL, frozen layers changed: 20/0``, exit 1 (run eco2-masks-bad)
+   * - Scan flush of the release 2.1 netlist
+     - ``scripts/scan_flush.py``
+     - The release 2.1 netlist with release 2.0's chain list (chain 15 of 239 flops, inverting): ``chain 15, 239
+       flops: FAIL, 297 mismatches``, ``15 passed, 1 failed`` (run eco2-flush-bad)
+   * - Equivalence of the ECO netlist with the patched RTL
+     - ``tools/eqcheck.sh`` through ``make ci-eco2-equivalence``
+     - The ECO netlist against release 2.0's RTL: NOT-EQUIVALENT (exit 1) in 16 s (run eco2-equiv-bad)

@@ -49,3 +49,27 @@ model-check-2.0,2026-12-23,63aad31,release 2.0 timing views against flat timing,
 signoff-11,2026-12-23,63aad31,sign-off of release 2.0,48.0,0,14.3,0,0,73483,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (33 min): SIGNOFF PASS (28 passed; lock n/a as no locked limits lie beside the clone); floorplan; Vt mix 12.86%; clock 321.8/46.1 ps at SS; scan flush 16 of 16; xprop pass; layer RC 15.7%/54.2% FAIL (pending); stage margin -2.90 ps; IR 1.75%/1.19%; 135.13 mW
 lock-2.0,2026-12-23,63aad31,sign-off lock check,,,,,,,,signoff run --only lock in the working checkout beside the locked limits: PASS 2 of 2
 ci-clean-7,2026-12-23,eef71ec,CI in a fresh clone,43.6,0,14.35,103 over adjusted capacity (0 short),0,73483,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores at release 2.0: 11 passed 0 failed in 1039 s (17.3 min); front 387 s; early 316 s; flow 236 s; proof 58 s; equivalence 15 s (EQUIVALENT with the spares in the netlist); floorplan 12 s
+signoff-r20-slack,2026-12-24,f7152d1,sign-off slack of the release 2.0 layout in the working checkout,47.96,0,14.30,,,73483,45216,signoff run signoff/worsted_omb.toml --only slack (536 s): 54 of 54; for the trace of the post-route stage's 30 ps setup gap (runs/release_2.0.rst)
+r20-trace-defs,2026-12-24,f7152d1,SLVT share of each stage database of release 2.0,,,,,,,,DEFs written from placed/cts/grt/routed/eco/final.odb and counted by scripts/vt_mix.py and scripts/vt_stages.py: 5.28% placed, 6.30% clock tree, 13.02% global route, 12.86% final
+eco2-layout-1,2026-12-24,6f9c5b6,ECO 2 metal-only layout on release 2.0's final database,46.27,0,14.34,,0,73483,45216,make eco2: 13 gates and 1 flop on 14 spares of islands 6 7 13 24 (676.3 um by half perimeter); 131 edits; 40 touched nets (14 new); 16758 nets held as special wiring; 39 routed (spare_6_high has one pin); 0 wiring faults and 0 router violations after the splice; flow report setup 17.75 hold 14.34 ps
+eco2-map-bad,2026-12-24,6f9c5b6,spare mapping on a wrong patch,,,,,,,,eco/patch.txt with the XOR2 of hrdata[0] as a NOR2: expect eco2_hrdata0 8135 of 8192 patterns differ; FAIL exit 1
+eco2-splice-bad,2026-12-24,6f9c5b6,DEF splice on a bad input,,,,,,,,the edit step's DEF handed over as the routed one: FAIL 39 touched nets have no wires; exit 1
+eco2-check-old,2026-12-24,6f9c5b6,floorplan and scan check on release 2.1 with release 2.0's chain list and no used-spare list,,,,,,,,FAIL scan chains (chain 15 stops after 191 of 239 at u_cfg_ack_sync.stage1) and FAIL spare islands (51 problems); exit 1 (finding EM-1)
+eco2-cut-hop-1,2026-12-24,6f9c5b6,floorplan and scan check on release 2.1 with the new hop cut,,,,,,,,tests/floorplan/cut_hop.py: FAIL scan pins connected and FAIL scan chains (chain 15 stops after 192 of 240 at spare_6_flop); the test passes
+eco2-back-1,2026-12-24,6f9c5b6 (frozen table without except),sign-off of the ECO 2 layout without the function group,47.95,0,14.28,,0,73483,45216,signoff --only logic layout timing decks rebuilt goals: 22 passed; frozen failed only on layer/M1 (39 VIA12 added or removed at M1 pins); 0 cells added removed moved resized and 40 nets rerouted; goals errored for want of the bench figures that --only left out
+eco2-probe-frozen,2026-12-24,6f9c5b6,frozen check with V1 and M2 as the layers entry,,,,,,,,the same 39 VIA12 reported on V1 and on M2 too: the check counts a via on every layer it touches
+eco2-probe-except,2026-12-24,6f9c5b6,frozen check with the touched nets under except,,,,,,,,layer/M1 allowed 39 changes; listed failed only for _010643_ (the hop net has no new VIA12) which the configuration then left out
+eco2-masks-1,2026-12-24,6f9c5b6,GDS layers changed by ECO 2,,,,,,,,make eco2-masks: M2 to M7 and V1 to V6 changed (0.70 to 5.45 um2 of difference on each metal); M1 and every layer below it and V8 M8 M9 unchanged: PASS
+eco2-masks-bad,2026-12-24,6f9c5b6,GDS comparison with M2 held,,,,,,,,eco/gds_diff.py --frozen 19/0 20/0: FAIL frozen layers changed 20/0; exit 1
+eco2-ends-1,2026-12-24,6f9c5b6,slack at the ECO's ends before and after,46.27,,14.34,,,,,make eco2-ends: hrdata[0..2] D setup 542.17/495.81/360.26 ps (650.68/622.13/526.87 before); new flop D 846.20 ps setup and 45.65 ps hold; new hops 18.96 and 32.66 ps hold at FF
+eco2-bench-1,2026-12-24,d402441,testbench on the patched copy,,,,,,,,make eco2-bench: 12 of 12 runs passed (22.3 s of simulation) with the tests unmapped and unmapped_resets
+tb-r20-eco2,2026-12-24,d402441,release 2.0 testbench on the committed files,,,,,,,,tests/run_bench.sh: 12 of 12 passed
+eco2-tests-bad,2026-12-24,d402441,ECO 2 tests on release 2.0's RTL,,,,,,,,tb patch without the RTL patch: unmapped failed 78 checks and unmapped_resets 8
+eco2-front-1,2026-12-24,d402441,sign-off front checks on the patched copy,,,,,,,,lock design bench coverage mutants: 5 passed; coverage 99.24% lines 98.29% branches; mutants 29 of 30 and 19 of 20; survivors 11 and 109 as in release 2.0
+eco2-hand-mutants,2026-12-24,d402441,17 hand-made mutants of the STATUS [2] logic,,,,,,,,all 17 caught by unmapped and unmapped_resets; scratch copy not kept
+eco2-equiv-1,2026-12-24,6f9c5b6,equivalence of the ECO netlist with 600 s budgets,,,,,,,,the patched RTL's stages alone; release 2.0's stages alone; both: INCONCLUSIVE (exit 2) after 515 to 531 s each time
+eco2-equiv-2,2026-12-24,85be782,equivalence of the ECO netlist with both stage folders and 1500 s,,,,,,,,make ci-eco2-equivalence: EQUIVALENT in 52 s (53 s in an earlier try with the same inputs)
+eco2-equiv-bad,2026-12-24,85be782,equivalence of the ECO netlist with release 2.0's RTL,,,,,,,,NOT-EQUIVALENT (exit 1) in 16 s
+eco2-flush-bad,2026-12-24,6f9c5b6,scan flush of the release 2.1 netlist with release 2.0's chain list,,,,,,,,chain 15 of 239 flops FAIL with 297 mismatches; 15 passed 1 failed
+model-check-2.1,2026-12-24,6f9c5b6,release 2.1 timing views against flat timing,,,,,,,,make eco2-model-check: the same 4 figures as release 2.0 differ by more than 1 ps (rst_core_n and pt_data[48] setup); AHB arcs within 1 ps
+signoff-12,2026-12-24,c0ff300,sign-off of releases 2.0 and 2.1,47.95,0,14.28,0,0,73483,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone beside the locked limits (3898 s): release 2.0 SIGNOFF PASS 29 passed (+47.96/+14.30 ps); release 2.1 SIGNOFF PASS 30 passed (frozen 0 cells changed 40 nets rerouted); every project check passed on both but layer RC (15.7%/54.2% and 15.8%/54.4%) FAIL (pending); scan flush 16 of 16 with chain 15 of 240; cut-hop test passed
