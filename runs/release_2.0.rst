@@ -148,7 +148,8 @@ Not run
 -------
 
 * No ATPG was run. The scan flush shifts a pattern through every chain of the routed netlist.
-* No metal-only ECO has been made, so the frozen check with ``base_layers`` has not been run.
+* No metal-only ECO had been made at this release, so the frozen check with ``base_layers`` was not run here. ECO 2
+  ran it on release 2.1 (ECO 2 record).
 * The reset assertion's script (``tests/assertions/run_reset_count.sh``) is not part of CI or ``make signoff``.
 * The layer RC correlation stays open (signoff/pending).
 
