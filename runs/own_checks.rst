@@ -129,5 +129,5 @@ ECO 2 (release 2.1) adds these:
      - The release 2.1 netlist with release 2.0's chain list (chain 15 of 239 flops, inverting): ``chain 15, 239
        flops: FAIL, 297 mismatches``, ``15 passed, 1 failed`` (run eco2-flush-bad)
    * - Equivalence of the ECO netlist with the patched RTL
-     - ``tools/eqcheck.sh`` through ``make ci-eco2-equivalence``
+     - the equivalence script of tools/, through ``make ci-eco2-equivalence``
      - The ECO netlist against release 2.0's RTL: NOT-EQUIVALENT (exit 1) in 16 s (run eco2-equiv-bad)

@@ -68,8 +68,8 @@ the project's checks:
    stage_margin: routed minus global route -2.90 ps (limit 25 ps) PASS
    XPROP PASS
 
-The clone stood where no locked limits lie beside it, so sign-off's lock check had nothing to compare (``there is
-no ../shared/lock``). The lock check passed in the working checkout on the same commit (run lock-2.0), and CI runs
+The clone stood where no locked limits lie beside it, so sign-off's lock check had nothing to compare and said
+so. The lock check passed in the working checkout on the same commit (run lock-2.0), and CI runs
 it in a fresh clone beside the locked limits, where it passed (run ci-clean-7). ``--record`` rewrote the release's rows of
 ``runs/signoff.csv``, and the rows of the ECO 1 configuration, which release 2.0 no longer has, were taken out.
 The layout of signoff-11 is identical to that of run place-free-1 (the same final DEF), and the views it built
@@ -397,7 +397,7 @@ reads its constraints. The worst path of all three is the same:
 The port budgets count from the mean clock arrival at the registers, through the reference pin that the
 constraints choose when they are read. The post-route stage reads them before it extracts, on a layout with no
 wires, where the clock pin of g_ptr_bank[3]'s SRAM arrived 0.2 ps from the mean of the 10,490 sinks (118.8 against
-118.6 ps, run r20-trace-reference-pin). The constraints' helper leaves macros out, but the router does not mark the
+118.6 ps, run r20-trace-reference-pin). The sign-off's mean-arrival function in the constraints leaves macros out, but the router does not mark the
 SRAM instances as macros, so their 20 clock pins stay in the list. On the extracted wires that pin arrives 21 ps
 after the mean at SS (330.3 against 309.4 ps, midway between early and late), so every ``pt_`` and ``ex_ready``
 budget in the stage starts 25.8 ps late. The rest of the flow keeps the register that the clock-tree stage chose
