@@ -196,8 +196,8 @@ Release 2.1 uses 14 spares, listed with the released pins that it cut into in
      - nothing
      - all 11 cells
 
-Islands 1 and 5 still hold an unused hclk flop, and island 7 one more, for a
-later hclk fix; island 6's is now STATUS [2]. The chain list of release 2.1
+The hclk flops of islands 1, 5 and 7 are left for a later fix on hclk;
+island 6's now holds STATUS [2]. The chain list of release 2.1
 (``build/eco2/scan_chains.txt``) names spare_6_flop as a member of chain 15
 and the other 54 spare flops as spares.
 
@@ -455,11 +455,12 @@ Test
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Each flop inverts, because the scan flop of the kit has only an
 inverted output, so a chain of an odd number of flops inverts end to end and
-one of an even number does not. In release 2.1 chain 15 holds 240 flops and
-passes its data through uninverted; every other chain inverts. The 54 unused
-spare flops are on no chain, and the chain list names them as spares;
+one of an even number does not: the chains of 695 flops invert, and those of
+694 flops and, in release 2.1, chain 15 of 240 flops do not. The 54 unused
+spare flops are on no chain, and the chain list names them as spares.
 spare_6_flop, which holds STATUS [2], stands in chain 15 between
-``u_ahb.u_cfg_ack_sync.stage1`` and ``u_ahb.snap_toggle`` (position 191 in the chain list, which counts from 0).
+``u_ahb.u_cfg_ack_sync.stage1`` and ``u_ahb.snap_toggle``, at position 191
+of the chain list, which counts from 0.
 
 .. list-table::
    :header-rows: 1

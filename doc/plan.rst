@@ -947,7 +947,7 @@ The block is full scan. Every flop is swapped to its scan twin after the
 floorplan, and the chains are stitched by location after a first global
 placement. No chain mixes clock domains. Chains 0 to 14 hold the clk_core
 flops and chain 15 holds the hclk flops, and no chain ends on the first stage
-of a synchronizer. The scan flop of the kit has only QN, so the chains invert.
+of a synchronizer. The scan flop of the kit has only QN, so each flop inverts.
 scan_en gets a buffer tree. Shift runs at 100 MHz.
 
 Unused spare flops stay out of the chains. The scan swap and stitching steps
