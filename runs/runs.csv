@@ -74,3 +74,4 @@ eco2-flush-bad,2026-12-24,6f9c5b6,scan flush of the release 2.1 netlist with rel
 model-check-2.1,2026-12-24,6f9c5b6,release 2.1 timing views against flat timing,,,,,,,,make eco2-model-check: the same 4 figures as release 2.0 differ by more than 1 ps (rst_core_n and pt_data[48] setup); AHB arcs within 1 ps
 signoff-12,2026-12-24,c0ff300,sign-off of releases 2.0 and 2.1,47.95,0,14.28,0,0,73483,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone beside the locked limits (3898 s): release 2.0 SIGNOFF PASS 29 passed (+47.96/+14.30 ps); release 2.1 SIGNOFF PASS 30 passed (frozen 0 cells changed 40 nets rerouted); every project check passed on both but layer RC (15.7%/54.2% and 15.8%/54.4%) FAIL (pending); scan flush 16 of 16 with chain 15 of 240; cut-hop test passed
 ci-clean-8,2026-12-24,40e35ce,CI in a fresh clone,,,,,,73483,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores with releases 2.0 and 2.1: 15 passed 0 failed in 1576 s (26.3 min); front 354 s; eco2-front 418 s; early 277 s; flow 246 s; eco2-flow 91 s; eco2-floorplan 27 s; eco2-equivalence 64 s (EQUIVALENT in 51 s); proof 60 s
+ci-clean-9,2026-12-24,b00a295,CI in a fresh clone,,,,,,73483,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores after the records: 15 passed 0 failed in 1606 s (26.8 min); front 367 s; eco2-front 414 s; early 324 s; flow 222 s; eco2-flow 96 s; eco2-equivalence 64 s

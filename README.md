@@ -130,7 +130,8 @@ must fail), and the equivalence proof of its netlist against the patched RTL. It
 `N passed, M failed`. In a fresh clone with an empty HOME, alone on the machine on 4 cores, it took 26.3 minutes
 (1,576 s, run ci-clean-8 at commit 40e35ce, 15 passed), within the aim of 30: the front checks of release 2.0
 took 354 s and those of ECO 2 418 s, the early sign-off 277 s, the flow 246 s, and ECO 2's layout 91 s, its
-floorplan checks 27 s and its proof 64 s.
+floorplan checks 27 s and its proof 64 s. At commit b00a295, after the records, it passed again in 26.8 minutes
+(run ci-clean-9).
 
 Other targets: Other targets: `make synth`, `floorplan`, `spares` (the spare islands), `regions` (the lane region's members, and
 with `LANE_REGION=1` the fence), `place`, `cts`, `grt`, `route`, `eco` (post-route repair, which changes nothing
