@@ -401,20 +401,12 @@ define signoff_layout
 	echo $$status > $(3)/checks/status
 endef
 
-# Release 2.0 and release 2.1 (ECO 2) are signed off one after the other. The floorplan and scan check must also
-# fail on a release 2.1 layout whose new chain hop is cut.
-signoff: final views eco2-src eco2-synth eco2 eco2-views
-	$(call signoff_layout,release 2.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
-	$(call signoff_layout,release 2.1,signoff/worsted_omb_eco2.toml,$(ECO2),$(ECO2_VIEWS),$(ECO2)/scan_chains.txt,$(ECO2_SRC),$(ECO2_SIGNOFF_OUT),$(ECO2)/eco_list.txt)
-	@echo "signoff: release 2.1: floorplan and scan check on the layout with the new hop cut"
-	@$(MAKE) --no-print-directory eco2-cut-hop > $(ECO2)/checks/cut_hop.log 2>&1; status=$$?; tail -1 $(ECO2)/checks/cut_hop.log; \
-	  if [ $$status != 0 ]; then echo 1 > $(ECO2)/checks/status; fi
-	@status=0; for layout in $(BUILD) $(ECO2); do \
-	  if [ "$$(cat $$layout/checks/status)" != 0 ]; then echo "signoff: a check failed on $$layout"; status=1; fi; \
-	done; exit $$status
+# Release 3.0 is signed off, then the project's checks run on its layout.
+signoff: final views
+	$(call signoff_layout,release 3.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
+	@if [ "$$(cat $(BUILD)/checks/status)" != 0 ]; then echo "signoff: a check failed on $(BUILD)"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
-include eco/eco.mk
 include ci.mk

@@ -27,8 +27,7 @@ CI_NETLIST := $(CI_DIR)/$(CI_STAGE).v
 
 # The testbench runs in sign-off's bench check of the front step (every run of design.json), so ci-bench, which
 # runs the same runs again through the bench script, is left out of the list and stays for use by hand.
-CI_STEPS := model eigen xprop cdc proof front flow floorplan early equivalence gate eco2-front eco2-flow eco2-floorplan \
-  eco2-equivalence
+CI_STEPS := model eigen xprop cdc proof front flow floorplan early equivalence gate
 
 include tools/equivalence.mk
 
@@ -120,33 +119,3 @@ ci-gate:
 	  (tail -20 $(CI_DIR)/logs/flow_checks.log; exit 1)
 	python3 scripts/ci_gate.py --timing $(CI_TIMING_$(CI_STAGE)) --checks $(CI_DIR)/$(CI_STAGE)_checks.rpt \
 	  $(if $(CI_DRC_$(CI_STAGE)),--drc $(CI_DRC_$(CI_STAGE)))
-
-# ECO 2 (release 2.1): sign-off's front checks on the patched RTL, the metal-only layout with its list of changed
-# masks, the floorplan and scan check on it (which must also fail with the new chain hop cut), and the proof of
-# its final netlist against the patched RTL
-ECO2_CI_NETLIST := $(CI_DIR)/eco2_final.v
-
-ci-eco2-front: eco2-src
-	@mkdir -p $(CI_DIR)/logs
-	signoff run signoff/worsted_omb_eco2.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out $(CI_DIR)/signoff_eco2_front > $(CI_DIR)/logs/eco2_front.log 2>&1 || (tail -40 $(CI_DIR)/logs/eco2_front.log; exit 1)
-	tail -20 $(CI_DIR)/logs/eco2_front.log
-	@tail -1 $(CI_DIR)/logs/eco2_front.log | grep -qE '^SIGNOFF (PARTIAL|OPEN)' || (echo "ci: the verdict is not PARTIAL or OPEN"; exit 1)
-	@if grep -qE '^N/A +lock' $(CI_DIR)/logs/eco2_front.log; then echo "ci: the lock check did not apply"; exit 1; fi
-
-ci-eco2-flow:
-	$(MAKE) --no-print-directory eco2 eco2-masks NUM_CORES=$(CI_CORES)
-
-ci-eco2-floorplan:
-	python3 scripts/check_floorplan.py --def $(ECO2)/final.def --lane-region $(ECO2)/lane_region.txt \
-	  --chains $(ECO2)/scan_chains.txt --spares-used $(ECO2)/eco_list.txt
-	$(MAKE) --no-print-directory eco2-cut-hop
-
-$(ECO2_CI_NETLIST): FORCE
-	@mkdir -p $(@D)
-	IN_DB=$(ECO2)/final.odb OUT_NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(CI_DIR)/logs/eco2_netlist.log 2>&1 || \
-	  (tail -20 $(CI_DIR)/logs/eco2_netlist.log; exit 1)
-
-ci-eco2-equivalence: $(ECO2_CI_NETLIST) eco2-synth
-	NUM_CORES=$(CI_CORES) $(call EQUIV_OF,$(ECO2)/design.json,$(BUILD)/stages $(ECO2)/synth/stages) \
-	  $(ECO2_CI_NETLIST) $(CI_DIR)/eco2_equivalence

@@ -13,11 +13,13 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# SRAM power at full activity, 3.5 and 1.5 mW at 1.0667 GHz scaled to 1.2 GHz
 [power]
-macro_mw = { fakeram_256x128 = 3.5, fakeram7_128x64 = 1.5 }
+macro_mw = { fakeram_256x128 = 3.94, fakeram7_128x64 = 1.69 }
 
+# Crossings bounded by one clk_core period
 [timing]
-max_delay_ns = 0.9375
+max_delay_ns = 0.8333
 
 # Scan shift: both clocks at 100 MHz
 [[timing.clock]]
@@ -26,10 +28,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# clk_core at 1.2 GHz, one eighth of the 9,600 MT/s replay rate
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func", "capture"]
-period_ns = 0.9375
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

@@ -14,7 +14,34 @@ package omb_tb_pkg;
   localparam logic [11:0] REG_COMMIT = 12'h01c;
   localparam logic [11:0] REG_STATUS = 12'h020;
   localparam logic [11:0] REG_CORE_STATUS = 12'h024;
-  localparam logic [31:0] ID_VALUE = 32'h4f4d_4201;
+  // [7:0] is the revision, 0x02 from release 2.1
+  localparam logic [31:0] ID_VALUE = 32'h4f4d_4202;
+
+  // STATUS bits
+  localparam int STATUS_CORE_RESET = 0;
+  localparam int STATUS_SENDING = 1;
+  localparam int STATUS_UNMAPPED = 2;
+
+  // One AHB-Lite transfer as the bench drives it. It is taken only when sel, trans[1] and ready are all high.
+  typedef struct packed {
+    logic sel;
+    logic [1:0] trans;
+    logic ready;
+    logic write;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } transfer_t;
+
+  function automatic transfer_t transfer(bit write, logic [11:0] addr, logic [31:0] data = 32'h0);
+    transfer_t result;
+    result.sel = 1'b1;
+    result.trans = 2'b10;
+    result.ready = 1'b1;
+    result.write = write;
+    result.addr = addr;
+    result.data = data;
+    return result;
+  endfunction
 
   // point beat flags
   localparam int FLAG_POINT = 48;

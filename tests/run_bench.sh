@@ -5,21 +5,21 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
-period_ns=0.9375
+period_ns=0.8333
 
 default_runs=(
-  "+test=workload"
-  "+test=directed +cases=back_to_back,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-  "+test=bank_rates,lane_ports"
-  "+test=saturation,directed +cases=full_refusal_limit"
-  "+test=crossings"
-  "+test=resets,reset_sets,reset_hold +seed=1"
-  "+test=handshake +seed=1"
-  "+test=bank_pair,analysis_guard,random +seed=3"
-  "+test=reset_discard,resets,reset_sets,reset_hold +seed=2"
-  "+test=tile_start,handshake +seed=2"
+  "+test=workload +period_ns=0.8333"
+  "+test=directed +cases=back_to_back,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread +period_ns=0.8333"
+  "+test=random +seed=1 +period_ns=0.8333"
+  "+test=random +seed=2 +period_ns=0.8333"
+  "+test=bank_rates,lane_ports +period_ns=0.8333"
+  "+test=saturation,directed +cases=full_refusal_limit +period_ns=0.8333"
+  "+test=crossings +period_ns=0.8333"
+  "+test=resets,reset_sets,reset_hold,unmapped,unmapped_resets +seed=1 +period_ns=0.8333"
+  "+test=handshake +seed=1 +period_ns=0.8333"
+  "+test=bank_pair,analysis_guard,random +seed=3 +period_ns=0.8333"
+  "+test=reset_discard,resets,reset_sets,reset_hold +seed=2 +period_ns=0.8333"
+  "+test=tile_start,handshake +seed=2 +period_ns=0.8333"
 )
 
 # take the runs from design.json where it lists them

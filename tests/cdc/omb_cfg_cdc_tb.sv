@@ -7,10 +7,10 @@ module omb_cfg_cdc_tb;
 
   // clocks
   localparam realtime HCLK_PERIOD = 2.5;
-  localparam realtime CORE_PERIOD = 0.9375;
+  localparam realtime CORE_PERIOD = 0.8333;
 
-  // The wire delays stay below the 937.5 ps max-delay bound of the hclk and clk_core crossings.
-  localparam int SKEW_MAX_PS = 937;
+  // The wire delays stay below the 833.3 ps max-delay bound of the hclk and clk_core crossings.
+  localparam int SKEW_MAX_PS = 833;
 
   // The core compares its acknowledge with the toggle as it was two core edges before, so a level
   // that left the wire less than two core periods ago can still be captured.
