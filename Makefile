@@ -24,7 +24,7 @@ ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/libraries.tcl flow/plat
 FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/report_units.tcl flow/platform/layer_rc.tcl
 LAYOUT := $(ORFS) -j 1 DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD))
 
-.PHONY: all platform floorplan-power synth floorplan spares regions place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage signoff clean FORCE
+.PHONY: all platform floorplan-power synth floorplan spares regions place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage units signoff clean FORCE
 all: final
 
 platform: $(PLATFORM)/config.mk
@@ -74,6 +74,25 @@ $(BUILD)/route.sig: $(BUILD)/grt.odb
 $(BUILD)/eco.sig: $(BUILD)/routed.odb $(MODE_SDC)
 $(BUILD)/final.sig: $(BUILD)/eco.odb
 
+# Every stage first removes what it and the later stages wrote in the build folder, so that no report or DEF
+# outlives the step that wrote it.
+OUTPUTS_synth := synth.v synth.log synth_area.txt synth_cells.txt synth_estimate.txt synth_paths.txt synth_results.txt \
+  synth_registers.tsv stages
+OUTPUTS_floorplan := floorplan.odb floorplan.sdc floorplan.def floorplan.log floorplan_def.log
+OUTPUTS_spares := spares.odb spares.sdc spares.log
+OUTPUTS_regions := regions.odb regions.sdc regions.log lane_region.txt
+OUTPUTS_place := placed.odb placed.sdc placed.def placed_timing.rpt place.log placed_def.log scan_chains.txt units/placed.*
+OUTPUTS_cts := cts.odb cts.sdc cts.def cts.log cts_def.log units/cts.*
+OUTPUTS_grt := grt.odb grt.sdc grt.def grt_timing.rpt grt_units.rpt grt.log grt_def.log units/grt.*
+OUTPUTS_route := routed.odb routed.sdc routed.def route.log routed_def.log units/routed.*
+OUTPUTS_eco := eco.odb eco.sdc eco_timing.rpt eco.log eco_report.log eco
+OUTPUTS_final := final.odb final.gds final.def final_timing.rpt final_paths.rpt final_units.rpt final.log final_def.log \
+  correlation checks
+STAGE_ORDER := synth floorplan spares regions place cts grt route eco final
+stage_position = $(if $(filter $(1),$(firstword $(2))),x,x $(call stage_position,$(1),$(wordlist 2,99,$(2))))
+stages_from = $(wordlist $(words $(call stage_position,$(1),$(STAGE_ORDER))),99,$(STAGE_ORDER))
+fresh = rm -rf $(addprefix $(BUILD)/,$(foreach stage,$(call stages_from,$(1)),$(OUTPUTS_$(stage))))
+
 # technology set-up
 $(PLATFORM)/config.mk: $(BUILD)/platform.sig
 	python3 flow/platform/make_platform.py --target $(PLATFORM)
@@ -97,11 +116,13 @@ $(BUILD)/layout.sdc: constraints/layout.sdc constraints/worsted_omb.sdc
 
 # synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.sig $(BUILD)/layout.sdc
+	$(call fresh,synth)
 	$(SYNTH) $(BUILD) $(PLATFORM) $(BUILD)/layout.sdc $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	grep -A3 '^cells' $(BUILD)/synth_results.txt
 
 # floorplan: outline, scan swap, macros, taps and power grid
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig
+	$(call fresh,floorplan)
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
@@ -116,6 +137,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 
 # spare cell islands, placed fixed on the floorplan generator's grid
 $(BUILD)/spares.odb: $(BUILD)/spares.sig
+	$(call fresh,spares)
 	IN_DB=$(abspath $(BUILD)/floorplan.odb) OUT_DB=$(abspath $@) FLOORPLAN_SETTINGS=$(abspath $(BUILD)/floorplan_settings.tcl) \
 	  $(PNR) flow/spares.tcl > $(BUILD)/spares.log 2>&1 || (tail -20 $(BUILD)/spares.log; exit 1)
 	grep -h '^spares:' $(BUILD)/spares.log
@@ -130,6 +152,7 @@ $(BUILD)/lane_region.setting: FORCE
 	@echo "LANE_REGION = $(LANE_REGION)" | cmp -s - $@ || echo "LANE_REGION = $(LANE_REGION)" > $@
 
 $(BUILD)/regions.odb: $(BUILD)/regions.sig
+	$(call fresh,regions)
 	IN_DB=$(abspath $(BUILD)/spares.odb) OUT_DB=$(abspath $@) FLOORPLAN_SETTINGS=$(abspath $(BUILD)/floorplan_settings.tcl) \
 	  LANE_REGION=$(LANE_REGION) LANE_REGION_FILE=$(abspath $(BUILD)/lane_region.txt) \
 	  $(PNR) flow/lane_region.tcl > $(BUILD)/regions.log 2>&1 || (tail -20 $(BUILD)/regions.log; exit 1)
@@ -138,6 +161,7 @@ $(BUILD)/regions.odb: $(BUILD)/regions.sig
 
 # placement: global placement, pins, resizing and detailed placement
 $(BUILD)/placed.odb: $(BUILD)/place.sig
+	$(call fresh,place)
 	$(call restore,regions,2_floorplan)
 	rm -f $(RESULTS)/3_*
 	$(LAYOUT) do-place > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
@@ -152,6 +176,7 @@ $(BUILD)/placed.def: $(BUILD)/placed.odb
 
 # clock tree: trunk, trees, SRAM clock pins and repair at both corners
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
+	$(call fresh,cts)
 	$(call restore,placed,3_place)
 	rm -f $(RESULTS)/4_*
 	$(LAYOUT) do-cts > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
@@ -166,6 +191,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # with setup within GRT_SLACK_FLOOR (ps) of met
 GRT_SLACK_FLOOR ?= -25
 $(BUILD)/grt.odb: $(BUILD)/grt.sig
+	$(call fresh,grt)
 	$(call restore,cts,4_cts)
 	rm -f $(RESULTS)/5_1_*
 	$(LAYOUT) do-5_1_grt > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; exit 1)
@@ -180,6 +206,7 @@ $(BUILD)/grt.def: $(BUILD)/grt.odb
 
 # detailed route on the global route's guides, then filler cells
 $(BUILD)/routed.odb: $(BUILD)/route.sig
+	$(call fresh,route)
 	awk -v floor=$(GRT_SLACK_FLOOR) '/^worst slack max/ { found = 1; if ($$4 < floor) { \
 	  print "route: global-route setup slack " $$4 " ps is below " floor " ps"; exit 1 } } \
 	  END { if (!found) exit 1 }' $(BUILD)/grt_timing.rpt
@@ -199,6 +226,7 @@ $(BUILD)/routed.def: $(BUILD)/routed.odb
 ECO_DIR := $(BUILD)/eco
 ECO_RUN = ECO_DIR=$(abspath $(ECO_DIR)) SDC_DIR=$(abspath $(BUILD)) $(LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 $(BUILD)/eco.odb: $(BUILD)/eco.sig
+	$(call fresh,eco)
 	rm -rf $(ECO_DIR) $@
 	mkdir -p $(ECO_DIR)
 	ECO_STEP=repair IN_DB=$(abspath $(BUILD)/routed.odb) OUT_DB=$(abspath $(ECO_DIR)/eco.odb) $(ECO_RUN) \
@@ -215,6 +243,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig
 
 # final: density fill, extraction, timing at both corners and the merged GDS
 $(BUILD)/final.odb: $(BUILD)/final.sig
+	$(call fresh,final)
 	$(call restore,eco,5_route)
 	rm -f $(RESULTS)/6_*
 	$(LAYOUT) do-finish do-gds > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
@@ -327,6 +356,18 @@ floorplan-image: $(BUILD)/final.def flow/floorplan_image.py
 	$(FLOORPLAN_PYTHON) flow/floorplan_image.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out doc/floorplan.png --width 800 \
 	  > $(BUILD)/floorplan_image.log 2>&1 || (tail -20 $(BUILD)/floorplan_image.log; exit 1)
 	tail -1 $(BUILD)/floorplan_image.log
+
+# unit group slack of a saved stage: placed on placement wires, cts on a global route of its own (what the
+# global-route repair starts from), grt and routed on a global route
+UNITS_STAGE ?= cts
+UNITS_WIRES = $(if $(filter placed,$(UNITS_STAGE)),placement,global_route)
+units:
+	@mkdir -p $(BUILD)/units
+	STAGE_DB=$(abspath $(BUILD)/$(UNITS_STAGE).odb) STAGE_SDC=$(abspath $(BUILD)/$(UNITS_STAGE).sdc) STAGE_WIRES=$(UNITS_WIRES) \
+	  PLATFORM_DIR=$(abspath $(PLATFORM)) FLOW_DIR=$(abspath flow) UNIT_REPORT=$(abspath $(BUILD)/units/$(UNITS_STAGE).rpt) \
+	  $(PNR) -threads $(NUM_CORES) scripts/stage_units.tcl > $(BUILD)/units/$(UNITS_STAGE).log 2>&1 || \
+	  (tail -20 $(BUILD)/units/$(UNITS_STAGE).log; exit 1)
+	@grep -E '^units: ' $(BUILD)/units/$(UNITS_STAGE).log
 
 # layer RC and stage margin correlation: estimate on the global route, OpenRCX on the final route
 CORRELATION ?= $(BUILD)/correlation

@@ -137,6 +137,11 @@ set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+if {$omb_mode eq "layout"} {
+  # scan_en reaches the hclk registers through the same crossing. It settles under the 10 ns tester clock, so the
+  # layout steps give it the ten core cycles of its multicycle path instead of the crossing bound.
+  set_max_delay [expr {10 * $core_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+}
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
