@@ -62,21 +62,27 @@ foreach corner $corners {
 read_db $::env(IN_DB)
 source $::env(FLOW_DIR)/platform/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# extract and set up the scenes of each mode at each corner
+set step $::env(ECO_STEP)
+set spef [dict get {repair before report after} $step]
+extract $platform $eco_dir $spef
+foreach mode $modes {
+  set_mode $mode
+}
+foreach mode $modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $spef
+  }
+}
+
+# Read the mode constraints only now, so that the port budgets count from the reference pin of the
+# extracted clock tree. Read before extraction, they took it from unloaded wires.
 foreach mode $modes {
   set_mode $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC_DIR)/${mode}_mode.sdc
   set_propagated_clock [all_clocks]
-}
-
-# extract, then time each mode at each corner
-set step $::env(ECO_STEP)
-set spef [dict get {repair before report after} $step]
-extract $platform $eco_dir $spef
-foreach mode $modes {
-  foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $spef
-  }
 }
 set slacks [scene_slacks $modes $corners]
 set lines [report_slacks $spef $slacks]
