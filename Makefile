@@ -18,13 +18,13 @@ PLACE_SCRIPTS := flow/config.mk $(BUILD)/floorplan_settings.tcl flow/scan_stitch
   flow/post_global_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl flow/platform/layer_rc.tcl
 CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/port_buffers.tcl flow/cts.tcl flow/balance_gates.tcl flow/cts_post.tcl flow/platform/margins.tcl \
   flow/platform/layer_rc.tcl
-GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/report_units.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
+GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/vt_recovery.tcl flow/report_units.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 ROUTE_SCRIPTS := flow/config.mk
 ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/libraries.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/report_units.tcl flow/platform/layer_rc.tcl
 LAYOUT := $(ORFS) -j 1 DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD))
 
-.PHONY: all platform floorplan-power synth floorplan spares regions place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage units signoff clean FORCE
+.PHONY: all platform floorplan-power synth floorplan spares regions place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage units vt-stages signoff clean FORCE
 all: final
 
 platform: $(PLATFORM)/config.mk
@@ -116,13 +116,13 @@ $(BUILD)/layout.sdc: constraints/layout.sdc constraints/worsted_omb.sdc
 
 # synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.sig $(BUILD)/layout.sdc
-	$(call fresh,synth)
+	@$(call fresh,synth)
 	$(SYNTH) $(BUILD) $(PLATFORM) $(BUILD)/layout.sdc $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	grep -A3 '^cells' $(BUILD)/synth_results.txt
 
 # floorplan: outline, scan swap, macros, taps and power grid
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig
-	$(call fresh,floorplan)
+	@$(call fresh,floorplan)
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
@@ -137,7 +137,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 
 # spare cell islands, placed fixed on the floorplan generator's grid
 $(BUILD)/spares.odb: $(BUILD)/spares.sig
-	$(call fresh,spares)
+	@$(call fresh,spares)
 	IN_DB=$(abspath $(BUILD)/floorplan.odb) OUT_DB=$(abspath $@) FLOORPLAN_SETTINGS=$(abspath $(BUILD)/floorplan_settings.tcl) \
 	  $(PNR) flow/spares.tcl > $(BUILD)/spares.log 2>&1 || (tail -20 $(BUILD)/spares.log; exit 1)
 	grep -h '^spares:' $(BUILD)/spares.log
@@ -152,7 +152,7 @@ $(BUILD)/lane_region.setting: FORCE
 	@echo "LANE_REGION = $(LANE_REGION)" | cmp -s - $@ || echo "LANE_REGION = $(LANE_REGION)" > $@
 
 $(BUILD)/regions.odb: $(BUILD)/regions.sig
-	$(call fresh,regions)
+	@$(call fresh,regions)
 	IN_DB=$(abspath $(BUILD)/spares.odb) OUT_DB=$(abspath $@) FLOORPLAN_SETTINGS=$(abspath $(BUILD)/floorplan_settings.tcl) \
 	  LANE_REGION=$(LANE_REGION) LANE_REGION_FILE=$(abspath $(BUILD)/lane_region.txt) \
 	  $(PNR) flow/lane_region.tcl > $(BUILD)/regions.log 2>&1 || (tail -20 $(BUILD)/regions.log; exit 1)
@@ -161,7 +161,7 @@ $(BUILD)/regions.odb: $(BUILD)/regions.sig
 
 # placement: global placement, pins, resizing and detailed placement
 $(BUILD)/placed.odb: $(BUILD)/place.sig
-	$(call fresh,place)
+	@$(call fresh,place)
 	$(call restore,regions,2_floorplan)
 	rm -f $(RESULTS)/3_*
 	$(LAYOUT) do-place > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
@@ -176,7 +176,7 @@ $(BUILD)/placed.def: $(BUILD)/placed.odb
 
 # clock tree: trunk, trees, SRAM clock pins and repair at both corners
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
-	$(call fresh,cts)
+	@$(call fresh,cts)
 	$(call restore,placed,3_place)
 	rm -f $(RESULTS)/4_*
 	$(LAYOUT) do-cts > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
@@ -191,7 +191,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # with setup within GRT_SLACK_FLOOR (ps) of met
 GRT_SLACK_FLOOR ?= -25
 $(BUILD)/grt.odb: $(BUILD)/grt.sig
-	$(call fresh,grt)
+	@$(call fresh,grt)
 	$(call restore,cts,4_cts)
 	rm -f $(RESULTS)/5_1_*
 	$(LAYOUT) do-5_1_grt > $(BUILD)/grt.log 2>&1 || (tail -20 $(BUILD)/grt.log; exit 1)
@@ -206,7 +206,7 @@ $(BUILD)/grt.def: $(BUILD)/grt.odb
 
 # detailed route on the global route's guides, then filler cells
 $(BUILD)/routed.odb: $(BUILD)/route.sig
-	$(call fresh,route)
+	@$(call fresh,route)
 	awk -v floor=$(GRT_SLACK_FLOOR) '/^worst slack max/ { found = 1; if ($$4 < floor) { \
 	  print "route: global-route setup slack " $$4 " ps is below " floor " ps"; exit 1 } } \
 	  END { if (!found) exit 1 }' $(BUILD)/grt_timing.rpt
@@ -226,7 +226,7 @@ $(BUILD)/routed.def: $(BUILD)/routed.odb
 ECO_DIR := $(BUILD)/eco
 ECO_RUN = ECO_DIR=$(abspath $(ECO_DIR)) SDC_DIR=$(abspath $(BUILD)) $(LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 $(BUILD)/eco.odb: $(BUILD)/eco.sig
-	$(call fresh,eco)
+	@$(call fresh,eco)
 	rm -rf $(ECO_DIR) $@
 	mkdir -p $(ECO_DIR)
 	ECO_STEP=repair IN_DB=$(abspath $(BUILD)/routed.odb) OUT_DB=$(abspath $(ECO_DIR)/eco.odb) $(ECO_RUN) \
@@ -243,7 +243,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sig
 
 # final: density fill, extraction, timing at both corners and the merged GDS
 $(BUILD)/final.odb: $(BUILD)/final.sig
-	$(call fresh,final)
+	@$(call fresh,final)
 	$(call restore,eco,5_route)
 	rm -f $(RESULTS)/6_*
 	$(LAYOUT) do-finish do-gds > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
@@ -368,6 +368,15 @@ units:
 	  $(PNR) -threads $(NUM_CORES) scripts/stage_units.tcl > $(BUILD)/units/$(UNITS_STAGE).log 2>&1 || \
 	  (tail -20 $(BUILD)/units/$(UNITS_STAGE).log; exit 1)
 	@grep -E '^units: ' $(BUILD)/units/$(UNITS_STAGE).log
+
+# SLVT share and leakage at TT of each stage's DEF
+VT_STAGES := placed cts grt routed final
+vt-stages: $(addprefix $(BUILD)/,$(addsuffix .def,$(VT_STAGES)))
+	@rm -f $(BUILD)/vt_stages.txt
+	@for stage in $(VT_STAGES); do \
+	  python3 scripts/leakage.py $(BUILD)/$$stage.def --lib-dir $(PLATFORM)/lib/NLDM --label $$stage >> $(BUILD)/vt_stages.txt || exit 1; \
+	done
+	@cat $(BUILD)/vt_stages.txt
 
 # layer RC and stage margin correlation: estimate on the global route, OpenRCX on the final route
 CORRELATION ?= $(BUILD)/correlation

@@ -1,8 +1,44 @@
 # Global route timing report
 
+# count the cells of each threshold-voltage flavour
+proc vt_counts {} {
+  set counts [dict create SLVT 0 LVT 0 RVT 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+      dict incr counts [dict get {SL SLVT L LVT R RVT} $flavour]
+    }
+  }
+  return $counts
+}
+
+proc vt_line {label} {
+  set counts [vt_counts]
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  return [format "grt: %s: SLVT %d of %d cells (%.2f%%), LVT %d, RVT %d, worst setup %.2f ps" $label \
+    [dict get $counts SLVT] $total [expr {100.0 * [dict get $counts SLVT] / $total}] [dict get $counts LVT] \
+    [dict get $counts RVT] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# Give back the faster flavours wherever the worst path through a cell keeps the stage's margin after the
+# swap. The swaps keep each cell's footprint and pins, so the placement and the global route stay.
+source $::env(FLOW_DIR)/platform/margins.tcl
+set recovery_margin [dict get $stage_setup_margin grt]
+set vt_before [vt_line "after the repair"]
+puts $vt_before
+source $::env(FLOW_DIR)/vt_recovery.tcl
+vt_recover $recovery_margin
+set vt_after [vt_line "after the recovery"]
+puts $vt_after
+
 # Report both corners on global-route parasitics, with the tree propagated.
 with_output_to_variable text {
   puts "grt: [llength [get_cells *]] instances"
+  puts $vt_before
+  puts $vt_after
   report_tns
   report_wns
   report_worst_slack -max
