@@ -59,6 +59,15 @@ VSS_BUMP_OFFSET = 50.0
 PAD_WIDTH = 16.0
 STRAPS_PER_BUMP_PITCH = 7
 TOP_STRAP_WIDTH = 1.6
+# M8 carries supply only and is no pin of the abstract, so its straps are as wide as the layer allows, where the
+# M9 pins keep their width. The first
+# routed layout at 833.3 ps dropped most on VSS south of the lowest VSS bump row, where current runs along
+# the top straps to the bumps.
+M8_STRAP_WIDTH = 2.0
+# M7 strap pairs also stand halfway between the grid's own over the pointer macros and the lanes, where both
+# rails dropped most.
+M7_PITCH = 10.8
+M7_OFFSET = 1.0
 FEED_STEP_ALONG = 6.0
 
 
@@ -341,7 +350,20 @@ def top_straps(plan):
         "spacing": pitch / 2.0 - TOP_STRAP_WIDTH,
         "m9_offset": math.fmod(VDD_BUMP_OFFSET - core_x0, pitch) % pitch,
         "m8_offset": math.fmod(VDD_BUMP_OFFSET - core_y0, pitch) % pitch,
+        "m8_width": M8_STRAP_WIDTH,
+        "m8_spacing": pitch / 2.0 - M8_STRAP_WIDTH,
     }
+
+
+def pointer_straps(plan, pointer, pointer_width):
+    # Place the extra M7 pairs halfway between the grid's pairs, from the first pointer column to the last.
+    core_x0 = plan["core"][0]
+    left = pointer["x"] - core_x0
+    right = max(x for x, _, _ in pointer["places"].values()) + pointer_width - core_x0
+    first = math.ceil((left - M7_OFFSET - M7_PITCH / 2.0) / M7_PITCH)
+    offset = M7_OFFSET + M7_PITCH / 2.0 + first * M7_PITCH
+    count = int((right - offset) // M7_PITCH) + 1
+    return {"m7_offset": round(offset, 3), "m7_count": count}
 
 
 def feed_points(centres, pitch):
@@ -398,6 +420,10 @@ def tcl_text(plan, moment, pointer, regions, straps, spares, pins):
     lines.append("set floorplan_top_spacing %.6f" % straps["spacing"])
     lines.append("set floorplan_m8_offset %.3f" % straps["m8_offset"])
     lines.append("set floorplan_m9_offset %.3f" % straps["m9_offset"])
+    lines.append("set floorplan_m8_width %.3f" % straps["m8_width"])
+    lines.append("set floorplan_m8_spacing %.6f" % straps["m8_spacing"])
+    lines.append("set floorplan_m7_extra_offset %.3f" % straps["m7_offset"])
+    lines.append("set floorplan_m7_extra_count %d" % straps["m7_count"])
     return "\n".join(lines) + "\n"
 
 
@@ -468,6 +494,9 @@ def main():
 
     # Derive the top straps and the bump feed points.
     straps = top_straps(plan)
+    straps.update(pointer_straps(plan, pointer, sizes[POINTER_MACRO][0]))
+    print("floorplan: M8 straps %.2f um wide, %d extra M7 pairs from %.3f um" % (straps["m8_width"], straps["m7_count"],
+                                                                             straps["m7_offset"]))
     vdd_points = feed_points(bumps(plan, VDD_BUMP_OFFSET), straps["pitch"])
     vss_points = feed_points(bumps(plan, VSS_BUMP_OFFSET), straps["pitch"])
     print("floorplan: %d VDD and %d VSS feed points" % (len(vdd_points), len(vss_points)))

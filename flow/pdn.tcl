@@ -16,6 +16,10 @@ set top_width $floorplan_top_width
 set top_spacing $floorplan_top_spacing
 set m8_offset $floorplan_m8_offset
 set m9_offset $floorplan_m9_offset
+set m8_width $floorplan_m8_width
+set m8_spacing $floorplan_m8_spacing
+set m7_extra_offset $floorplan_m7_extra_offset
+set m7_extra_count $floorplan_m7_extra_count
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -24,7 +28,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset
+# extra M7 pairs halfway between those above, over the pointer macros and the lanes
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 10.8 -offset $m7_extra_offset \
+  -number_of_straps $m7_extra_count
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $top_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
