@@ -793,7 +793,7 @@ Clocks and constraints
      - shift period
      - Uncertainty, setup / hold
    * - clk_core
-     - 0.9375 ns
+     - 0.8333 ns (1.2 GHz)
      - 10 ns
      - 28 / 8 ps
    * - hclk
@@ -806,8 +806,12 @@ capture (scan_en 0, functional periods), so they differ by scan_en alone.
 test_mode reaches no logic. Setup is signed off at SS (0.63 V, 100 C) with
 maximum RC and hold at FF with minimum RC, both with 5% OCV on cells and
 nets. The SRAMs carry a 10% derate. Paths between
-the clocks are bounded by set_max_delay of one clk_core period with
-set_false_path -hold, and never by a clock group. In func and capture,
+the clocks are bounded by set_max_delay of one clk_core period (833.3 ps)
+with set_false_path -hold, and never by a clock group. rst_core_n has the
+same bound into its synchronizer. In the layout steps scan_en is left free,
+and its paths into the hclk registers take the ten core cycles of its
+multicycle path rather than the crossing bound, since it settles under the
+tester clock. In func and capture,
 scan_in and scan_out are false paths at the ports, because scan data moves
 only in shift (DR-8).
 
@@ -827,12 +831,12 @@ mean arrival.
      - Inside the block
    * - Point stream (west)
      - 375 ps
-     - 937.5 - 375 - 28
-     - 534.5 ps
+     - 833.3 - 375 - 28
+     - 430.3 ps
    * - Export stream (east)
      - 470 ps
-     - 937.5 - 470 - 28
-     - 439.5 ps
+     - 833.3 - 470 - 28
+     - 335.3 ps
    * - AHB-Lite (south)
      - 1.25 ns
      - 2500 - 1250 - 75
@@ -885,11 +889,28 @@ Every port switches through a buffer or an inverter. Timing repair after the
 clock tree once merged the inverter behind two pt_data inputs into an AO22,
 so the flow marks the cell next to each port don't-touch before the tree.
 
+Repair margins and threshold voltages
+-------------------------------------
+
+Each stage repairs setup to a margin that covers what the later stages take
+away: 60 ps at placement, 40 ps after the clock tree, 25 ps at global route
+and 5 ps after routing. Hold is repaired from the clock tree on, and the
+post-route stage aims at 10 ps beyond the uncertainty. The repair at global
+route works to its margin and no further. A recovery step then puts each
+SLVT cell back to RVT, or else LVT, and each LVT cell to RVT, wherever the
+worst path through the cell, its drivers and its loads keeps the 25 ps margin
+after the swap. The swaps keep every footprint, so the placement and the
+global route stay. SLVT is thereby spent only on the paths that need it, and
+the share stays well under the 28% limit.
+
 Post-route stage and later changes
 ----------------------------------
 
-After detailed routing an ECO stage extracts the layout and times func,
-shift and capture at SS and FF. A layout that meets setup and keeps 10 ps
+After detailed routing an ECO stage extracts the layout, then reads the
+constraints of func, shift and capture, so that the port budgets count from
+the reference pin of the extracted clock tree, and times every mode at SS and
+FF. Read before the extraction, the budgets took that pin from unloaded wires,
+and the stage read the port paths about 26 ps worse than sign-off did. A layout that meets setup and keeps 10 ps
 of hold slack beyond the 8 ps uncertainty at FF in every mode passes through
 unchanged. Otherwise the stage repairs setup and then hold on the extracted
 wires, aiming 2 ps further, moves only the new and resized cells, routes
