@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Moment-bank window bench on broken copies of the RTL, each of which it must fail
+
+cd "$(dirname "$0")/../.."
+status=0
+slice=omb_moment_slice.sv
+zero="1'b0"
+
+# Pick the match of the stage that holds an update one and two cycles ahead of the input stage. A slice with a read
+# stage between input and add has three matches, the release 2.1 slice two.
+if grep -q 'assign rd_match = rd_valid && (rd_row == in_row);' "rtl/$slice"; then
+  one_apart="s/assign rd_match = rd_valid \&\& (rd_row == in_row);/assign rd_match = $zero;/"
+  two_apart="s/assign add_match = add_valid \&\& (add_row == in_row);/assign add_match = $zero;/"
+else
+  one_apart="s/assign add_match = add_valid \&\& (add_row == in_row);/assign add_match = $zero;/"
+  two_apart="s/assign wb_match = wb_live \&\& (wb_row == in_row);/assign wb_match = $zero;/"
+fi
+
+# a hit one cycle behind an update of its row reads the SRAM instead of taking the forwarded sum
+bash tests/unit_common/break_bench.sh moment_window no_forward_1 "$slice" "$one_apart" || status=1
+
+# a hit two cycles behind an update of its row is not forwarded and waits for the port
+bash tests/unit_common/break_bench.sh moment_window no_forward_2 "$slice" "$two_apart" || status=1
+
+if [ "$status" -eq 0 ]; then
+  echo "moment_window broken copies: PASS (every fault caught)"
+else
+  echo "moment_window broken copies: FAIL"
+fi
+exit $status

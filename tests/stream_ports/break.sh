@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# Stream port bench on broken copies of the RTL, each of which it must fail
+
+cd "$(dirname "$0")/../.."
+status=0
+
+# pt_ready falls one cycle after the edge that takes a tile's last beat
+bash tests/unit_common/break_bench.sh stream_ports ready_late omb_ingest.sv \
+  's/pt_ready <= enable \&\& !stop_next \&\&/pt_ready <= enable \&\& !stopped \&\&/' || status=1
+
+# the export register loads a new beat while ex_ready is low
+bash tests/unit_common/break_bench.sh stream_ports load_stalled omb_export.sv \
+  's/assign load = have_beat \&\& (!ex_valid || ex_ready);/assign load = have_beat;/' || status=1
+
+if [ "$status" -eq 0 ]; then
+  echo "stream_ports broken copies: PASS (every fault caught)"
+else
+  echo "stream_ports broken copies: FAIL"
+fi
+exit $status
