@@ -14,7 +14,7 @@ from omb_model import Config  # noqa: E402
 
 GENERATOR = "tests/moment_window/make_stimulus.py"
 SEED = 21
-PHASES = 16
+PHASES = 20
 AFTER = 700
 
 
@@ -81,7 +81,7 @@ class Window:
         rows = self.usable()
         distance = rng.randrange(1, min(4, len(rows)) + 1)
         chosen = rng.sample(rows, distance)
-        repeats = rng.randrange(2, 6)
+        repeats = rng.randrange(2, 6) * (3 if distance == 1 else 1)
         self.queue += chosen * repeats
         self.distances[distance] += repeats
 
