@@ -54,7 +54,7 @@ def tile(session, count, junk_before=0, empty_last=False, clusters=8):
     config = session.model.pending_config
     points = cluster_points(session, count, clusters)
     for _ in range(junk_before):
-        session.beat(junk_beat(session))
+        session.beat(junk_beat(session), between_tiles=True)
     session.send_point(points[0], first=True)
     body(session, points[1:-1], config)
     if empty_last:

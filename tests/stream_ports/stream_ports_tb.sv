@@ -12,8 +12,9 @@ module stream_ports_tb;
     automatic string stimulus = "tests/stream_ports/stimulus/stream_ports";
     void'($value$plusargs("stimulus=%s", stimulus));
     run_bench({stimulus, ".stim"}, {stimulus, ".expect"});
-    finish_bench($sformatf("%0d beats in, %0d tiles, %0d packets, %0d export beats checked, %0d core resets, %0d AHB resets",
-                           beats_taken, tiles_taken, packets_done, beats_checked, core_resets, ahb_resets));
+    finish_bench($sformatf({"%0d beats in, %0d tiles, %0d packets, %0d export beats checked, %0d discarded beats ",
+                            "with bit 49, %0d core resets, %0d AHB resets"}, beats_taken, tiles_taken, packets_done,
+                           beats_checked, discard_checks, core_resets, ahb_resets));
   end
 
 endmodule

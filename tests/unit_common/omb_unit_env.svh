@@ -92,6 +92,7 @@
     string op;
     logic [63:0] beat;
     bit ends_tile;
+    bit discarded;
     int mode;
     logic [31:0] words [6];
   } command_t;
@@ -122,12 +123,14 @@
       command.op = op;
       command.beat = '0;
       command.ends_tile = 0;
+      command.discarded = 0;
       command.mode = 0;
       case (op)
         "beat": begin
           string tail = "";
           void'($sscanf(line, "beat %h %s", command.beat, tail));
           command.ends_tile = (tail == "end");
+          command.discarded = (tail == "discard");
           tiles_expected += command.ends_tile;
         end
         "valid":
@@ -327,7 +330,19 @@
   endfunction
 
   // Offer one beat from a falling edge and hold it until it is taken.
-  task automatic send_beat(logic [63:0] beat, bit ends_tile);
+  longint taken_cycle = 0;
+  logic [63:0] taken_beat = '0;
+  int discard_checks = 0;
+
+  // After a beat with bit 49 that is discarded between tiles, pt_ready may be low for one cycle, and ingest
+  // stays open.
+  task automatic check_reopen(longint cycle);
+    @(negedge clk_core);
+    if (pt_ready !== 1'b1 && !(taken_cycle == cycle + 1 && taken_beat[49]))
+      fail("pt_ready low two cycles after a discarded beat with bit 49 between tiles");
+  endtask
+
+  task automatic send_beat(logic [63:0] beat, bit ends_tile, bit discarded);
     int gap = gap_cycles();
     repeat (gap)
       @(negedge clk_core);
@@ -347,6 +362,12 @@
     @(negedge clk_core);
     beats_taken++;
     last_progress = core_cycle;
+    taken_cycle = core_cycle;
+    taken_beat = beat;
+    if (discarded && beat[49]) begin
+      discard_checks++;
+      fork check_reopen(core_cycle); join_none
+    end
     if (ends_tile) begin
       tiles_taken++;
       if (pt_ready !== 1'b0)
@@ -376,7 +397,7 @@
       command_index = index;
       last_progress = core_cycle;
       case (command.op)
-        "beat": send_beat(command.beat, command.ends_tile);
+        "beat": send_beat(command.beat, command.ends_tile, command.discarded);
         "valid": valid_mode = command.mode;
         "cfg": configure(command.words);
         "quiet": wait_quiescent();

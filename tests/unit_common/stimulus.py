@@ -71,12 +71,20 @@ class Session:
 
     # A beat whose point starts an analysis is followed by a wait for the quiescent status, so that the
     # analysis and its split are done before the next beat, as in the model.
-    def beat(self, beat, wait_analysis=True):
+    # A beat that ends a tile is marked end. A beat that the block discards between tiles, after every packet so
+    # far, is marked discard when the caller says that no reset can have left it inside a tile.
+    def beat(self, beat, wait_analysis=True, between_tiles=False):
         before = self.model.analyses
+        in_tile = self.model.in_tile
         exported = self.model.send(beat)
         self.beats += 1
-        ends = " end" if exported else ""
-        self.commands.append("beat %016x%s" % (beat, ends))
+        mark = ""
+        if exported:
+            mark = " end"
+        elif between_tiles:
+            assert not in_tile and not self.model.in_tile
+            mark = " discard"
+        self.commands.append("beat %016x%s" % (beat, mark))
         if exported:
             self.packets.append([READY_MODES[self.ready_mode], -1, exported])
         elif wait_analysis and self.model.analyses != before:
