@@ -4,7 +4,7 @@ UNIT_BENCHES := stream_ports moment_window
 
 .PHONY: units units-netlist units-broken
 
-# each bench on the RTL
+# run each bench on the RTL
 units:
 	@passed=0; failed=0; \
 	for bench in $(UNIT_BENCHES); do \
@@ -12,7 +12,7 @@ units:
 	done; \
 	echo "units: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# each bench on a gate-level netlist, scan_en and test_mode held at 0
+# run each bench on a gate-level netlist, scan_en and test_mode held at 0
 units-netlist:
 	@if [ -z "$(NETLIST)" ]; then echo "units-netlist: give NETLIST=<gate-level netlist>"; exit 1; fi
 	@passed=0; failed=0; \
@@ -21,7 +21,7 @@ units-netlist:
 	done; \
 	echo "units-netlist: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# each bench on its broken copies of the RTL, where it must fail
+# run each bench on its broken copies of the RTL, where it must fail
 units-broken:
 	@passed=0; failed=0; \
 	for bench in $(UNIT_BENCHES); do \

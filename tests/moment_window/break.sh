@@ -16,10 +16,10 @@ else
   two_apart="s/assign wb_match = wb_live \&\& (wb_row == in_row);/assign wb_match = $zero;/"
 fi
 
-# a hit one cycle behind an update of its row reads the SRAM instead of taking the forwarded sum
+# send a hit one cycle behind an update of its row to the SRAM instead of forwarding the sum
 bash tests/unit_common/break_bench.sh moment_window no_forward_1 "$slice" "$one_apart" || status=1
 
-# a hit two cycles behind an update of its row is not forwarded and waits for the port
+# keep a hit two cycles behind an update of its row from forwarding, so it waits for the port
 bash tests/unit_common/break_bench.sh moment_window no_forward_2 "$slice" "$two_apart" || status=1
 
 if [ "$status" -eq 0 ]; then

@@ -57,9 +57,8 @@ def any_point(session, node):
 class Window:
     """Hits to the rows of one moment bank in runs whose same-row distance is 1 to 4"""
 
-    def __init__(self, session, bank, threshold):
+    def __init__(self, session, threshold):
         self.session = session
-        self.bank = bank
         self.threshold = threshold
         self.identical = {}
         self.varied = {}
@@ -127,7 +126,7 @@ def bank_tile(session, bank, threshold, phases, after, ready, valid):
     session.ready(ready)
     session.valid(valid)
 
-    # the six level-1 nodes of the other banks split, so that the bank has twelve rows at depth 2
+    # split the six level-1 nodes of the other banks, so that the bank has twelve rows at depth 2
     parents = [node for node in range(8) if node % 4 != bank]
     rng.shuffle(parents)
     for index, parent in enumerate(parents):
@@ -136,10 +135,10 @@ def bank_tile(session, bank, threshold, phases, after, ready, valid):
     hot = [8 * model.entries[parent].child + octant for parent in parents for octant in (bank, bank + 4)]
     rng.shuffle(hot)
 
-    window = Window(session, bank, threshold)
+    window = Window(session, threshold)
     window.hot_rows(identical=hot[:4], varied=hot[4:])
 
-    # leaves of the bank that split while the window runs, then their children of the bank
+    # split leaves of the bank while the window runs, then their children in the bank
     candidates = [bank, bank + 4]
     for _ in range(phases):
         node = candidates.pop(0)
@@ -147,7 +146,7 @@ def bank_tile(session, bank, threshold, phases, after, ready, valid):
         block = model.entries[node].child
         candidates += [8 * block + bank, 8 * block + bank + 4]
 
-    # the last beat once every analysis is done
+    # send the last beat once every analysis is done
     window.send(20)
     session.quiet()
     session.send_point(window.next_point(), last=True)

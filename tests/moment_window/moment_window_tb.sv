@@ -8,7 +8,7 @@ module moment_window_tb;
 
   `include "omb_unit_env.svh"
 
-  // same-row hits by distance, and those that met a zero write or a maintenance read
+  // count same-row hits by distance, and those that met a zero write or a maintenance read
   localparam int BANKS = 4;
   localparam int DISTANCES = 4;
   localparam int SLACK = 2;

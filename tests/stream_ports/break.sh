@@ -4,11 +4,11 @@
 cd "$(dirname "$0")/../.."
 status=0
 
-# pt_ready falls one cycle after the edge that takes a tile's last beat
+# let pt_ready fall one cycle after the edge that takes a tile's last beat
 bash tests/unit_common/break_bench.sh stream_ports ready_late omb_ingest.sv \
   's/pt_ready <= enable \&\& !stop_next \&\&/pt_ready <= enable \&\& !stopped \&\&/' || status=1
 
-# the export register loads a new beat while ex_ready is low
+# load the export register with a new beat while ex_ready is low
 bash tests/unit_common/break_bench.sh stream_ports load_stalled omb_export.sv \
   's/assign load = have_beat \&\& (!ex_valid || ex_ready);/assign load = have_beat;/' || status=1
 

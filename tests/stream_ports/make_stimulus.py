@@ -73,7 +73,7 @@ SETS = [
 def build(session, scale):
     rng = session.rng
 
-    # every pairing of a pt_valid pattern with an ex_ready pattern, on tiles with long packets
+    # pair every pt_valid pattern with every ex_ready pattern, on tiles with long packets
     pairs = [(valid, ready) for ready in READY_MODES for valid in VALID_MODES]
     for index, (valid, ready) in enumerate(pairs):
         if index % 4 == 0:
@@ -82,14 +82,14 @@ def build(session, scale):
         session.ready(ready)
         tile(session, scale * rng.randrange(20, 40), junk_before=rng.choice((0, 0, 1, 3)), empty_last=index % 5 == 2)
 
-    # a tile of one beat, then an empty tile
+    # send a tile of one beat, then an empty tile
     session.valid("back_to_back")
     session.ready("sweep")
     session.beat(session.point((100, 200, 300), first=True, last=True))
     session.beat(point_beat(0, 0, 0, point=False, first=True))
     session.beat(point_beat(0, 0, 0, point=False, last=True))
 
-    # core resets in tiles, early and late, while the source goes on with the rest of the tile
+    # reset the core early and late in tiles, while the source goes on with the rest of the tile
     session.configure(SETS[0])
     session.ready("random")
     for valid, share in (("bursts", 0.1), ("back_to_back", 0.5), ("gaps", 0.9)):
@@ -104,13 +104,13 @@ def build(session, scale):
         session.beat(session.point(points[-1], last=True), wait_analysis=False)
         tile(session, scale * 20)
 
-    # a core reset right after the last beat, before its packet
+    # reset the core right after the last beat, before its packet
     session.valid("back_to_back")
     tile(session, scale * 20)
     session.reset_after_last()
     tile(session, scale * 10)
 
-    # core resets in exports, near the start, the middle and the end
+    # reset the core near the start, the middle and the end of exports
     for ready, where in (("high", 0.1), ("sparse", 0.5), ("alternate", 0.9)):
         session.ready(ready)
         session.valid("gaps")
@@ -120,7 +120,7 @@ def build(session, scale):
         session.ready("random")
         tile(session, scale * 10, junk_before=2)
 
-    # AHB resets in a tile and in an export, each followed by a tile on the reset values
+    # reset the AHB side in a tile and in an export, each followed by a tile on the reset values
     session.valid("back_to_back")
     session.ready("random")
     config = session.model.pending_config

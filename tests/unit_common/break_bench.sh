@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# Run a unit bench on a copy of rtl/ with one deliberate fault: BENCH NAME FILE SED_EXPRESSION
-# Exits 0 only when the bench fails on the broken copy.
+# Unit bench on a broken copy of the RTL
 
 set -u
 cd "$(dirname "$0")/../.."
+
+# take BENCH NAME FILE SED_EXPRESSION, and exit 0 only when the bench fails on the copy
 
 bench="$1"
 name="$2"
@@ -24,7 +25,7 @@ fi
 echo "$bench: fault $name in $file:"
 diff "rtl/$file" "$work/rtl/$file" | sed -n 's/^[<>] /  /p'
 
-# the bench must fail on it
+# run the bench, which must fail
 bash "tests/$bench/run.sh" --rtl "$work/rtl" --out "$work" > "$work/run.log" 2>&1
 status=$?
 tail -n 4 "$work/run.log"

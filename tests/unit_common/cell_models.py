@@ -18,7 +18,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    # the project's own macro and clock gate models replace the kit's
+    # keep the project's own macro and clock gate models in place of the kit's
     sim = os.path.join(ROOT, "sim")
     own_modules = []
     for name in sorted(os.listdir(sim)):

@@ -1,6 +1,6 @@
 // Unit bench environment at the pins of worsted_omb
 
-  // register map
+  // name the registers
   localparam logic [11:0] REG_ORIGIN_X = 12'h004;
   localparam logic [11:0] REG_COMMIT = 12'h01C;
   localparam logic [11:0] REG_CORE_STATUS = 12'h024;
@@ -9,7 +9,7 @@
   localparam int ERROR_LIMIT = 20;
   localparam longint STALL_LIMIT = 400000;
 
-  // pins
+  // declare the pins
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
   logic pt_valid = 1'b0;
@@ -38,7 +38,7 @@
 
   worsted_omb dut (.*);
 
-  // clocks, hclk at exactly three clk_core periods
+  // drive both clocks, hclk at exactly three clk_core periods
   real period_ns = 0.8333;
   longint core_cycle = 0;
 
@@ -54,7 +54,7 @@
     end
   end
 
-  // errors and the closing line
+  // count errors and print the closing line
   int errors = 0;
 
   function automatic void fail(string message);
@@ -76,7 +76,7 @@
     $finish;
   endtask
 
-  // progress on both streams, and the resets
+  // track both streams and the resets
   longint beats_taken = 0;
   longint tiles_taken = 0;
   longint packets_done = 0;
@@ -87,7 +87,7 @@
   int core_resets = 0;
   bit core_resetting = 0;
 
-  // stimulus and expected export, written by the generator
+  // read the generator's stimulus and expected export
   typedef struct {
     string op;
     logic [63:0] beat;
@@ -178,7 +178,7 @@
     $fclose(file);
   endtask
 
-  // AHB master, one transfer at a time, driven on falling hclk edges
+  // drive AHB transfers one at a time from falling hclk edges
   semaphore ahb_lock = new(1);
   event data_phase;
   longint data_phase_cycle = 0;
@@ -237,7 +237,7 @@
     end
   endtask
 
-  // configuration sends, timed from the COMMIT write's data phase to the read that finds COMMIT [0] clear
+  // time each send from the COMMIT write's data phase to the read that finds COMMIT [0] clear
   int sends = 0;
   longint send_cycles_max = 0;
   int sweep_offset_max = -1;
@@ -290,14 +290,14 @@
   endtask
 
 
-  // core reset, checked for the fall of pt_ready and ex_valid
+  // reset the core and check that pt_ready and ex_valid fall
   event core_reset_done;
 
   task automatic core_reset(string why);
     int low_cycles = 24 + $urandom_range(16);
     core_resetting = 1;
 
-    // a packet due from the tile that the reset ends is cut, whether or not it has started
+    // cut a packet due from the tile that the reset ends, whether or not it has started
     if (packet_index < packets.size() && packets[packet_index].cut_after == 0)
       cut_armed = 1;
     @(negedge clk_core);
@@ -316,10 +316,10 @@
     ->core_reset_done;
   endtask
 
-  // point stream driver, run by the command list
+  // drive the point stream from the command list
   int valid_mode = 0;
 
-  // idle cycles before a beat is offered
+  // pick the idle cycles before a beat
   function automatic int gap_cycles();
     case (valid_mode)
       0: return 0;
@@ -358,7 +358,7 @@
       @(negedge clk_core);
     end
 
-    // taken on the next rising edge
+    // count the beat taken on the rising edge
     @(negedge clk_core);
     beats_taken++;
     last_progress = core_cycle;
@@ -418,7 +418,7 @@
     end
   endtask
 
-  // export ready, by the mode of the packet that is due
+  // drive ex_ready by the pattern of the packet that is due
   int stall_left = 0;
   int sweep_step = 0;
   int sweep_count = 0;
@@ -450,7 +450,7 @@
     endcase
   endfunction
 
-  // export checker, sampling on falling edges where every output of the block is settled
+  // check the export on falling edges, where every output of the block has settled
   longint beats_checked = 0;
   longint late_record_beats = 0;
   longint packet_start = 0;
@@ -472,7 +472,7 @@
     forever begin
       @(negedge clk_core);
 
-      // the beat seen in the cycle before must still stand if it was not taken
+      // check that a beat not taken in the cycle before still stands
       if (held && rst_core_n && !core_resetting) begin
         if (ex_valid !== 1'b1 || {ex_last, ex_data} !== held_beat)
           fail($sformatf("export beat changed while ex_ready was low (packet %0d beat %0d)", packet_index,
@@ -480,13 +480,13 @@
       end
       held = 0;
 
-      // no beat is taken while the core reset is asserted
+      // take no beat while rst_core_n is low
       if (core_resetting || !rst_core_n) begin
         ex_ready = 1'b0;
         continue;
       end
 
-      // a packet cut by the core reset ends when the reset is over
+      // close a packet cut by the core reset once the reset is over
       if (cut_armed && !core_resetting) begin
         cut_armed = 0;
         close_packet("cut by the core reset");
@@ -549,14 +549,14 @@
     end
   end
 
-  // start-up, the command list, and the wait for the last packet
+  // start, run the command list and wait for the last packet
   task automatic run_bench(string stimulus, string expected);
     read_stimulus(stimulus);
     read_expected(expected);
     $display("%s: %0d commands, %0d tiles and %0d packets expected, clk_core %0.4f ns, hclk 3 periods",
              BENCH, commands.size(), tiles_expected, packets.size(), period_ns);
 
-    // both resets from the start
+    // release both resets
     repeat (30)
       @(negedge clk_core);
     hresetn = 1'b1;

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Unit bench run: BENCH [--rtl DIR] [--netlist FILE] [--out DIR]
+# Unit bench run
 
 set -u
 cd "$(dirname "$0")/../.."
 source tools/sim.sh
 
+# take BENCH [--rtl DIR] [--netlist FILE] [--out DIR]
 bench="$1"
 shift
 rtl=rtl
