@@ -47,7 +47,12 @@ def body(session, points, config, wait_analysis=True):
             session.beat(point_beat(0, 0, 0, point=False) | session.rng.randrange(1 << 48), wait_analysis)
         elif roll < 0.06:
             session.beat(outside_beat(session, config), wait_analysis)
-        session.send_point(point, wait_analysis=wait_analysis)
+        beat = session.point(point)
+
+        # set the ignored bits 51 to 63 on some beats
+        if session.rng.random() < 0.1:
+            beat |= session.rng.randrange(1, 1 << 13) << 51
+        session.beat(beat, wait_analysis)
 
 
 def tile(session, count, junk_before=0, empty_last=False, clusters=8):
