@@ -24,7 +24,7 @@ ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/libraries.tcl flow/plat
 FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/report_units.tcl flow/platform/layer_rc.tcl
 LAYOUT := $(ORFS) -j 1 DESIGN_CONFIG=$(abspath flow/config.mk) BUILD_DIR=$(abspath $(BUILD))
 
-.PHONY: all platform floorplan-power synth floorplan spares regions place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage units vt-stages signoff clean FORCE
+.PHONY: all platform floorplan-power synth floorplan spares regions place cts grt route eco final views views-commit model-check image floorplan-image check early correlation triage unit-groups vt-stages signoff clean FORCE
 all: final
 
 platform: $(PLATFORM)/config.mk
@@ -361,7 +361,7 @@ floorplan-image: $(BUILD)/final.def flow/floorplan_image.py
 # global-route repair starts from), grt and routed on a global route
 UNITS_STAGE ?= cts
 UNITS_WIRES = $(if $(filter placed,$(UNITS_STAGE)),placement,global_route)
-units:
+unit-groups:
 	@mkdir -p $(BUILD)/units
 	STAGE_DB=$(abspath $(BUILD)/$(UNITS_STAGE).odb) STAGE_SDC=$(abspath $(BUILD)/$(UNITS_STAGE).sdc) STAGE_WIRES=$(UNITS_WIRES) \
 	  PLATFORM_DIR=$(abspath $(PLATFORM)) FLOW_DIR=$(abspath flow) UNIT_REPORT=$(abspath $(BUILD)/units/$(UNITS_STAGE).rpt) \
@@ -451,12 +451,20 @@ define signoff_layout
 	echo $$status > $(3)/checks/status
 endef
 
-# Release 3.0 is signed off, then the project's checks run on its layout.
+# Release 3.0 is signed off, then the project's checks run on its layout, and the unit benches on the RTL and
+# on the final netlist.
 signoff: final views
 	$(call signoff_layout,release 3.0,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
+	@echo "signoff: release 3.0: unit benches on the RTL and the final netlist"
+	@status=0; \
+	$(MAKE) --no-print-directory units > $(BUILD)/checks/units.log 2>&1 || status=1; tail -1 $(BUILD)/checks/units.log; \
+	$(MAKE) --no-print-directory units-netlist NETLIST=$(VIEWS)/worsted_omb.v > $(BUILD)/checks/units_netlist.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/checks/units_netlist.log; \
+	if [ $$status != 0 ]; then echo 1 > $(BUILD)/checks/status; fi
 	@if [ "$$(cat $(BUILD)/checks/status)" != 0 ]; then echo "signoff: a check failed on $(BUILD)"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
+include tests/units.mk
 include ci.mk

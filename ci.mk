@@ -27,7 +27,7 @@ CI_NETLIST := $(CI_DIR)/$(CI_STAGE).v
 
 # The testbench runs in sign-off's bench check of the front step (every run of design.json), so ci-bench, which
 # runs the same runs again through the bench script, is left out of the list and stays for use by hand.
-CI_STEPS := model eigen xprop cdc proof front flow floorplan early equivalence gate
+CI_STEPS := model eigen xprop cdc proof units units-broken front flow floorplan early equivalence units-netlist gate
 
 include tools/equivalence.mk
 
@@ -119,3 +119,14 @@ ci-gate:
 	  (tail -20 $(CI_DIR)/logs/flow_checks.log; exit 1)
 	python3 scripts/ci_gate.py --timing $(CI_TIMING_$(CI_STAGE)) --checks $(CI_DIR)/$(CI_STAGE)_checks.rpt \
 	  $(if $(CI_DRC_$(CI_STAGE)),--drc $(CI_DRC_$(CI_STAGE)))
+
+# unit benches of the stream ports and the moment-bank window: on the RTL, on broken copies (each must fail) and
+# on the netlist of the last stage
+ci-units:
+	$(MAKE) --no-print-directory units
+
+ci-units-broken:
+	$(MAKE) --no-print-directory units-broken
+
+ci-units-netlist: $(CI_NETLIST)
+	$(MAKE) --no-print-directory units-netlist NETLIST=$(CI_NETLIST)
