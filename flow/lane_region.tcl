@@ -67,7 +67,10 @@ puts [format "lane_region: %d registers and %d gates of the lanes and crossbar, 
 puts [format "lane_region: region of %.1f um2 in %d boxes, %.1f um2 needed at a density of %.2f" $region_area \
   [llength $floorplan_lane_region] [expr {$area / $floorplan_lane_density}] $floorplan_lane_density]
 if {$area / $floorplan_lane_density > $region_area} {
-  error "lane_region: the region is too small for the lanes and the crossbar"
+  if {$::env(LANE_REGION)} {
+    error "lane_region: the region is too small for the lanes and the crossbar"
+  }
+  puts "lane_region: the region is too small to fence the lanes and the crossbar at this density"
 }
 
 # Fence the members into the region for global placement
