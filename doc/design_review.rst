@@ -451,3 +451,128 @@ runs/runs.csv, and the record of the change is runs/eco_2.rst.
      - make signoff on both releases (run signoff-12): the rebuilt checks of
        both configurations and the frozen check against release 2.0's final
        DEF
+
+Release 3.0 review
+==================
+
+The release 3.0 part of the plan (clk_core at 1.2 GHz, 833.3 ps, on release
+2.1's outline, pins and registers, with ECO 2 in the RTL) was read once with
+the statement of work, the plan, the limits as locked for the release, and
+release 2.1's specification, interface description, records, testbench,
+constraints and RTL. The reading recomputed the cycle budgets at 833.3 ps and
+worked the locked testbench's tests through the planned RTL changes. The runs
+named below are rows of runs/runs.csv, and the record of the release is
+runs/release_3.0.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FR-1
+     - With pt_valid and pt_data only into flops, pt_ready's register learns
+       of a tile's last beat one edge late, so the first beat of the next tile
+       is taken, and a core reset then discards it (0 points of the next
+       200-point tile in every round of test=reset_discard).
+     - Serious
+     - pt_ready stays a flop whose input is one gate of the pins' pt_valid
+       and pt_data[49], pt_ready itself and registered state. Every other
+       pt_data bit lands in a flop by its pin with one load, and the
+       quantizer and the drop test follow the port registers.
+     - test=reset_discard and test=handshake at +period_ns=0.8333, the
+       stream-port unit bench (last-beat check; its broken copy with pt_ready
+       a cycle late fails), and the ingest group's slack at each stage
+   * - FR-2
+     - A registered ex_ready alone cannot tell a taken beat from a refused one
+       before the next edge, so a beat is changed before it is taken, taken
+       twice, or followed by a bubble.
+     - Serious
+     - ex_ready loads the output register in the same cycle, and a two-entry
+       buffer registers the ready that goes back to the export state machine,
+       which never sees the pin.
+     - The locked testbench's export checks at 0.8333 ns, the stream-port
+       unit bench (stall, rate and ordering checks; its broken copy that
+       loads while ex_ready is low fails), and the export group's slack
+       with the ex_ready paths by sign-off
+   * - FR-3
+     - The products from the point to add_term take about 810 to 830 ps of
+       cells; the baseline placement put add_term[22] at -119.2 ps.
+     - Serious
+     - The products get two stages of their own ahead of the
+       read-modify-write.
+     - The moment groups' slack at placement, global route and after
+       routing (runs/release_3.0.rst), and sign-off's slack check
+   * - FR-4
+     - Holding a same-row hit costs a cycle a hit (at most 500 updates per
+       1,000 cycles), below the 550 that test=bank_rates wants on a
+       same-leaf run.
+     - Serious
+     - Every same-row hit in flight is forwarded, from every stage, and both
+       rates stay. The specification restates the window, the port order
+       and the maintenance bounds for the registered port.
+     - test=bank_rates at 0.8333 ns, and the moment-window unit bench (hits
+       1 to 4 apart with zero writes and maintenance reads; its broken
+       copies without forwarding fail)
+   * - FR-5
+     - The round-robin grant returning through the crossbar into the lane's
+       offer mux and request registers was the lanes' worst path (+50.6 ps at
+       937.5 ps, -53.6 ps at 833.3 ps) and stood in neither budget row.
+     - Serious
+     - A third budget row for that path. The lane forms its next offers for
+       every grant outcome ahead of the grants and picks one at a final 2:1
+       mux. The lane cycle model was run again on the changed lane.
+     - The lanes group's slack at each stage, the lane cycle model
+       (model/lane_cycle.py and its tests), and test=workload's throughput
+   * - FR-6
+     - The constraints bounded rst_core_n by a max delay of 937.5 ps, above
+       the locked max_delay_ns of 0.8333.
+     - Minor
+     - Every set_max_delay, the reset's included, is one clk_core period.
+     - Sign-off's sdc check
+   * - FR-7
+     - design.json already holds the twelve runs that sign-off allows, and
+       the locked testbench fails an unknown test name.
+     - Minor
+     - The moment-window and stream-port tests are unit benches under
+       tests/, run by make ci and make signoff on the RTL and the final
+       netlist, each seen to fail on broken copies that a script makes.
+     - make ci (units, units-broken and units-netlist) and make signoff
+   * - FR-8
+     - test=bank_pair budgets 700 cycles for an analysis and 64 points in
+       flight between ingest and the add.
+     - Minor
+     - The analysis stays within 700 cycles and the added stages keep the
+       points in flight within 64; the specification gives both counts.
+     - test=bank_pair at 0.8333 ns
+   * - FR-9
+     - The grant row took the SRAM setup off the 690 ps and then counted it
+       again, and its 29 ps of slack came from a layout repaired past its
+       margin.
+     - Minor
+     - The row gives 690 ps for arbitration and crossbar wires after the
+       derated setup and names the layout (place-free-1).
+     - The specification's budget table
+   * - FR-10
+     - At 3:1 the locked testbench's reset sweep covers every core cycle of a
+       configuration send only while a send takes at most 38 hclk cycles.
+     - Minor
+     - The first runs at 0.8333 ns printed a send of about 6 hclk cycles
+       with core resets swept over 28 core cycles, so no cycle is left out.
+       The stream-port unit bench also puts a core reset 0 to 39 core cycles
+       after the COMMIT write at exactly 3:1, past the longest send it saw
+       (21 core cycles).
+     - test=handshake and test=crossings at 0.8333 ns (run front-base-3.0),
+       and the stream-port unit bench
+   * - FR-11
+     - Release 2.0's 1.75% static drop on VSS scales to about 1.97% with the
+       clock alone.
+     - Minor
+     - The grid was derived again from the first routed layout's IR map
+       (1.91% on VSS, south of the lowest VSS bump row): M8 straps widened to
+       2.0 um and nine more M7 pairs over the pointer columns.
+     - Sign-off's ir check and the IR maps before and after the change
+       (runs ir-base and ir-pdn, and the release's sign-off run)
