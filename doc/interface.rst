@@ -174,7 +174,9 @@ A beat transfers in a cycle where pt_valid and pt_ready are both high.
 pt_ready is a register. It is high only while ingest is open, the logic
 behind the port is out of reset and the ingest queue has room. Ingest opens
 once block 0 is initialized and a configuration set has arrived, and it
-closes after the last beat of a tile.
+closes after the last beat of a tile. pt_valid and pt_data are registered at
+the pins, and pt_ready is decided from pt_valid, bit 49 and the block's own
+registers, so pt_ready falls on the edge that takes a beat with bit 49 set.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +210,10 @@ Set bit 50 on the first beat of every tile. Between tiles, and after a core
 reset, the block takes beats and discards them until one with bit 50 set
 arrives, and that beat starts the tile. Inside a tile, bit 50 is ignored. A
 beat with bits 50 and 49 both set is a tile of one beat. The discarded beats
-are counted nowhere. If your source keeps streaming after a core reset, the
-rest of the interrupted tile is therefore dropped, and the next tile is taken
-whole.
+are counted nowhere. A discarded beat with bit 49 set lowers pt_ready for one
+cycle, and ingest stays open. If your source keeps streaming after a core
+reset, the rest of the interrupted tile is therefore dropped, and the next
+tile is taken whole.
 
 The tile starts when its first beat is taken, and it runs on the set that the
 core holds at that moment (see Configuration below).
@@ -220,7 +223,9 @@ Export stream
 
 A beat transfers in a cycle where ex_valid and ex_ready are both high.
 ex_valid, ex_data and ex_last are registers, and while ex_valid is high and
-ex_ready low they hold their values.
+ex_ready low they hold their values. ex_ready is taken into those registers
+in the same cycle, so with ex_ready held high the block sends a beat in
+every cycle in which it has one.
 
 Each tile gives one packet. Block 0 comes first, then every other allocated
 block in ascending order, and within a block its nodes 8b to 8b + 7 in order.

@@ -112,6 +112,92 @@ larger, mostly in the 1,024-bit pending vector. The planned size is
 therefore about 71,000 placed instances at five lanes, against the first
 estimate of 80,000, and no logic is added to reach the estimate.
 
+Stream ports
+------------
+
+Both streams are registered at their pins, so the logic behind each port
+starts from a register and only the ready signals are decided within the
+cycle at the pins.
+
+Point port. In every cycle pt_valid and pt_data[50:0] are captured in port
+registers beside their pins, with no logic ahead of them and no enable.
+pt_data[63:51] are not read. Only pt_ready's register is fed from the pins
+within the cycle. Its input is one gate of pt_valid, pt_data[49], pt_ready
+itself and an open flag formed from registers alone (ingest enabled, no last
+beat taken, room in the queue). pt_ready therefore falls on the edge that
+takes a beat with bit 49 set, before anything behind the port has decoded
+that beat. That path has 833.3 - 375 - 28 - 17 (setup) = 413 ps, less the
+register's clock offset from the mean arrival.
+
+The gate cannot see bit 50, so it cannot tell the last beat of a tile from a
+beat with bit 49 that is discarded between tiles. pt_ready falls after both.
+When the beat turns out to be discarded, the open flag stays set and pt_ready
+rises again on the next edge, so such a beat costs the source one cycle and
+never closes ingest.
+
+A beat taken at edge 0 moves on as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70
+
+   * - Edge
+     - Ingest
+   * - 0
+     - The beat transfers and the port registers capture it. pt_ready falls
+       if the beat carries bit 49.
+   * - 1
+     - The beat is sorted as the first of a tile, inside a tile or
+       discarded. Tile control sees the tile start and the last beat in
+       this cycle, so the active set keeps the value that it took at edge 0.
+       The origin is subtracted in 17 bits and the differences are
+       registered.
+   * - 2
+     - The differences are shifted and tested against the tile, and the
+       quantized point and its in-range flag are registered.
+   * - 3
+     - An accepted point enters the ingest queue and is counted as accepted
+       or dropped.
+   * - 4
+     - The earliest edge at which a lane takes the point.
+
+The subtraction and the shift take a cycle each, because together they do
+not fit in one. Each axis shifts by its own registered copy of the shift
+value. A copy lags the active set by a cycle, which does no harm, because the
+set is held from the tile's first beat and the copy is first used a cycle
+later.
+
+The queue has five places. The open flag reserves one for each point in the
+three stages behind the pins and one for a beat that pt_ready may take, which
+is counted as a point because the gate cannot see bit 48. pt_ready stays high
+while the lanes take a point every cycle. Ingest holds at most eight points
+(the port registers, the two stages and five in the queue), and these count
+among the 64 points in flight between the pin and the add that the
+testbench's split bound allows (Verification, test=bank_pair).
+
+Export port. ex_valid, ex_data and ex_last come straight from the output
+register. A registered ex_ready alone cannot give one beat a cycle, because
+the registers cannot tell a taken beat from a refused one before the next
+edge, so a beat would be taken twice, change before it is taken, or leave a
+bubble behind it. ex_ready is therefore the load enable of the output
+register in the same cycle and reaches 131 registers (the 130 output
+registers and the valid flag of the second entry below). That path has
+833.3 - 470 - 28 - 17 = 318 ps, less the clock offset, for the buffer tree
+from the pin and the load mux, so the output registers are placed beside the
+``ex_`` pins.
+
+The output register and a second entry behind it form a two-entry buffer.
+The export state machine and its beat mux never see ex_ready. They see only
+whether the second entry is empty, which is a register, and offer a beat only
+then. An offered beat enters the output register when it is empty or its
+beat is taken in that cycle, and otherwise waits in the second entry, which
+moves up on the next edge with ex_ready high. With ex_ready held high a beat
+leaves in every cycle in which the state machine has one, and the beats and
+their order are those of the tile sequence below. The first beat of a packet
+is valid the cycle after it is offered. The state machine reports the
+packet done on the edge after the trailer has left the buffer, one cycle
+after the trailer is taken.
+
 Octree and node addressing
 ==========================
 
@@ -515,7 +601,8 @@ Tile control runs four states.
      - For every allocated block in ascending order and its nodes in order,
        reads the entry and the three rows, and sends a record of four beats
        for every node with a count above zero. Then sends the trailer with
-       ex_last and returns to INIT.
+       ex_last, and returns to INIT on the edge after the trailer has been
+       taken and the export buffer is empty.
 
 Configuration and status
 ========================
@@ -669,6 +756,12 @@ locked on the free slot nearest its own pins, so the logic behind it follows
 it, and it is freed again for legalization and repair. The floorplan check
 finds the registers by the same rule on the final layout and measures each
 group's worst distance from a register to its own pins.
+
+In release 3.0 the ``pt_`` group holds 53 registers: the 51 capture
+registers of pt_data[50:0], pt_valid's register and pt_ready. ex_ready
+reaches the 130 output registers and the valid flag of the export's second
+entry, 131 in all, and its buffer tree is planned from the pin. The table
+gives the groups of the signed-off release 2.0 layout.
 
 .. list-table::
    :header-rows: 1
