@@ -64,7 +64,6 @@ module omb_export
 
   assign count = row_c[COUNT_W+3*S1_W-1:3*S1_W];
   assign pending_read = state_q != S_IDLE;
-  assign ptr_mask = PTR_BANKS'(1) << node[2:0];
   assign ptr_row = node[NODE_W-1:3];
   assign mom_row = node[NODE_W-1:2];
 
@@ -109,26 +108,50 @@ module omb_export
     end
   end
 
-  // load the output register
-  // ex_ready goes only to the load enable, to keep the input path short.
+  // Only the output register and the second entry's valid flag see ex_ready, so the
+  // state machine offers a beat whenever the second entry is empty.
   logic have_beat;
-  logic load;
+  logic offer;
+  logic out_load;
+  logic held_valid;
+  logic [127:0] held_data;
+  logic held_last;
 
   assign have_beat = state_q == S_BEATS || state_q == S_TRAILER;
-  assign load = have_beat && (!ex_valid || ex_ready);
+  assign offer = have_beat && !held_valid;
+  assign out_load = ex_ready || !ex_valid;
+
+  // keep an offered beat that the output register cannot take
+  always_ff @(posedge clk) begin
+    if (offer) begin
+      held_data <= beat;
+      held_last <= state_q == S_TRAILER;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= !out_load && (held_valid || offer);
+    end
+  end
+
+  // load the output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
       ex_valid <= 1'b0;
-      ex_data <= '0;
-      ex_last <= 1'b0;
-    end else if (load) begin
-      ex_valid <= 1'b1;
-      ex_data <= beat;
-      ex_last <= state_q == S_TRAILER;
-    end else if (ex_ready) begin
-      ex_valid <= 1'b0;
-      ex_last <= 1'b0;
+    end else if (out_load) begin
+      ex_valid <= held_valid || offer;
+    end
+  end
+
+  // ex_last has no reset, to keep the reset off the ex_ready path. With ex_valid low the
+  // register loads in every cycle, so ex_last is 0 from the second edge of a reset.
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      ex_data <= held_valid ? held_data : beat;
+      ex_last <= held_valid ? held_last : offer && state_q == S_TRAILER;
     end
   end
 
@@ -145,6 +168,7 @@ module omb_export
       beat_q <= '0;
       records_q <= '0;
       ptr_valid <= 1'b0;
+      ptr_mask <= '0;
       mom_valid <= '0;
       done <= 1'b0;
     end else begin
@@ -166,6 +190,7 @@ module omb_export
           entry_seen_q <= 1'b0;
           rows_seen_q <= 1'b0;
           ptr_valid <= 1'b1;
+          ptr_mask <= PTR_BANKS'(1) << node[2:0];
           mom_valid <= MOM_BANKS'(1) << node[1:0];
           state_q <= S_FETCH;
         end
@@ -185,7 +210,7 @@ module omb_export
         end
 
         S_BEATS: begin
-          if (load) begin
+          if (offer) begin
             beat_q <= beat_q + 2'd1;
             if (beat_q == 2'd0) begin
               records_q <= records_q + 16'd1;
@@ -202,13 +227,14 @@ module omb_export
         end
 
         S_TRAILER: begin
-          if (load) begin
+          if (offer) begin
             state_q <= S_LAST;
           end
         end
 
+        // the trailer has left the buffer
         S_LAST: begin
-          if (ex_ready) begin
+          if (!ex_valid && !held_valid) begin
             done <= 1'b1;
             state_q <= S_IDLE;
           end
