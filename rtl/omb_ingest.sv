@@ -274,6 +274,6 @@ module omb_ingest
 
   // check the queue reservation
   queue_room : assert property (@(posedge clk) disable iff (rst)
-    !(queue_push && !queue_pop && queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH)));
+    queue_push && !queue_pop |-> queue_count != QUEUE_COUNT_W'(QUEUE_DEPTH));
 
 endmodule
