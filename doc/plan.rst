@@ -10,7 +10,7 @@ the leaf's count, first moments and second moments, which are held in twelve
 moment SRAMs. When the count of a leaf reaches a threshold, one eigen unit
 forms the covariance of the leaf and decides whether it is split. A finished
 tile is drained on a 128-bit stream to the SoC DMA. The block runs on clk_core
-at 1.0667 GHz (937.5 ps) and is configured over AHB-Lite on hclk (400 MHz).
+at 1.2 GHz (833.3 ps) and is configured over AHB-Lite on hclk (400 MHz).
 
 The block is hardened flat on ASAP7 as one level, ``worsted_omb``, with 20
 SRAM macros. The first estimate of about 80,000 placed instances was
@@ -22,7 +22,7 @@ Data flow
 =========
 
 A point passes through the units below in order. Every unit is pipelined for
-937.5 ps at the slow corner. The planned cell counts were estimated at four
+833.3 ps at the slow corner. The planned cell counts were estimated at four
 lanes. The synthesized counts are from the first synthesis at five lanes
 (runs/first_synthesis.rst), which reports some units only together.
 
@@ -1115,15 +1115,15 @@ longest chain that a reset must clear:
 .. code-block:: text
 
    core reset seen by hclk
-     3-flop synchronizer      3 x 0.9375 ns  =  2.8 ns
-     core reset flag          1 x 0.9375 ns  =  0.9 ns
+     3-flop synchronizer      3 x 0.8333 ns  =  2.5 ns
+     core reset flag          1 x 0.8333 ns  =  0.8 ns
      2-flop crossing          3 x 2.5 ns     =  7.5 ns   (2 stages, 1 sampling edge)
-                                                 11.2 ns < 20 ns
+                                                 10.8 ns < 20 ns
 
    AHB reset answered by the core
      hresetn register, toggle parked   2 x 2.5 ns    =  5.0 ns
-     2-flop crossing and acknowledge   3 x 0.9375 ns =  2.8 ns
-                                                        7.8 ns < 20 ns
+     2-flop crossing and acknowledge   3 x 0.8333 ns =  2.5 ns
+                                                        7.5 ns < 20 ns
 
 An AHB reset returns the send toggle to 0, and the core must have answered
 that change before the AHB side leaves reset and starts its next send. A core
@@ -1302,7 +1302,7 @@ must match exactly, and level-1 cubes are always exact.
 
 The configuration crossing has a bench of its own in tests/cdc. It joins the
 AHB slave and the core side through wires that delay every bit on its own,
-up to the 937.5 ps max-delay bound, and sweeps each reset, and both together,
+up to the 833.3 ps max-delay bound, and sweeps each reset, and both together,
 across a send. Every set that the core takes must be one complete set (DR-18).
 
 The flow adds its own checks. The floorplan check holds the placed design and

@@ -75,3 +75,10 @@ model-check-2.1,2026-12-24,6f9c5b6,release 2.1 timing views against flat timing,
 signoff-12,2026-12-24,c0ff300,sign-off of releases 2.0 and 2.1,47.95,0,14.28,0,0,73483,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone beside the locked limits (3898 s): release 2.0 SIGNOFF PASS 29 passed (+47.96/+14.30 ps); release 2.1 SIGNOFF PASS 30 passed (frozen 0 cells changed 40 nets rerouted); every project check passed on both but layer RC (15.7%/54.2% and 15.8%/54.4%) FAIL (pending); scan flush 16 of 16 with chain 15 of 240; cut-hop test passed
 ci-clean-8,2026-12-24,40e35ce,CI in a fresh clone,,,,,,73483,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores with releases 2.0 and 2.1: 15 passed 0 failed in 1576 s (26.3 min); front 354 s; eco2-front 418 s; early 277 s; flow 246 s; eco2-flow 91 s; eco2-floorplan 27 s; eco2-equivalence 64 s (EQUIVALENT in 51 s); proof 60 s
 ci-clean-9,2026-12-24,b00a295,CI in a fresh clone,,,,,,73483,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores after the records: 15 passed 0 failed in 1606 s (26.8 min); front 367 s; eco2-front 414 s; early 324 s; flow 222 s; eco2-flow 96 s; eco2-equivalence 64 s
+front-base-3.0,2026-12-24,1d5f631,sign-off front checks at 0.8333 ns,,,,,,,,signoff --only lock design bench: 16 of 16 bench items on release 2.1's RTL with every run at +period_ns=0.8333; 656.6 points per 1000 cycles at 5 lanes; both handshake runs print a configuration send of about 6 hclk cycles with core resets swept over 28 cycles
+r30-base,2026-12-24,1d5f631,global route,-7.38,-7444.87,8.44,0,,76494,45216,release 2.1 RTL at 0.8333 ns through global route in 2.8 minutes (8 threads); placed WNS -125.27 (ex_ready to ex_data[89]); global route -39.29 on the layout-only scan_en path into the AHB registers and -7.38 on clk_core (ex_data[15]); unit groups in runs/release_3.0.rst
+r30-base-route,2026-12-24,1d5f631,final,3.93,0,14.04,0,0,,45216,the r30-base layout routed with GRT_SLACK_FLOOR=-50 for its IR map: post-route stage -11.29 to +5.74 ps setup (902 cells added; constraints then read before extraction)
+ir-base,2026-12-24,1d5f631,IR and power on r30-base-route,,,,,,,,signoff --only bench power ir: 152.08 mW at TT; static drop VSS 13.34 mV (1.91%) at pointer macro g_ptr_bank[2] (106.3; 23.9 um) and VDD 8.84 mV (1.26%); worst south of the lowest VSS bump row
+eco-sdc-test,2026-12-24,1657786+eco.tcl,post-route report on release 2.0's post-route database,40.11,,14.35,,,,,constraints read after extraction: func SS +40.11 ps against 17.75 with them read before (sign-off +47.96 in signoff-12)
+vt-recovery-test,2026-12-24,1657786+vt_recovery.tcl,global route of r30-flow timed alone,25.01,,,,,,,threshold recovery at 25 ps on the saved global-route database: 4703 SLVT to RVT; 1474 SLVT to LVT; 7433 LVT to RVT in 102 s; worst setup 27.17 to 25.01 ps; a first version that checked only the cell's own output ended at 22.06 ps (slew of side inputs)
+r30-flow,2026-12-24,009688d,final,5.79,0,14.60,0,0,,45216,release 2.1 RTL at 0.8333 ns with the new flow: global route SLVT 13.60% after the repair and 4.83% after the recovery (worst 25.00 ps); post-route stage -0.81 to +5.79 ps (836 added; 70 resized); signoff --only slack electrical clocks: SS setup +16.3 ps and FF hold +14.4 ps
