@@ -439,7 +439,12 @@ the second moments S2 (xx, yy, zz, xy, xz, yz), the depth and the ratio r
 
 The datapath is serial. One multiply-accumulate forms the six elements of M
 and then the ratio test, and one CORDIC stage runs every step of every
-rotation.
+rotation. The multiply-accumulate registers each partial product before it
+is added, and it adds the low 28 bits of a sum one cycle before the high 29
+bits, so a sum is complete two cycles after its last digit. The sequencer
+decodes the datapath's controls and the CORDIC table entries one cycle ahead
+from its next state, so that they come from flops, and the rounded diagonal
+is held in flops ahead of the sort.
 
 .. list-table::
    :header-rows: 1
@@ -466,12 +471,15 @@ rotation.
    * - Eigenvalues
      - 16 bits signed
    * - Cycles per analysis in the eigen unit
-     - 501
+     - 505
 
-The 501 cycles are 152 for the scatter matrix and its normalization, 38 for
-each of the nine rotations and 7 for rounding, sorting and the split rule.
-The fetch of the entry and rows and the write of the result come on top.
-The count may change with the RTL, so software must not rely on it.
+The 505 cycles are 154 for the scatter matrix and its normalization, 38 for
+each of the nine rotations and 9 for rounding, sorting and the split rule.
+The two stages of the multiply-accumulate add two cycles to each of its two
+phases, and release 2.1 took 501. The fetch of the entry and rows and the
+write of the result come on top. Verification holds an analysis to at most
+700 cycles. The count may change with the RTL, so software must not rely on
+it.
 
 The eigenvalues are those of M scaled by 2^-s. The shift is not exported, so
 the values serve the split decision and the shape ratios of a leaf. For the
