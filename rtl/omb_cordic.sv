@@ -9,7 +9,7 @@ module omb_cordic
 ) (
   input  logic clk,
 
-  // one operation per cycle, at most one of these high
+  // the operation of the next cycle, at most one of these high
   input  logic load,
   input  logic fold,
   input  logic vector,
@@ -49,23 +49,23 @@ module omb_cordic
   assign v_wide = WIDTH'(signed'(v));
 
   // Arctangents of 2^-i in radians, scaled by 2^13 and rounded
-  logic [ANGLE_W-1:0] arctangent;
+  logic [ANGLE_W-1:0] arctangent_next;
 
   always_comb begin
     case (index)
-      4'd0: arctangent = ANGLE_W'(6434);
-      4'd1: arctangent = ANGLE_W'(3798);
-      4'd2: arctangent = ANGLE_W'(2007);
-      4'd3: arctangent = ANGLE_W'(1019);
-      4'd4: arctangent = ANGLE_W'(511);
-      4'd5: arctangent = ANGLE_W'(256);
-      4'd6: arctangent = ANGLE_W'(128);
-      4'd7: arctangent = ANGLE_W'(64);
-      4'd8: arctangent = ANGLE_W'(32);
-      4'd9: arctangent = ANGLE_W'(16);
-      4'd10: arctangent = ANGLE_W'(8);
-      4'd11: arctangent = ANGLE_W'(4);
-      default: arctangent = '0;
+      4'd0: arctangent_next = ANGLE_W'(6434);
+      4'd1: arctangent_next = ANGLE_W'(3798);
+      4'd2: arctangent_next = ANGLE_W'(2007);
+      4'd3: arctangent_next = ANGLE_W'(1019);
+      4'd4: arctangent_next = ANGLE_W'(511);
+      4'd5: arctangent_next = ANGLE_W'(256);
+      4'd6: arctangent_next = ANGLE_W'(128);
+      4'd7: arctangent_next = ANGLE_W'(64);
+      4'd8: arctangent_next = ANGLE_W'(32);
+      4'd9: arctangent_next = ANGLE_W'(16);
+      4'd10: arctangent_next = ANGLE_W'(8);
+      4'd11: arctangent_next = ANGLE_W'(4);
+      default: arctangent_next = '0;
     endcase
   end
 
@@ -86,21 +86,43 @@ module omb_cordic
 
   assign gain_negative = (index == 4'd0) || (index == 4'd2);
 
+  // Register the operation and its table entries a cycle ahead, so that no
+  // decode of the sequencer lies in front of the adders.
+  logic load_q;
+  logic fold_q;
+  logic vector_q;
+  logic rotate_q;
+  logic gain_q;
+  logic start_rotate_q;
+  logic gain_negative_q;
+  logic [3:0] shift;
+  logic [ANGLE_W-1:0] arctangent;
+
+  always_ff @(posedge clk) begin
+    load_q <= load;
+    fold_q <= fold;
+    vector_q <= vector;
+    rotate_q <= rotate;
+    gain_q <= gain;
+    start_rotate_q <= start_rotate;
+    gain_negative_q <= gain_negative;
+    shift <= gain ? gain_shift : index;
+    arctangent <= arctangent_next;
+  end
+
   // pick the direction of the micro-rotation
   logic toward;
 
-  assign toward = vector ? ~y[WIDTH-1] : z[ANGLE_W-1];
+  assign toward = vector_q ? ~y[WIDTH-1] : z[ANGLE_W-1];
 
   // shift the cross operand, or the own one for gain steps
-  logic [3:0] shift;
   logic signed [WIDTH-1:0] x_source;
   logic signed [WIDTH-1:0] y_source;
   logic [WIDTH-1:0] x_shifted;
   logic [WIDTH-1:0] y_shifted;
 
-  assign shift = gain ? gain_shift : index;
-  assign x_source = gain ? x : y;
-  assign y_source = gain ? y : x;
+  assign x_source = gain_q ? x : y;
+  assign y_source = gain_q ? y : x;
   assign x_shifted = x_source >>> shift;
   assign y_shifted = y_source >>> shift;
 
@@ -112,12 +134,12 @@ module omb_cordic
   always_comb begin
     x_first = x;
     x_second = x_shifted;
-    x_negative = gain ? gain_negative : ~toward;
-    if (load) begin
+    x_negative = gain_q ? gain_negative_q : ~toward;
+    if (load_q) begin
       x_first = a_wide;
       x_second = b_wide;
       x_negative = 1'b1;
-    end else if (fold) begin
+    end else if (fold_q) begin
       x_first = '0;
       x_second = x;
       x_negative = 1'b1;
@@ -132,8 +154,8 @@ module omb_cordic
   always_comb begin
     y_first = y;
     y_second = y_shifted;
-    y_negative = gain ? gain_negative : toward;
-    if (fold) begin
+    y_negative = gain_q ? gain_negative_q : toward;
+    if (fold_q) begin
       y_first = '0;
       y_second = y;
       y_negative = 1'b1;
@@ -149,16 +171,16 @@ module omb_cordic
   // fold into the right half plane only when x is negative
   logic fold_now;
 
-  assign fold_now = fold && x[WIDTH-1];
+  assign fold_now = fold_q && x[WIDTH-1];
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_q) begin
       x <= x_sum;
       y <= c_double;
-    end else if (start_rotate) begin
+    end else if (start_rotate_q) begin
       x <= u_wide;
       y <= v_wide;
-    end else if (fold_now || vector || rotate || gain) begin
+    end else if (fold_now || vector_q || rotate_q || gain_q) begin
       x <= x_sum;
       y <= y_sum;
     end
@@ -167,17 +189,20 @@ module omb_cordic
   // angle: accumulate in vectoring, start the rotation at minus half of it
   logic [ANGLE_W-1:0] z_step;
   logic [ANGLE_W-1:0] z_half;
+  logic [ANGLE_W-1:0] z_sum;
 
-  assign z_step = toward ? arctangent : -arctangent;
+  // subtract as the complement with a carry in, to keep a negation out of the loop
+  assign z_step = toward ? arctangent : ~arctangent;
+  assign z_sum = z + z_step + ANGLE_W'(!toward);
   assign z_half = {z[ANGLE_W-1], z[ANGLE_W-1:1]};
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_q) begin
       z <= '0;
-    end else if (start_rotate) begin
+    end else if (start_rotate_q) begin
       z <= -z_half;
-    end else if (vector || rotate) begin
-      z <= z + z_step;
+    end else if (vector_q || rotate_q) begin
+      z <= z_sum;
     end
   end
 

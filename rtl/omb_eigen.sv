@@ -57,13 +57,129 @@ module omb_eigen
   } state_t;
 
   state_t state;
+  state_t state_next;
   logic [4:0] step;
+  logic [4:0] step_next;
   logic [2:0] element_index;
+  logic [2:0] element_index_next;
   logic [1:0] pair;
+  logic [1:0] pair_next;
   logic [1:0] sweep;
+  logic [1:0] sweep_next;
+  logic busy_next;
+  logic done_next;
   logic accept;
 
   assign accept = start && !busy;
+
+  // next state of the sequencer
+  always_comb begin
+    state_next = state;
+    step_next = step + 5'd1;
+    element_index_next = element_index;
+    pair_next = pair;
+    sweep_next = sweep;
+    busy_next = busy;
+    done_next = 1'b0;
+    case (state)
+      IDLE: begin
+        step_next = '0;
+        element_index_next = '0;
+        if (accept) begin
+          state_next = SCATTER;
+          busy_next = 1'b1;
+        end
+      end
+      SCATTER: begin
+        if (step == 5'(PRODUCT_DIGITS - 1)) begin
+          step_next = '0;
+          element_index_next = element_index + 3'd1;
+          if (element_index == 3'd5) begin
+            state_next = SCATTER_LAST;
+          end
+        end
+      end
+      // wait for the last element's sum
+      SCATTER_LAST: begin
+        if (step == 5'd2) begin
+          state_next = ENCODE;
+        end
+      end
+      ENCODE: begin
+        state_next = NORMALIZE;
+        step_next = '0;
+      end
+      NORMALIZE: begin
+        if (step == 5'd5) begin
+          state_next = PAIR_LOAD;
+          pair_next = '0;
+          sweep_next = '0;
+        end
+      end
+      PAIR_LOAD: begin
+        state_next = PAIR_FOLD;
+      end
+      PAIR_FOLD: begin
+        state_next = VECTOR;
+        step_next = '0;
+      end
+      VECTOR: begin
+        if (step == 5'(ITERATIONS - 1)) begin
+          state_next = RADIUS_GAIN;
+          step_next = '0;
+        end
+      end
+      RADIUS_GAIN: begin
+        if (step == 5'(GAIN_STEPS - 1)) begin
+          state_next = DIAGONAL;
+        end
+      end
+      DIAGONAL: begin
+        state_next = ROTATE;
+        step_next = '0;
+      end
+      ROTATE: begin
+        if (step == 5'(ITERATIONS - 1)) begin
+          state_next = ROTATE_GAIN;
+          step_next = '0;
+        end
+      end
+      ROTATE_GAIN: begin
+        if (step == 5'(GAIN_STEPS - 1)) begin
+          state_next = PAIR_WRITE;
+        end
+      end
+      PAIR_WRITE: begin
+        state_next = PAIR_LOAD;
+        pair_next = pair + 2'd1;
+        if (pair == 2'd2) begin
+          pair_next = '0;
+          sweep_next = sweep + 2'd1;
+          if (sweep == 2'(SWEEPS - 1)) begin
+            state_next = ROUND;
+          end
+        end
+      end
+      ROUND: begin
+        state_next = RATIO;
+        step_next = '0;
+      end
+      // the digits, then two cycles for the sum
+      RATIO: begin
+        if (step == 5'(RATIO_DIGITS + 1)) begin
+          state_next = FINISH;
+        end
+      end
+      FINISH: begin
+        state_next = IDLE;
+        busy_next = 1'b0;
+        done_next = 1'b1;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
 
   // sequencer, on the free-running clock so that done can fall
   always_ff @(posedge clk) begin
@@ -76,102 +192,71 @@ module omb_eigen
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= 1'b0;
-      step <= step + 5'd1;
-      case (state)
-        IDLE: begin
-          step <= '0;
-          element_index <= '0;
-          if (accept) begin
-            state <= SCATTER;
-            busy <= 1'b1;
-          end
-        end
-        SCATTER: begin
-          if (step == 5'(PRODUCT_DIGITS - 1)) begin
-            step <= '0;
-            element_index <= element_index + 3'd1;
-            if (element_index == 3'd5) begin
-              state <= SCATTER_LAST;
-            end
-          end
-        end
-        SCATTER_LAST: begin
-          state <= ENCODE;
-        end
-        ENCODE: begin
-          state <= NORMALIZE;
-          step <= '0;
-        end
-        NORMALIZE: begin
-          if (step == 5'd5) begin
-            state <= PAIR_LOAD;
-            pair <= '0;
-            sweep <= '0;
-          end
-        end
-        PAIR_LOAD: begin
-          state <= PAIR_FOLD;
-        end
-        PAIR_FOLD: begin
-          state <= VECTOR;
-          step <= '0;
-        end
-        VECTOR: begin
-          if (step == 5'(ITERATIONS - 1)) begin
-            state <= RADIUS_GAIN;
-            step <= '0;
-          end
-        end
-        RADIUS_GAIN: begin
-          if (step == 5'(GAIN_STEPS - 1)) begin
-            state <= DIAGONAL;
-          end
-        end
-        DIAGONAL: begin
-          state <= ROTATE;
-          step <= '0;
-        end
-        ROTATE: begin
-          if (step == 5'(ITERATIONS - 1)) begin
-            state <= ROTATE_GAIN;
-            step <= '0;
-          end
-        end
-        ROTATE_GAIN: begin
-          if (step == 5'(GAIN_STEPS - 1)) begin
-            state <= PAIR_WRITE;
-          end
-        end
-        PAIR_WRITE: begin
-          state <= PAIR_LOAD;
-          pair <= pair + 2'd1;
-          if (pair == 2'd2) begin
-            pair <= '0;
-            sweep <= sweep + 2'd1;
-            if (sweep == 2'(SWEEPS - 1)) begin
-              state <= ROUND;
-            end
-          end
-        end
-        ROUND: begin
-          state <= RATIO;
-          step <= '0;
-        end
-        RATIO: begin
-          if (step == 5'(RATIO_DIGITS - 1)) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          state <= IDLE;
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      step <= step_next;
+      element_index <= element_index_next;
+      pair <= pair_next;
+      sweep <= sweep_next;
+      busy <= busy_next;
+      done <= done_next;
+    end
+  end
+
+  // Decode the datapath controls a cycle ahead from the next state, so that
+  // they leave flops.
+  logic scatter_step;
+  logic count_load;
+  logic element_load;
+  logic first_step;
+  logic rotate_file;
+  logic collect;
+  logic normalizing;
+  logic encoding;
+  logic pair_load;
+  logic pair_fold;
+  logic write_upper;
+  logic write_lower;
+  logic write_rotated;
+  logic rounding;
+  logic ratio_step;
+  logic finishing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scatter_step <= 1'b0;
+      count_load <= 1'b0;
+      element_load <= 1'b0;
+      first_step <= 1'b0;
+      rotate_file <= 1'b0;
+      collect <= 1'b0;
+      normalizing <= 1'b0;
+      encoding <= 1'b0;
+      pair_load <= 1'b0;
+      pair_fold <= 1'b0;
+      write_upper <= 1'b0;
+      write_lower <= 1'b0;
+      write_rotated <= 1'b0;
+      rounding <= 1'b0;
+      ratio_step <= 1'b0;
+      finishing <= 1'b0;
+    end else begin
+      scatter_step <= state_next == SCATTER;
+      count_load <= state_next == SCATTER && step_next == 5'(COUNT_DIGITS - 1);
+      element_load <= state_next == SCATTER && step_next == 5'(PRODUCT_DIGITS - 1);
+      first_step <= step_next == 5'd0;
+      // The file shifts at step 2 of a product, when acc holds the element before.
+      rotate_file <= ((state_next == SCATTER || state_next == SCATTER_LAST) && step_next == 5'd2) || state_next == NORMALIZE;
+      collect <= (state_next == SCATTER || state_next == SCATTER_LAST) && step_next == 5'd2 && element_index_next != 3'd0;
+      normalizing <= state_next == NORMALIZE;
+      encoding <= state_next == ENCODE;
+      pair_load <= state_next == PAIR_LOAD;
+      pair_fold <= state_next == PAIR_FOLD;
+      write_upper <= state_next == DIAGONAL;
+      write_lower <= state_next == ROTATE && step_next == 5'd0;
+      write_rotated <= state_next == PAIR_WRITE;
+      rounding <= state_next == ROUND;
+      ratio_step <= state_next == RATIO && step_next < 5'(RATIO_DIGITS);
+      finishing <= state_next == FINISH;
     end
   end
 
@@ -253,44 +338,33 @@ module omb_eigen
   logic [EIG_W-1:0] sorted_mid;
   logic [EIG_W-1:0] sorted_min;
 
+  // accept comes only in IDLE, where the others are low
   always_comb begin
-    mac_load = 1'b0;
+    mac_load = accept;
     mac_subtract = 1'b0;
     mac_multiplicand = MATRIX_W'(s2[0]);
     mac_multiplier = S1_W'(count);
-    mac_step = 1'b0;
-    mac_first = step == 5'd0;
+    mac_step = scatter_step || ratio_step;
+    mac_first = first_step;
     mac_base = '0;
-    case (state)
-      IDLE: begin
-        mac_load = accept;
-      end
-      SCATTER: begin
-        mac_step = 1'b1;
-        if (step == 5'(COUNT_DIGITS - 1)) begin
-          mac_load = 1'b1;
-          mac_subtract = 1'b1;
-          mac_multiplicand = MATRIX_W'(row_moment);
-          mac_multiplier = column_moment;
-        end else if (step == 5'(PRODUCT_DIGITS - 1)) begin
-          mac_load = 1'b1;
-          mac_multiplicand = element[0];
-          mac_multiplier = S1_W'(count_held);
-        end
-      end
-      ROUND: begin
-        mac_load = 1'b1;
-        mac_subtract = 1'b1;
-        mac_multiplicand = MATRIX_W'(signed'(sorted_max));
-        mac_multiplier = S1_W'(ratio_held);
-      end
-      RATIO: begin
-        mac_step = 1'b1;
-        mac_base = MATRIX_W'(signed'({lambda_min, 8'd0}));
-      end
-      default: begin
-      end
-    endcase
+    if (count_load) begin
+      mac_load = 1'b1;
+      mac_subtract = 1'b1;
+      mac_multiplicand = MATRIX_W'(row_moment);
+      mac_multiplier = column_moment;
+    end else if (element_load) begin
+      mac_load = 1'b1;
+      mac_multiplicand = element[0];
+      mac_multiplier = S1_W'(count_held);
+    end else if (rounding) begin
+      mac_load = 1'b1;
+      mac_subtract = 1'b1;
+      mac_multiplicand = MATRIX_W'(signed'(sorted_max));
+      mac_multiplier = S1_W'(ratio_held);
+    end
+    if (ratio_step) begin
+      mac_base = MATRIX_W'(signed'({lambda_min, 8'd0}));
+    end
   end
 
   omb_eigen_mac #(
@@ -309,10 +383,7 @@ module omb_eigen
   );
 
   // common shift from the largest element
-  logic rotate_file;
   logic [ELEMENT_W-1:0] normalized;
-
-  assign rotate_file = (state == SCATTER && step == 5'd0) || state == SCATTER_LAST || state == NORMALIZE;
 
   omb_eigen_normalize #(
     .MATRIX_W(MATRIX_W),
@@ -322,9 +393,9 @@ module omb_eigen
   ) u_normalize (
     .clk(datapath_clk),
     .clear(accept),
-    .collect(rotate_file && state != NORMALIZE && element_index != 3'd0),
+    .collect(collect),
     .value(acc),
-    .encode(state == ENCODE),
+    .encode(encoding),
     .element(element[0]),
     .normalized(normalized)
   );
@@ -384,13 +455,13 @@ module omb_eigen
     .ANGLE_W(ANGLE_W)
   ) u_cordic (
     .clk(datapath_clk),
-    .load(state == PAIR_LOAD),
-    .fold(state == PAIR_FOLD),
-    .vector(state == VECTOR),
-    .rotate(state == ROTATE),
-    .gain(state == RADIUS_GAIN || state == ROTATE_GAIN),
-    .start_rotate(state == DIAGONAL),
-    .index(step[3:0]),
+    .load(state_next == PAIR_LOAD),
+    .fold(state_next == PAIR_FOLD),
+    .vector(state_next == VECTOR),
+    .rotate(state_next == ROTATE),
+    .gain(state_next == RADIUS_GAIN || state_next == ROTATE_GAIN),
+    .start_rotate(state_next == DIAGONAL),
+    .index(step_next[3:0]),
     .a(a),
     .b(b),
     .c(c),
@@ -411,36 +482,33 @@ module omb_eigen
   always_comb begin
     sum_first = total;
     sum_second = CORDIC_W'(signed'(a));
-    sum_negative = 1'b1;
-    if (state == PAIR_LOAD) begin
+    if (pair_load) begin
       sum_first = CORDIC_W'(signed'(a));
       sum_second = CORDIC_W'(signed'(b));
-      sum_negative = 1'b0;
-    end else if (state == DIAGONAL) begin
+    end else if (write_upper) begin
       sum_second = x;
-      sum_negative = swap;
     end
   end
 
   assign sum = sum_first + (sum_negative ? ~sum_second : sum_second) + CORDIC_W'(sum_negative);
 
-  always_ff @(posedge datapath_clk) begin
-    if (state == PAIR_LOAD) begin
-      total <= sum;
-    end
-    if (state == PAIR_FOLD) begin
-      swap <= x[CORDIC_W-1];
+  // sign of the second operand, a cycle ahead like the other controls
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_negative <= 1'b1;
+    end else begin
+      sum_negative <= state_next == DIAGONAL ? swap : state_next != PAIR_LOAD;
     end
   end
 
-  // element writes
-  logic write_upper;
-  logic write_lower;
-  logic write_rotated;
-
-  assign write_upper = state == DIAGONAL;
-  assign write_lower = state == ROTATE && step == 5'd0;
-  assign write_rotated = state == PAIR_WRITE;
+  always_ff @(posedge datapath_clk) begin
+    if (pair_load) begin
+      total <= sum;
+    end
+    if (pair_fold) begin
+      swap <= x[CORDIC_W-1];
+    end
+  end
 
   for (genvar index = 0; index < 6; index++) begin : g_element
     always_ff @(posedge datapath_clk) begin
@@ -448,7 +516,7 @@ module omb_eigen
         element[index] <= MATRIX_W'(s2[index]);
       end else if (rotate_file) begin
         if (index == 5) begin
-          element[index] <= (state == NORMALIZE) ? MATRIX_W'(signed'(normalized)) : acc;
+          element[index] <= normalizing ? MATRIX_W'(signed'(normalized)) : acc;
         end else begin
           element[index] <= element[index+1];
         end
@@ -477,6 +545,7 @@ module omb_eigen
     .ELEMENT_W(ELEMENT_W),
     .FRACTION(FRACTION)
   ) u_sort (
+    .clk(datapath_clk),
     .diagonal(diagonal),
     .lambda_max(sorted_max),
     .lambda_mid(sorted_mid),
@@ -491,12 +560,12 @@ module omb_eigen
       lambda_min <= '0;
       split <= 1'b0;
     end else begin
-      if (state == ROUND) begin
+      if (rounding) begin
         lambda_max <= sorted_max;
         lambda_mid <= sorted_mid;
         lambda_min <= sorted_min;
       end
-      if (state == FINISH) begin
+      if (finishing) begin
         split <= !lambda_max[EIG_W-1] && lambda_max != '0 && !acc[MATRIX_W-1] && depth_held < DEPTH_W'(MAX_DEPTH);
       end
     end

@@ -14,7 +14,8 @@ module omb_eigen_mac
   input  logic [WIDTH-1:0] multiplicand,
   input  logic [MULTIPLIER_W-1:0] multiplier,
 
-  // one radix-4 digit per step, the first step adds to base
+  // One radix-4 digit per step, the first step adds to base. acc holds a
+  // step's digit at the end of the second cycle after the step.
   input  logic step,
   input  logic first,
   input  logic [WIDTH-1:0] base,
@@ -62,10 +63,8 @@ module omb_eigen_mac
     end
   end
 
-  // add or subtract the partial product, modulo 2^WIDTH
+  // select the partial product
   logic [WIDTH-1:0] magnitude;
-  logic [WIDTH-1:0] term;
-  logic [WIDTH-1:0] addend;
 
   always_comb begin
     magnitude = '0;
@@ -76,12 +75,58 @@ module omb_eigen_mac
     end
   end
 
-  assign term = digit_negative ? ~magnitude : magnitude;
-  assign addend = first ? base : acc;
+  // Register the partial product and the step's controls, which count only
+  // in a cycle that adds. The digit select and the adder do not fit one
+  // cycle together.
+  logic [WIDTH-1:0] term;
+  logic carry;
+  logic add;
+  logic add_first;
+  logic [WIDTH-1:0] add_base;
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      acc <= addend + term + WIDTH'(digit_negative);
+    add <= step;
+    term <= digit_negative ? ~magnitude : magnitude;
+    carry <= digit_negative;
+    add_first <= first;
+    add_base <= base;
+  end
+
+  // Add the low half, then the high half a cycle later with the low half's
+  // carry, so that no carry runs the full width in one cycle. acc takes the
+  // low half of a sum with its high half.
+  localparam int LOW_W = WIDTH / 2;
+
+  logic [LOW_W-1:0] low;
+  logic [LOW_W-1:0] low_addend;
+  logic [LOW_W:0] low_sum;
+  logic low_carry;
+  logic high_add;
+  logic high_first;
+  logic [WIDTH-1:LOW_W] high_term;
+  logic [WIDTH-1:LOW_W] high_base;
+  logic [WIDTH-1:LOW_W] high_addend;
+
+  assign low_addend = add_first ? add_base[LOW_W-1:0] : low;
+  assign low_sum = {1'b0, low_addend} + {1'b0, term[LOW_W-1:0]} + (LOW_W + 1)'(carry);
+
+  always_ff @(posedge clk) begin
+    high_add <= add;
+    low_carry <= low_sum[LOW_W];
+    high_first <= add_first;
+    high_term <= term[WIDTH-1:LOW_W];
+    high_base <= add_base[WIDTH-1:LOW_W];
+    if (add) begin
+      low <= low_sum[LOW_W-1:0];
+    end
+  end
+
+  assign high_addend = high_first ? high_base : acc[WIDTH-1:LOW_W];
+
+  always_ff @(posedge clk) begin
+    if (high_add) begin
+      acc[LOW_W-1:0] <= low;
+      acc[WIDTH-1:LOW_W] <= high_addend + high_term + (WIDTH - LOW_W)'(low_carry);
     end
   end
 

@@ -6,17 +6,21 @@ module omb_eigen_sort
   parameter int ELEMENT_W = 22,
   parameter int FRACTION = 6
 ) (
+  input  logic clk,
   input  logic [ELEMENT_W-1:0] diagonal [3],
   output logic [EIG_W-1:0] lambda_max,
   output logic [EIG_W-1:0] lambda_mid,
   output logic [EIG_W-1:0] lambda_min
 );
 
-  // round half up to the output scale
+  // Round half up to the output scale, into flops. The diagonal is final
+  // many cycles before the results are taken.
   logic signed [EIG_W-1:0] rounded [3];
 
   for (genvar index = 0; index < 3; index++) begin : g_round
-    assign rounded[index] = diagonal[index][FRACTION+EIG_W-1:FRACTION] + EIG_W'(diagonal[index][FRACTION-1]);
+    always_ff @(posedge clk) begin
+      rounded[index] <= diagonal[index][FRACTION+EIG_W-1:FRACTION] + EIG_W'(diagonal[index][FRACTION-1]);
+    end
   end
 
   // compare every pair once

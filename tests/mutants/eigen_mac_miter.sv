@@ -41,6 +41,17 @@ module omb_eigen_mac_miter (
       assume (gold.digit_negative == changed.digit_negative);
       assume (gold.operand == changed.operand);
       assume (gold.acc == changed.acc);
+      assume (gold.term == changed.term);
+      assume (gold.carry == changed.carry);
+      assume (gold.add == changed.add);
+      assume (gold.add_first == changed.add_first);
+      assume (gold.add_base == changed.add_base);
+      assume (gold.low == changed.low);
+      assume (gold.low_carry == changed.low_carry);
+      assume (gold.high_add == changed.high_add);
+      assume (gold.high_first == changed.high_first);
+      assume (gold.high_term == changed.high_term);
+      assume (gold.high_base == changed.high_base);
     end
   end
 
@@ -57,6 +68,17 @@ module omb_eigen_mac_miter (
     assert (gold.one == changed.one);
     assert (gold.digit_negative == changed.digit_negative);
     assert (gold.operand == changed.operand);
+    assert (gold.term == changed.term);
+    assert (gold.carry == changed.carry);
+    assert (gold.add == changed.add);
+    assert (gold.add_first == changed.add_first);
+    assert (gold.add_base == changed.add_base);
+    assert (gold.low == changed.low);
+    assert (gold.low_carry == changed.low_carry);
+    assert (gold.high_add == changed.high_add);
+    assert (gold.high_first == changed.high_first);
+    assert (gold.high_term == changed.high_term);
+    assert (gold.high_base == changed.high_base);
   end
 
 endmodule
