@@ -188,19 +188,24 @@ module omb_cordic
 
   // angle: accumulate in vectoring, start the rotation at minus half of it
   logic [ANGLE_W-1:0] z_step;
-  logic [ANGLE_W-1:0] z_half;
   logic [ANGLE_W-1:0] z_sum;
+  logic [ANGLE_W-1:0] z_start;
 
   // subtract as the complement with a carry in, to keep a negation out of the loop
   assign z_step = toward ? arctangent : ~arctangent;
   assign z_sum = z + z_step + ANGLE_W'(!toward);
-  assign z_half = {z[ANGLE_W-1], z[ANGLE_W-1:1]};
+
+  // Form the start angle in flops of its own, so that it shares no adder with
+  // the loop. z holds still through the radius gain steps before it is taken.
+  always_ff @(posedge clk) begin
+    z_start <= -{z[ANGLE_W-1], z[ANGLE_W-1:1]};
+  end
 
   always_ff @(posedge clk) begin
     if (load_q) begin
       z <= '0;
     end else if (start_rotate_q) begin
-      z <= -z_half;
+      z <= z_start;
     end else if (vector_q || rotate_q) begin
       z <= z_sum;
     end

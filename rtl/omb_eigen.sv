@@ -219,6 +219,7 @@ module omb_eigen
   logic write_rotated;
   logic rounding;
   logic ratio_step;
+  logic ratio_base;
   logic finishing;
 
   always_ff @(posedge clk) begin
@@ -238,6 +239,7 @@ module omb_eigen
       write_rotated <= 1'b0;
       rounding <= 1'b0;
       ratio_step <= 1'b0;
+      ratio_base <= 1'b0;
       finishing <= 1'b0;
     end else begin
       scatter_step <= state_next == SCATTER;
@@ -256,6 +258,8 @@ module omb_eigen
       write_rotated <= state_next == PAIR_WRITE;
       rounding <= state_next == ROUND;
       ratio_step <= state_next == RATIO && step_next < 5'(RATIO_DIGITS);
+      // A copy of ratio_step for the base, to split its loads.
+      ratio_base <= state_next == RATIO && step_next < 5'(RATIO_DIGITS);
       finishing <= state_next == FINISH;
     end
   end
@@ -362,7 +366,7 @@ module omb_eigen
       mac_multiplicand = MATRIX_W'(signed'(sorted_max));
       mac_multiplier = S1_W'(ratio_held);
     end
-    if (ratio_step) begin
+    if (ratio_base) begin
       mac_base = MATRIX_W'(signed'({lambda_min, 8'd0}));
     end
   end
