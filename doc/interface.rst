@@ -578,9 +578,9 @@ timing.
      - The child entries and zeroed child rows are complete before the parent
        turns internal, so a point never reads an unwritten child.
    * - A split zeroes moment rows of a bank that takes hits
-     - Zero writes go ahead of write-backs and hit reads. A write-back whose
-       new sum is due in the add stage goes first, so a zero write waits at
-       most one cycle.
+     - Zero writes go ahead of hit reads. Every write-back goes ahead of a
+       zero write, because it is made in the cycle after its add, so a zero
+       write waits at most two cycles.
      - Zero writes reach only the new children's rows, which no hit can name
        before the parent turns internal.
    * - Hits to one leaf from several lanes
@@ -603,9 +603,9 @@ timing.
      - The analysis reads all three rows as one snapshot. Hits after the
        snapshot are added to the moments but not to the eigenvalues. The
        reads take port cycles that hits leave free. A read that has waited
-       16 cycles holds off new hit reads of its bank until it has been
-       served, so it never waits more than 19 cycles. Which hits the
-       snapshot holds is free.
+       16 cycles holds off new hit reads of its bank until the port has
+       chosen it, so it never waits more than 19 cycles for the port. Which
+       hits the snapshot holds is free.
      - The three rows of a snapshot hold the same set of hits, and its count
        is at least T.
    * - Export reads against hits

@@ -302,29 +302,172 @@ tile:
 The count saturates at 65,535. A hit that finds the count at 65,535 is dropped
 in all three slices and counted in the export trailer.
 
-Each slice sits beside its own macro with its own adders, and the three slices
-of a bank see the same hits and the same maintenance commands and act in
-lockstep. A hit is taken into an input stage, where its products are formed
-(squares in slice A, cross products in slice B, the coordinates in slice C).
-Its row is read in that cycle. In the next cycle the row arrives from the
-SRAM, is added to the terms and is registered in the write-back register,
-which is written to the SRAM when the port is free. When the next hit names
-the same row, the write-back register is forwarded into the adder and that hit
-skips its read, and the write-back that the new sum replaces is skipped too.
+Each slice sits beside its own macro with its own multipliers and adders, and
+the three slices of a bank see the same hits and the same maintenance
+commands and act in lockstep. A hit passes through four stages.
 
-The single SRAM port serves, in this order, split zero writes, write-backs,
-hit reads, then maintenance reads (analysis and export), except that a
-maintenance read that has waited 16 cycles goes ahead of hit reads. There is one
-exception. When the add stage holds fresh read data and a write-back is
-pending, the write-back goes ahead of a zero write, because the new sum must
-retire into the write-back register in the next cycle. A zero write
-therefore waits at most one cycle. A maintenance read of the row held in the
-write-back register is answered from the register, whose sum is newer than
-the SRAM's copy.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65
 
-The add stage holds two one-cycle paths. The budget is 937.5 - 28 - 60 =
-849.5 ps. A 40-bit add at the slow corner is about 250 ps, and a flop's
-clock-to-output and setup together are about 100 ps.
+   * - Stage
+     - Work
+   * - Input
+     - Holds the hit and forms the first half of its terms. The port's choice
+       for the next cycle is made here (see the port order below). The hit
+       leaves the stage when it is forwarded or when the port chooses its
+       read, and a new hit is taken in the same cycle.
+   * - Read
+     - The port registers present the hit's read to the macro, unless the
+       hit was forwarded. The second half of the terms is formed.
+   * - Add
+     - The row arrives from the SRAM, or the write-back register is
+       forwarded, and the terms are added. The sum is registered in the
+       write-back register and, when the port chooses its write-back, in the
+       port's write data register.
+   * - Write-back
+     - The write-back register holds the newest sum of the bank until the
+       next sum replaces it. It is the forwarding source, and it answers
+       maintenance reads of its row.
+
+The terms are the squares in slice A, the cross products in slice B and the
+coordinates in slice C. A 12 x 12 product a x b is split on b. The input stage
+forms a x b[5:0] and a x b[11:6], and the read stage adds the second, shifted
+left by six bits, to the first. Slice C carries the coordinates through both
+stages. The terms depend only on the point, so these stages add latency and
+no hazard. A hit that the input stage takes in cycle 0 and the port chooses
+at once is read at the macro in cycle 1, added in cycle 2, and its sum is in
+the write-back register in cycle 3.
+
+A bank holds at most three hits (input, read and add stages), twelve over the
+four banks. The points in flight between ingest and the add are therefore at
+most 4 in ingest, 20 in the lanes, 16 in the leaf router and 12 in the moment
+banks, 52 in all, within the 64 that test=bank_pair allows for them.
+
+Port
+----
+
+The single SRAM port of a slice is driven straight from registers. The chip
+enable, write enable, address and write data of the macro are flops in the
+slice, loaded by the port's choice in the cycle before the access, so an
+access that the port chooses in cycle t reaches the macro in cycle t + 1, and
+read data arrives in cycle t + 2. The choice is made from registered state of
+the slice only, except for the write data, which takes the adder's sum.
+
+In each cycle the port chooses the first of these that applies:
+
+1. The write-back of the sum in the add stage, unless the hit in the read
+   stage is forwarded from it, in which case that hit's sum replaces it.
+2. A zero write of a split.
+3. The read of the hit in the input stage, unless the hit is forwarded, or a
+   maintenance read has been held 16 cycles (see Rates below).
+4. A maintenance read (analysis or export).
+
+A forwarded hit leaves the port to the next entry of the list in the same
+cycle.
+
+Every sum is therefore written in the cycle after its add, or replaced by the
+next sum of its row, and no write-back is ever left pending. Write-backs go
+ahead of zero writes because a sum has no other register to wait in, and the
+write-back register may take the next sum in the following cycle. While a
+zero write waits, no hit read is chosen, so only the updates already in the
+add and read stages go ahead of it, and a zero write waits at most two
+cycles.
+
+A maintenance read of the row held in the write-back register is answered
+from the register without the port, whatever the port chooses in that cycle,
+because its sum may be newer than the SRAM's copy. The choice rests on rows
+alone, so all three slices return the same update.
+
+Forwarding
+----------
+
+A read that the port chooses in cycle t returns the row as written by every
+write chosen up to cycle t - 1. It misses only the updates in the read and add
+stages in cycle t, so the read-after-write window is two updates long. The
+input stage compares its row with the newest update of the bank, which is
+the hit in the read stage, or if that stage is empty the hit in the add
+stage, or if both are empty the row in the write-back register. When the rows
+are equal, the hit is forwarded. It takes no port cycle, moves on at once,
+and in its add stage takes the write-back register as its operand, which by
+then holds exactly that update. A hit is never held for its row. Every case of an
+earlier update to the same row is in the table, with the cycles counted
+between the input stages of the two hits when both moved on at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - Earlier update of the row when the hit is in the input stage
+     - Hit
+     - Earlier update's write-back
+   * - In the read stage (one cycle apart)
+     - Forwarded
+     - Skipped, the hit's sum replaces it
+   * - In the add stage, read stage empty (two cycles apart)
+     - Forwarded
+     - Chosen in this cycle
+   * - In the write-back register, read and add stages empty (three or more
+       cycles apart)
+     - Forwarded
+     - Chosen already
+   * - In the add stage, another row in the read stage
+     - Waits for the port
+     - Chosen in this cycle, and the other row's in the next
+   * - In the write-back register or the SRAM, another row in the read or
+       add stage
+     - Read when the port chooses it
+     - Chosen already
+
+In the fourth row the hit waits only for write-backs that come ahead of hit
+reads in the port order, so it loses no cycle that a hit to another row would
+not. A zero write of the row in the write-back register ends forwarding
+from it, since the register may hold that row from an earlier tile. Zero
+writes reach only rows that no hit in any stage or in the port registers
+can name (new children, or rows 0 and 1 while the bank is idle).
+
+Maintenance commands
+--------------------
+
+A slice holds one maintenance command at a time and reports each with one
+mnt_done pulse. It takes the next command in the cycle after the port's
+choice, or two cycles after it for a read through the port, so that two reads
+never complete in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Command, chosen in cycle t
+     - Macro
+     - Read data
+     - mnt_done
+   * - Zero write
+     - t + 1
+     -
+     - t + 2
+   * - Read through the port
+     - t + 1
+     - t + 2, registered
+     - t + 3
+   * - Read of the write-back register's row
+     -
+     - t, registered
+     - t + 1
+
+A maintenance read returns the row with every update whose add stage came
+before the cycle of its choice, whether it is answered from the port or from
+the write-back register. Updates in the read and add stages in that cycle are
+not in the snapshot.
+
+Timing
+------
+
+The add stage and the two stages of the terms hold the one-cycle paths of the
+slice. The budget is 833.3 - 28 - 60 = 745.3 ps. A 40-bit add at the slow
+corner is about 250 ps, and a flop's clock-to-output and setup together are
+about 100 ps. The 40-bit accumulate and forward of a run on one leaf stays
+within one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -333,25 +476,48 @@ clock-to-output and setup together are about 100 ps.
    * - Path
      - Parts
      - Estimate
-   * - SRAM to write-back register
+   * - SRAM to write-back and write data registers
      - 240 (read) + 30 (operand mux) + 250 (add) + 30 (saturation mux)
-       + 30 (setup)
-     - 580 ps
+       + 30 (write data select) + 30 (setup)
+     - 610 ps
    * - Forward loop
      - 70 (clock to output) + 30 + 250 + 30 + 30
      - 410 ps
+   * - Point to first half of the terms
+     - 70 + 350 (12 x 6 product) + 30
+     - 450 ps
+   * - Second half of the terms
+     - 70 + 200 (18-bit add) + 30
+     - 300 ps
+   * - Port choice
+     - 70 + 80 (row compare) + 60 (order) + 40 (address mux) + 30
+     - 280 ps
 
-For distinct rows a bank alternates reads and write-backs, two port cycles
-an update, so it completes one update every two cycles. For a run on one
-row every hit after the first is forwarded and its write-back is replaced by
-the next sum, so the bank completes one update per cycle. Maintenance reads
-take the port in cycles that hits leave free. Back-to-back hits to distinct
-rows leave no such cycle, and an analysis would then wait for the rest of the
-tile while its node and others pass the threshold unsplit. A maintenance read
-that has waited 16 cycles therefore holds off new hit reads of its bank. The
-pending write-back takes the next cycle and the read the one after, so a read
-waits at most 19 cycles, and the bank loses at most three cycles for each
-analysis.
+The macro pins then see a flop's clock-to-output and the wire to the pin
+only.
+
+Rates
+-----
+
+For distinct rows a bank spends a read and a write-back on each update, two
+port cycles, so it completes one update every two cycles. Two leaves in
+alternation run at the same rate. The hit that follows the other leaf's hit
+finds its own row in the add stage behind the other row (the fourth row of
+the table), and the two write-backs take the port before its read. For a run
+on one row every hit after the first is forwarded from the read stage, and
+its write-back is replaced by the next sum, so the bank completes one update
+per cycle and leaves the port free.
+
+Maintenance reads take the port in cycles that hits leave free. Back-to-back
+hits to distinct rows leave no such cycle, and an analysis would then wait for
+the rest of the tile while its node and others pass the threshold unsplit.
+Count the cycles from 0, the first cycle in which the slice holds a
+maintenance read. From cycle 16 on, the slice chooses no new hit read in its
+bank. The write-backs of the updates already in the add and read stages take
+at most the choices of cycles 16 and 17, and the read takes the choice of
+cycle 18 at the latest. A read therefore waits at most 19 cycles for its
+choice, reaches the macro by cycle 19, and the bank loses at most three port
+cycles for each analysis.
 
 Analysis and splits
 ===================
