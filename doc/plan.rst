@@ -313,13 +313,14 @@ commands and act in lockstep. A hit passes through four stages.
    * - Stage
      - Work
    * - Input
-     - Holds the hit and forms the first half of its terms. The port's choice
-       for the next cycle is made here (see the port order below). The hit
-       leaves the stage when it is forwarded or when the port chooses its
-       read, and a new hit is taken in the same cycle.
+     - Holds the hit and reduces each product of its terms to a sum row and
+       a carry row. The port's choice for the next cycle is made here (see
+       the port order below). The hit leaves the stage when it is forwarded
+       or when the port chooses its read, and a new hit is taken in the same
+       cycle.
    * - Read
      - The port registers present the hit's read to the macro, unless the
-       hit was forwarded. The second half of the terms is formed.
+       hit was forwarded. The two rows of each product are added.
    * - Add
      - The row arrives from the SRAM, or the write-back register is
        forwarded, and the terms are added. The sum is registered in the
@@ -331,9 +332,10 @@ commands and act in lockstep. A hit passes through four stages.
        maintenance reads of its row.
 
 The terms are the squares in slice A, the cross products in slice B and the
-coordinates in slice C. A 12 x 12 product a x b is split on b. The input stage
-forms a x b[5:0] and a x b[11:6], and the read stage adds the second, shifted
-left by six bits, to the first. Slice C carries the coordinates through both
+coordinates in slice C. The input stage reduces the twelve partial products
+of a 12 x 12 product to two rows with full adders, five levels deep, and holds
+a copy of the point for each factor to keep the fan-out of its registers low.
+The read stage adds the two rows. Slice C carries the coordinates through both
 stages. The terms depend only on the point, so these stages add latency and
 no hazard. A hit that the input stage takes in cycle 0 and the port chooses
 at once is read at the macro in cycle 1, added in cycle 2, and its sum is in
@@ -483,12 +485,12 @@ within one cycle.
    * - Forward loop
      - 70 (clock to output) + 30 + 250 + 30 + 30
      - 410 ps
-   * - Point to first half of the terms
-     - 70 + 350 (12 x 6 product) + 30
-     - 450 ps
-   * - Second half of the terms
-     - 70 + 200 (18-bit add) + 30
-     - 300 ps
+   * - Point to the two rows of a product
+     - 70 + 30 (partial products) + 5 x 60 (full adders) + 30
+     - 430 ps
+   * - Two rows to the term
+     - 70 + 250 (24-bit add) + 30
+     - 350 ps
    * - Port choice
      - 70 + 80 (row compare) + 60 (order) + 40 (address mux) + 30
      - 280 ps
