@@ -51,82 +51,147 @@ module omb_moment_slice
   localparam int FIELD_W = COUNTER ? S1_W : S2_W;
   localparam int TERM_W = COUNTER ? COORD_W : 2 * COORD_W;
   localparam int ROW_W = COUNTER ? COUNT_W + 3 * S1_W : 3 * S2_W;
+  localparam int SELECTS = COUNTER ? 4 : 3;
   localparam logic [1:0] BANK_BITS = 2'(BANK);
+
+  // Reduce the twelve partial products of a x b to two rows with full adders, three rows
+  // into two at each level, and leave the carries unresolved.
+  function automatic logic [4*COORD_W-1:0] carry_save(input logic [COORD_W-1:0] a,
+                                                      input logic [COORD_W-1:0] b);
+    logic [COORD_W-1:0][2*COORD_W-1:0] rows;
+    int count;
+    int next;
+    for (int row = 0; row < COORD_W; row++) begin
+      rows[row] = (2*COORD_W)'(a & {COORD_W{b[row]}}) << row;
+    end
+    count = COORD_W;
+    while (count > 2) begin
+      next = 0;
+      for (int group = 0; group + 2 < count; group += 3) begin
+        logic [2*COORD_W-1:0] x;
+        logic [2*COORD_W-1:0] y;
+        logic [2*COORD_W-1:0] z;
+        x = rows[group];
+        y = rows[group + 1];
+        z = rows[group + 2];
+        rows[next] = x ^ y ^ z;
+        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        next += 2;
+      end
+      for (int row = count - count % 3; row < count; row++) begin
+        rows[next] = rows[row];
+        next++;
+      end
+      count = next;
+    end
+    carry_save = {rows[0], rows[1]};
+  endfunction
 
   // input stage
   logic in_valid;
   logic [MOM_ROW_W-1:0] in_row;
-  point_t in_point;
+
+  // read stage
+  logic rd_valid;
+  logic rd_fwd;
+  logic [MOM_ROW_W-1:0] rd_row;
 
   // add stage
   logic add_valid;
-  logic add_fwd;
+  logic [SELECTS-1:0] add_fwd;
   logic [MOM_ROW_W-1:0] add_row;
   logic [2:0][TERM_W-1:0] add_term;
 
-  // write-back stage and forwarding source
-  logic wb_valid;
+  // write-back register, the forwarding source
   logic wb_live;
   logic [MOM_ROW_W-1:0] wb_row;
   logic [ROW_W-1:0] wb_data;
+
+  // port registers
+  logic [ROW_W-1:0] write_data;
 
   // maintenance command
   logic cmd_valid;
   logic cmd_zero;
   logic [MOM_ROW_W-1:0] cmd_row;
+  logic mnt_read;
   logic mnt_capture;
+  logic zero_written;
   logic [ROW_W-1:0] mnt_data;
 
-  // terms for the three fields
-  logic [2:0][TERM_W-1:0] in_term;
+  // terms, formed over the input and read stages
+  logic [2:0][TERM_W-1:0] rd_term;
 
-  if (KIND == SLICE_A) begin : g_square
-    assign in_term[2] = TERM_W'(in_point.x) * TERM_W'(in_point.x);
-    assign in_term[1] = TERM_W'(in_point.y) * TERM_W'(in_point.y);
-    assign in_term[0] = TERM_W'(in_point.z) * TERM_W'(in_point.z);
-  end else if (KIND == SLICE_B) begin : g_cross
-    assign in_term[2] = TERM_W'(in_point.x) * TERM_W'(in_point.y);
-    assign in_term[1] = TERM_W'(in_point.x) * TERM_W'(in_point.z);
-    assign in_term[0] = TERM_W'(in_point.y) * TERM_W'(in_point.z);
-  end else begin : g_linear
-    assign in_term[2] = in_point.x;
-    assign in_term[1] = in_point.y;
-    assign in_term[0] = in_point.z;
+  if (KIND == SLICE_C) begin : g_linear
+    point_t in_point;
+    logic [2:0][TERM_W-1:0] rd_coord;
+
+    always_ff @(posedge clk) begin
+      if (hit_valid && hit_ready) begin
+        in_point <= hit.point;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rd_coord <= {in_point.x, in_point.y, in_point.z};
+    end
+
+    assign rd_term = rd_coord;
+  end else begin : g_product
+    logic [2:0][COORD_W-1:0] factor_a;
+    logic [2:0][COORD_W-1:0] factor_b;
+    logic [2:0][TERM_W-1:0] rd_sum;
+    logic [2:0][TERM_W-1:0] rd_carry;
+
+    // Keep a copy of the point per factor, since one register bit would feed every partial product.
+    always_ff @(posedge clk) begin
+      if (hit_valid && hit_ready) begin
+        if (KIND == SLICE_A) begin
+          factor_a <= {hit.point.x, hit.point.y, hit.point.z};
+          factor_b <= {hit.point.x, hit.point.y, hit.point.z};
+        end else begin
+          factor_a <= {hit.point.x, hit.point.x, hit.point.y};
+          factor_b <= {hit.point.y, hit.point.z, hit.point.z};
+        end
+      end
+    end
+
+    // first half: the partial products reduced to a sum row and a carry row
+    always_ff @(posedge clk) begin
+      for (int field = 0; field < 3; field++) begin
+        {rd_sum[field], rd_carry[field]} <= carry_save(factor_a[field], factor_b[field]);
+      end
+    end
+
+    // second half: one add of the two rows
+    for (genvar field = 0; field < 3; field++) begin : g_term
+      assign rd_term[field] = rd_sum[field] + rd_carry[field];
+    end
   end
 
-  // Match the input hit against updates in flight. It forwards from the write-back
-  // register only while the add stage is empty, since a retiring update replaces it.
-  logic add_read;
+  // Forward from the newest update of the bank when it names the same row.
+  logic rd_match;
   logic add_match;
   logic wb_match;
   logic in_fwd;
 
-  assign add_read = add_valid && !add_fwd;
+  assign rd_match = rd_valid && (rd_row == in_row);
   assign add_match = add_valid && (add_row == in_row);
   assign wb_match = wb_live && (wb_row == in_row);
-  assign in_fwd = add_match || (wb_match && !add_valid);
+  assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && !add_valid && wb_match);
 
-  // port arbitration
-  logic port_zero;
+  // port choice for the next cycle
   logic port_wb;
+  logic port_zero;
   logic port_hit;
   logic mnt_fwd;
   logic port_mnt;
-
-  // Let a pending write-back go ahead of a zero write when the add stage holds fresh
-  // read data, because that data cannot wait and must retire into a free register.
-  assign port_zero = cmd_valid && cmd_zero && !(add_read && wb_valid);
-
-  // Skip the write-back while the add stage forwards from it, because the new sum
-  // replaces it.
-  assign port_wb = wb_valid && !port_zero && !(add_valid && add_fwd);
-
-  // A hit whose row waits in the write-back register while the add stage holds another
-  // row can neither forward nor read a current row. It needs no check of its own,
-  // because that write-back takes the port in this cycle.
   logic mnt_starved;
 
-  assign port_hit = in_valid && !in_fwd && !port_zero && !port_wb && !mnt_starved;
+  // A hit forwarded from the add stage replaces that sum, so its write-back is skipped.
+  assign port_wb = add_valid && !(rd_valid && rd_fwd);
+  assign port_zero = cmd_valid && cmd_zero && !port_wb;
+  assign port_hit = in_valid && !in_fwd && !port_wb && !port_zero && !mnt_starved;
 
   // A maintenance read of the row held for forwarding takes the register instead of the
   // SRAM, whose copy may be older. The choice rests on rows alone, so all three slices
@@ -134,22 +199,25 @@ module omb_moment_slice
   assign mnt_fwd = cmd_valid && !cmd_zero && wb_live && (wb_row == cmd_row);
   assign port_mnt = cmd_valid && !cmd_zero && !mnt_fwd && !port_wb && !port_hit;
 
-  assign ram_ce = port_zero || port_wb || port_hit || port_mnt;
-  assign ram_we = port_zero || port_wb;
-
-  always_comb begin
-    if (port_zero) begin
-      ram_addr = cmd_row;
-    end else if (port_wb) begin
-      ram_addr = wb_row;
-    end else if (port_hit) begin
-      ram_addr = in_row;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_ce <= 1'b0;
+      ram_we <= 1'b0;
     end else begin
-      ram_addr = cmd_row;
+      ram_ce <= port_wb || port_zero || port_hit || port_mnt;
+      ram_we <= port_wb || port_zero;
     end
   end
 
-  assign ram_wdata = port_zero ? '0 : MOM_DATA_W'(wb_data);
+  always_ff @(posedge clk) begin
+    if (port_wb) begin
+      ram_addr <= add_row;
+    end else if (port_hit) begin
+      ram_addr <= in_row;
+    end else begin
+      ram_addr <= cmd_row;
+    end
+  end
 
   // accept hits
   logic in_move;
@@ -170,25 +238,26 @@ module omb_moment_slice
   always_ff @(posedge clk) begin
     if (hit_valid && hit_ready) begin
       in_row <= hit.node[NODE_W-1:2];
-      in_point <= hit.point;
     end
   end
 
-  // register terms
+  // advance through the read and add stages
   always_ff @(posedge clk) begin
     if (rst) begin
+      rd_valid <= 1'b0;
       add_valid <= 1'b0;
     end else begin
-      add_valid <= in_move;
+      rd_valid <= in_move;
+      add_valid <= rd_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_move) begin
-      add_fwd <= in_fwd;
-      add_row <= in_row;
-      add_term <= in_term;
-    end
+    rd_fwd <= in_fwd;
+    rd_row <= in_row;
+    add_fwd <= {SELECTS{rd_fwd}};
+    add_row <= rd_row;
+    add_term <= rd_term;
   end
 
   // add
@@ -197,22 +266,34 @@ module omb_moment_slice
   logic [ROW_W-1:0] result;
   logic drop;
 
-  // The forward mux and the field adders close the one-cycle loop through wb_data.
-  assign operand = add_fwd ? wb_data : ram_rdata[ROW_W-1:0];
-
+  // The forward mux and the field adders close the one-cycle loop through wb_data. Each
+  // field has its own copy of the select, since one register would drive every bit.
   for (genvar field = 0; field < 3; field++) begin : g_field
+    assign operand[field*FIELD_W +: FIELD_W] = add_fwd[field] ? wb_data[field*FIELD_W +: FIELD_W]
+                                                              : ram_rdata[field*FIELD_W +: FIELD_W];
     assign sum[field*FIELD_W +: FIELD_W] = operand[field*FIELD_W +: FIELD_W] + FIELD_W'(add_term[field]);
   end
 
   if (COUNTER) begin : g_count
     logic [COUNT_W-1:0] count;
     logic [COUNT_W-1:0] count_next;
+    logic wb_full;
 
+    assign operand[ROW_W-1 -: COUNT_W] = add_fwd[SELECTS-1] ? wb_data[ROW_W-1 -: COUNT_W] : ram_rdata[ROW_W-1 -: COUNT_W];
     assign count = operand[ROW_W-1 -: COUNT_W];
     assign count_next = count + 1'b1;
     assign sum[ROW_W-1 -: COUNT_W] = count_next;
-    assign sat_out = add_valid && (count == COUNT_MAX);
+
+    // Take saturation of a forwarded row from a flag kept beside the write-back register,
+    // so that only a read row's count is compared on the way to the other slices.
+    assign sat_out = add_valid && (add_fwd[SELECTS-1] ? wb_full : ram_rdata[ROW_W-1 -: COUNT_W] == COUNT_MAX);
     assign drop = sat_out;
+
+    always_ff @(posedge clk) begin
+      if (add_valid) begin
+        wb_full <= &count[COUNT_W-1:1];
+      end
+    end
 
     // A threshold of 0 never crosses, since count_next is 0 only for a dropped hit.
     always_ff @(posedge clk) begin
@@ -241,24 +322,23 @@ module omb_moment_slice
   // Keep the old row on a dropped hit so that the write-back and all timing stay the same.
   assign result = drop ? operand : sum;
 
+  // Load the write data in the add cycle, since the write-back reaches the macro in the next.
+  always_ff @(posedge clk) begin
+    write_data <= port_zero ? '0 : result;
+  end
+
+  assign ram_wdata = MOM_DATA_W'(write_data);
+
   // retire into the write-back register
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_valid <= 1'b0;
       wb_live <= 1'b0;
-    end else begin
-      if (add_valid) begin
-        wb_valid <= 1'b1;
-        wb_live <= 1'b1;
-      end else if (port_wb) begin
-        wb_valid <= 1'b0;
-      end
-
+    end else if (add_valid) begin
+      wb_live <= 1'b1;
+    end else if (port_zero && (cmd_row == wb_row)) begin
       // Clear the forwarding source when its row is zeroed, since it may hold a row
       // from an earlier tile.
-      if (port_zero && (cmd_row == wb_row) && !add_valid) begin
-        wb_live <= 1'b0;
-      end
+      wb_live <= 1'b0;
     end
   end
 
@@ -269,7 +349,8 @@ module omb_moment_slice
     end
   end
 
-  // hold one maintenance command
+  // Hold one maintenance command. After a read through the port take the next one a
+  // cycle later, so that its completion cannot meet the read's.
   logic cmd_taken;
   logic cmd_next;
 
@@ -282,7 +363,7 @@ module omb_moment_slice
       mnt_ready <= 1'b0;
     end else begin
       cmd_valid <= cmd_next;
-      mnt_ready <= !cmd_next;
+      mnt_ready <= !cmd_next && !port_mnt;
     end
   end
 
@@ -295,7 +376,7 @@ module omb_moment_slice
 
   // Hold off hit reads once a maintenance read has waited 16 cycles. Back-to-back hits
   // to distinct rows leave the port no free cycle, and the analysis would wait for the
-  // rest of the tile. The write-back drains first, and the read follows.
+  // rest of the tile. The write-backs in flight drain first, and the read follows.
   logic [4:0] mnt_wait;
 
   assign mnt_starved = mnt_wait[4];
@@ -311,11 +392,15 @@ module omb_moment_slice
   // complete maintenance accesses
   always_ff @(posedge clk) begin
     if (rst) begin
+      mnt_read <= 1'b0;
       mnt_capture <= 1'b0;
+      zero_written <= 1'b0;
       mnt_done <= 1'b0;
     end else begin
-      mnt_capture <= port_mnt;
-      mnt_done <= port_zero || mnt_fwd || mnt_capture;
+      mnt_read <= port_mnt;
+      mnt_capture <= mnt_read;
+      zero_written <= port_zero;
+      mnt_done <= zero_written || mnt_fwd || mnt_capture;
     end
   end
 
@@ -329,12 +414,12 @@ module omb_moment_slice
 
   assign mnt_rdata = MOM_DATA_W'(mnt_data);
 
-  assign idle = !in_valid && !add_valid && !wb_valid && !cmd_valid && !mnt_capture;
+  assign idle = !in_valid && !rd_valid && !add_valid && !cmd_valid && !ram_ce && !mnt_capture;
 
   // Zero writes only reach rows that no hit can name yet (new children, or rows 0 and 1
-  // while the bank is idle).
+  // while the bank is idle), in any stage or in the port registers.
   zero_row_free : assert property (@(posedge clk) disable iff (rst)
-    port_zero |-> !(in_valid && in_row == cmd_row) && !(add_valid && add_row == cmd_row) &&
-                  !(wb_valid && wb_row == cmd_row));
+    port_zero |-> !(in_valid && in_row == cmd_row) && !(rd_valid && rd_row == cmd_row) &&
+                  !(add_valid && add_row == cmd_row) && !(ram_we && ram_addr == cmd_row));
 
 endmodule
