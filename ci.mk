@@ -68,6 +68,7 @@ ci-cdc:
 ci-proof:
 	bash tests/mutants/prove_mac.sh
 	bash tests/mutants/prove_split_zero.sh
+	bash tests/mutants/forward_port.sh
 
 # Sign-off's front checks must end PARTIAL, or OPEN where signoff/pending lists the misses.
 ci-front:

@@ -216,7 +216,7 @@ module omb_split_zero_check
     if (!rst) begin
       assert (u_alloc.state_q != 2'd3);
       if (u_alloc.state_q == 2'd1) begin
-        assert (age <= 4'd7);
+        assert (age <= 4'd11);
         assert (init_open == u_alloc.initializing_q);
         if (init_open) begin
           assert (named_blocks == '0);
@@ -303,30 +303,48 @@ module omb_split_zero_check
           if (u_slice.in_valid) begin
             assert ((BLOCK_W + 1)'(u_slice.in_row[MOM_ROW_W-1:1]) < named_blocks);
           end
+          if (u_slice.rd_valid) begin
+            assert ((BLOCK_W + 1)'(u_slice.rd_row[MOM_ROW_W-1:1]) < named_blocks);
+          end
           if (u_slice.add_valid) begin
             assert ((BLOCK_W + 1)'(u_slice.add_row[MOM_ROW_W-1:1]) < named_blocks);
           end
-          if (u_slice.wb_valid) begin
-            assert ((BLOCK_W + 1)'(u_slice.wb_row[MOM_ROW_W-1:1]) < named_blocks);
+          if (u_slice.ram_we && !u_slice.zero_written) begin
+            assert ((BLOCK_W + 1)'(u_slice.ram_addr[MOM_ROW_W-1:1]) < named_blocks);
           end
           assert (u_slice.in_valid == g_slice[SLICE_C].u_slice.in_valid);
+          assert (u_slice.rd_valid == g_slice[SLICE_C].u_slice.rd_valid);
           assert (u_slice.add_valid == g_slice[SLICE_C].u_slice.add_valid);
-          assert (u_slice.wb_valid == g_slice[SLICE_C].u_slice.wb_valid);
           assert (u_slice.wb_live == g_slice[SLICE_C].u_slice.wb_live);
           assert (u_slice.cmd_valid == g_slice[SLICE_C].u_slice.cmd_valid);
           assert (u_slice.mnt_ready == g_slice[SLICE_C].u_slice.mnt_ready);
           assert (u_slice.mnt_wait == g_slice[SLICE_C].u_slice.mnt_wait);
+          assert (u_slice.mnt_read == g_slice[SLICE_C].u_slice.mnt_read);
           assert (u_slice.mnt_capture == g_slice[SLICE_C].u_slice.mnt_capture);
+          assert (u_slice.zero_written == g_slice[SLICE_C].u_slice.zero_written);
           assert (u_slice.mnt_done == g_slice[SLICE_C].u_slice.mnt_done);
+          assert (u_slice.ram_ce == g_slice[SLICE_C].u_slice.ram_ce);
+          assert (u_slice.ram_we == g_slice[SLICE_C].u_slice.ram_we);
           if (u_slice.in_valid) begin
             assert (u_slice.in_row == g_slice[SLICE_C].u_slice.in_row);
           end
+          if (u_slice.rd_valid) begin
+            assert (u_slice.rd_fwd == g_slice[SLICE_C].u_slice.rd_fwd);
+            assert (u_slice.rd_row == g_slice[SLICE_C].u_slice.rd_row);
+          end
           if (u_slice.add_valid) begin
-            assert (u_slice.add_fwd == g_slice[SLICE_C].u_slice.add_fwd);
+            assert (u_slice.add_fwd[0] == g_slice[SLICE_C].u_slice.add_fwd[0]);
             assert (u_slice.add_row == g_slice[SLICE_C].u_slice.add_row);
           end
-          if (u_slice.wb_valid || u_slice.wb_live) begin
+          if (u_slice.wb_live) begin
             assert (u_slice.wb_row == g_slice[SLICE_C].u_slice.wb_row);
+          end
+          if (u_slice.ram_ce) begin
+            assert (u_slice.ram_addr == g_slice[SLICE_C].u_slice.ram_addr);
+          end
+          // A zero write in the port registers writes a zero word.
+          if (u_slice.zero_written) begin
+            assert (u_slice.ram_ce && u_slice.ram_we && u_slice.ram_wdata == '0);
           end
           if (u_slice.cmd_valid) begin
             assert (u_slice.cmd_zero == g_slice[SLICE_C].u_slice.cmd_zero);
@@ -339,7 +357,7 @@ module omb_split_zero_check
       // never while the allocator owns the bank.
       logic read_held;
 
-      assign read_held = (u_slice.cmd_valid && !u_slice.cmd_zero) || u_slice.mnt_capture;
+      assign read_held = (u_slice.cmd_valid && !u_slice.cmd_zero) || u_slice.mnt_read || u_slice.mnt_capture;
 
       always_comb begin
         if (!rst) begin
@@ -367,8 +385,9 @@ module omb_split_zero_check
       always_comb begin
         if (!rst && u_slice.port_zero) begin
           assert (!(u_slice.in_valid && u_slice.in_row == u_slice.cmd_row));
+          assert (!(u_slice.rd_valid && u_slice.rd_row == u_slice.cmd_row));
           assert (!(u_slice.add_valid && u_slice.add_row == u_slice.cmd_row));
-          assert (!(u_slice.wb_valid && u_slice.wb_row == u_slice.cmd_row));
+          assert (!(u_slice.ram_we && u_slice.ram_addr == u_slice.cmd_row));
         end
       end
 
@@ -410,6 +429,7 @@ module omb_split_zero_check
           assert (!alloc_mom_valid[bank]);
           assert (!zero_held);
           assert (!u_slice.port_zero);
+          assert (!u_slice.zero_written);
         end
       end
     end
