@@ -51,7 +51,8 @@ module omb_moment_slice
   localparam int FIELD_W = COUNTER ? S1_W : S2_W;
   localparam int TERM_W = COUNTER ? COORD_W : 2 * COORD_W;
   localparam int ROW_W = COUNTER ? COUNT_W + 3 * S1_W : 3 * S2_W;
-  localparam int SELECTS = COUNTER ? 4 : 3;
+  localparam int SELECT_GROUP = 10;
+  localparam int SELECTS = (ROW_W + SELECT_GROUP - 1) / SELECT_GROUP;
   localparam logic [1:0] BANK_BITS = 2'(BANK);
 
   // Reduce the twelve partial products of a x b to two rows with full adders, three rows
@@ -266,11 +267,13 @@ module omb_moment_slice
   logic [ROW_W-1:0] result;
   logic drop;
 
-  // The forward mux and the field adders close the one-cycle loop through wb_data. Each
-  // field has its own copy of the select, since one register would drive every bit.
+  // The forward mux and the field adders close the one-cycle loop through wb_data. Every
+  // ten bits have their own copy of the select, since one register would drive them all.
+  for (genvar index = 0; index < ROW_W; index++) begin : g_operand
+    assign operand[index] = add_fwd[index / SELECT_GROUP] ? wb_data[index] : ram_rdata[index];
+  end
+
   for (genvar field = 0; field < 3; field++) begin : g_field
-    assign operand[field*FIELD_W +: FIELD_W] = add_fwd[field] ? wb_data[field*FIELD_W +: FIELD_W]
-                                                              : ram_rdata[field*FIELD_W +: FIELD_W];
     assign sum[field*FIELD_W +: FIELD_W] = operand[field*FIELD_W +: FIELD_W] + FIELD_W'(add_term[field]);
   end
 
@@ -279,7 +282,6 @@ module omb_moment_slice
     logic [COUNT_W-1:0] count_next;
     logic wb_full;
 
-    assign operand[ROW_W-1 -: COUNT_W] = add_fwd[SELECTS-1] ? wb_data[ROW_W-1 -: COUNT_W] : ram_rdata[ROW_W-1 -: COUNT_W];
     assign count = operand[ROW_W-1 -: COUNT_W];
     assign count_next = count + 1'b1;
     assign sum[ROW_W-1 -: COUNT_W] = count_next;
@@ -404,10 +406,12 @@ module omb_moment_slice
     end
   end
 
+  // Take the write-back register while any command is held, so that the row compare of
+  // mnt_fwd stays off the data's load enable. Only the cycle of mnt_done is read.
   always_ff @(posedge clk) begin
     if (mnt_capture) begin
       mnt_data <= ram_rdata[ROW_W-1:0];
-    end else if (mnt_fwd) begin
+    end else if (cmd_valid) begin
       mnt_data <= wb_data;
     end
   end
