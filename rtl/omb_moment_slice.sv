@@ -297,13 +297,21 @@ module omb_moment_slice
       end
     end
 
-    // A threshold of 0 never crosses, since count_next is 0 only for a dropped hit.
+    // Compare the old count with threshold - 1, which keeps the increment and the drop off
+    // the path to thr_valid. A threshold of 0 never crosses, and for any other threshold
+    // a count of threshold - 1 is below 65,535, so that hit is never dropped.
+    logic [COUNT_W-1:0] threshold_before;
+    logic threshold_set;
+
+    assign threshold_before = threshold - 1'b1;
+    assign threshold_set = threshold != '0;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         thr_valid <= 1'b0;
         sat_drop <= 1'b0;
       end else begin
-        thr_valid <= add_valid && !drop && (count_next == threshold);
+        thr_valid <= add_valid && threshold_set && (count == threshold_before);
         sat_drop <= drop;
       end
     end
@@ -322,7 +330,13 @@ module omb_moment_slice
   end
 
   // Keep the old row on a dropped hit so that the write-back and all timing stay the same.
-  assign result = drop ? operand : sum;
+  // A dropped count is 65,535, whose increment is 0, so an OR restores it at the last gate.
+  if (COUNTER) begin : g_keep_count
+    assign result[ROW_W-1 -: COUNT_W] = sum[ROW_W-1 -: COUNT_W] | {COUNT_W{drop}};
+    assign result[3*FIELD_W-1:0] = drop ? operand[3*FIELD_W-1:0] : sum[3*FIELD_W-1:0];
+  end else begin : g_keep_sums
+    assign result = drop ? operand : sum;
+  end
 
   // Load the write data in the add cycle, since the write-back reaches the macro in the next.
   always_ff @(posedge clk) begin
@@ -347,7 +361,26 @@ module omb_moment_slice
   always_ff @(posedge clk) begin
     if (add_valid) begin
       wb_row <= add_row;
-      wb_data <= result;
+    end
+  end
+
+  // Load the sum under copies of add_valid, one for every ten bits, which keeps the load
+  // enables' fan-out off add_valid and the port's choice.
+  logic [SELECTS-1:0] wb_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_load <= '0;
+    end else begin
+      wb_load <= {SELECTS{rd_valid}};
+    end
+  end
+
+  for (genvar index = 0; index < ROW_W; index++) begin : g_retire
+    always_ff @(posedge clk) begin
+      if (wb_load[index / SELECT_GROUP]) begin
+        wb_data[index] <= result[index];
+      end
     end
   end
 
