@@ -1,46 +1,62 @@
 #!/usr/bin/env bash
-# Forwarding test of the moment slice, on the RTL and on a changed copy
+# Forwarding test of the moment slice, on the RTL and on changed copies
 
-# The test must pass on rtl/omb_moment_slice.sv and fail on a copy with one change, by default that of survivor 26
-# of the sign-off draw, which forwards from the write-back register only while the add stage holds the same row.
+# The test must pass on rtl/omb_moment_slice.sv and fail on every changed copy. With no words the changes are those
+# of survivors 27, 92 and 100 of the sign-off draw; OLD NEW give one other change, where OLD must occur once in the
+# file.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 source tools/sim.sh
 
-survivor_26="assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && !add_valid && wb_match);"
-old=${1:-"$survivor_26"}
-new=${2:-"assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && 1'b0 && wb_match);"}
 out=${MUTANT_PROOF_DIR:-build/mutant_proof/forward_port}
-mkdir -p "$out/changed"
+mkdir -p "$out"
+sources=(rtl/omb_pkg.sv sim/fakeram_256x128.sv tests/mutants/forward_port_tb.sv)
 
-python3 - "$old" "$new" "$out" <<'PY'
-import sys
-old, new, out = sys.argv[1:4]
-text = open("rtl/omb_moment_slice.sv").read()
-if text.count(old) != 1:
-    sys.exit(f"forward_port: the text to change occurs {text.count(old)} times in rtl/omb_moment_slice.sv, not once")
-open(f"{out}/changed/omb_moment_slice.sv", "w").write(text.replace(old, new))
-PY
-[ $? -eq 0 ] || { echo "forward_port: FAIL"; exit 1; }
+if [ $# -eq 2 ]; then
+  olds=("$1")
+  news=("$2")
+else
+  olds=("assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && !add_valid && wb_match);"
+        "      wb_row <= add_row;"
+        "      if (wb_load[index / SELECT_GROUP]) begin")
+  news=("assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && 1'b0 && wb_match);"
+        "      wb_row <= wb_row;"
+        "      if (wb_load[index / SELECT_GROUP] || index < SELECT_GROUP) begin")
+fi
 
 verdict=PASS
 echo "forward_port: the RTL"
-sim_unit_seed "$out/original.log" forward_port_tb 1 rtl/omb_pkg.sv rtl/omb_moment_slice.sv sim/fakeram_256x128.sv \
-  tests/mutants/forward_port_tb.sv
+sim_unit_seed "$out/original.log" forward_port_tb 1 "${sources[@]}" rtl/omb_moment_slice.sv
 grep '^forward_port' "$out/original.log"
 if ! grep -q '^forward_port: PASS' "$out/original.log"; then
   echo "forward_port: the RTL does not pass"
   verdict=FAIL
 fi
 
-echo "forward_port: the changed copy"
-sim_unit_seed "$out/changed.log" forward_port_tb 1 rtl/omb_pkg.sv "$out/changed/omb_moment_slice.sv" \
-  sim/fakeram_256x128.sv tests/mutants/forward_port_tb.sv
-grep '^forward_port' "$out/changed.log"
-if ! grep -q '^forward_port: FAIL' "$out/changed.log"; then
-  echo "forward_port: the changed copy is not caught"
-  verdict=FAIL
-fi
+for index in "${!olds[@]}"; do
+  copy="$out/changed_$index"
+  mkdir -p "$copy"
+  if ! python3 - "${olds[$index]}" "${news[$index]}" "$copy" <<'PY'
+import sys
+old, new, out = sys.argv[1:4]
+text = open("rtl/omb_moment_slice.sv").read()
+if text.count(old) != 1:
+    sys.exit(f"forward_port: the text to change occurs {text.count(old)} times in rtl/omb_moment_slice.sv, not once")
+open(f"{out}/omb_moment_slice.sv", "w").write(text.replace(old, new))
+PY
+  then
+    verdict=FAIL
+    continue
+  fi
+  echo "forward_port: changed copy $index"
+  diff rtl/omb_moment_slice.sv "$copy/omb_moment_slice.sv" | grep '^[<>]'
+  sim_unit_seed "$copy/sim.log" forward_port_tb 1 "${sources[@]}" "$copy/omb_moment_slice.sv"
+  grep '^forward_port' "$copy/sim.log"
+  if ! grep -q '^forward_port: FAIL' "$copy/sim.log"; then
+    echo "forward_port: changed copy $index is not caught"
+    verdict=FAIL
+  fi
+done
 
 echo "forward_port: $verdict"
 [ "$verdict" = PASS ]

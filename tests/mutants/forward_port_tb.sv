@@ -97,7 +97,7 @@ module forward_port_tb;
     hit_valid = 1'b1;
     hit.node = {row, 2'b00};
     hit.depth = DEPTH_W'(1);
-    hit.point = '{z: 12'd3, y: 12'd2, x: x};
+    hit.point = '{z: 12'(3 * x), y: 12'(x + 7), x: x};
     do @(posedge clk); while (!hit_ready);
     @(negedge clk);
     hit_valid = 1'b0;
@@ -107,6 +107,8 @@ module forward_port_tb;
     int gap;
     int sent;
     int x_sum;
+    int y_sum;
+    int z_sum;
     hit_valid = 1'b0;
     hit = '0;
     mnt_valid = 1'b0;
@@ -126,11 +128,15 @@ module forward_port_tb;
     writes = 0;
     sent = 0;
     x_sum = 0;
+    y_sum = 0;
+    z_sum = 0;
     for (int index = 0; index < 9; index++) begin
       gap = (index % 2 == 0) ? 2 : 3;
       send(8'd5, COORD_W'(100 + index));
       sent++;
       x_sum += 100 + index;
+      y_sum += 107 + index;
+      z_sum += 3 * (100 + index);
       repeat (gap) @(negedge clk);
     end
     repeat (8) @(negedge clk);
@@ -142,9 +148,10 @@ module forward_port_tb;
 
     // read the row back
     command(1'b0, 8'd5);
-    if (mnt_rdata[99:84] != 16'(sent) || mnt_rdata[83:56] != 28'(x_sum)) begin
-      $display("forward_port: check failed, row 5 holds count %0d and x %0d, expected %0d and %0d",
-               mnt_rdata[99:84], mnt_rdata[83:56], sent, x_sum);
+    if (mnt_rdata[99:84] != 16'(sent) || mnt_rdata[83:56] != 28'(x_sum) || mnt_rdata[55:28] != 28'(y_sum)
+        || mnt_rdata[27:0] != 28'(z_sum)) begin
+      $display("forward_port: check failed, row 5 holds count %0d and sums %0d %0d %0d, expected %0d and %0d %0d %0d",
+               mnt_rdata[99:84], mnt_rdata[83:56], mnt_rdata[55:28], mnt_rdata[27:0], sent, x_sum, y_sum, z_sum);
       failures++;
     end
 
