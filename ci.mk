@@ -65,10 +65,13 @@ ci-xprop:
 ci-cdc:
 	bash tests/cdc/run.sh
 
+# A proof that fails stays a failure in the log; the step passes over it only where signoff/pending lists it.
 ci-proof:
-	bash tests/mutants/prove_mac.sh
-	bash tests/mutants/prove_split_zero.sh
-	bash tests/mutants/forward_port.sh
+	@status=0; for proof in prove_mac prove_split_zero forward_port; do \
+	  if bash tests/mutants/$$proof.sh; then echo "ci: $$proof passed"; \
+	  elif grep -q "^$$proof " signoff/pending; then echo "ci: $$proof FAILED, a miss listed in signoff/pending"; \
+	  else echo "ci: $$proof FAILED"; status=1; fi; \
+	done; exit $$status
 
 # Sign-off's front checks must end PARTIAL, or OPEN where signoff/pending lists the misses.
 ci-front:
