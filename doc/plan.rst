@@ -138,7 +138,8 @@ A level takes three cycles when the bank is free:
 1. Grant. The lane offers its two oldest waiting points whose banks differ,
    one on each request port. Each bank grants one of its 2 x LANES
    requesters round-robin, and the granted address is applied to the SRAM
-   at the end of the cycle.
+   at the end of the cycle. The grants return to the lanes in the same
+   cycle, and each lane registers its next offers.
 2. Read. The SRAM returns the entry, which passes the crossbar's return mux
    and is registered at the lane.
 3. Select. The lane decodes the entry. An internal entry gives the next node
@@ -149,26 +150,55 @@ A level takes three cycles when the bank is free:
 The statement of work limits a level to four cycles without bank conflicts.
 The fourth cycle is kept in reserve. A register on the return path would
 still meet the limit, but it would lower the lane bound of the next section
-from LANES/6 to LANES/8, which is the rating itself, so it is a last resort.
+from LANES/6 to LANES/8, which is the rating itself. At the workload's
+efficiency a lane would then give about 98 points per 1,000 cycles, below
+the 125 required, so a level stays at three cycles.
 
-The two cycles that carry crossbar wires are budgeted at the slow corner
+A lane forms its next offers before its grants arrive. From the state it
+holds at the start of the grant cycle it forms the two offers, and the slot
+that each port has offered, for each of the four outcomes of its ports (both
+granted, port 0 only, port 1 only, neither). The two grants then select one
+of the four at a mux in front of the request registers, and a granted slot
+moves to its read through a 2:1 mux of its own. The hit register works the
+same way. The slot states and the free-slot flag are formed for a hit that
+is taken and for one that is refused, and hit_ready from the leaf router
+selects between them. The octant that a slot reads at its next level is
+held in a register, loaded when the point enters the lane and at each
+descent, so that no level count selects coordinate bits in the select cycle.
+None of this moves a cycle: the offers, grants, reads and hits are those
+that a full decode of the grants and of hit_ready would give.
+
+The leaf router grants a moment bank only while the bank's queue has room
+for the hit in its carry stage and one more. That credit is held in a
+register per bank, formed a cycle ahead from the queue count, the carry
+stage, the queue's pop and the bank's grant. It equals the credit that the
+counts give in the cycle in which it is used, so a hit is granted in the
+same cycle as it would be from the counts.
+
+Three paths of the lanes and the crossbar are budgeted at the slow corner
 with 28 ps of setup uncertainty and the full skew target of 60 ps. The
 SRAM view is typical only, so its 218 ps clock-to-output and 50 ps setup
-are derated by 10% to 240 ps and 55 ps.
+are derated by 10% to 240 ps and 55 ps. A lane flop's setup is taken as
+17 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 15
+   :widths: 34 24 42
 
-   * - Cycle
+   * - Path
      - Arithmetic
      - Left for logic and wires
-   * - Grant
-     - 937.5 - 28 - 60 - 55
-     - 794.5 ps
-   * - Read
-     - 937.5 - 28 - 60 - 240
-     - 609.5 ps
+   * - Grant, from the request registers to the SRAM
+     - 833.3 - 28 - 60 - 55
+     - 690 ps for arbitration and crossbar wires
+   * - Grant return, from the request registers through the arbiters back
+       to the lane's request registers and slot states
+     - 833.3 - 28 - 60 - 17
+     - 728 ps for arbitration, crossbar wires both ways and the lane's
+       final mux
+   * - Read, from the SRAM to the lane's entry registers
+     - 833.3 - 28 - 60 - 240
+     - 505 ps for the return mux, crossbar wires and the lane's setup
 
 In the layout the lanes stand around the west and south sides of the pointer
 cluster (94.9 x 59.2 um) and partly inside it, and the crossbar between the
@@ -176,10 +206,17 @@ pairs (Floorplan, Lane region). Of the 136 wires from a pointer macro to a
 lane or crossbar cell, 64 leave the cluster. The longest, with its
 repeaters, has 134 um of routed wire. On M5 with the platform's per-layer RC
 (19.3 ohm/um, 0.172 fF/um) that is 2.6 kOhm and 23 fF, and the distributed
-delay RC/2 is about 30 ps before repeaters. After routing the flow's
-extraction gives the read cycle 223 ps and the grant cycle 133 ps of setup
-slack at SS (run place-free-1), so the 8:1 return mux, the lane's flop setup
-and the repeaters fit with room to spare.
+delay RC/2 is about 30 ps before repeaters.
+
+The routed figures for the SRAM side are from run place-free-1, release
+2.0's first routed layout at 937.5 ps, which gave the read cycle 223 ps and
+the grant cycle 133 ps of setup slack at SS. Its repair before detailed
+routing went well past its margin, so these figures are no margin for this
+clock. At 833.3 ps each is 104.2 ps lower, which leaves about 119 ps and 29
+ps, and the lanes and the crossbar must therefore be placed beside their
+pointer pairs. The grant return was the lanes' worst path at 937.5 ps. The
+lanes entered the global-route repair at +50.6 ps, which is -53.6 ps at
+833.3 ps, and the final mux takes the lane's offer logic off that path.
 
 Throughput
 ==========
