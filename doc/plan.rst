@@ -230,8 +230,8 @@ cycles = 24 cycles, so a lane finishes at most 4/24 points per cycle. At five
 lanes that is 0.833 points per cycle. Four points need 4/3 requests per cycle,
 which two ports can offer but one port cannot. With one port per lane the
 lane bound falls to 1/8 per lane, exactly the rating, so every bank conflict
-costs throughput. A cycle model gave 0.41 points per cycle with one port and
-0.56 with two, with random octants at four lanes.
+costs throughput. The first cycle model of the plan gave 0.41 points per
+cycle with one port and 0.56 with two, with random octants at four lanes.
 
 Bank bound. A bank serves one read per cycle. If the points of a region make
 L reads of one bank per point on average, that bank limits the region to 1/L
@@ -265,11 +265,53 @@ The rating is therefore stated for the workload region, in which eight level-6
 cubes lie in different level-1 octants and their octants differ from cube to
 cube at every level (113 blocks). Over the eight cubes each bank gets
 6/8 reads per point from levels 1 to 6 and 2/8 from levels 7 and 8, so L = 1
-and the lane bound decides. The cycle model gave 0.58 points per cycle at four
-lanes (145 per 1,000 cycles per lane) and 0.68 at five, against the limit of
-125 points per 1,000 cycles per lane. A per-lane cache of internal entries
-would remove the bank bound, but it departs from one pointer read per level
-and is not part of the design.
+and the lane bound decides. A per-lane cache of internal entries would remove
+the bank bound, but it departs from one pointer read per level and is not part
+of the design.
+
+The cycle model of the lanes (model/lane_cycle.py) follows every slot, offer
+and grant of the lanes and the round-robin of the eight pointer banks cycle by
+cycle. Ingest hands at most one point a cycle to a lane with room, and the
+leaf router is taken as always ready, so the moment bound is left out. The
+model forms the lane's offers for the four grant outcomes and lets the grants
+pick one, and its tests check that this gives the same cycles as offers
+formed from decoded grants. Over 20,000 cycles after the lanes have filled it
+gives these rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Region
+     - Lanes
+     - Points per 1,000 cycles
+     - Per lane
+   * - Random octants
+     - 4
+     - 535.1
+     - 133.8
+   * - Random octants
+     - 5
+     - 623.1
+     - 124.6
+   * - Workload region
+     - 4
+     - 569.6
+     - 142.4
+   * - Workload region
+     - 5
+     - 656.2
+     - 131.2
+   * - Octant 3 at levels 1 and 2
+     - 5
+     - 421.1
+     - 84.2
+
+With random octants at five lanes the rate falls 0.3% short of the rating,
+because the banks refuse 34% of the requests there against 28% in the
+workload region. The rating holds for the workload region, which leaves 4.8%
+over 125 points per 1,000 cycles per lane. A region whose path repeats an
+octant reads at its bank bound of the table above.
 
 Moment bound. A moment bank completes one update every two cycles for hits
 to distinct leaves and one per cycle for a run of hits to one leaf (see
@@ -301,8 +343,8 @@ held high (test=workload and test=bank_rates).
      - 1,000 (moment bank)
      - 983
 
-The workload gives 131 points per 1,000 cycles per lane against the limit of
-125. A window can read a little above its bound, because the lanes and
+The workload gives 131.3 points per 1,000 cycles per lane on the RTL, 5.0%
+over the limit of 125, and the cycle model gives 131.2. A window can read a little above its bound, because the lanes and
 queues take in points before the window reaches its steady rate.
 
 Moment banks
