@@ -154,19 +154,26 @@ from LANES/6 to LANES/8, which is the rating itself. At the workload's
 efficiency a lane would then give about 98 points per 1,000 cycles, below
 the 125 required, so a level stays at three cycles.
 
-A lane forms its next offers before its grants arrive. From the state it
-holds at the start of the grant cycle it forms the two offers, and the slot
-that each port has offered, for each of the four outcomes of its ports (both
-granted, port 0 only, port 1 only, neither). The two grants then select one
-of the four at a mux in front of the request registers, and a granted slot
-moves to its read through a 2:1 mux of its own. The hit register works the
-same way. The slot states and the free-slot flag are formed for a hit that
-is taken and for one that is refused, and hit_ready from the leaf router
-selects between them. The octant that a slot reads at its next level is
-held in a register, loaded when the point enters the lane and at each
-descent, so that no level count selects coordinate bits in the select cycle.
-None of this moves a cycle: the offers, grants, reads and hits are those
-that a full decode of the grants and of hit_ready would give.
+A lane forms its next offers before its grants arrive. From the points it
+already holds it forms the two offers for each of the four outcomes of its
+ports (both granted, port 0 only, port 1 only, neither). A point that ingest
+hands over in the same cycle is the youngest, so it can only take a port that
+the older points leave free: port 0 when no older point waits, or port 1 when
+no older point waits on another bank and its own bank differs from that of
+port 0. The push and the two grants then select among these offers at a mux
+in front of the request registers, and a granted slot moves to its read
+through a 2:1 mux of its own. The hit register works the same way. The slot
+states and the free-slot flag are formed for a hit that is taken and for one
+that is refused, and hit_ready from the leaf router selects between them.
+
+The bank of each slot's next read is held in a register, loaded when the
+point enters the lane and at the end of each read, and a register for each
+pair of slots records whether the two share a bank. No level count then
+selects coordinate bits on the offer paths, and only the new point's bank is
+compared there. The slot states are one-hot. Every empty slot loads the head
+point of ingest in every cycle, so the push reaches only the slot states, the
+age order, the free-slot flag and the offer muxes. None of this moves a cycle: the offers, grants, reads and hits are those that
+a full decode of the grants, the push and hit_ready would give.
 
 The leaf router grants a moment bank only while the bank's queue has room
 for the hit in its carry stage and one more. That credit is held in a
@@ -273,10 +280,11 @@ The cycle model of the lanes (model/lane_cycle.py) follows every slot, offer
 and grant of the lanes and the round-robin of the eight pointer banks cycle by
 cycle. Ingest hands at most one point a cycle to a lane with room, and the
 leaf router is taken as always ready, so the moment bound is left out. The
-model forms the lane's offers for the four grant outcomes and lets the grants
-pick one, and its tests check that this gives the same cycles as offers
-formed from decoded grants. Over 20,000 cycles after the lanes have filled it
-gives these rates.
+model forms the lane's offers for the four grant outcomes with a new point
+filling a free port, lets the push and the grants pick one, and its tests
+check that this gives the same cycles as offers formed from the decoded
+grants and push. Over 20,000 cycles after the lanes have filled it gives
+these rates.
 
 .. list-table::
    :header-rows: 1

@@ -64,8 +64,9 @@ class LaneModel:
     its 2 x LANES requesters round-robin. Ingest hands at most one point a cycle
     to a lane whose registered room flag is set, round-robin over the lanes.
     The leaf router is taken as always ready. With ``premux`` the lane forms its
-    offers for each of the four grant outcomes and the grants pick one, as the
-    RTL does; without it the grants are decoded first.
+    offers from the points it holds for each of the four grant outcomes, a new
+    point fills a port that they leave free, and the push and the grants pick
+    one, as the RTL does. Without it the grants and the push are decoded first.
     """
 
     def __init__(self, lanes, points, premux=True):
@@ -112,9 +113,8 @@ class LaneModel:
         slots = lane.slots
 
         # place a pushed point in the lowest free slot, as the youngest
-        push_slot = None
-        if push:
-            push_slot = next(index for index, slot in enumerate(slots) if slot.state == EMPTY)
+        free_slot = next((index for index, slot in enumerate(slots) if slot.state == EMPTY), None)
+        push_slot = free_slot if push else None
 
         descend = [slot.state == SELECT and slot.level < LEVELS - 1 for slot in slots]
         leaf = [slot.state == SELECT and slot.level == LEVELS - 1 for slot in slots]
@@ -126,7 +126,7 @@ class LaneModel:
         # next bank of each slot
         banks = []
         for index, slot in enumerate(slots):
-            if index == push_slot:
+            if index == free_slot and self.head is not None:
                 banks.append(self.head[0])
             elif descend[index]:
                 banks.append(slot.octants[slot.level + 1])
@@ -144,13 +144,20 @@ class LaneModel:
         if self.premux:
             outcomes = {}
             for outcome in range(1 << PORTS):
-                waiting = [index for index in range(SLOTS) if staying[index]]
+                waiting = [index for index in range(SLOTS) if staying[index] and index != push_slot]
                 for port in range(PORTS):
                     offered = lane.req_slot[port]
                     if offered is not None and not (outcome >> port) & 1:
                         waiting.append(offered)
-                outcomes[outcome] = pick_offers(waiting, banks, ages)
-            offers = outcomes[sum(int(port_grant[port]) << port for port in range(PORTS))]
+                held = pick_offers(waiting, banks, ages)
+                pushed = list(held)
+                if free_slot is not None and held[0] is None:
+                    pushed[0] = free_slot
+                elif free_slot is not None and held[1] is None and banks[free_slot] != banks[held[0]]:
+                    pushed[1] = free_slot
+                outcomes[outcome] = (held, pushed)
+            held, pushed = outcomes[sum(int(port_grant[port]) << port for port in range(PORTS))]
+            offers = pushed if push_slot is not None else held
         else:
             waiting = [
                 index for index, slot in enumerate(slots)
