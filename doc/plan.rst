@@ -175,6 +175,11 @@ point of ingest in every cycle, so the push reaches only the slot states, the
 age order, the free-slot flag and the offer muxes. None of this moves a cycle: the offers, grants, reads and hits are those that
 a full decode of the grants, the push and hit_ready would give.
 
+Each pointer bank's arbiter works on the lanes' requests alone. Where the
+maintenance port takes a bank in that cycle, the bank's grant is withdrawn at
+the end and its round-robin is left as it was, which is the order that an
+arbiter of the remaining requests would keep.
+
 The leaf router grants a moment bank only while the bank's queue has room
 for the hit in its carry stage and one more. That credit is held in a
 register per bank, formed a cycle ahead from the queue count, the carry
