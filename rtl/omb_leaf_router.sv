@@ -23,6 +23,7 @@ module omb_leaf_router
   logic [MOM_BANKS-1:0][LANES-1:0] bank_req;
   logic [MOM_BANKS-1:0][LANES-1:0] bank_grant;
   logic [MOM_BANKS-1:0] credit;
+  logic [MOM_BANKS-1:0] bank_pop;
   hit_t [MOM_BANKS-1:0] grant_hit;
   logic [MOM_BANKS-1:0] carry_valid;
   hit_t [MOM_BANKS-1:0] carry_hit;
@@ -33,8 +34,6 @@ module omb_leaf_router
   // off the grant path.
   always_comb begin
     for (int b = 0; b < MOM_BANKS; b++) begin
-      credit[b] = (QUEUE_COUNT_W + 1)'(queue_count[b]) + (QUEUE_COUNT_W + 1)'(carry_valid[b])
-                < (QUEUE_COUNT_W + 1)'(QUEUE_DEPTH);
       for (int l = 0; l < LANES; l++) begin
         bank_req[b][l] = hit_valid[l] && hit[l].node[BANK_W-1:0] == BANK_W'(b) && credit[b];
       end
@@ -59,11 +58,26 @@ module omb_leaf_router
       .rst(rst),
       .push(carry_valid[b]),
       .push_data(carry_hit[b]),
-      .pop(bank_valid[b] && bank_ready[b]),
+      .pop(bank_pop[b]),
       .valid(bank_valid[b]),
       .head(bank_hit[b]),
       .count(queue_count[b])
     );
+  end
+
+  assign bank_pop = bank_valid & bank_ready;
+
+  // Form the credit from next cycle's count and carry stage, so that the grant starts from a flop.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < MOM_BANKS; b++) begin
+      if (rst) begin
+        credit[b] <= 1'b1;
+      end else begin
+        credit[b] <= (QUEUE_COUNT_W + 2)'(queue_count[b]) + (QUEUE_COUNT_W + 2)'(carry_valid[b])
+                   - (QUEUE_COUNT_W + 2)'(bank_pop[b]) + (QUEUE_COUNT_W + 2)'(|bank_grant[b])
+                   < (QUEUE_COUNT_W + 2)'(QUEUE_DEPTH);
+      end
+    end
   end
 
   // accept the granted hits
