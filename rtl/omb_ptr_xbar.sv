@@ -27,7 +27,16 @@ module omb_ptr_xbar
 
   logic [PTR_BANKS-1:0] mnt_take;
   logic [PTR_BANKS-1:0][REQS-1:0] bank_req;
+  logic [PTR_BANKS-1:0][REQS-1:0] favored;
+  logic [PTR_BANKS-1:0][REQS-1:0] favored_req;
+  logic [PTR_BANKS-1:0][REQS-1:0] first_favored;
+  logic [PTR_BANKS-1:0][REQS-1:0] first_any;
+  logic [PTR_BANKS-1:0][REQS-1:0] lane_pick;
+  logic [PTR_BANKS-1:0][REQS-1:0] above_pick;
   logic [PTR_BANKS-1:0][REQS-1:0] bank_grant;
+  logic seen_favored;
+  logic seen_any;
+  logic seen_pick;
   logic [PTR_BANKS-1:0][PTR_ROW_W-1:0] grant_row;
   logic [REQS-1:0][2:0] rsp_bank;
   logic [PTR_BANKS-1:0] mnt_read_bank;
@@ -39,21 +48,42 @@ module omb_ptr_xbar
   always_comb begin
     for (int b = 0; b < PTR_BANKS; b++) begin
       for (int i = 0; i < REQS; i++) begin
-        bank_req[b][i] = req_valid[i] && req_bank[i] == 3'(b) && !mnt_take[b];
+        bank_req[b][i] = req_valid[i] && req_bank[i] == 3'(b);
       end
     end
   end
 
-  // arbitrate each bank
-  for (genvar b = 0; b < PTR_BANKS; b++) begin : g_bank
-    omb_rr_arbiter #(
-      .WIDTH(REQS)
-    ) u_arbiter (
-      .clk(clk),
-      .rst(rst),
-      .req(bank_req[b]),
-      .grant(bank_grant[b])
-    );
+  // Arbitrate each bank round-robin over the lanes' requests alone, since the maintenance request comes late
+  // from control. A bank that maintenance takes drops its grant and keeps its order, as if nobody had asked.
+  always_comb begin
+    for (int b = 0; b < PTR_BANKS; b++) begin
+      favored_req[b] = bank_req[b] & favored[b];
+      seen_favored = 1'b0;
+      seen_any = 1'b0;
+      for (int i = 0; i < REQS; i++) begin
+        first_favored[b][i] = favored_req[b][i] && !seen_favored;
+        first_any[b][i] = bank_req[b][i] && !seen_any;
+        seen_favored = seen_favored || favored_req[b][i];
+        seen_any = seen_any || bank_req[b][i];
+      end
+      lane_pick[b] = (|favored_req[b]) ? first_favored[b] : first_any[b];
+      seen_pick = 1'b0;
+      for (int i = 0; i < REQS; i++) begin
+        above_pick[b][i] = seen_pick;
+        seen_pick = seen_pick || lane_pick[b][i];
+      end
+      bank_grant[b] = mnt_take[b] ? '0 : lane_pick[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < PTR_BANKS; b++) begin
+      if (rst) begin
+        favored[b] <= '0;
+      end else if ((|bank_req[b]) && !mnt_take[b]) begin
+        favored[b] <= above_pick[b];
+      end
+    end
   end
 
   always_comb begin
