@@ -25,19 +25,23 @@ module omb_lane
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
   localparam int LEVEL_W = $clog2(MAX_DEPTH);
 
-  typedef enum logic [2:0] {
-    SLOT_EMPTY,
-    SLOT_WAIT,
-    SLOT_READ,
-    SLOT_SELECT,
-    SLOT_HIT
+  // One-hot slot states, so that every state is tested by one flop on the offer paths.
+  typedef enum logic [4:0] {
+    SLOT_EMPTY = 5'b00001,
+    SLOT_WAIT = 5'b00010,
+    SLOT_READ = 5'b00100,
+    SLOT_SELECT = 5'b01000,
+    SLOT_HIT = 5'b10000
   } slot_state_t;
 
   // slot storage, level counted from 0 at the root's children
   slot_state_t slot_state [SLOTS];
+  logic [SLOTS-1:0] slot_vacant;
   point_t slot_point [SLOTS];
   logic [NODE_W-1:0] slot_node [SLOTS];
   logic [LEVEL_W-1:0] slot_level [SLOTS];
+  logic [2:0] slot_bank [SLOTS];
+  logic [PAIRS-1:0] bank_match;
   logic [SLOTS-1:0] slot_port;
   logic [PAIRS-1:0] older_pair;
 
@@ -48,28 +52,50 @@ module omb_lane
 
   logic [SLOTS-1:0] is_empty;
   logic [SLOTS-1:0] is_wait;
+  logic [SLOTS-1:0] is_read;
   logic [SLOTS-1:0] is_select;
   logic [SLOTS-1:0] is_hit;
+  logic [SLOTS-1:0] free_slot;
   logic [SLOTS-1:0] push_slot;
   logic [SLOTS-1:0] granted;
   logic [SLOTS-1:0] descend;
   logic [SLOTS-1:0] leaf;
-  logic [SLOTS-1:0] waiting;
-  logic [SLOTS-1:0] first;
-  logic [SLOTS-1:0] second;
-  logic [SLOTS-1:0] other_bank;
+  logic [SLOTS-1:0] stay_waiting;
   logic [SLOTS-1:0] leaving;
   logic [SLOTS-1:0] hit_pick;
-  logic [SLOTS-1:0] hit_take;
-  logic [SLOTS-1:0] empty_next;
-  logic [SLOTS-1:0][SLOTS-1:0] elder;  // elder[i][j]: slot j holds the older point
+  logic [SLOTS-1:0] empty_kept;
+  logic [PAIRS-1:0] older_next;
+  logic [SLOTS-1:0][SLOTS-1:0] older;  // older[i][j]: slot j holds the older point
+  logic [SLOTS-1:0][2:0] bank_next;
   logic [SLOTS-1:0][SLOTS-1:0] same_bank;
+  logic [SLOTS-1:0][NODE_W-1:0] node_held;
+  logic [SLOTS-1:0] push_other_bank;
   logic [SLOTS-1:0][NODE_W-1:0] node_next;
-  logic [PORTS-1:0][SLOTS-1:0] offer;
-  logic [PORTS-1:0][NODE_W-1:0] offer_node;
-  logic hit_load;
+  logic [NODE_W-1:0] push_node;
   logic seen_empty;
   hit_t hit_next;
+
+  // next offers for each grant outcome, outcome bit p set when port p is granted
+  localparam int OUTCOMES = 1 << PORTS;
+  logic [OUTCOMES-1:0][SLOTS-1:0] waiting;
+  logic [OUTCOMES-1:0][SLOTS-1:0][SLOTS-1:0] ahead;
+  logic [OUTCOMES-1:0][SLOTS-1:0] ahead_one_bank;
+  logic [OUTCOMES-1:0][PORTS-1:0][SLOTS-1:0] offer;
+  logic [OUTCOMES-1:0][PORTS-1:0][NODE_W-1:0] offer_node;
+  logic [OUTCOMES-1:0] push_second;
+  logic [OUTCOMES-1:0][PORTS-1:0][SLOTS-1:0] offer_pushed;
+  logic [OUTCOMES-1:0][PORTS-1:0][NODE_W-1:0] offer_node_pushed;
+  logic [OUTCOMES-1:0][PORTS-1:0][SLOTS-1:0] offer_picked;
+  logic [OUTCOMES-1:0][PORTS-1:0][NODE_W-1:0] offer_node_picked;
+  logic [PORTS-1:0][SLOTS-1:0] offer_granted;
+  logic [PORTS-1:0][NODE_W-1:0] offer_node_granted;
+
+  // next slot states and free-slot flag for a hit taken and a hit refused
+  slot_state_t state_taken [SLOTS];
+  slot_state_t state_refused [SLOTS];
+  slot_state_t state_next [SLOTS];
+  logic room_taken;
+  logic room_refused;
 
   // index of slot pair i < j
   function automatic int pair_index(input int i, input int j);
@@ -84,10 +110,11 @@ module omb_lane
   // decode slot states
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      is_empty[i] = slot_state[i] == SLOT_EMPTY;
-      is_wait[i] = slot_state[i] == SLOT_WAIT;
-      is_select[i] = slot_state[i] == SLOT_SELECT;
-      is_hit[i] = slot_state[i] == SLOT_HIT;
+      is_empty[i] = slot_state[i][0];
+      is_wait[i] = slot_state[i][1];
+      is_read[i] = slot_state[i][2];
+      is_select[i] = slot_state[i][3];
+      is_hit[i] = slot_state[i][4];
     end
   end
 
@@ -95,31 +122,30 @@ module omb_lane
   always_comb begin
     seen_empty = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      push_slot[i] = push && is_empty[i] && !seen_empty;
+      free_slot[i] = is_empty[i] && !seen_empty;
       seen_empty = seen_empty || is_empty[i];
     end
   end
 
-  // order slots by age, a new point being the youngest
+  assign push_slot = {SLOTS{push}} & free_slot;
+
+  // order slots by age, a new point becoming the youngest
   always_comb begin
-    elder = '0;
+    older = '0;
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < SLOTS; j++) begin
-        elder[j][i] = push_slot[j] || (!push_slot[i] && older_pair[pair_index(i, j)]);
-        elder[i][j] = !elder[j][i];
+        older[j][i] = older_pair[pair_index(i, j)];
+        older[i][j] = !older_pair[pair_index(i, j)];
+        older_next[pair_index(i, j)] = push_slot[j] || (!push_slot[i] && older_pair[pair_index(i, j)]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int j = i + 1; j < SLOTS; j++) begin
-        if (rst) begin
-          older_pair[pair_index(i, j)] <= 1'b0;
-        end else begin
-          older_pair[pair_index(i, j)] <= elder[j][i];
-        end
-      end
+    if (rst) begin
+      older_pair <= '0;
+    end else begin
+      older_pair <= older_next;
     end
   end
 
@@ -133,48 +159,115 @@ module omb_lane
   end
 
   // form the node each slot reads next
+  assign push_node = {BLOCK_W'(0), octant(point, 4'(COORD_W - 1))};
+
+  // A slot in its select cycle waits only when it descends, so its offered node is taken as the child's.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (push_slot[i]) begin
-        node_next[i] = {BLOCK_W'(0), octant(point, 4'(COORD_W - 1))};
-      end else if (descend[i]) begin
-        node_next[i] = {entry_child[slot_port[i]], octant(slot_point[i], 4'(COORD_W - 2) - 4'(slot_level[i]))};
+      node_held[i] = {is_select[i] ? entry_child[slot_port[i]] : slot_node[i][NODE_W-1:3], slot_bank[i]};
+      node_next[i] = slot_vacant[i] ? push_node : (descend[i] ? node_held[i] : slot_node[i]);
+      push_other_bank[i] = slot_bank[i] != push_node[2:0];
+    end
+  end
+
+  // A slot's next bank is loaded while the slot is empty and at the end of each read, and the pairs of slots
+  // that share a bank are registered with it, so that only a new point's bank is compared on the offer paths.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (is_empty[i]) begin
+        bank_next[i] = push_node[2:0];
+      end else if (is_read[i]) begin
+        bank_next[i] = octant(slot_point[i], 4'(COORD_W - 2) - 4'(slot_level[i]));
       end else begin
-        node_next[i] = slot_node[i];
+        bank_next[i] = slot_bank[i];
       end
     end
   end
 
-  // offer the oldest waiting point, then the oldest on another bank
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      waiting[i] = (is_wait[i] && !granted[i]) || descend[i] || push_slot[i];
-      for (int j = 0; j < SLOTS; j++) begin
-        same_bank[i][j] = node_next[i][2:0] == node_next[j][2:0];
+      slot_bank[i] <= bank_next[i];
+      for (int j = i + 1; j < SLOTS; j++) begin
+        bank_match[pair_index(i, j)] <= bank_next[i] == bank_next[j];
       end
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      first[i] = waiting[i] && !(|(waiting & elder[i]));
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      other_bank[i] = waiting[i] && !first[i] && !(|(first & same_bank[i]));
-    end
-    for (int i = 0; i < SLOTS; i++) begin
-      second[i] = other_bank[i] && !(|(other_bank & elder[i]));
     end
   end
 
-  assign offer[0] = first;
-  assign offer[1] = second;
-
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      offer_node[p] = '0;
+    same_bank = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      same_bank[i][i] = 1'b1;
+      for (int j = i + 1; j < SLOTS; j++) begin
+        same_bank[i][j] = bank_match[pair_index(i, j)];
+        same_bank[j][i] = bank_match[pair_index(i, j)];
+      end
+    end
+  end
+
+  // Offer the oldest waiting point, then the oldest on another bank, for every grant outcome. A slot is the
+  // second offer when every older waiting slot shares one bank and that bank is not its own.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      stay_waiting[i] = (is_wait[i] && !req_slot[0][i] && !req_slot[1][i]) || descend[i];
+    end
+    for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
       for (int i = 0; i < SLOTS; i++) begin
-        offer_node[p] = offer_node[p] | ({NODE_W{offer[p][i]}} & node_next[i]);
+        waiting[outcome][i] = stay_waiting[i]
+                            || (req_slot[0][i] && !outcome[0])
+                            || (req_slot[1][i] && !outcome[1]);
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        ahead[outcome][i] = waiting[outcome] & older[i];
+        ahead_one_bank[outcome][i] = 1'b1;
+        for (int j = 0; j < SLOTS; j++) begin
+          for (int k = j + 1; k < SLOTS; k++) begin
+            if (ahead[outcome][i][j] && ahead[outcome][i][k] && !same_bank[j][k]) begin
+              ahead_one_bank[outcome][i] = 1'b0;
+            end
+          end
+        end
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        offer[outcome][0][i] = waiting[outcome][i] && !(|ahead[outcome][i]);
+        offer[outcome][1][i] = waiting[outcome][i] && (|ahead[outcome][i]) && ahead_one_bank[outcome][i]
+                             && !(|(ahead[outcome][i] & same_bank[i]));
       end
     end
   end
+
+  always_comb begin
+    for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        offer_node[outcome][p] = '0;
+        for (int i = 0; i < SLOTS; i++) begin
+          offer_node[outcome][p] = offer_node[outcome][p] | ({NODE_W{offer[outcome][p][i]}} & node_held[i]);
+        end
+      end
+    end
+  end
+
+  // a new point is the youngest, so it only takes a port that the older points leave free
+  always_comb begin
+    for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+      push_second[outcome] = !(|offer[outcome][1]) && (|(offer[outcome][0] & push_other_bank));
+      offer_pushed[outcome] = offer[outcome];
+      offer_node_pushed[outcome] = offer_node[outcome];
+      if (!(|offer[outcome][0])) begin
+        offer_pushed[outcome][0] = free_slot;
+        offer_node_pushed[outcome][0] = push_node;
+      end else if (push_second[outcome]) begin
+        offer_pushed[outcome][1] = free_slot;
+        offer_node_pushed[outcome][1] = push_node;
+      end
+    end
+  end
+
+  // The push from ingest and the grants from the crossbar's arbiters arrive late, so they only pick among the
+  // offers formed above.
+  assign offer_picked = push ? offer_pushed : offer;
+  assign offer_node_picked = push ? offer_node_pushed : offer_node;
+  assign offer_granted = offer_picked[req_grant];
+  assign offer_node_granted = offer_node_picked[req_grant];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,16 +275,16 @@ module omb_lane
       req_slot <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        req_valid[p] <= |offer[p];
-        req_slot[p] <= offer[p];
+        req_valid[p] <= |offer_granted[p];
+        req_slot[p] <= offer_granted[p];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      req_bank[p] <= offer_node[p][2:0];
-      req_row[p] <= offer_node[p][NODE_W-1:3];
+      req_bank[p] <= offer_node_granted[p][2:0];
+      req_row[p] <= offer_node_granted[p][NODE_W-1:3];
     end
   end
 
@@ -206,15 +299,12 @@ module omb_lane
   end
 
   // pass leaves to the hit register, oldest first
-  assign hit_load = !hit_valid || hit_ready;
-
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       leaving[i] = is_hit[i] || leaf[i];
     end
     for (int i = 0; i < SLOTS; i++) begin
-      hit_pick[i] = leaving[i] && !(|(leaving & elder[i]));
-      hit_take[i] = hit_pick[i] && hit_load;
+      hit_pick[i] = leaving[i] && !(|(leaving & older[i]));
     end
   end
 
@@ -232,53 +322,68 @@ module omb_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_valid <= 1'b0;
-    end else if (hit_load) begin
+    end else if (hit_ready) begin
       hit_valid <= |leaving;
+    end else begin
+      hit_valid <= hit_valid || (|leaving);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hit_load) begin
+    if (hit_ready || !hit_valid) begin
       hit <= hit_next;
     end
   end
 
-  // advance each slot
+  // advance each slot, as if the hit register were loaded and as if it were held
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (is_empty[i]) begin
+        state_taken[i] = push_slot[i] ? SLOT_WAIT : SLOT_EMPTY;
+        state_refused[i] = state_taken[i];
+      end else if (is_read[i]) begin
+        state_taken[i] = SLOT_SELECT;
+        state_refused[i] = SLOT_SELECT;
+      end else if (descend[i]) begin
+        state_taken[i] = SLOT_WAIT;
+        state_refused[i] = SLOT_WAIT;
+      end else begin
+        state_taken[i] = hit_pick[i] ? SLOT_EMPTY : SLOT_HIT;
+        state_refused[i] = (hit_pick[i] && !hit_valid) ? SLOT_EMPTY : SLOT_HIT;
+      end
+    end
+  end
+
+  // take the late grant and hit_ready only at the last mux
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (is_wait[i]) begin
+        state_next[i] = granted[i] ? SLOT_READ : SLOT_WAIT;
+      end else begin
+        state_next[i] = hit_ready ? state_taken[i] : state_refused[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (rst) begin
         slot_state[i] <= SLOT_EMPTY;
       end else begin
-        case (slot_state[i])
-          SLOT_EMPTY: begin
-            if (push_slot[i]) begin
-              slot_state[i] <= SLOT_WAIT;
-            end
-          end
-          SLOT_WAIT: begin
-            if (granted[i]) begin
-              slot_state[i] <= SLOT_READ;
-            end
-          end
-          SLOT_READ: begin
-            slot_state[i] <= SLOT_SELECT;
-          end
-          SLOT_SELECT: begin
-            if (descend[i]) begin
-              slot_state[i] <= SLOT_WAIT;
-            end else if (hit_take[i]) begin
-              slot_state[i] <= SLOT_EMPTY;
-            end else begin
-              slot_state[i] <= SLOT_HIT;
-            end
-          end
-          // waiting for the hit register
-          default: begin
-            if (hit_take[i]) begin
-              slot_state[i] <= SLOT_EMPTY;
-            end
-          end
-        endcase
+        slot_state[i] <= state_next[i];
+      end
+    end
+  end
+
+  // Every empty slot takes the head point in every cycle, pushed or not, since an empty slot holds nothing.
+  // This keeps the late push off the slot registers, and slot_vacant, a copy of the empty state, carries
+  // their load in place of the state flop on the offer paths.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (rst) begin
+        slot_vacant[i] <= 1'b1;
+      end else begin
+        slot_vacant[i] <= state_next[i][0];
       end
     end
   end
@@ -286,7 +391,7 @@ module omb_lane
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       slot_node[i] <= node_next[i];
-      if (push_slot[i]) begin
+      if (slot_vacant[i]) begin
         slot_point[i] <= point;
         slot_level[i] <= '0;
       end else if (descend[i]) begin
@@ -301,15 +406,17 @@ module omb_lane
   // report a free slot for the next cycle
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      empty_next[i] = (is_empty[i] && !push_slot[i]) || hit_take[i];
+      empty_kept[i] = is_empty[i] && !push_slot[i];
     end
+    room_taken = |(empty_kept | hit_pick);
+    room_refused = hit_valid ? |empty_kept : room_taken;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       room <= 1'b1;
     end else begin
-      room <= |empty_next;
+      room <= hit_ready ? room_taken : room_refused;
     end
   end
 
