@@ -162,7 +162,9 @@ the older points leave free: port 0 when no older point waits, or port 1 when
 no older point waits on another bank and its own bank differs from that of
 port 0. The push and the two grants then select among these offers at a mux
 in front of the request registers, and a granted slot moves to its read
-through a 2:1 mux of its own. The hit register works the same way. The slot
+through a 2:1 mux of its own. Only the offered slot and its bank pass that
+mux. The row of the request is taken in the grant cycle from the node
+register of the offered slot, which then waits on it. The hit register works the same way. The slot
 states and the free-slot flag are formed for a hit that is taken and for one
 that is refused, and hit_ready from the leaf router selects between them.
 
