@@ -68,7 +68,7 @@ module omb_lane
   logic [SLOTS-1:0][SLOTS-1:0] older;  // older[i][j]: slot j holds the older point
   logic [SLOTS-1:0][2:0] bank_next;
   logic [SLOTS-1:0][SLOTS-1:0] same_bank;
-  logic [SLOTS-1:0][NODE_W-1:0] node_held;
+  logic [SLOTS-1:0][NODE_W-1:0] node_child;
   logic [SLOTS-1:0] push_other_bank;
   logic [SLOTS-1:0][NODE_W-1:0] node_next;
   logic [NODE_W-1:0] push_node;
@@ -81,14 +81,16 @@ module omb_lane
   logic [OUTCOMES-1:0][SLOTS-1:0][SLOTS-1:0] ahead;
   logic [OUTCOMES-1:0][SLOTS-1:0] ahead_one_bank;
   logic [OUTCOMES-1:0][PORTS-1:0][SLOTS-1:0] offer;
-  logic [OUTCOMES-1:0][PORTS-1:0][NODE_W-1:0] offer_node;
+  logic [OUTCOMES-1:0][PORTS-1:0][2:0] offer_bank;
   logic [OUTCOMES-1:0] push_second;
   logic [OUTCOMES-1:0][PORTS-1:0][SLOTS-1:0] offer_pushed;
-  logic [OUTCOMES-1:0][PORTS-1:0][NODE_W-1:0] offer_node_pushed;
+  logic [OUTCOMES-1:0][PORTS-1:0][2:0] offer_bank_pushed;
   logic [OUTCOMES-1:0][PORTS-1:0][SLOTS-1:0] offer_picked;
-  logic [OUTCOMES-1:0][PORTS-1:0][NODE_W-1:0] offer_node_picked;
+  logic [OUTCOMES-1:0][PORTS-1:0] offer_valid_picked;
+  logic [OUTCOMES-1:0][PORTS-1:0][2:0] offer_bank_picked;
   logic [PORTS-1:0][SLOTS-1:0] offer_granted;
-  logic [PORTS-1:0][NODE_W-1:0] offer_node_granted;
+  logic [PORTS-1:0] offer_valid_granted;
+  logic [PORTS-1:0][2:0] offer_bank_granted;
 
   // next slot states and free-slot flag for a hit taken and a hit refused
   slot_state_t state_taken [SLOTS];
@@ -161,11 +163,10 @@ module omb_lane
   // form the node each slot reads next
   assign push_node = {BLOCK_W'(0), octant(point, 4'(COORD_W - 1))};
 
-  // A slot in its select cycle waits only when it descends, so its offered node is taken as the child's.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      node_held[i] = {is_select[i] ? entry_child[slot_port[i]] : slot_node[i][NODE_W-1:3], slot_bank[i]};
-      node_next[i] = slot_vacant[i] ? push_node : (descend[i] ? node_held[i] : slot_node[i]);
+      node_child[i] = {entry_child[slot_port[i]], slot_bank[i]};
+      node_next[i] = slot_vacant[i] ? push_node : (descend[i] ? node_child[i] : slot_node[i]);
       push_other_bank[i] = slot_bank[i] != push_node[2:0];
     end
   end
@@ -238,9 +239,9 @@ module omb_lane
   always_comb begin
     for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
       for (int p = 0; p < PORTS; p++) begin
-        offer_node[outcome][p] = '0;
+        offer_bank[outcome][p] = '0;
         for (int i = 0; i < SLOTS; i++) begin
-          offer_node[outcome][p] = offer_node[outcome][p] | ({NODE_W{offer[outcome][p][i]}} & node_held[i]);
+          offer_bank[outcome][p] = offer_bank[outcome][p] | ({3{offer[outcome][p][i]}} & slot_bank[i]);
         end
       end
     end
@@ -251,23 +252,32 @@ module omb_lane
     for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
       push_second[outcome] = !(|offer[outcome][1]) && (|(offer[outcome][0] & push_other_bank));
       offer_pushed[outcome] = offer[outcome];
-      offer_node_pushed[outcome] = offer_node[outcome];
+      offer_bank_pushed[outcome] = offer_bank[outcome];
       if (!(|offer[outcome][0])) begin
         offer_pushed[outcome][0] = free_slot;
-        offer_node_pushed[outcome][0] = push_node;
+        offer_bank_pushed[outcome][0] = push_node[2:0];
       end else if (push_second[outcome]) begin
         offer_pushed[outcome][1] = free_slot;
-        offer_node_pushed[outcome][1] = push_node;
+        offer_bank_pushed[outcome][1] = push_node[2:0];
       end
     end
   end
 
   // The push from ingest and the grants from the crossbar's arbiters arrive late, so they only pick among the
   // offers formed above.
+  always_comb begin
+    for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        offer_valid_picked[outcome][p] = push ? |offer_pushed[outcome][p] : |offer[outcome][p];
+      end
+    end
+  end
+
   assign offer_picked = push ? offer_pushed : offer;
-  assign offer_node_picked = push ? offer_node_pushed : offer_node;
+  assign offer_bank_picked = push ? offer_bank_pushed : offer_bank;
   assign offer_granted = offer_picked[req_grant];
-  assign offer_node_granted = offer_node_picked[req_grant];
+  assign offer_valid_granted = offer_valid_picked[req_grant];
+  assign offer_bank_granted = offer_bank_picked[req_grant];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,7 +285,7 @@ module omb_lane
       req_slot <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        req_valid[p] <= |offer_granted[p];
+        req_valid[p] <= offer_valid_granted[p];
         req_slot[p] <= offer_granted[p];
       end
     end
@@ -283,8 +293,17 @@ module omb_lane
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      req_bank[p] <= offer_node_granted[p][2:0];
-      req_row[p] <= offer_node_granted[p][NODE_W-1:3];
+      req_bank[p] <= offer_bank_granted[p];
+    end
+  end
+
+  // An offered slot waits on the node it asks for, so the row comes from its node register.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      req_row[p] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        req_row[p] = req_row[p] | ({PTR_ROW_W{req_slot[p][i]}} & slot_node[i][NODE_W-1:3]);
+      end
     end
   end
 
