@@ -175,7 +175,9 @@ selects coordinate bits on the offer paths, and only the new point's bank is
 compared there. The slot states are one-hot. Every empty slot loads the head
 point of ingest in every cycle, so the push reaches only the slot states, the
 age order, the free-slot flag and the offer muxes. None of this moves a cycle: the offers, grants, reads and hits are those that
-a full decode of the grants, the push and hit_ready would give.
+a full decode of the grants, the push and hit_ready would give. The lane
+check (tests/lanes) holds every lane to a reference lane written from this
+section, cycle by cycle, over the testbench's workload and random runs.
 
 Each pointer bank's arbiter works on the lanes' requests alone. Where the
 maintenance port takes a bank in that cycle, the bank's grant is withdrawn at
