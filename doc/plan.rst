@@ -157,27 +157,29 @@ the 125 required, so a level stays at three cycles.
 A lane forms its next offers before its grants arrive. From the points it
 already holds it forms the two offers for each of the four outcomes of its
 ports (both granted, port 0 only, port 1 only, neither). A point that ingest
-hands over in the same cycle is the youngest, so it can only take a port that
-the older points leave free: port 0 when no older point waits, or port 1 when
-no older point waits on another bank and its own bank differs from that of
-port 0. The push and the two grants then select among these offers at a mux
-in front of the request registers, and a granted slot moves to its read
-through a 2:1 mux of its own. Only the offered slot and its bank pass that
-mux. The row of the request is taken in the grant cycle from the node
-register of the offered slot, which then waits on it. The hit register works the same way. The slot
-states and the free-slot flag are formed for a hit that is taken and for one
-that is refused, and hit_ready from the leaf router selects between them.
+hands over in the same cycle is the youngest, so it can only take a port
+that the older points leave free: port 0 when no older point waits, or
+port 1 when no older point waits on another bank and its own bank differs
+from that of port 0. The push and the two grants then select among these
+offers at a mux in front of the request registers, and a granted slot moves
+to its read through a 2:1 mux of its own. Only the offered slot and its bank
+pass that mux. The row of the request is taken in the grant cycle from the
+node register of the offered slot, which then waits on it. The hit register
+works the same way. The slot states and the free-slot flag are formed for a
+hit that is taken and for one that is refused, and hit_ready from the leaf
+router selects between them.
 
-The bank of each slot's next read is held in a register, loaded when the
-point enters the lane and at the end of each read, and a register for each
-pair of slots records whether the two share a bank. No level count then
-selects coordinate bits on the offer paths, and only the new point's bank is
+The bank of each slot's next read is held in a register, loaded while the
+slot is empty and at the end of each read, and a register for each pair of
+slots records whether the two share a bank. No level count then selects
+coordinate bits on the offer paths, and only the new point's bank is
 compared there. The slot states are one-hot. Every empty slot loads the head
-point of ingest in every cycle, so the push reaches only the slot states, the
-age order, the free-slot flag and the offer muxes. None of this moves a cycle: the offers, grants, reads and hits are those that
-a full decode of the grants, the push and hit_ready would give. The lane
-check (tests/lanes) holds every lane to a reference lane written from this
-section, cycle by cycle, over the testbench's workload and random runs.
+point of ingest in every cycle, so the push reaches only the slot states,
+the age order, the free-slot flag and the offer muxes. None of this moves a
+cycle: the offers, grants, reads and hits are those that a full decode of
+the grants, the push and hit_ready would give. The lane check (tests/lanes)
+holds every lane to a reference lane written from this section, cycle by
+cycle, over the testbench's workload and random runs.
 
 Each pointer bank's arbiter works on the lanes' requests alone. Where the
 maintenance port takes a bank in that cycle, the bank's grant is withdrawn at
@@ -228,8 +230,8 @@ The routed figures for the SRAM side are from run place-free-1, release
 2.0's first routed layout at 937.5 ps, which gave the read cycle 223 ps and
 the grant cycle 133 ps of setup slack at SS. Its repair before detailed
 routing went well past its margin, so these figures are no margin for this
-clock. At 833.3 ps each is 104.2 ps lower, which leaves about 119 ps and 29
-ps, and the lanes and the crossbar must therefore be placed beside their
+clock. At 833.3 ps each is 104.2 ps lower, which leaves about 119 ps and
+29 ps, and the lanes and the crossbar must therefore be placed beside their
 pointer pairs. The grant return was the lanes' worst path at 937.5 ps. The
 lanes entered the global-route repair at +50.6 ps, which is -53.6 ps at
 833.3 ps, and the final mux takes the lane's offer logic off that path.
@@ -326,9 +328,9 @@ these rates.
 
 With random octants at five lanes the rate falls 0.3% short of the rating,
 because the banks refuse 34% of the requests there against 28% in the
-workload region. The rating holds for the workload region, which leaves 4.8%
-over 125 points per 1,000 cycles per lane. A region whose path repeats an
-octant reads at its bank bound of the table above.
+workload region. The rating holds for the workload region, where 125 points
+per 1,000 cycles per lane is 4.8% below the lane's rate. A region whose path
+repeats an octant reads at its bank bound of the table above.
 
 Moment bound. A moment bank completes one update every two cycles for hits
 to distinct leaves and one per cycle for a run of hits to one leaf (see
@@ -360,9 +362,10 @@ held high (test=workload and test=bank_rates).
      - 1,000 (moment bank)
      - 983
 
-The workload gives 131.3 points per 1,000 cycles per lane on the RTL, 5.0%
-over the limit of 125, and the cycle model gives 131.2. A window can read a little above its bound, because the lanes and
-queues take in points before the window reaches its steady rate.
+The workload gives 131.3 points per 1,000 cycles per lane on the RTL, so the
+limit of 125 is 4.8% below it, and the cycle model gives 131.2. A window can
+read a little above its bound, because the lanes and queues take in points
+before the window reaches its steady rate.
 
 Moment banks
 ============
