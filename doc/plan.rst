@@ -224,7 +224,8 @@ A level takes three cycles when the bank is free:
 1. Grant. The lane offers its two oldest waiting points whose banks differ,
    one on each request port. Each bank grants one of its 2 x LANES
    requesters round-robin, and the granted address is applied to the SRAM
-   at the end of the cycle.
+   at the end of the cycle. The grants return to the lanes in the same
+   cycle, and each lane registers its next offers.
 2. Read. The SRAM returns the entry, which passes the crossbar's return mux
    and is registered at the lane.
 3. Select. The lane decodes the entry. An internal entry gives the next node
@@ -235,26 +236,73 @@ A level takes three cycles when the bank is free:
 The statement of work limits a level to four cycles without bank conflicts.
 The fourth cycle is kept in reserve. A register on the return path would
 still meet the limit, but it would lower the lane bound of the next section
-from LANES/6 to LANES/8, which is the rating itself, so it is a last resort.
+from LANES/6 to LANES/8, which is the rating itself. At the workload's
+efficiency a lane would then give about 98 points per 1,000 cycles, below
+the 125 required, so a level stays at three cycles.
 
-The two cycles that carry crossbar wires are budgeted at the slow corner
+A lane forms its next offers before its grants arrive. From the points it
+already holds it forms the two offers for each of the four outcomes of its
+ports (both granted, port 0 only, port 1 only, neither). A point that ingest
+hands over in the same cycle is the youngest, so it can only take a port
+that the older points leave free: port 0 when no older point waits, or
+port 1 when no older point waits on another bank and its own bank differs
+from that of port 0. The push and the two grants then select among these
+offers at a mux in front of the request registers, and a granted slot moves
+to its read through a 2:1 mux of its own. Only the offered slot and its bank
+pass that mux. The row of the request is taken in the grant cycle from the
+node register of the offered slot, which then waits on it. The hit register
+works the same way. The slot states and the free-slot flag are formed for a
+hit that is taken and for one that is refused, and hit_ready from the leaf
+router selects between them.
+
+The bank of each slot's next read is held in a register, loaded while the
+slot is empty and at the end of each read, and a register for each pair of
+slots records whether the two share a bank. No level count then selects
+coordinate bits on the offer paths, and only the new point's bank is
+compared there. The slot states are one-hot. Every empty slot loads the head
+point of ingest in every cycle, so the push reaches only the slot states,
+the age order, the free-slot flag and the offer muxes. None of this moves a
+cycle: the offers, grants, reads and hits are those that a full decode of
+the grants, the push and hit_ready would give. The lane check (tests/lanes)
+holds every lane to a reference lane written from this section, cycle by
+cycle, over the testbench's workload and random runs.
+
+Each pointer bank's arbiter works on the lanes' requests alone. Where the
+maintenance port takes a bank in that cycle, the bank's grant is withdrawn at
+the end and its round-robin is left as it was, which is the order that an
+arbiter of the remaining requests would keep.
+
+The leaf router grants a moment bank only while the bank's queue has room
+for the hit in its carry stage and one more. That credit is held in a
+register per bank, formed a cycle ahead from the queue count, the carry
+stage, the queue's pop and the bank's grant. It equals the credit that the
+counts give in the cycle in which it is used, so a hit is granted in the
+same cycle as it would be from the counts.
+
+Three paths of the lanes and the crossbar are budgeted at the slow corner
 with 28 ps of setup uncertainty and the full skew target of 60 ps. The
 SRAM view is typical only, so its 218 ps clock-to-output and 50 ps setup
-are derated by 10% to 240 ps and 55 ps.
+are derated by 10% to 240 ps and 55 ps. A lane flop's setup is taken as
+17 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 15
+   :widths: 34 24 42
 
-   * - Cycle
+   * - Path
      - Arithmetic
      - Left for logic and wires
-   * - Grant
-     - 937.5 - 28 - 60 - 55
-     - 794.5 ps
-   * - Read
-     - 937.5 - 28 - 60 - 240
-     - 609.5 ps
+   * - Grant, from the request registers to the SRAM
+     - 833.3 - 28 - 60 - 55
+     - 690 ps for arbitration and crossbar wires
+   * - Grant return, from the request registers through the arbiters back
+       to the lane's request registers and slot states
+     - 833.3 - 28 - 60 - 17
+     - 728 ps for arbitration, crossbar wires both ways and the lane's
+       final mux
+   * - Read, from the SRAM to the lane's entry registers
+     - 833.3 - 28 - 60 - 240
+     - 505 ps for the return mux, crossbar wires and the lane's setup
 
 In the layout the lanes stand around the west and south sides of the pointer
 cluster (94.9 x 59.2 um) and partly inside it, and the crossbar between the
@@ -262,10 +310,17 @@ pairs (Floorplan, Lane region). Of the 136 wires from a pointer macro to a
 lane or crossbar cell, 64 leave the cluster. The longest, with its
 repeaters, has 134 um of routed wire. On M5 with the platform's per-layer RC
 (19.3 ohm/um, 0.172 fF/um) that is 2.6 kOhm and 23 fF, and the distributed
-delay RC/2 is about 30 ps before repeaters. After routing the flow's
-extraction gives the read cycle 223 ps and the grant cycle 133 ps of setup
-slack at SS (run place-free-1), so the 8:1 return mux, the lane's flop setup
-and the repeaters fit with room to spare.
+delay RC/2 is about 30 ps before repeaters.
+
+The routed figures for the SRAM side are from run place-free-1, release
+2.0's first routed layout at 937.5 ps, which gave the read cycle 223 ps and
+the grant cycle 133 ps of setup slack at SS. Its repair before detailed
+routing went well past its margin, so these figures are no margin for this
+clock. At 833.3 ps each is 104.2 ps lower, which leaves about 119 ps and
+29 ps, and the lanes and the crossbar must therefore be placed beside their
+pointer pairs. The grant return was the lanes' worst path at 937.5 ps. The
+lanes entered the global-route repair at +50.6 ps, which is -53.6 ps at
+833.3 ps, and the final mux takes the lane's offer logic off that path.
 
 Throughput
 ==========
@@ -279,8 +334,8 @@ cycles = 24 cycles, so a lane finishes at most 4/24 points per cycle. At five
 lanes that is 0.833 points per cycle. Four points need 4/3 requests per cycle,
 which two ports can offer but one port cannot. With one port per lane the
 lane bound falls to 1/8 per lane, exactly the rating, so every bank conflict
-costs throughput. A cycle model gave 0.41 points per cycle with one port and
-0.56 with two, with random octants at four lanes.
+costs throughput. The first cycle model of the plan gave 0.41 points per
+cycle with one port and 0.56 with two, with random octants at four lanes.
 
 Bank bound. A bank serves one read per cycle. If the points of a region make
 L reads of one bank per point on average, that bank limits the region to 1/L
@@ -314,11 +369,54 @@ The rating is therefore stated for the workload region, in which eight level-6
 cubes lie in different level-1 octants and their octants differ from cube to
 cube at every level (113 blocks). Over the eight cubes each bank gets
 6/8 reads per point from levels 1 to 6 and 2/8 from levels 7 and 8, so L = 1
-and the lane bound decides. The cycle model gave 0.58 points per cycle at four
-lanes (145 per 1,000 cycles per lane) and 0.68 at five, against the limit of
-125 points per 1,000 cycles per lane. A per-lane cache of internal entries
-would remove the bank bound, but it departs from one pointer read per level
-and is not part of the design.
+and the lane bound decides. A per-lane cache of internal entries would remove
+the bank bound, but it departs from one pointer read per level and is not part
+of the design.
+
+The cycle model of the lanes (model/lane_cycle.py) follows every slot, offer
+and grant of the lanes and the round-robin of the eight pointer banks cycle by
+cycle. Ingest hands at most one point a cycle to a lane with room, and the
+leaf router is taken as always ready, so the moment bound is left out. The
+model forms the lane's offers for the four grant outcomes with a new point
+filling a free port, lets the push and the grants pick one, and its tests
+check that this gives the same cycles as offers formed from the decoded
+grants and push. Over 20,000 cycles after the lanes have filled it gives
+these rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Region
+     - Lanes
+     - Points per 1,000 cycles
+     - Per lane
+   * - Random octants
+     - 4
+     - 535.1
+     - 133.8
+   * - Random octants
+     - 5
+     - 623.1
+     - 124.6
+   * - Workload region
+     - 4
+     - 569.6
+     - 142.4
+   * - Workload region
+     - 5
+     - 656.2
+     - 131.2
+   * - Octant 3 at levels 1 and 2
+     - 5
+     - 421.1
+     - 84.2
+
+With random octants at five lanes the rate falls 0.3% short of the rating,
+because the banks refuse 34% of the requests there against 28% in the
+workload region. The rating holds for the workload region, where 125 points
+per 1,000 cycles per lane is 4.8% below the lane's rate. A region whose path
+repeats an octant reads at its bank bound of the table above.
 
 Moment bound. A moment bank completes one update every two cycles for hits
 to distinct leaves and one per cycle for a run of hits to one leaf (see
@@ -350,9 +448,10 @@ held high (test=workload and test=bank_rates).
      - 1,000 (moment bank)
      - 983
 
-The workload gives 131 points per 1,000 cycles per lane against the limit of
-125. A window can read a little above its bound, because the lanes and
-queues take in points before the window reaches its steady rate.
+The workload gives 131.3 points per 1,000 cycles per lane on the RTL, so the
+limit of 125 is 4.8% below it, and the cycle model gives 131.2. A window can
+read a little above its bound, because the lanes and queues take in points
+before the window reaches its steady rate.
 
 Moment banks
 ============
