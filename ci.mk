@@ -27,7 +27,7 @@ CI_NETLIST := $(CI_DIR)/$(CI_STAGE).v
 
 # The testbench runs in sign-off's bench check of the front step (every run of design.json), so ci-bench, which
 # runs the same runs again through the bench script, is left out of the list and stays for use by hand.
-CI_STEPS := model eigen xprop cdc proof units units-broken front flow floorplan early equivalence units-netlist gate
+CI_STEPS := model eigen xprop cdc proof lanes units units-broken front flow floorplan early equivalence units-netlist gate
 
 include tools/equivalence.mk
 
@@ -64,6 +64,9 @@ ci-xprop:
 
 ci-cdc:
 	bash tests/cdc/run.sh
+
+ci-lanes:
+	bash tests/lanes/run.sh
 
 # A proof that fails stays a failure in the log; the step passes over it only where signoff/pending lists it.
 ci-proof:
