@@ -2,7 +2,7 @@
 # Forwarding test of the moment slice, on the RTL and on changed copies
 
 # The test must pass on rtl/omb_moment_slice.sv and fail on every changed copy. With no words the changes are those
-# of survivors 27, 92 and 100 of the sign-off draw; OLD NEW give one other change, where OLD must occur once in the
+# of survivors 30, 93 and 102 of the sign-off draw; OLD NEW give one other change, where OLD must occur once in the
 # file.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
