@@ -59,13 +59,11 @@ VSS_BUMP_OFFSET = 50.0
 PAD_WIDTH = 16.0
 STRAPS_PER_BUMP_PITCH = 7
 TOP_STRAP_WIDTH = 1.6
-# M8 carries supply only and is no pin of the abstract, so its straps are as wide as the layer allows, where the
-# M9 pins keep their width. The first
-# routed layout at 833.3 ps dropped most on VSS south of the lowest VSS bump row, where current runs along
-# the top straps to the bumps.
-M8_STRAP_WIDTH = 2.0
+# The M9 straps end at the outer edges of the first and last M8 straps, and the M9 straps under the pads are the
+# abstract's supply pins, so M8 keeps the width of M9 and the pins keep their place.
+M8_STRAP_WIDTH = TOP_STRAP_WIDTH
 # M7 strap pairs also stand halfway between the grid's own over the pointer macros and the lanes, where both
-# rails dropped most.
+# rails dropped most on the first routed layout at 833.3 ps, south of the lowest VSS bump row.
 M7_PITCH = 10.8
 M7_OFFSET = 1.0
 FEED_STEP_ALONG = 6.0
