@@ -954,7 +954,10 @@ macro places, the pin regions, the top straps and the IR feed points from
 these rules and from the macros' LEF sizes. It runs at build time and writes
 the settings that the floorplan scripts read. The cell area is the one
 synthesized at the RTL freeze (8,071.4 um^2), so the outline stays fixed when
-later RTL changes move the synthesized area by a fraction of a percent. The
+later RTL changes move the synthesized area. The 62% is the starting
+utilization of the statement of work. Release 3.0 keeps the outline as a
+drop-in for release 2.1, and its pipelining for 833.3 ps brings the
+synthesized cell area to 10,107.5 um^2, 66.4% at the floorplan. The
 die must also stay within the area goal of 46,900 um^2. Seven rows of margin
 keep the pins clear of the outer rails and the die within that goal.
 
@@ -968,8 +971,10 @@ keep the pins clear of the outer rails and the die within that goal.
      - 273.888 x 171.180 um (46,884 um^2), 1.600 to 1
    * - Core
      - 270.108 x 167.400 um (45,216 um^2), 620 rows
-   * - Utilization at the floorplan (cells, taps and macros)
+   * - Starting utilization (cells at the RTL freeze, taps and macros)
      - 61.9%
+   * - Utilization at the floorplan, release 3.0 (cells, taps and macros)
+     - 66.4%
    * - Moment macro channels
      - 11.58 um
    * - Band height

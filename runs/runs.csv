@@ -82,3 +82,4 @@ ir-base,2026-12-24,1d5f631,IR and power on r30-base-route,,,,,,,,signoff --only 
 eco-sdc-test,2026-12-24,1657786+eco.tcl,post-route report on release 2.0's post-route database,40.11,,14.35,,,,,constraints read after extraction: func SS +40.11 ps against 17.75 with them read before (sign-off +47.96 in signoff-12)
 vt-recovery-test,2026-12-24,1657786+vt_recovery.tcl,global route of r30-flow timed alone,25.01,,,,,,,threshold recovery at 25 ps on the saved global-route database: 4703 SLVT to RVT; 1474 SLVT to LVT; 7433 LVT to RVT in 102 s; worst setup 27.17 to 25.01 ps; a first version that checked only the cell's own output ended at 22.06 ps (slew of side inputs)
 r30-flow,2026-12-24,009688d,final,5.79,0,14.60,0,0,,45216,release 2.1 RTL at 0.8333 ns with the new flow: global route SLVT 13.60% after the repair and 4.83% after the recovery (worst 25.00 ps); post-route stage -0.81 to +5.79 ps (836 added; 70 resized); signoff --only slack electrical clocks: SS setup +16.3 ps and FF hold +14.4 ps
+floorplan-util-bad,2026-12-24,working tree,floorplan check on a DEF with its top 60 rows removed,,,,,,,,check_floorplan: starting utilization 68.6% against 62% FAIL (3 failed; exit 1)

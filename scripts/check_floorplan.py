@@ -153,7 +153,7 @@ def read_def(path):
     return design
 
 
-def check_outline(report, design, sizes, synth_path, plan):
+def check_outline(report, design, sizes, synth_path, plan, frozen_cell_area):
     x0, y0, x1, y1 = design["rows"]
     width = x1 - x0
     height = y1 - y0
@@ -164,21 +164,32 @@ def check_outline(report, design, sizes, synth_path, plan):
 
     # cells and macros of the synthesized netlist and the taps of the layout, by their LEF size
     cell_area = 0.0
+    tap_area = 0.0
+    macro_area = 0.0
     missing = set()
     with open(synth_path) as handle:
         for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+|fakeram\w+)\s+\S+\s*\(", handle.read(), re.M):
             master = match.group(1)
             if master in sizes:
                 cell_area += sizes[master][0] * sizes[master][1]
+                if master.startswith("fakeram"):
+                    macro_area += sizes[master][0] * sizes[master][1]
             else:
                 missing.add(master)
     for entry in design["components"].values():
         if entry["master"].startswith("TAPCELL"):
-            cell_area += sizes[entry["master"]][0] * sizes[entry["master"]][1]
-    utilization = cell_area / core_area
-    report.check("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and not missing,
-                 "%.1f%% of %.0f um2 with taps (target %.0f%%)%s" % (100 * utilization, core_area, 100 * UTILIZATION,
-                                                                     ", no size for " + " ".join(sorted(missing)) if missing else ""))
+            tap_area += sizes[entry["master"]][0] * sizes[entry["master"]][1]
+
+    # The outline is sized for the starting utilization with the cell area of the RTL freeze, and stays fixed
+    # when later RTL moves that area, so the utilization of the present netlist is given for information.
+    starting = (frozen_cell_area + macro_area + tap_area) / core_area
+    report.check("starting utilization", abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE and not missing,
+                 "%.1f%% of %.0f um2 with the RTL freeze's %.1f um2 of cells, and taps and macros (target %.0f%%)%s"
+                 % (100 * starting, core_area, frozen_cell_area, 100 * UTILIZATION,
+                    ", no size for " + " ".join(sorted(missing)) if missing else ""))
+    utilization = (cell_area + tap_area) / core_area
+    print("info  utilization at floorplan    %.1f%% of %.0f um2 with this netlist's %.1f um2 of cells, and taps and macros"
+          % (100 * utilization, core_area, cell_area - macro_area))
 
     # outline against the floorplan generator
     wanted_die = plan["die"]
@@ -893,7 +904,7 @@ def main():
     islands = floorplan.island_plan(plan, macro_sizes, moment, pointer, halo_x, halo_y, released)["islands"]
 
     report = Report()
-    check_outline(report, design, sizes, args.synth, plan)
+    check_outline(report, design, sizes, args.synth, plan, floorplan.FROZEN_CELL_AREA)
     check_macros(report, design, sizes, settings)
     check_pins(report, design)
     check_released_pins(report, design, args.pins)
