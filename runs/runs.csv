@@ -83,3 +83,13 @@ eco-sdc-test,2026-12-24,1657786+eco.tcl,post-route report on release 2.0's post-
 vt-recovery-test,2026-12-24,1657786+vt_recovery.tcl,global route of r30-flow timed alone,25.01,,,,,,,threshold recovery at 25 ps on the saved global-route database: 4703 SLVT to RVT; 1474 SLVT to LVT; 7433 LVT to RVT in 102 s; worst setup 27.17 to 25.01 ps; a first version that checked only the cell's own output ended at 22.06 ps (slew of side inputs)
 r30-flow,2026-12-24,009688d,final,5.79,0,14.60,0,0,,45216,release 2.1 RTL at 0.8333 ns with the new flow: global route SLVT 13.60% after the repair and 4.83% after the recovery (worst 25.00 ps); post-route stage -0.81 to +5.79 ps (836 added; 70 resized); signoff --only slack electrical clocks: SS setup +16.3 ps and FF hold +14.4 ps
 floorplan-util-bad,2026-12-24,working tree,floorplan check on a DEF with its top 60 rows removed,,,,,,,,check_floorplan: starting utilization 68.6% against 62% FAIL (3 failed; exit 1)
+r30-region,2026-12-24,073433f,final,6.61,0,13.85,0,0,,45216,release 2.1 RTL with the lane region fenced (LANE_REGION=1): global route SLVT 15.46% after the repair (9.62% without the fence in r30-pdn); entering the global-route repair control -47.55 ps and lanes +37.89 (+2.79 and +43.27 without); post-route stage +6.61 ps (+7.50 without)
+r30-pdn,2026-12-24,073433f,final,7.18,0,14.46,0,0,,45216,release 2.1 RTL with M8 at 2.0 um and the nine extra M7 pairs: SLVT 3.89% in the final DEF; leakage at TT 62.5 uW (cells)
+ir-pdn,2026-12-24,073433f,IR and power on r30-pdn,,,,,,,,signoff --only bench power ir: 151.85 mW; VSS 10.50 mV (1.50%) and VDD 7.70 mV (1.10%) against 13.34 and 8.84 mV in ir-base
+trial-t1,2026-12-24,a8de606+ports+moment+lanes (partial),final,4.50,0,13.73,0,0,85266,45216,first integration of the new ingest and export; moment slices and lanes: placed WNS -16.81 ps; global route SLVT 5.64% after the repair and 2.33% after the recovery; locked testbench 16 of 16 (656.5 points per 1000 cycles)
+trial-t2,2026-12-24,c12617e+r30-lanes,final,7.84,0,14.68,0,0,85471,45216,all RTL changes: placed WNS -16.62 ps; SLVT 5.20% after the global-route repair and 2.34% after the recovery; post-route stage +7.83 ps before (1026 cells added for hold); front checks design bench coverage mutants pass (survivors 5; 30; 93; 102)
+r30-region-2,2026-12-24,e675dd8,final,11.10,0,14.58,0,0,,45216,all RTL changes with the lane region fenced: the region now holds the lanes (2314 um2 needed of 2359); placed WNS -27.89 (-16.62 without); SLVT 5.98% after the global-route repair (5.20%); entering the repair lanes +46.75 ps (+38.42) and export +35.33 (+47.87); post-route stage +11.37 ps before (+7.83)
+signoff-tree-1,2026-12-24,e675dd8,sign-off of the working tree,10.58,0,11.47,0,0,85083,45216,make signoff NUM_CORES=6 on the layout with M8 at 2.0 um: every sign-off check passed but rebuilt (views not yet committed) and record (figures not yet recorded); SS setup +10.58 ps; FF hold +11.47 ps; IR 1.57%; 159.92 mW; clock latency 328 ps and skew 25 ps; the project's floorplan check failed its 62% utilization item (66.4%); the run stopped when a commit during it rebuilt the layout
+r30-m8,2026-12-24,working tree at 1c300d3's inputs,final,2.75,0,13.65,0,0,85471,45216,the release inputs (M8 back at 1.6 um; NUM_CORES=4): abstract byte-equal to release 2.1's; placed WNS -15.97 ps; SLVT 5.50% after the global-route repair and 2.34% after the recovery (2039 SLVT to RVT; 618 to LVT; 9387 LVT to RVT); post-route stage +2.77 ps before (985 added; 84 resized)
+ir-m8,2026-12-24,1c300d3,IR and power on r30-m8,,,,,,,,signoff --only bench power ir: 159.89 mW; VSS 11.07 mV (1.58%) at pointer macro g_ptr_bank[1] and VDD 9.04 mV (1.29%)
+proof-split-zero-3.0,2026-12-24,c12617e,split allocator proofs on the release 3.0 RTL,,,,,,,,tests/mutants/prove_split_zero.sh: the unchanged allocator proved by k-induction of depth 14; the change of old mutant 109 UNKNOWN (rc 4); FAIL (listed in signoff/pending)
