@@ -6,11 +6,11 @@ status=0
 
 # let pt_ready fall one cycle after the edge that takes a tile's last beat
 bash tests/unit_common/break_bench.sh stream_ports ready_late omb_ingest.sv \
-  's/pt_ready <= enable \&\& !stop_next \&\&/pt_ready <= enable \&\& !stopped \&\&/' || status=1
+  's/pt_ready <= open_next \&\& !(pt_valid \&\& pt_ready \&\& pt_data\[FLAG_LAST\]);/pt_ready <= open_next;/' || status=1
 
 # load the export register with a new beat while ex_ready is low
 bash tests/unit_common/break_bench.sh stream_ports load_stalled omb_export.sv \
-  's/assign load = have_beat \&\& (!ex_valid || ex_ready);/assign load = have_beat;/' || status=1
+  's/assign out_load = ex_ready || !ex_valid;/assign out_load = 1'"'"'b1;/' || status=1
 
 if [ "$status" -eq 0 ]; then
   echo "stream_ports broken copies: PASS (every fault caught)"
