@@ -328,7 +328,7 @@ views-commit: $(COMMITTED_VIEWS)
 
 # timing models against flat timing of the routed layout at SS and FF
 MODEL_CHECK := $(BUILD)/model_check
-model-check: $(BUILD)/model.sdc $(addprefix $(VIEWS)/worsted_omb, _ss.lib _ff.lib)
+model-check: $(BUILD)/model.sdc $(addprefix $(VIEWS)/worsted_omb, _ss.lib _tt.lib _ff.lib)
 	@mkdir -p $(MODEL_CHECK)
 	MODEL_CHECK_DESIGN=$(abspath $(BUILD)/final.odb) MODEL_CHECK_SDC=$(abspath $(BUILD)/model.sdc) \
 	  MODEL_CHECK_VIEWS=$(abspath $(VIEWS)) MODEL_CHECK_DIR=$(abspath $(MODEL_CHECK)) PLATFORM_DIR=$(abspath $(PLATFORM)) \

@@ -10,29 +10,46 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-This guide describes release 2.1, the metal revision of release 2.0 (ECO 2
-record, Release 2.1 record). Release 2.0 is the base layout (Release 2.0
-record): its RTL is that of release 1.1, so the export stream's trailer bits
-[119:112] carry the splits refused for want of a free block, and it was laid
-out afresh with spare cell islands for later metal-only fixes and with the
-registers behind the ports placed by their pins. Release 2.1 adds STATUS [2],
-which records an access at an unmapped offset, and gives the revision in ID
-[7:0] (0x02), in metal only: 14 spare cells were wired up on M2 to M7, and
-every cell, filler and base layer of release 2.0 is where it was. The
-outline, the pins and their order, the macros, clocks, modes, constraints and
-scan architecture are those of release 1.0, and the abstract is byte for byte
-release 1.1's and release 2.0's. The hand-off views are in views/ of the
-repository. Releases 1.0 and 1.1 are rebuilt from their own commits, which the
-README names, and release 2.0 and 2.1 from this one.
+This guide describes release 3.0, the 1.2 GHz grade (Release 3.0 record).
+clk_core runs at 1.2 GHz (833.3 ps), and the block is a drop-in for release
+2.1: the outline, the pins and their order, the macros, clocks, modes, scan
+architecture and registers as software sees them are release 2.1's, and the
+abstract is byte for byte release 2.1's. The RTL carries release 2.1's
+STATUS [2] and ID, and its ports, lanes, moment slices and eigen unit were
+pipelined for the faster clock. The block was placed and routed afresh. The
+hand-off views are in views/ of the repository. Release 2.1 stays the product
+at 1.0667 GHz, and every earlier release is rebuilt from its own commit, which
+the README names.
 
-The layout figures in this guide come from the release 2.0 and 2.1 layouts,
-built and signed off from a clean checkout in run signoff-12 (release 2.0
-first in run signoff-11).
+The layout figures in this guide come from the release 3.0 layout, built and
+signed off from a clean checkout in run signoff-13.
 
 What changes for you
 --------------------
 
-From release 2.0 to release 2.1:
+From release 2.1 to release 3.0:
+
+* Drive clk_core at up to 1.2 GHz. The port budgets stay in ns: 375 ps
+  outside the block for pt_, 470 ps for ex_ and 1.25 ns for AHB.
+* The LEF is unchanged, so the block drops into the release 2.1 floorplan.
+  The Liberty views, netlist, SPEF and GDS are new, because every cell was
+  placed and routed again. Time the SoC against the release 3.0 views.
+* Software sees no change: ID reads 0x4F4D4202 and the registers are release
+  2.1's.
+* The streams keep their protocol. A point reaches the lanes two cycles later
+  and a hit one cycle later, and the end of an export is signalled one cycle
+  after its trailer is taken. pt_ready may drop for one cycle after a beat with
+  the last-beat flag that arrives between tiles and is discarded (Worsted-OMB
+  ports and registers, Point stream).
+* An analysis takes 505 cycles (501), with the same results.
+* The scan chains were stitched again: 15 chains of 972 or 973 flops and chain
+  15 of 240 (Test). Regenerate every pattern.
+* Every one of the 605 spare cells is unused again; STATUS [2] is now logic of
+  the RTL.
+* The block draws 159.9 mW at TT with the workload (135.1 mW in release 2.1),
+  128.2 mW of it in the macro models at the scaled figures of 1.2 GHz.
+
+From release 2.0 to release 2.1, for a SoC that still holds release 2.0:
 
 * Software reads ID as 0x4F4D4202, and STATUS [2] is 1 once a transfer has
   been taken at offset 0x028 or above, until you write 1 to it or hresetn
@@ -40,11 +57,6 @@ From release 2.0 to release 2.1:
   0x4F4D4201 and 0 there.
 * The LEF is unchanged. The masks M2 to M7 and V1 to V6 change; every layer up
   to M1, and V7, M8, V8 and M9, keep release 2.0's shapes (ECO 2 record).
-* The Liberty views, netlist, SPEF and GDS are new. Time the SoC against the
-  release 2.1 views (views/release_2.1/); the AHB inputs reach the spares'
-  logic, and their setup and hold arcs changed with it.
-* Chain 15 has 240 flops and no longer inverts (Test).
-* 14 of the 605 spare cells are now in use and 591 are left (Spare cells).
 
 From release 1.1 to release 2.0, for a SoC that still holds release 1.1:
 
@@ -122,7 +134,7 @@ Floorplan
 The twelve moment macros stand in one row along the north edge, labelled by
 bank and slice (0A to 3C), and the eight pointer macros in two rows west of
 the centre (P0 to P7). The colours show where each unit was placed in the
-release 2.0 layout. Registers and macros are coloured by name, and other
+release 3.0 layout. Registers and macros are coloured by name, and other
 cells by the unit of the registers they connect to. The black marks are the
 spare islands, drawn larger than they are. ``make floorplan-image`` draws the
 picture from the final DEF.
@@ -170,36 +182,10 @@ that ``flow/floorplan.py`` writes, and the chain list
 (``build/worsted_omb/scan_chains.txt``) names every spare flop with its
 clock.
 
-Release 2.1 uses 14 spares, listed with the released pins that it cut into in
-``build/eco2/eco_list.txt``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 50 30
-
-   * - Island
-     - Used
-     - Left
-   * - 6 (hclk)
-     - NAND2, NOR2, AOI22, OAI22, XOR2 and the flop, which holds STATUS [2]
-     - both INVx1, BUFx4, the tie cells
-   * - 7 (hclk)
-     - NAND2, OAI22, XOR2
-     - both INVx1, BUFx4, NOR2, AOI22, the flop
-   * - 13
-     - NAND2, NOR2, OAI22, XOR2
-     - both INVx1, BUFx4, AOI22, the flop
-   * - 24
-     - NAND2
-     - all else
-   * - every other island
-     - nothing
-     - all 11 cells
-
-The hclk flops of islands 1, 5 and 7 are left for a later fix on hclk;
-island 6's now holds STATUS [2]. The chain list of release 2.1
-(``build/eco2/scan_chains.txt``) names spare_6_flop as a member of chain 15
-and the other 54 spare flops as spares.
+Release 3.0 uses none of the spares. The chain list
+(``build/worsted_omb/scan_chains.txt``) names all 55 spare flops as spares,
+off the chains. Release 2.1 used 14 of them for ECO 2 (ECO 2 record), which
+release 3.0 carries in its RTL instead.
 
 Clocks
 ======
@@ -213,9 +199,9 @@ Clocks
      - Entry
      - Notes
    * - clk_core
-     - 1.0667 GHz (937.5 ps)
+     - 1.2 GHz (833.3 ps)
      - south edge, x 7.980 um
-     - One eighth of the 8,533 MT/s LPDDR5X data rate. Drive it from the SoC
+     - One eighth of the 9,600 MT/s LPDDR5X data rate. Drive it from the SoC
        clock spine. The block builds its own tree, with a target of at most
        380 ps of insertion delay and 60 ps of skew at every corner.
    * - hclk
@@ -230,8 +216,8 @@ synchronous inside. In scan shift both clocks run at 100 MHz.
 The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
-(``scripts/clock_report.tcl``) on the extracted views of the release 2.0
-layout (run signoff-11), with no derates. The spare flops are among the
+(``scripts/clock_report.tcl``) on the extracted views of the release 3.0
+layout (run signoff-13), with no derates. The spare flops are among the
 sinks.
 
 .. list-table::
@@ -245,40 +231,40 @@ sinks.
      - Skew (ps)
    * - clk_core
      - SS
-     - 275.8
-     - 321.8
-     - 46.1
+     - 295.0
+     - 345.7
+     - 50.7
    * - clk_core
      - TT
-     - 211.4
-     - 246.9
-     - 35.4
+     - 224.3
+     - 268.2
+     - 43.9
    * - clk_core
      - FF
-     - 173.9
-     - 205.2
-     - 31.3
+     - 184.2
+     - 225.0
+     - 40.8
    * - hclk
      - SS
-     - 52.9
-     - 62.8
-     - 9.9
+     - 50.8
+     - 59.8
+     - 9.0
    * - hclk
      - TT
-     - 40.3
-     - 48.3
-     - 8.0
+     - 38.7
+     - 45.8
+     - 7.1
    * - hclk
      - FF
-     - 33.4
-     - 40.5
-     - 7.1
+     - 32.0
+     - 38.1
+     - 6.1
 
 The clock pins of the Liberty views carry the same two figures as their
 minimum and maximum clock-tree arcs. Use them to balance the block's clock
-pin against the rest of the SoC tree. clk_core has 10,490 sinks (51 of them
-spare flops) and hclk 243 (4 spare flops). The latest clk_core sink is an
-SRAM clock pin at every corner.
+pin against the rest of the SoC tree. clk_core has 14,665 sinks (51 of them
+spare flops) and hclk 244 (4 spare flops). The latest clk_core sink at SS is
+an SRAM clock pin.
 
 Port budgets and timing models
 ==============================
@@ -298,10 +284,10 @@ straight from a register.
      - Left inside the block
    * - Point stream (``pt_``)
      - 375 ps
-     - 534.5 ps
+     - 430.3 ps
    * - Export stream (``ex_``)
      - 470 ps
-     - 439.5 ps
+     - 335.3 ps
    * - AHB-Lite
      - 1.25 ns
      - 1,175 ps
@@ -312,17 +298,14 @@ straight from a register.
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
 insertion delay. The views agree with flat timing of the routed block as
-follows. This was measured on the release 1.0 layout (run record Hand-off
-views, section Models against flat timing) and again on the release 2.0
-layout (Release 2.0 record, Timing views), where the same kinds of figure
-stand out:
+follows. This was measured on the release 3.0 layout at SS, TT and FF (run
+model-check-3.0, ``make model-check``):
 
-* The setup and hold arcs of the ports compared agree within 0.1 ps and
-  already hold the block's 5% OCV derate. The setup arcs of pt_valid and
-  pt_data[48] are the exception, up to 6.8 ps below flat timing at SS and
-  2.2 ps at FF in release 1.0 and 10.2 ps and 4.2 ps in release 2.0, because the model leaves out paths that pass a full adder from one
-  of its outputs to the other. Keep that much margin on the point stream
-  inputs.
+* The setup and hold arcs of every port compared agree with flat timing
+  within 1 ps and already hold the block's 5% OCV derate. In release 2.0 the
+  setup arcs of pt_valid and pt_data[48] read up to 10.2 ps below flat timing,
+  because of a full adder behind them; in release 3.0 those pins reach only
+  their port registers, and they agree.
 * Clock-to-output and clock-tree arcs carry no derate. Apply your own cell
   derate to the block, as to any cell. With 5% the flat figures come back
   within 1 ps.
@@ -330,7 +313,7 @@ stand out:
   time shift with the netlist, the SPEF and the shift SDC of the views.
   scan_out has clock-to-output arcs, but it is a false path outside shift.
 * rst_core_n has a setup arc against clk_core that counts the clock latency.
-  The block bounds the reset by a max delay of 937.5 ps from the pin and
+  The block bounds the reset by a max delay of 833.3 ps from the pin and
   ignores the latency, so constrain rst_core_n in the SoC as an asynchronous
   input and not by that arc.
 
@@ -455,12 +438,9 @@ Test
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Each flop inverts, because the scan flop of the kit has only an
 inverted output, so a chain of an odd number of flops inverts end to end and
-one of an even number does not: the chains of 695 flops invert, and those of
-694 flops and, in release 2.1, chain 15 of 240 flops do not. The 54 unused
+one of an even number does not. In release 3.0 chain 0 of 972 flops and
+chain 15 of 240 do not invert, and chains 1 to 14 of 973 flops do. The 55
 spare flops are on no chain, and the chain list names them as spares.
-spare_6_flop, which holds STATUS [2], stands in chain 15 between
-``u_ahb.u_cfg_ack_sync.stage1`` and ``u_ahb.snap_toggle``, at position 191
-of the chain list, which counts from 0.
 
 .. list-table::
    :header-rows: 1
@@ -469,19 +449,19 @@ of the chain list, which counts from 0.
    * - Chains
      - Clock
      - Flops each
-   * - 0, 2, 5, 7, 10 and 12
+   * - 0
      - clk_core
-     - 694
-   * - 1, 3, 4, 6, 8, 9, 11, 13 and 14
+     - 972
+   * - 1 to 14
      - clk_core
-     - 695
+     - 973
    * - 15
      - hclk
-     - 240 (239 in release 2.0, which inverts)
+     - 240
 
-A pattern takes 695 shift cycles in releases 2.0 and 2.1, 6.95 us at 10 ns
-(701 in release 1.1, 694 in release 1.0). Regenerate the patterns of chain 15
-for release 2.1: its length and polarity changed. Hold scan_en at 0 in
+A pattern takes 973 shift cycles in release 3.0, 9.73 us at 10 ns (695 in
+releases 2.0 and 2.1), because the pipelining for 1.2 GHz added about 4,200
+registers. Regenerate every pattern for release 3.0. Hold scan_en at 0 in
 functional use and in capture, and set it to 1 for shift. Capture runs at
 the functional periods. test_mode reaches no logic in the block. It is kept
 at the boundary so that the SoC's test controller can connect it, and its
@@ -505,12 +485,13 @@ Signals use M1 to M7, and M8 and M9 carry supply only. Static IR drop must
 stay within 2% of the supply on each rail inside the block (14.0 mV at TT).
 The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
-TT with the workload's activity and adds 3.5 mW for each moment macro and
-1.5 mW for each pointer macro. On the release 1.0 layout (run signoff-7) the
-block drew 134.8 mW at TT, and the worst drop was 1.64% on VSS (11.5 mV, at a
-pointer macro) and 1.12% on VDD. On the release 2.0 layout (run signoff-11)
-it draws 135.13 mW, and the drops are 1.75% on VSS (12.2 mV) and 1.19% on
-VDD. If your bumps stand elsewhere, the block's drop must be analyzed again.
+TT with the workload's activity and adds 3.94 mW for each moment macro and
+1.69 mW for each pointer macro, the figures of 1.2 GHz. On the release 3.0
+layout (run signoff-13) the block draws 159.9 mW at TT, and the worst drop is
+1.58% on VSS (11.1 mV, at a pointer macro) and 1.29% on VDD (9.0 mV). Release
+3.0's grid has nine more M7 strap pairs over the pointer macros, where release
+2.1's grid dropped 1.91% on VSS at 1.2 GHz. If your bumps stand elsewhere, the
+block's drop must be analyzed again.
 
 SRAM views
 ==========
@@ -526,20 +507,18 @@ Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by 15.7% at the
-median and 54.2% at the 95th percentile on the release 2.0 layout (run
-signoff-11), against limits of 5% and 15%, and by 15.8% and 54.4% on release
-2.1 (run signoff-12). It concerns the flow's estimate before detailed routing. The
-hand-off views are timed and written from the OpenRCX extraction of the
-routed layout.
+estimate of wire delay differs from the OpenRCX extraction by 17.3% at the
+median and 60.0% at the 95th percentile on the release 3.0 layout (run
+signoff-13), against limits of 5% and 15%. It concerns the flow's estimate
+before detailed routing. The hand-off views are timed and written from the
+OpenRCX extraction of the routed layout.
 
 Hand-off views
 ==============
 
-Run ``make views`` from a clean checkout for the release 2.0 views, and
-``make eco2-views`` for release 2.1's. They build the layouts and write every
-view into build/views/ and build/eco2/views/, and the LEF and Liberty views
-equal the committed ones in views/ and views/release_2.1/. Each Liberty view is written in a
+Run ``make views`` from a clean checkout for the release 3.0 views. It builds
+the layout and writes every view into build/views/, and the LEF and Liberty
+views equal the committed ones in views/. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
 no other corner's delays and no driving cell enter its arcs.
 
@@ -577,11 +556,10 @@ no other corner's delays and no driving cell enter its arcs.
      - One per mode, with the port budgets and the crossings
 
 The LEF and the three Liberty views are also kept in the repository, with a
-first line that names their generator: release 2.0's in views/, copied by
-``make views-commit``, release 2.1's in views/release_2.1/, copied by
-``make eco2-views-commit``, and release 1.1's in views/release_1.1/, whose pins
-releases 2.0 and 2.1 keep. The sign-off checks that the committed copies equal
-the ones built from each layout. Release 2.1's are the hand-off views.
+first line that names their generator: release 3.0's in views/, copied by
+``make views-commit``, release 2.1's in views/release_2.1/ and release 1.1's in
+views/release_1.1/, whose pins every later release keeps. The sign-off checks
+that the committed copies in views/ equal the ones built from the layout.
 
 Other targets rebuild the rest of what this guide shows:
 
@@ -592,7 +570,7 @@ Other targets rebuild the rest of what this guide shows:
    * - Target
      - Result
    * - ``make model-check``
-     - The Liberty views at SS and FF against flat timing of the routed
+     - The Liberty views at SS, TT and FF against flat timing of the routed
        layout, as a table in build/worsted_omb/model_check/
    * - ``make floorplan-image``
      - The floorplan picture above

@@ -2,7 +2,7 @@
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
-set corners {SS FF}
+set corners {SS TT FF}
 set sides {flat model}
 
 proc setting {name default} {
