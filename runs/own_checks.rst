@@ -131,3 +131,40 @@ ECO 2 (release 2.1) adds these:
    * - Equivalence of the ECO netlist with the patched RTL
      - the equivalence script of tools/, through ``make ci-eco2-equivalence``
      - The ECO netlist against release 2.0's RTL: NOT-EQUIVALENT (exit 1) in 16 s (run eco2-equiv-bad)
+
+Release 3.0
+-----------
+
+The ECO 2 checks above left the repository with ECO 2's scripts; their runs stay in the run table. Release 3.0
+adds these checks, each seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Bad input and result
+   * - Stream ports at the pins, on the RTL and a netlist
+     - ``tests/stream_ports/run.sh``, ``tests/stream_ports/break.sh``
+     - pt_ready without its last-beat term: ``pt_ready still high in the cycle after the last beat``; the output
+       register loading in every cycle: export beat mismatches; ``stream_ports broken copies: PASS (every fault
+       caught)`` in CI's units-broken step. On the first release 3.0 RTL the script found nothing to change and
+       failed the step (run ci-clean-10), and was written again for the new ingest and export
+   * - Moment-bank window, on the RTL and a netlist
+     - ``tests/moment_window/run.sh``, ``tests/moment_window/break.sh``
+     - Forwarding from the read stage or the add stage taken out: ``a hit forwarded from an update of its row was
+       held in the input stage``, ``moment_window FAIL`` for each
+   * - Lanes against the reference lane
+     - ``tests/lanes/run.sh``
+     - A lane that offers a refused port 1 point a cycle late (survivor 5): caught in the workload run
+   * - Forwarding of the moment slices
+     - ``tests/mutants/forward_port.sh``
+     - The changes of survivors 30, 93 and 102: each copy fails the test (``check failed, row 5 holds ...``)
+   * - Starting utilization of the floorplan
+     - ``scripts/check_floorplan.py``
+     - The release DEF with its top 60 rows removed: ``FAIL starting utilization 68.6%``, exit 1 (run
+       floorplan-util-bad)
+   * - Leakage and SLVT share by stage
+     - ``scripts/leakage.py``
+     - A DEF with a master that the TT libraries do not hold (the first version, which counted the taps):
+       ``no TT leakage for 1 masters``, exit 1
