@@ -284,3 +284,36 @@ twelve runs. Coverage was not run again.
 109 is now proved safe by ``tests/mutants/prove_split_zero.sh`` (above), not caught, so the catch count stays
 at 29 of 30. The sign-off's own mutant check was not run again after the proof was added, and it still counts 109
 as a survivor.
+
+Release 3.0
+-----------
+
+The pipelining for 1.2 GHz changed the RTL and with it sign-off's draw. On the release 3.0 RTL (run signoff-13)
+the check caught 28 of 30 over all modules (93.3%, one more proved equivalent by sign-off and one set aside) and 18
+of 20 in control logic (90%, two proved equivalent). The survivors of the draw on the integrated RTL (run trial-t2,
+the same RTL) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Test that catches it
+   * - 5
+     - ``g_lane[2].u_lane.req_slot[5]`` held at 0 in the waiting flags: a refused port 1 point is offered a cycle
+       late, which only costs speed
+     - ``tests/lanes/run.sh``, every lane against a reference lane of the Descent pipeline section, cycle by cycle
+   * - 30
+     - ``add_valid`` held at 1 in the forwarding term of one slice: no forwarding from the write-back register
+     - ``tests/mutants/forward_port.sh``
+   * - 93
+     - the write-back register's row never loaded in one slice
+     - ``tests/mutants/forward_port.sh``
+   * - 102
+     - ten bits of the sum loaded into the write-back register in every cycle
+     - ``tests/mutants/forward_port.sh``
+
+Both tests run in CI. Sign-off's check counts only benches of the block's top, so it still lists the four, and
+its bar is met without them. The change of release 2.1's mutant 109 is no longer in the draw, and
+``tests/mutants/prove_split_zero.sh`` no longer proves it safe against the moment slices' registered port (listed
+in signoff/pending); the unchanged allocator is still proved.
