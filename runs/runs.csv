@@ -96,3 +96,4 @@ proof-split-zero-3.0,2026-12-24,c12617e,split allocator proofs on the release 3.
 signoff-13,2026-12-24,1c300d3,sign-off of release 3.0,9.39,0,12.91,0,0,85631,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone beside the locked limits (3071 s): SIGNOFF PASS 29 passed (lock and rebuilt included; final DEF and views equal to r30-m8's); SS setup +9.39 ps; FF hold +12.91 ps; shift setup +530.7 ps; IR 1.58% (11.07 mV); 159.89 mW; clock report clk_core 345.7 ps and 50.7 ps at SS; SLVT 2.31%; floorplan and scan check 0 failed; scan flush 16 of 16; stage margin -21.43 ps; four-state reset PASS; unit benches 2 of 2 on the RTL and on the final netlist; layer RC 17.3% and 60.0% (open)
 model-check-3.0,2026-12-24,working tree at 1c300d3's inputs,release 3.0 timing views against flat timing,,,,,,,,make model-check on the r30-m8 layout (equal to signoff-13's) at SS; TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (-292.3; -228.6; -192.5 ps model against flat); which counts clock latency where the block bounds the reset by a max delay; 0 failures
 ci-clean-10,2026-12-24,90175aa,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run: stopped by hand after the units-broken step FAILED (the stream-port broken copies found nothing to change in the release 3.0 ingest and export); fixed in 6a7abda
+ci-clean-11,2026-12-24,6a7abda,CI in a fresh clone,,,,,,85631,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 15 passed 0 failed in 29.1 minutes (1744 s of steps); front 629 s; flow 396 s; early 319 s; proof 236 s (prove_split_zero failed and is listed); units-netlist 70 s
