@@ -360,7 +360,114 @@ under the rating, which is stated for the workload region.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` in a fresh clone at commit 1c300d3 beside the
+locked limits, with an empty build folder (run signoff-13, 3,071 s), rebuilt the layout and its views and ran the
+whole sign-off, the project's checks and the unit benches:
+
+.. code-block:: text
+
+   SIGNOFF PASS worsted_omb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   check_floorplan: 0 failed
+   vt_mix: SLVT 2.31% of 85026 cells, limit 28.0%: PASS
+   clock_report: 6 results, 0 failures
+   scan_flush: 16 passed, 0 failed
+   rc_correlation: delay error median 17.3% (limit 5%) FAIL
+   rc_correlation: delay error 95th percentile 60.0% (limit 15%) FAIL
+   stage_margin: routed minus global route -21.43 ps (limit 25 ps) PASS
+   XPROP PASS
+   units: 2 passed, 0 failed
+   units-netlist: 2 passed, 0 failed
+
+``make signoff`` ends in an error because the layer RC correlation fails, as it has since release 1.0; every other
+check passed. The final DEF and the views equal those of run r30-m8, built from the same inputs at the same thread
+count, and the rebuilt check found the committed LEF and Liberty views equal to the built ones. The abstract is
+release 2.1's byte for byte. ``--record`` wrote the release's figures into ``runs/signoff.csv``, and the rows of
+the ECO 2 configuration, which release 3.0 no longer has, were taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Release 2.1 (signoff-12)
+     - Release 3.0 (signoff-13)
+   * - clk_core period
+     - 0.8333 ns
+     - 0.9375 ns
+     - 0.8333 ns
+   * - Setup at SS, func and capture
+     - >= 0
+     - +47.95 ps
+     - +9.39 ps
+   * - Hold at FF, every mode
+     - >= 0
+     - +14.28 ps
+     - +12.91 ps
+   * - Scan shift setup at SS
+     - >= 0
+     - +496.1 ps
+     - +530.7 ps
+   * - clk_core insertion and skew at SS (clock report)
+     - 380 ps, 60 ps
+     - 321.8 ps, 46.1 ps
+     - 345.7 ps, 50.7 ps over 14,665 sinks
+   * - SLVT share
+     - <= 28%
+     - 12.86%
+     - 2.31%
+   * - Static IR drop, worst rail
+     - <= 2%
+     - 1.75% (VSS)
+     - 1.58% (VSS, 11.07 mV)
+   * - Power at TT, workload
+     - estimate
+     - 135.13 mW
+     - 159.89 mW (128.16 mW macros)
+   * - Cell area (sign-off)
+     - 
+     - 9,893 um^2
+     - 12,321 um^2
+   * - Placed cells
+     - about 80,000
+     - 73,483
+     - 85,631
+   * - Routed wire
+     - 
+     - 701,089 um
+     - 722,257 um
+   * - Throughput per lane
+     - >= 125
+     - 131.3
+     - 131.3 (656.3 at five lanes)
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 96.7%, 95%
+     - 93.3%, 90%
+   * - Coverage, lines and branches
+     - 90%
+     - 99.2%, 98.3%
+     - 99.4%, 98.7%
+   * - Stage margin, routed against global route
+     - within 25 ps
+     - -2.90 ps
+     - -21.43 ps
+   * - Layer RC, median and 95th percentile
+     - 5%, 15%
+     - 15.8%, 54.4%
+     - 17.3%, 60.0% (open)
+
+The stage margin moved to -21.43 ps because the recovery leaves every path at the global-route margin of 25 ps,
+so the routed worst (3.58 ps on the extraction of the correlation) is the margin less what routing takes; it stays
+within the 25 ps target. The scan chains are 15 of 972 or 973 clk_core flops and one of 240 hclk flops, all
+flushed, with the 55 spare flops off the chains and every spare unused.
+
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME, alone on the machine on 4 cores (run ci-clean-11, commit 6a7abda):
+15 passed, 0 failed in 29.1 minutes. Its first run (ci-clean-10) failed the units-broken step, because the
+stream-port broken copies were written against release 2.1's ingest and export and found nothing to change.
 
 What failed or was not run
 --------------------------
