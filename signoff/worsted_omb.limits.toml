@@ -14,8 +14,11 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # SRAM power at full activity, 3.5 and 1.5 mW at 1.0667 GHz scaled to 1.2 GHz
+# Power and IR drop over the workload's sustained replay window
 [power]
 macro_mw = { fakeram_256x128 = 3.94, fakeram7_128x64 = 1.69 }
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Crossings bounded by one clk_core period
 [timing]
@@ -96,3 +99,8 @@ min = 125.0
 [[goal]]
 figure = "die_area_um2"
 max = 46900.0
+
+# Power at TT in sustained replay, within the SoC's budget for the block
+[[goal]]
+figure = "power_mw"
+max = 135.0
