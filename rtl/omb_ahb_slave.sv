@@ -5,6 +5,7 @@ module omb_ahb_slave
 (
   input  logic hclk,
   input  logic hresetn,
+  input  logic scan_en,
 
   // AHB-Lite slave
   // Only word accesses are decoded, so the byte address, size and the SEQ bit are unread.

@@ -75,6 +75,7 @@ module omb_control
   omb_tile_ctrl u_tile_ctrl (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_pending(cfg_pending),
     .cfg_active(cfg_active),
@@ -121,6 +122,7 @@ module omb_control
   omb_pending u_pending (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .clear(tree_init),
     .thr_valid(thr_valid),
     .thr_node(thr_node),
@@ -161,6 +163,7 @@ module omb_control
   omb_maintenance u_maintenance (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .select_alloc(alloc_busy),
     .select_export(exporting),
     .alloc_ptr_valid(alloc_ptr_valid),
@@ -276,6 +279,7 @@ module omb_control
   omb_split_alloc u_split_alloc (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .init(tree_init),
     .commit_valid(commit_valid),
     .commit_node(commit_node),
@@ -304,6 +308,7 @@ module omb_control
   omb_export u_export (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(export_start),
     .done(export_done),
     .free_blocks(free_blocks),

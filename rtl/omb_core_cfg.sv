@@ -5,6 +5,7 @@ module omb_core_cfg
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // configuration receive
   input  config_t cfg_data,

@@ -5,6 +5,7 @@ module omb_export
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic start,
   output logic done,
   input  logic [BLOCK_W-1:0] free_blocks,

@@ -5,6 +5,7 @@ module omb_ingest
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic pt_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] pt_data,

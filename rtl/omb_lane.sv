@@ -5,6 +5,7 @@ module omb_lane
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic push,
   input  point_t point,
   output logic room,

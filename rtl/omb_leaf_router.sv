@@ -5,6 +5,7 @@ module omb_leaf_router
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic [LANES-1:0] hit_valid,
   input  hit_t [LANES-1:0] hit,
   output logic [LANES-1:0] hit_ready,

@@ -5,6 +5,7 @@ module omb_maintenance
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic select_alloc,
   input  logic select_export,
 

@@ -1,9 +1,15 @@
 // Moment slice SRAM, 256 x 128
+//
+// The macro's clock passes through its own clock gate, enabled by ce, which the slice drives from a flop
+// (ram_ce). Every read, write-back, zero write and maintenance access has its edge; an idle cycle has none.
 
 module omb_mom_ram
   import omb_pkg::*;
-(
+#(
+  parameter int GATE_DRIVE = 4
+)(
   input  logic clk,
+  input  logic scan_en,
   input  logic ce,
   input  logic we,
   input  logic [MOM_ROW_W-1:0] addr,
@@ -11,8 +17,19 @@ module omb_mom_ram
   output logic [MOM_DATA_W-1:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  logic gclk;
+
+  omb_clock_gate #(
+    .DRIVE(GATE_DRIVE)
+  ) u_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(scan_en),
+    .gclk(gclk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(gclk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(addr),

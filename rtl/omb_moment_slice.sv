@@ -8,6 +8,7 @@ module omb_moment_slice
 )(
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // leaf hits
   input  logic hit_valid,

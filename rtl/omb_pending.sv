@@ -5,6 +5,7 @@ module omb_pending
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic clear,
   input  logic [MOM_BANKS-1:0] thr_valid,
   input  logic [MOM_BANKS-1:0][NODE_W-1:0] thr_node,

@@ -4,6 +4,7 @@ module omb_ptr_ram
   import omb_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic ce,
   input  logic we,
   input  logic [PTR_ROW_W-1:0] addr,

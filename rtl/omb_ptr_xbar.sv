@@ -5,6 +5,7 @@ module omb_ptr_xbar
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic [REQS-1:0] req_valid,
   input  logic [REQS-1:0][2:0] req_bank,
   input  logic [REQS-1:0][PTR_ROW_W-1:0] req_row,

@@ -5,6 +5,7 @@ module omb_split_alloc
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // tree reset and analysis results
   input  logic init,

@@ -5,6 +5,7 @@ module omb_tile_ctrl
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // configuration
   input  logic cfg_valid,

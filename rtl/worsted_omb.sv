@@ -64,6 +64,7 @@ module worsted_omb
   omb_ahb_slave u_ahb (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -86,6 +87,7 @@ module worsted_omb
   omb_core_cfg u_core_cfg (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_data(cfg_send),
     .cfg_toggle(cfg_toggle),
     .cfg_ack_toggle(cfg_ack_toggle),
@@ -112,6 +114,7 @@ module worsted_omb
   omb_ingest u_ingest (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_en),
     .pt_valid(pt_valid),
     .pt_data(pt_data),
     .pt_ready(pt_ready),
@@ -146,6 +149,7 @@ module worsted_omb
     omb_lane u_lane (
       .clk(clk_core),
       .rst(rst),
+      .scan_en(scan_en),
       .push(lane_push[lane]),
       .point(lane_point),
       .room(lane_room[lane]),
@@ -179,6 +183,7 @@ module worsted_omb
   omb_ptr_xbar u_ptr_xbar (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_en),
     .req_valid(req_valid),
     .req_bank(req_bank),
     .req_row(req_row),
@@ -202,6 +207,7 @@ module worsted_omb
   for (genvar bank = 0; bank < PTR_BANKS; bank++) begin : g_ptr_bank
     omb_ptr_ram u_ram (
       .clk(clk_core),
+      .scan_en(scan_en),
       .ce(ptr_ce[bank]),
       .we(ptr_we[bank]),
       .addr(ptr_addr[bank]),
@@ -219,6 +225,7 @@ module worsted_omb
   omb_leaf_router u_leaf_router (
     .clk(clk_core),
     .rst(rst),
+    .scan_en(scan_en),
     .hit_valid(hit_valid),
     .hit(hit),
     .hit_ready(hit_ready),
@@ -262,6 +269,7 @@ module worsted_omb
       ) u_slice (
         .clk(clk_core),
         .rst(rst),
+        .scan_en(scan_en),
         .hit_valid(bank_hit_valid[bank]),
         .hit(bank_hit[bank]),
         .hit_ready(slice_hit_ready[slice]),
@@ -287,6 +295,7 @@ module worsted_omb
 
       omb_mom_ram u_ram (
         .clk(clk_core),
+        .scan_en(scan_en),
         .ce(slice_ce[slice]),
         .we(slice_we[slice]),
         .addr(slice_addr[slice]),

@@ -10,7 +10,7 @@ echo "building the eigen unit testbench in $work"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-UNUSEDPARAM --top-module omb_eigen_tb \
   -Mdir "$work" -o omb_eigen_tb \
   "$root/rtl/omb_pkg.sv" \
-  "$root/sim/ICGx1_ASAP7_75t_L.sv" \
+  "$root"/sim/ICG*.sv \
   "$root/rtl/omb_clock_gate.sv" \
   "$root/rtl/omb_eigen_mac.sv" \
   "$root/rtl/omb_eigen_normalize.sv" \
