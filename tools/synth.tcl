@@ -58,7 +58,7 @@ link_design worsted_omb
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the clock gates that the wrapper instantiates.
-set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L"]
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_L"]
 puts "synth: [llength $gates] clock gates kept"
 set_dont_touch $gates
 
