@@ -27,17 +27,20 @@ foreach iterm [$core_net getITerms] {
 }
 puts "cts: [llength $::clock_macro_pins] SRAM clock pins taken off clk_core"
 
-# Take the clock gates off too, so that each gated tree hangs from the root and matches its depth
+# Take the clock gates off both clocks, so that each is hung later at the level of the tree that its subtree needs
 set ::clock_gate_pins {}
 set gated_nets {}
-foreach iterm [$core_net getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend ::clock_gate_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-    $iterm disconnect
+foreach clock {clk_core hclk} {
+  set clock_net [[$block findBTerm $clock] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ::clock_gate_pins [list $clock [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+      $iterm disconnect
+    }
   }
 }
-puts "cts: [llength $::clock_gate_pins] clock gates taken off clk_core"
+puts "cts: [llength $::clock_gate_pins] clock gates taken off clk_core and hclk"
 
 # Find the root at the centroid of the clk_core sinks
 set sinks {}

@@ -33,14 +33,6 @@ while {[llength $pending]} {
 }
 puts "cts_post: [llength $leaves] leaf nets on the ungated clk_core tree"
 
-# Hang the clock gates on the root net
-set root [$block findNet clk_core_root]
-foreach pin $::clock_gate_pins {
-  lassign $pin inst_name term_name
-  [[$block findInst $inst_name] findITerm $term_name] connect $root
-  puts "cts_post: $inst_name/$term_name on clk_core_root"
-}
-
 # Hang each SRAM clock pin on the nearest leaf buffer that has no SRAM yet
 set used {}
 foreach pin $::clock_macro_pins {
@@ -86,8 +78,8 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# bring the gated trees level with the rest
-source $::env(FLOW_DIR)/balance_gates.tcl
+# hang the clock gates at their levels of the tree
+source $::env(FLOW_DIR)/gate_levels.tcl
 
 # Repair and legalize
 repair_timing_helper

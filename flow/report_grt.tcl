@@ -23,21 +23,14 @@ proc vt_line {label} {
     [dict get $counts RVT] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
-# Give back the faster flavours wherever the worst path through a cell keeps the stage's margin after the
-# swap. The swaps keep each cell's footprint and pins, so the placement and the global route stay.
-source $::env(FLOW_DIR)/platform/margins.tcl
-set recovery_margin [dict get $stage_setup_margin grt]
-set vt_before [vt_line "after the repair"]
-puts $vt_before
-source $::env(FLOW_DIR)/vt_recovery.tcl
-vt_recover $recovery_margin
-set vt_after [vt_line "after the recovery"]
+# Count the flavours after the repair. No threshold-voltage recovery follows it: on release 3.0 it saved
+# 0.09 mW of cell leakage at TT and left every path at the stage margin, which routing then took (runs/release_4.0.rst).
+set vt_after [vt_line "after the repair"]
 puts $vt_after
 
 # Report both corners on global-route parasitics, with the tree propagated.
 with_output_to_variable text {
   puts "grt: [llength [get_cells *]] instances"
-  puts $vt_before
   puts $vt_after
   report_tns
   report_wns
