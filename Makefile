@@ -399,6 +399,28 @@ correlation: final
 	  python3 scripts/stage_margin.py --grt $(BUILD)/grt_timing.rpt --routed $(CORRELATION)/routed_timing.rpt || status=1; \
 	  exit $$status
 
+SIGNOFF_CORES ?= 4
+# Power over the replay window and over the whole workload run, on the final layout of $(BUILD), with the power
+# by unit group and each SRAM's enable duty. The whole-run figure comes from a copy of the limits without the
+# window, for the record only; sign-off judges the window.
+POWER_OUT ?= $(BUILD)/power
+.PHONY: power-split
+power-split:
+	@mkdir -p $(POWER_OUT)
+	sed -e 's#build/worsted_omb/#$(BUILD)/#' signoff/worsted_omb.toml > $(POWER_OUT)/window.toml
+	sed -e '/^from_ns/d' -e '/^to_ns/d' signoff/worsted_omb.limits.toml > $(POWER_OUT)/limits_whole.toml
+	sed -e 's#signoff/worsted_omb.limits.toml#$(POWER_OUT)/limits_whole.toml#' $(POWER_OUT)/window.toml > $(POWER_OUT)/whole.toml
+	signoff run $(POWER_OUT)/window.toml --only power,ir -j $(SIGNOFF_CORES) --out $(POWER_OUT)/window > $(POWER_OUT)/window.log 2>&1; \
+	  tail -1 $(POWER_OUT)/window.log | grep -q '^SIGNOFF PARTIAL' || (tail -20 $(POWER_OUT)/window.log; exit 1)
+	signoff run $(POWER_OUT)/whole.toml --only power -j $(SIGNOFF_CORES) --out $(POWER_OUT)/whole > $(POWER_OUT)/whole.log 2>&1; \
+	  tail -1 $(POWER_OUT)/whole.log | grep -q '^SIGNOFF PARTIAL' || (tail -20 $(POWER_OUT)/whole.log; exit 1)
+	@for run in window whole; do \
+	  echo "power-split: $$run"; grep -h '^figures:' $(POWER_OUT)/$$run.log; \
+	  python3 scripts/power_groups.py $(POWER_OUT)/$$run/power/instances.tsv --limits signoff/worsted_omb.limits.toml || exit 1; \
+	  python3 scripts/macro_duty.py $(POWER_OUT)/$$run/activity/activity.tcl || exit 1; \
+	done
+	@grep -h -A3 '^Net' $(POWER_OUT)/window/ir/VDD.log $(POWER_OUT)/window/ir/VSS.log | grep -E 'Net|Worstcase|Percentage'
+
 # timing triage by launching and capturing unit, from the routed path report and the sign-off's timing reports
 # as they stand (run final and signoff first), and by the unit groups of the descent loop at global route and
 # after routing
@@ -414,7 +436,6 @@ triage:
 # sign-off of a final layout, then the project's own checks on it; every check runs, and any failure fails the
 # target. Words: name, configuration, build folder, views folder, scan chain list, source folder, sign-off output and,
 # for a metal-only ECO, its list of the spares used.
-SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?= build/signoff/worsted_omb
 SIGNOFF_FLAGS ?=
 CHECKS := $(BUILD)/checks
