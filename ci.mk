@@ -33,25 +33,41 @@ include tools/equivalence.mk
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
-# Run every step even after a failure, so that one run shows all that is broken.
+# Run every step even after a failure, so that one run shows all that is broken. The steps run in four chains side
+# by side: the layout and what reads it, the front sign-off, the proofs and lane check, and the short benches. Each
+# step's output goes to its own log, printed in step order once every chain has ended.
+CI_CHAINS := flow,floorplan,early,equivalence,units-netlist,gate front proof,lanes model,eigen,xprop,cdc,units,units-broken
+
 ci:
 	@mkdir -p $(CI_DIR)/logs
-	@rm -f $(CI_DIR)/steps.txt
+	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/logs/*.not_run
+	@start=$$(date +%s); \
+	for chain in $(CI_CHAINS); do \
+	  ( for step in $$(echo $$chain | tr , ' '); do \
+	      echo "ci: --- $$step started"; \
+	      begin=$$(date +%s); \
+	      if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/logs/step_$$step.out 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	      if [ -f $(CI_DIR)/logs/$$step.not_run ]; then verdict="not run"; fi; \
+	      seconds=$$(( $$(date +%s) - begin )); \
+	      echo "ci: $$step: $$verdict in $$seconds s"; \
+	      echo "$$step|$$verdict|$$seconds" >> $(CI_DIR)/steps.txt; \
+	    done ) & \
+	done; \
+	wait; \
+	echo $$(( $$(date +%s) - start )) > $(CI_DIR)/wall.txt
 	@for step in $(CI_STEPS); do \
-	  echo "ci: --- $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step; then verdict=pass; else verdict=FAIL; fi; \
-	  if [ -f $(CI_DIR)/logs/$$step.not_run ]; then verdict="not run"; fi; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "ci: $$step: $$verdict in $$seconds s"; \
-	  echo "$$step|$$verdict|$$seconds" >> $(CI_DIR)/steps.txt; \
+	  echo "ci: --- output of $$step"; \
+	  if [ -f $(CI_DIR)/logs/step_$$step.out ]; then cat $(CI_DIR)/logs/step_$$step.out; else echo "ci: $$step did not run"; fi; \
 	done
 	@echo "ci: --- summary"
-	@awk -F'|' '{ printf "  %-12s %-8s %6d s\n", $$1, $$2, $$3; total += $$3 } \
+	@for step in $(CI_STEPS); do \
+	  grep -q "^$$step|" $(CI_DIR)/steps.txt || echo "$$step|not run|0" >> $(CI_DIR)/steps.txt; \
+	done
+	@awk -F'|' -v wall=$$(cat $(CI_DIR)/wall.txt) '{ printf "  %-14s %-8s %6d s\n", $$1, $$2, $$3; total += $$3 } \
 	  $$2 == "pass" { passed++ } $$2 == "FAIL" { failed++ } $$2 == "not run" { missing++ } \
-	  END { printf "  %-12s %-8s %6d s\n", "total", "", total; \
+	  END { printf "  %-14s %-8s %6d s\n", "steps", "", total; printf "  %-14s %-8s %6d s\n", "wall", "", wall; \
 	  if (missing) printf "%d not run\n", missing; \
-	  printf "%d passed, %d failed\n", passed, failed; exit (failed > 0) }' $(CI_DIR)/steps.txt
+	  printf "%d passed, %d failed\n", passed, failed; exit (failed > 0 || missing > 0) }' $(CI_DIR)/steps.txt
 
 ci-model:
 	python3 -m pytest -q model
