@@ -1,17 +1,29 @@
 #!/usr/bin/env bash
 # Zero-write proof of the split allocator
 
-# With no words the change is that of mutant 109 of the sign-off draw; OLD NEW give another change, where the
-# text OLD must occur once in rtl/omb_split_alloc.sv. The original and the changed allocator must both be proved
-# against split_zero_check.sv. Only two completed proofs, and for mutant 109 a reached early publish, exit 0.
+# With no words the change is that of mutant 109 of the sign-off draw, which must be caught. OLD NEW give another
+# change, where the text OLD must occur once in rtl/omb_split_alloc.sv, and a third word, safe (the default) or
+# caught, the outcome it must have. The original allocator must always be proved. A safe change must be proved
+# too, and a caught change must fail an assertion of split_zero_check.sv in the bounded check.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 mutant_109="all_zeroed = all_zeroed && done_count_q[bank] == 2'd2;"
 old=${1:-"$mutant_109"}
 new=${2:-"all_zeroed = all_zeroed && (done_count_q[bank] == 2'd2 || bank == 2);"}
+if [ $# -eq 0 ]; then
+  expect=caught
+else
+  expect=${3:-safe}
+fi
+if [ "$expect" != safe ] && [ "$expect" != caught ]; then
+  echo "prove_split_zero: the outcome must be safe or caught, not $expect"
+  echo "prove_split_zero: FAIL"
+  exit 1
+fi
 out=${MUTANT_PROOF_DIR:-build/mutant_proof/split_zero}
 depth=${MUTANT_PROOF_DEPTH:-14}
+bmc_depth=${MUTANT_BMC_DEPTH:-24}
 jobs=${MUTANT_PROOF_JOBS:-4}
 
 for tool in sby yosys yices-smt2; do
@@ -44,7 +56,7 @@ if count != 1:
     sys.exit("prove_split_zero: no assertion zero_row_free in rtl/omb_moment_slice.sv")
 open(f"{out}/omb_moment_slice.sv", "w").write(slice_text)
 PY
-echo "prove_split_zero: change in rtl/omb_split_alloc.sv"
+echo "prove_split_zero: change in rtl/omb_split_alloc.sv, which must be $expect"
 diff "$out/original/omb_split_alloc.sv" "$out/changed/omb_split_alloc.sv" | grep '^[<>]' || true
 
 sources="omb_pkg.sv omb_split_alloc.sv omb_maintenance.sv omb_moment_slice.sv split_zero_check.sv"
@@ -52,13 +64,13 @@ cat > "$out/proof.sby" <<SBY
 [tasks]
 original prove
 changed prove
-reach cover
+catch bmc
 
 [options]
 prove: mode prove
 prove: depth $depth
-cover: mode cover
-cover: depth 24
+bmc: mode bmc
+bmc: depth $bmc_depth
 
 [engines]
 smtbmc yices
@@ -74,33 +86,55 @@ $out/omb_moment_slice.sv
 $PWD/tests/mutants/split_zero_check.sv
 original: $out/original/omb_split_alloc.sv
 changed: $out/changed/omb_split_alloc.sv
-reach: $out/changed/omb_split_alloc.sv
+catch: $out/changed/omb_split_alloc.sv
 SBY
 
-# run the two proofs and the cover
-tasks="original changed"
-if [ $# -eq 0 ]; then
-  tasks="$tasks reach"
+# prove the original, and prove or catch the change
+if [ "$expect" = safe ]; then
+  tasks="original changed"
+else
+  tasks="original catch"
 fi
-echo "prove_split_zero: tasks $tasks, depth $depth"
+echo "prove_split_zero: tasks $tasks, induction depth $depth, bounded depth $bmc_depth"
 status=0
-(cd "$out" && timeout 1800 sby -f -j "$jobs" --prefix proof proof.sby $tasks > sby.log 2>&1) || status=$?
-grep -E '\] summary:|\] DONE' "$out/sby.log" || true
+(cd "$out" && timeout 600 sby -f -j "$jobs" --prefix proof proof.sby $tasks > sby.log 2>&1) || status=$?
+grep -E '\] summary: +(successful|failed|reached)|\] DONE' "$out/sby.log" || true
 echo "prove_split_zero: sby exit $status, log in $out/sby.log"
 
 verdict=PASS
-for task in original changed; do
-  if ! grep -q "\[proof_$task\] DONE (PASS, rc=0)" "$out/sby.log"; then
-    echo "prove_split_zero: the $task allocator is not proved"
+if ! grep -q '\[proof_original\] DONE (PASS, rc=0)' "$out/sby.log"; then
+  echo "prove_split_zero: the original allocator is not proved"
+  verdict=FAIL
+fi
+
+# A safe change passes like the original. A caught change must fail the bounded check on an assertion of the
+# check, and sby then exits 2, the code of a failed task, and nothing else.
+if [ "$expect" = safe ]; then
+  if ! grep -q '\[proof_changed\] DONE (PASS, rc=0)' "$out/sby.log"; then
+    echo "prove_split_zero: the changed allocator is not proved"
     verdict=FAIL
   fi
-done
-if [[ " $tasks " == *" reach "* ]] && ! grep -q '\[proof_reach\] DONE (PASS, rc=0)' "$out/sby.log"; then
-  echo "prove_split_zero: the early publish of mutant 109 was not reached"
-  verdict=FAIL
+  if [ "$status" -ne 0 ]; then
+    verdict=FAIL
+  fi
+else
+  if grep -q '\[proof_catch\] DONE (FAIL, rc=2)' "$out/sby.log" &&
+     grep -q '\[proof_catch\] summary: *failed assertion .* at split_zero_check\.sv:' "$out/sby.log"; then
+    # name the broken properties
+    grep -oE '\[proof_catch\] summary: *failed assertion .* at split_zero_check\.sv:[0-9]+.* step [0-9]+' "$out/sby.log" |
+      sed -E 's/.*split_zero_check\.sv:([0-9]+)\..* step ([0-9]+)/\1 \2/' | sort -u |
+      while read -r line step; do
+        echo "prove_split_zero: caught at step $step by line $line: $(sed -n "${line}p" tests/mutants/split_zero_check.sv | sed 's/^ *//')"
+      done
+    echo "prove_split_zero: trace in $out/proof_catch/engine_0/trace.vcd"
+  else
+    echo "prove_split_zero: the changed allocator is not caught within $bmc_depth steps"
+    verdict=FAIL
+  fi
+  if [ "$status" -ne 2 ]; then
+    verdict=FAIL
+  fi
 fi
-if [ "$status" -ne 0 ]; then
-  verdict=FAIL
-fi
+
 echo "prove_split_zero: $verdict"
 [ "$verdict" = PASS ]

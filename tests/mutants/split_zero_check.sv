@@ -32,6 +32,7 @@ module omb_split_zero_check
   logic done;
   logic split;
   logic refusal;
+  logic refusal_full;
   logic busy;
   logic ptr_valid;
   logic [PTR_BANKS-1:0] ptr_mask;
@@ -46,6 +47,7 @@ module omb_split_zero_check
   omb_split_alloc u_alloc (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .init(init),
     .commit_valid(commit_valid),
     .commit_node(commit_node),
@@ -57,6 +59,7 @@ module omb_split_zero_check
     .done(done),
     .split(split),
     .refusal(refusal),
+    .refusal_full(refusal_full),
     .busy(busy),
     .ptr_valid(ptr_valid),
     .ptr_mask(ptr_mask),
@@ -89,6 +92,7 @@ module omb_split_zero_check
   omb_maintenance u_maintenance (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .select_alloc(busy),
     .select_export(select_export),
     .alloc_ptr_valid(ptr_valid),
@@ -271,6 +275,7 @@ module omb_split_zero_check
       ) u_slice (
         .clk(clk),
         .rst(rst),
+        .scan_en(1'b0),
         .hit_valid(hit_valid[bank]),
         .hit(hit[bank]),
         .hit_ready(slice_hit_ready[slice]),
@@ -436,11 +441,6 @@ module omb_split_zero_check
 
     assign mom_ready[bank] = slice_mnt_ready[SLICE_C];
     assign mom_done[bank] = slice_mnt_done[SLICE_C];
-  end
-
-  // the early publish of mutant 109, reachable only where bank 2 is not counted
-  always_comb begin
-    cover (!rst && publish && u_alloc.done_count_q[2] != 2'd2);
   end
 
 endmodule
