@@ -54,6 +54,25 @@ slice_text, count = re.subn(r"\n  // Zero writes only reach rows[^\n]*\n[^\n]*\n
                             "\n", slice_text, flags=re.S)
 if count != 1:
     sys.exit("prove_split_zero: no assertion zero_row_free in rtl/omb_moment_slice.sv")
+
+# Replace each clock gate of the slice by a load enable, since the proof has one clock. Every gate's enable
+# comes from flops of clk, so its latch holds the value of the cycle and the gated flops load exactly
+# when it is high, with scan_en at 0.
+gate = re.compile(r"\n  omb_clock_gate #\([^;]*?\) (\w+) \((.*?)\);\n", re.S)
+gates = 0
+for match in list(gate.finditer(slice_text)):
+    ports = dict(re.findall(r"\.(\w+)\(([^()]*(?:\([^()]*\))?[^()]*)\)", match.group(2)))
+    if ports.get("clk") != "clk" or ports.get("test_enable") != "scan_en" or "enable" not in ports or "gclk" not in ports:
+        sys.exit(f"prove_split_zero: clock gate {match.group(1)} of the slice does not take clk and scan_en")
+    slice_text = slice_text.replace(match.group(0), "\n")
+    slice_text, uses = re.subn(rf"always_ff @\(posedge {ports['gclk']}\) begin",
+                               f"always_ff @(posedge clk) if ({ports['enable']}) begin", slice_text)
+    if uses == 0:
+        sys.exit(f"prove_split_zero: no flops behind clock gate {match.group(1)} of the slice")
+    gates += 1
+if "omb_clock_gate" in slice_text or re.search(r"@\((posedge|negedge) (?!clk\))", slice_text):
+    sys.exit("prove_split_zero: the slice has a clock other than clk that the proof cannot map")
+print(f"prove_split_zero: {gates} clock gates of the slice taken as load enables")
 open(f"{out}/omb_moment_slice.sv", "w").write(slice_text)
 PY
 echo "prove_split_zero: change in rtl/omb_split_alloc.sv, which must be $expect"
@@ -101,9 +120,14 @@ status=0
 grep -E '\] summary: +(successful|failed|reached)|\] DONE' "$out/sby.log" || true
 echo "prove_split_zero: sby exit $status, log in $out/sby.log"
 
+# name the end of one task
+result() {
+  grep -o "\[proof_$1\] DONE (.*)" "$out/sby.log" || echo "no result"
+}
+
 verdict=PASS
 if ! grep -q '\[proof_original\] DONE (PASS, rc=0)' "$out/sby.log"; then
-  echo "prove_split_zero: the original allocator is not proved"
+  echo "prove_split_zero: the original allocator is not proved ($(result original))"
   verdict=FAIL
 fi
 
@@ -111,7 +135,7 @@ fi
 # check, and sby then exits 2, the code of a failed task, and nothing else.
 if [ "$expect" = safe ]; then
   if ! grep -q '\[proof_changed\] DONE (PASS, rc=0)' "$out/sby.log"; then
-    echo "prove_split_zero: the changed allocator is not proved"
+    echo "prove_split_zero: the changed allocator is not proved ($(result changed))"
     verdict=FAIL
   fi
   if [ "$status" -ne 0 ]; then
@@ -125,10 +149,10 @@ else
       sed -E 's/.*split_zero_check\.sv:([0-9]+)\..* step ([0-9]+)/\1 \2/' | sort -u |
       while read -r line step; do
         echo "prove_split_zero: caught at step $step by line $line: $(sed -n "${line}p" tests/mutants/split_zero_check.sv | sed 's/^ *//')"
-      done
+      done || true
     echo "prove_split_zero: trace in $out/proof_catch/engine_0/trace.vcd"
   else
-    echo "prove_split_zero: the changed allocator is not caught within $bmc_depth steps"
+    echo "prove_split_zero: the changed allocator is not caught within $bmc_depth steps ($(result catch))"
     verdict=FAIL
   fi
   if [ "$status" -ne 2 ]; then
