@@ -11,7 +11,8 @@ old=${1:-"all_zeroed = all_zeroed && done_count_q[bank] == 2'd2;"}
 new=${2:-"all_zeroed = all_zeroed && (done_count_q[bank] == 2'd2 || bank == 2);"}
 out=${SPLIT_ZERO_DIR:-build/split_zero}
 mkdir -p "$out/changed"
-sources=(rtl/omb_pkg.sv rtl/omb_maintenance.sv rtl/omb_moment_slice.sv tests/split_zero/split_zero_tb.sv)
+sources=(rtl/omb_pkg.sv rtl/omb_clock_gate.sv sim/ICGx[1-4]_ASAP7_75t_L.sv rtl/omb_maintenance.sv rtl/omb_moment_slice.sv
+         tests/split_zero/split_zero_tb.sv)
 
 verdict=PASS
 echo "split_zero: the RTL"
