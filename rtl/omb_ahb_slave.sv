@@ -139,7 +139,19 @@ module omb_ahb_slave
     end
   end
 
-  always_ff @(posedge hclk) begin
+  // Open on every data phase write and in reset. The write's address still picks the field.
+  logic staging_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_staging (
+    .clk(hclk),
+    .enable(write_q || hrst),
+    .test_enable(scan_en),
+    .gclk(staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
     if (hrst) begin
       staging <= CONFIG_RESET;
     end else begin
@@ -185,8 +197,20 @@ module omb_ahb_slave
   end
 
   // The held set changes only when a send starts, never in reset, so the core can never
-  // sample it while it moves.
-  always_ff @(posedge hclk) begin
+  // sample it while it moves. Every send starts from send_wanted or a write, which open the
+  // gate, and the exact condition stays in the data path.
+  logic held_set_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_held_set (
+    .clk(hclk),
+    .enable(send_wanted || write_q),
+    .test_enable(scan_en),
+    .gclk(held_set_clock)
+  );
+
+  always_ff @(posedge held_set_clock) begin
     if (!hrst && send_start) begin
       cfg_data <= staging;
     end

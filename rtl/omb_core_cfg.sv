@@ -55,10 +55,19 @@ module omb_core_cfg
   end
 
   // The AHB side holds cfg_data from the toggle until the acknowledge returns.
-  always_ff @(posedge clk) begin
-    if (cfg_arrived) begin
-      cfg_pending <= cfg_data;
-    end
+  logic pending_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_pending (
+    .clk(clk),
+    .enable(cfg_arrived),
+    .test_enable(scan_en),
+    .gclk(pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    cfg_pending <= cfg_data;
   end
 
   // answer a snapshot request
@@ -82,10 +91,19 @@ module omb_core_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snap_requested) begin
-      snap_data <= status;
-    end
+  logic snapshot_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_snapshot (
+    .clk(clk),
+    .enable(snap_requested),
+    .test_enable(scan_en),
+    .gclk(snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    snap_data <= status;
   end
 
 endmodule

@@ -44,14 +44,15 @@ module omb_export
   input  logic ex_ready
 );
 
+  // Bit 0 is set only in S_NODE, S_BEATS and S_TRAILER, and the beat gates use it.
   typedef enum logic [2:0] {
-    S_IDLE,
-    S_NODE,
-    S_FETCH,
-    S_BEATS,
-    S_NEXT,
-    S_TRAILER,
-    S_LAST
+    S_IDLE = 3'd0,
+    S_NODE = 3'd1,
+    S_FETCH = 3'd2,
+    S_BEATS = 3'd3,
+    S_NEXT = 3'd4,
+    S_TRAILER = 3'd5,
+    S_LAST = 3'd6
   } state_t;
 
   state_t state_q;
@@ -123,11 +124,21 @@ module omb_export
   assign out_load = ex_ready || !ex_valid;
 
   // keep an offered beat that the output register cannot take
-  always_ff @(posedge clk) begin
-    if (offer) begin
-      held_data <= beat;
-      held_last <= state_q == S_TRAILER;
-    end
+  // The second entry also loads in S_NODE, where held_valid stays low and nothing reads it.
+  logic held_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_held (
+    .clk(clk),
+    .enable(state_q[0] && !held_valid),
+    .test_enable(scan_en),
+    .gclk(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_data <= beat;
+    held_last <= state_q == S_TRAILER;
   end
 
   always_ff @(posedge clk) begin
@@ -147,9 +158,23 @@ module omb_export
     end
   end
 
-  // ex_last has no reset, to keep the reset off the ex_ready path. With ex_valid low the
-  // register loads in every cycle, so ex_last is 0 from the second edge of a reset.
-  always_ff @(posedge clk) begin
+  // ex_last has no reset, to keep the reset off the ex_ready path. The reset opens the
+  // gate, so ex_last is 0 from the second edge of a reset.
+  // ex_ready is a pin, so out_load stays in the data path and the gate closes only when
+  // neither entry holds a beat and none can be offered. ex_data then keeps the last beat
+  // with ex_valid low, where the free-running register took the idle header.
+  logic out_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_out (
+    .clk(clk),
+    .enable(rst || ex_valid || held_valid || state_q[0]),
+    .test_enable(scan_en),
+    .gclk(out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
     if (out_load) begin
       ex_data <= held_valid ? held_data : beat;
       ex_last <= held_valid ? held_last : offer && state_q == S_TRAILER;

@@ -130,14 +130,27 @@ module omb_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The offsets and their shifts are read only behind offset_valid, so they load on
+  // every beat taken at the pins, point or not.
+  logic offset_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_offset (
+    .clk(clk),
+    .enable(beat_valid),
+    .test_enable(scan_en),
+    .gclk(offset_clock)
+  );
+
+  always_ff @(posedge offset_clock) begin
     offset_x <= offset(beat_x, origin_x);
     offset_y <= offset(beat_y, origin_y);
     offset_z <= offset(beat_z, origin_z);
   end
 
   // One copy of the shift for each axis keeps the load on each shifter's selects small.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge offset_clock) begin
     shift_x <= shift;
     shift_y <= shift;
     shift_z <= shift;
@@ -160,7 +173,18 @@ module omb_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic quant_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_quant (
+    .clk(clk),
+    .enable(offset_valid),
+    .test_enable(scan_en),
+    .gclk(quant_clock)
+  );
+
+  always_ff @(posedge quant_clock) begin
     quant_in_range <= quant_x[COORD_W] && quant_y[COORD_W] && quant_z[COORD_W];
     queued_point <= quant_point;
   end
@@ -185,12 +209,24 @@ module omb_ingest
   logic [QUEUE_DEPTH-1:0] queue_read;
   logic [QUEUE_COUNT_W-1:0] queue_count_next;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_push && queue_write[i]) begin
-        queue_entry[i] <= queued_point;
-      end
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clock;
+    point_t entry_q;
+
+    omb_clock_gate #(
+      .DRIVE(2)
+    ) u_gate_entry (
+      .clk(clk),
+      .enable(queue_push && queue_write[i]),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= queued_point;
     end
+
+    assign queue_entry[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin

@@ -52,6 +52,7 @@ module omb_pending
   // bit of the vector has exactly one set source.
   logic [MOM_BANKS-1:0] thr_valid_q;
   logic [MOM_BANKS-1:0][MOM_ROW_W-1:0] thr_row_q;
+  logic [WORDS-1:0] word_set_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,6 +62,22 @@ module omb_pending
       thr_valid_q <= thr_valid;
       for (int bank = 0; bank < MOM_BANKS; bank++) begin
         thr_row_q[bank] <= thr_node[bank][NODE_W-1:2];
+      end
+    end
+  end
+
+  // mark the words that the registered pulses set, for the word gates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_set_q <= '0;
+    end else begin
+      for (int word = 0; word < WORDS; word++) begin
+        word_set_q[word] <= 1'b0;
+        for (int bank = 0; bank < MOM_BANKS; bank++) begin
+          if (thr_valid[bank] && thr_node[bank][NODE_W-1:WORD_SEL_W] == WORD_SEL_W'(word)) begin
+            word_set_q[word] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -79,13 +96,14 @@ module omb_pending
   end
 
   // search state
+  // Bit 2 is set only in S_PICK and S_FOUND, and the gate of the taken node uses it.
   typedef enum logic [2:0] {
-    S_IDLE,
-    S_LAST,
-    S_CHOOSE,
-    S_WORD,
-    S_PICK,
-    S_FOUND
+    S_IDLE = 3'd0,
+    S_LAST = 3'd1,
+    S_CHOOSE = 3'd2,
+    S_WORD = 3'd3,
+    S_PICK = 3'd4,
+    S_FOUND = 3'd5
   } state_t;
 
   state_t state_q;
@@ -118,12 +136,30 @@ module omb_pending
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_q <= '0;
-    end else begin
-      pending_q <= pending_next;
+  // A word changes only on its own set, on a take from it or on a clear, so each word has
+  // its own gate. The set mark and the take word are flops.
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    logic word_clock;
+    logic [WORD_W-1:0] bits_q;
+
+    omb_clock_gate #(
+      .DRIVE(2)
+    ) u_gate_word (
+      .clk(clk),
+      .enable(rst || clear || word_set_q[word] || take_word_q[word]),
+      .test_enable(scan_en),
+      .gclk(word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      if (rst) begin
+        bits_q <= '0;
+      end else begin
+        bits_q <= pending_next[word];
+      end
     end
+
+    assign pending_q[word] = bits_q;
   end
 
   // summarize the words
@@ -226,9 +262,6 @@ module omb_pending
       last_q <= '1;
       choice_q <= '0;
       full_mask_q <= 1'b0;
-      take_word_q <= '0;
-      take_bit_q <= '0;
-      found_node <= '0;
     end else begin
       case (state_q)
         S_IDLE: begin
@@ -254,9 +287,6 @@ module omb_pending
         // A stale summary can name a word that has just emptied, so search again.
         S_PICK: begin
           if (|candidates) begin
-            found_node <= {choice_q, pick_index};
-            take_bit_q <= pick_onehot[WORD_W-1:0];
-            take_word_q <= WORDS'(1) << choice_q;
             state_q <= S_FOUND;
           end else begin
             state_q <= S_LAST;
@@ -278,6 +308,36 @@ module omb_pending
       // drop the search when the analysis stops asking
       if (!search) begin
         state_q <= S_IDLE;
+      end
+    end
+  end
+
+  // hold the node found
+  // take_word_q is set only in S_FOUND, because it opens the gate of its word.
+  logic take_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_take (
+    .clk(clk),
+    .enable(rst || clear || state_q[2]),
+    .test_enable(scan_en),
+    .gclk(take_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    if (rst || clear) begin
+      take_word_q <= '0;
+      take_bit_q <= '0;
+      found_node <= '0;
+    end else begin
+      take_word_q <= '0;
+      if (state_q == S_PICK && |candidates) begin
+        found_node <= {choice_q, pick_index};
+        take_bit_q <= pick_onehot[WORD_W-1:0];
+        if (search) begin
+          take_word_q <= WORDS'(1) << choice_q;
+        end
       end
     end
   end

@@ -48,14 +48,16 @@ module omb_tile_ctrl
   output logic [31:0] status
 );
 
+  // S_OPEN is the only state with bits 1 and 0 set, and S_EXPORT the only one with bits
+  // 2 and 1 set, so two gates decode them with one gate each.
   typedef enum logic [2:0] {
-    S_TREE,
-    S_TREE_WAIT,
-    S_CONFIG,
-    S_OPEN,
-    S_RUN,
-    S_DRAIN,
-    S_EXPORT
+    S_TREE = 3'd0,
+    S_TREE_WAIT = 3'd1,
+    S_CONFIG = 3'd2,
+    S_OPEN = 3'd3,
+    S_RUN = 3'd4,
+    S_DRAIN = 3'd5,
+    S_EXPORT = 3'd6
   } state_t;
 
   state_t state_q;
@@ -93,11 +95,9 @@ module omb_tile_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= S_TREE;
-      cfg_active <= CONFIG_RESET;
       tile_start <= 1'b0;
       tree_init <= 1'b0;
       export_start <= 1'b0;
-      tiles_q <= '0;
     end else begin
       tile_start <= 1'b0;
       tree_init <= 1'b0;
@@ -122,14 +122,10 @@ module omb_tile_ctrl
           end
         end
 
-        // The active set follows the pending set until the first beat of the tile has
-        // been taken, so that beat is quantized with the set held when it arrived.
         S_OPEN: begin
           if (tile_begin) begin
             tile_start <= 1'b1;
             state_q <= ingest_last ? S_DRAIN : S_RUN;
-          end else begin
-            cfg_active <= cfg_pending;
           end
         end
 
@@ -149,7 +145,6 @@ module omb_tile_ctrl
 
         S_EXPORT: begin
           if (export_done) begin
-            tiles_q <= tiles_q + 16'd1;
             state_q <= S_TREE;
           end
         end
@@ -161,10 +156,52 @@ module omb_tile_ctrl
     end
   end
 
+  // The active set follows the pending set until the first beat of the tile has
+  // been taken, so that beat is quantized with the set held when it arrived.
+  logic config_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_config (
+    .clk(clk),
+    .enable(rst || (state_q[1] && state_q[0])),
+    .test_enable(scan_en),
+    .gclk(config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
+    if (rst) begin
+      cfg_active <= CONFIG_RESET;
+    end else if (state_q == S_OPEN && !tile_begin) begin
+      cfg_active <= cfg_pending;
+    end
+  end
+
+  // count the tiles exported
+  logic tiles_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_tiles (
+    .clk(clk),
+    .enable(rst || (state_q[2] && state_q[1])),
+    .test_enable(scan_en),
+    .gclk(tiles_clock)
+  );
+
+  always_ff @(posedge tiles_clock) begin
+    if (rst) begin
+      tiles_q <= '0;
+    end else if (state_q == S_EXPORT && export_done) begin
+      tiles_q <= tiles_q + 16'd1;
+    end
+  end
+
   // register the event pulses
   logic accepted_q;
   logic dropped_q;
   logic [MOM_BANKS-1:0] sat_drop_q;
+  logic sat_any_q;
   logic [2:0] sat_count;
 
   always_ff @(posedge clk) begin
@@ -172,10 +209,12 @@ module omb_tile_ctrl
       accepted_q <= 1'b0;
       dropped_q <= 1'b0;
       sat_drop_q <= '0;
+      sat_any_q <= 1'b0;
     end else begin
       accepted_q <= point_accepted;
       dropped_q <= point_dropped;
       sat_drop_q <= sat_drop;
+      sat_any_q <= |sat_drop;
     end
   end
 
@@ -191,20 +230,65 @@ module omb_tile_ctrl
 
   assign hits_sum = {1'b0, hits_dropped} + 25'(sat_count);
 
-  always_ff @(posedge clk) begin
+  // Each counter group has its own gate, opened by its events and by the clears.
+  // refusal_full comes only with refusal.
+  logic accepted_clock;
+  logic drops_clock;
+  logic events_clock;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_accepted (
+    .clk(clk),
+    .enable(rst || tile_start || accepted_q),
+    .test_enable(scan_en),
+    .gclk(accepted_clock)
+  );
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_drops (
+    .clk(clk),
+    .enable(rst || tile_start || dropped_q || sat_any_q),
+    .test_enable(scan_en),
+    .gclk(drops_clock)
+  );
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_events (
+    .clk(clk),
+    .enable(rst || tile_start || split || refusal),
+    .test_enable(scan_en),
+    .gclk(events_clock)
+  );
+
+  always_ff @(posedge accepted_clock) begin
     if (rst || tile_start) begin
       points_accepted <= '0;
+    end else begin
+      points_accepted <= points_accepted + 32'd1;
+    end
+  end
+
+  always_ff @(posedge drops_clock) begin
+    if (rst || tile_start) begin
       points_dropped <= '0;
       hits_dropped <= '0;
-      splits <= '0;
-      refusals <= '0;
-      full_refusals <= '0;
     end else begin
-      points_accepted <= points_accepted + 32'(accepted_q);
       if (dropped_q && !(&points_dropped)) begin
         points_dropped <= points_dropped + 24'd1;
       end
       hits_dropped <= hits_sum[24] ? '1 : hits_sum[23:0];
+    end
+  end
+
+  always_ff @(posedge events_clock) begin
+    if (rst || tile_start) begin
+      splits <= '0;
+      refusals <= '0;
+      full_refusals <= '0;
+    end else begin
       splits <= splits + 8'(split);
       if (refusal && !(&refusals)) begin
         refusals <= refusals + 8'd1;
