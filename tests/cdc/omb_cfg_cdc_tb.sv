@@ -110,6 +110,7 @@ module omb_cfg_cdc_tb;
   omb_ahb_slave u_ahb (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(1'b0),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -132,6 +133,7 @@ module omb_cfg_cdc_tb;
   omb_core_cfg u_core (
     .clk(clk_core),
     .rst(core_rst),
+    .scan_en(1'b0),
     .cfg_data(cfg_data_core),
     .cfg_toggle(toggle_core),
     .cfg_ack_toggle(ack_core),

@@ -27,8 +27,8 @@ if [ "$(grep -c 'if (hrst) cfg_data <= CONFIG_RESET;' "$out/mutant/omb_ahb_slave
   exit 1
 fi
 
-design_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_ahb_slave.sv rtl/omb_core_cfg.sv "$bench")
-mutant_files=(rtl/omb_pkg.sv rtl/omb_sync.sv "$out/mutant/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
+design_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv rtl/omb_ahb_slave.sv rtl/omb_core_cfg.sv "$bench")
+mutant_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv "$out/mutant/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
 
 run_one() {
   local log="$1" seed="$2"
