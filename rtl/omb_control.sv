@@ -28,6 +28,7 @@ module omb_control
 
   // pointer maintenance
   output logic ptr_mnt_valid,
+  output logic ptr_mnt_any,
   output logic ptr_mnt_write,
   output logic [PTR_BANKS-1:0] ptr_mnt_mask,
   output logic [PTR_ROW_W-1:0] ptr_mnt_row,
@@ -183,6 +184,7 @@ module omb_control
     .export_mom_valid(export_mom_valid),
     .export_mom_row(export_mom_row),
     .ptr_mnt_valid(ptr_mnt_valid),
+    .ptr_mnt_any(ptr_mnt_any),
     .ptr_mnt_write(ptr_mnt_write),
     .ptr_mnt_mask(ptr_mnt_mask),
     .ptr_mnt_row(ptr_mnt_row),

@@ -12,6 +12,7 @@ module omb_lane
   output logic [1:0] req_valid,
   output logic [1:0][2:0] req_bank,
   output logic [1:0][PTR_ROW_W-1:0] req_row,
+  output logic [PTR_BANKS-1:0] req_bank_mask,
   input  logic [1:0] req_grant,
   input  logic [1:0] rsp_valid,
   input  logic [1:0][PTR_DATA_W-1:0] rsp_data,
@@ -50,6 +51,10 @@ module omb_lane
   logic [PORTS-1:0][SLOTS-1:0] req_slot;
   logic [PORTS-1:0] entry_internal;
   logic [PORTS-1:0][BLOCK_W-1:0] entry_child;
+  logic [PORTS-1:0] entry_load;
+  logic [PORTS-1:0] entry_fresh;
+  logic hit_held;
+  logic hit_open;
 
   logic [SLOTS-1:0] is_empty;
   logic [SLOTS-1:0] is_wait;
@@ -92,6 +97,7 @@ module omb_lane
   logic [PORTS-1:0][SLOTS-1:0] offer_granted;
   logic [PORTS-1:0] offer_valid_granted;
   logic [PORTS-1:0][2:0] offer_bank_granted;
+  logic [OUTCOMES-1:0][PTR_BANKS-1:0] offer_mask_picked;
 
   // next slot states and free-slot flag for a hit taken and a hit refused
   slot_state_t state_taken [SLOTS];
@@ -280,15 +286,30 @@ module omb_lane
   assign offer_valid_granted = offer_valid_picked[req_grant];
   assign offer_bank_granted = offer_bank_picked[req_grant];
 
+  // Mark the banks that the requests will name, ahead of the grant mux, so that the pointer banks' clock gates
+  // open from a register.
+  always_comb begin
+    for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+      offer_mask_picked[outcome] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (offer_valid_picked[outcome][p]) begin
+          offer_mask_picked[outcome][offer_bank_picked[outcome][p]] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= '0;
       req_slot <= '0;
+      req_bank_mask <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         req_valid[p] <= offer_valid_granted[p];
         req_slot[p] <= offer_granted[p];
       end
+      req_bank_mask <= offer_mask_picked[req_grant];
     end
   end
 
@@ -309,13 +330,22 @@ module omb_lane
   end
 
   // register the entries returned by the banks
+  assign entry_load = rsp_valid;
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (rsp_valid[p]) begin
+      if (entry_load[p]) begin
         entry_internal[p] <= rsp_data[p][0];
         entry_child[p] <= rsp_data[p][BLOCK_W:1];
       end
     end
+  end
+
+  // Read data is good only in the cycle after the read. A gated bank keeps its output until its next edge,
+  // which another request or an open gate with ce low may give it, so a late use would often still pass.
+  for (genvar p = 0; p < PORTS; p++) begin : g_check
+    entry_after_read : assert property (@(posedge clk) disable iff (rst)
+      entry_load[p] |-> $past(req_valid[p] && req_grant[p]));
   end
 
   // pass leaves to the hit register, oldest first
@@ -349,7 +379,33 @@ module omb_lane
     end
   end
 
+  // Open the hit register's gate only while a slot may leave: one that held a hit or was a leaf last cycle,
+  // or one in its select cycle whose port read a leaf. hit_ready comes late from the leaf router, so it stays
+  // on the hold mux.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_held <= 1'b0;
+      entry_fresh <= '0;
+    end else begin
+      hit_held <= |(is_hit | leaf);
+      entry_fresh <= rsp_valid;
+    end
+  end
+
+  assign hit_open = hit_held || (entry_fresh[0] && !entry_internal[0]) || (entry_fresh[1] && !entry_internal[1]);
+
+  logic hit_clk;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_hit (
+    .clk(clk),
+    .enable(hit_open),
+    .test_enable(scan_en),
+    .gclk(hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
     if (hit_ready || !hit_valid) begin
       hit <= hit_next;
     end
@@ -412,7 +468,6 @@ module omb_lane
     for (int i = 0; i < SLOTS; i++) begin
       slot_node[i] <= node_next[i];
       if (slot_vacant[i]) begin
-        slot_point[i] <= point;
         slot_level[i] <= '0;
       end else if (descend[i]) begin
         slot_level[i] <= slot_level[i] + 1'b1;
@@ -421,6 +476,27 @@ module omb_lane
         slot_port[i] <= req_slot[1][i];
       end
     end
+  end
+
+  // load each slot's point while the slot is vacant
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic point_clk;
+    point_t point_q;
+
+    omb_clock_gate #(
+      .DRIVE(2)
+    ) u_gate_point (
+      .clk(clk),
+      .enable(slot_vacant[i]),
+      .test_enable(scan_en),
+      .gclk(point_clk)
+    );
+
+    always_ff @(posedge point_clk) begin
+      point_q <= point;
+    end
+
+    assign slot_point[i] = point_q;
   end
 
   // report a free slot for the next cycle

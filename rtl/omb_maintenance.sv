@@ -33,6 +33,7 @@ module omb_maintenance
 
   // pointer crossbar
   output logic ptr_mnt_valid,
+  output logic ptr_mnt_any,
   output logic ptr_mnt_write,
   output logic [PTR_BANKS-1:0] ptr_mnt_mask,
   output logic [PTR_ROW_W-1:0] ptr_mnt_row,
@@ -88,6 +89,10 @@ module omb_maintenance
     end
   end
 
+  // The three sources' valid flags are flops, so their OR is a superset of ptr_mnt_valid one gate from
+  // flops. It opens the pointer banks' clock gates, for which the selected ptr_mnt_valid comes too late.
+  assign ptr_mnt_any = alloc_ptr_valid || analysis_ptr_valid || export_ptr_valid;
+
   // track moment reads in flight
   // Zero writes also pulse mnt_done, and their read data is unknown, so only a bank with a
   // read outstanding is captured.
@@ -113,11 +118,19 @@ module omb_maintenance
     end
   end
 
+  logic entry_load;
+
+  assign entry_load = ptr_mnt_rvalid;
+
   always_ff @(posedge clk) begin
-    if (ptr_mnt_rvalid) begin
+    if (entry_load) begin
       entry <= ptr_mnt_rdata;
     end
   end
+
+  // take read data only in the cycle after a read request
+  entry_after_read : assert property (@(posedge clk) disable iff (rst)
+    entry_load |-> $past(ptr_mnt_valid && !ptr_mnt_write));
 
   // capture the moment rows
   logic [ROW_AB_W-1:0] next_a;

@@ -9,16 +9,19 @@ module omb_ptr_xbar
   input  logic [REQS-1:0] req_valid,
   input  logic [REQS-1:0][2:0] req_bank,
   input  logic [REQS-1:0][PTR_ROW_W-1:0] req_row,
+  input  logic [LANES-1:0][PTR_BANKS-1:0] lane_bank_mask,
   output logic [REQS-1:0] req_grant,
   output logic [REQS-1:0] rsp_valid,
   output logic [REQS-1:0][PTR_DATA_W-1:0] rsp_data,
   input  logic mnt_valid,
+  input  logic mnt_any,
   input  logic mnt_write,
   input  logic [PTR_BANKS-1:0] mnt_bank_mask,
   input  logic [PTR_ROW_W-1:0] mnt_row,
   input  logic [PTR_DATA_W-1:0] mnt_wdata,
   output logic mnt_rvalid,
   output logic [PTR_DATA_W-1:0] mnt_rdata,
+  output logic [PTR_BANKS-1:0] bank_gate,
   output logic [PTR_BANKS-1:0] bank_ce,
   output logic [PTR_BANKS-1:0] bank_we,
   output logic [PTR_BANKS-1:0][PTR_ROW_W-1:0] bank_addr,
@@ -108,6 +111,15 @@ module omb_ptr_xbar
     end
   end
 
+  // Open a bank's clock gate for every lane request register that names the bank and for any maintenance
+  // request. Both come from flops, and they cover every cycle with bank_ce high.
+  always_comb begin
+    bank_gate = {PTR_BANKS{mnt_any}};
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank_gate = bank_gate | lane_bank_mask[lane];
+    end
+  end
+
   // Register the bank index of each grant, so that the raw SRAM output is
   // selected in the read cycle and registered only at the lane.
   always_ff @(posedge clk) begin
@@ -135,5 +147,22 @@ module omb_ptr_xbar
       mnt_rdata = mnt_rdata | ({PTR_DATA_W{mnt_read_bank[b]}} & bank_rdata[b]);
     end
   end
+
+  // check the gates and the read data timing
+  logic [PTR_BANKS-1:0] bank_read;
+
+  assign bank_read = bank_ce & ~bank_we;
+
+  for (genvar b = 0; b < PTR_BANKS; b++) begin : g_bank_check
+    bank_clocked : assert property (@(posedge clk) disable iff (rst) bank_ce[b] |-> bank_gate[b]);
+  end
+
+  for (genvar i = 0; i < REQS; i++) begin : g_check
+    rsp_after_read : assert property (@(posedge clk) disable iff (rst)
+      rsp_valid[i] |-> $past(bank_read[req_bank[i]]));
+  end
+
+  mnt_after_read : assert property (@(posedge clk) disable iff (rst)
+    mnt_rvalid |-> $past((mnt_bank_mask & ~bank_read) == '0));
 
 endmodule

@@ -137,6 +137,7 @@ module worsted_omb
   logic [REQS-1:0] req_valid;
   logic [REQS-1:0][2:0] req_bank;
   logic [REQS-1:0][PTR_ROW_W-1:0] req_row;
+  logic [LANES-1:0][PTR_BANKS-1:0] req_bank_mask;
   logic [REQS-1:0] req_grant;
   logic [REQS-1:0] rsp_valid;
   logic [REQS-1:0][PTR_DATA_W-1:0] rsp_data;
@@ -156,6 +157,7 @@ module worsted_omb
       .req_valid(req_valid[2*lane +: 2]),
       .req_bank(req_bank[2*lane +: 2]),
       .req_row(req_row[2*lane +: 2]),
+      .req_bank_mask(req_bank_mask[lane]),
       .req_grant(req_grant[2*lane +: 2]),
       .rsp_valid(rsp_valid[2*lane +: 2]),
       .rsp_data(rsp_data[2*lane +: 2]),
@@ -168,12 +170,14 @@ module worsted_omb
 
   // pointer crossbar and banks
   logic ptr_mnt_valid;
+  logic ptr_mnt_any;
   logic ptr_mnt_write;
   logic [PTR_BANKS-1:0] ptr_mnt_mask;
   logic [PTR_ROW_W-1:0] ptr_mnt_row;
   logic [PTR_DATA_W-1:0] ptr_mnt_wdata;
   logic ptr_mnt_rvalid;
   logic [PTR_DATA_W-1:0] ptr_mnt_rdata;
+  logic [PTR_BANKS-1:0] ptr_gate;
   logic [PTR_BANKS-1:0] ptr_ce;
   logic [PTR_BANKS-1:0] ptr_we;
   logic [PTR_BANKS-1:0][PTR_ROW_W-1:0] ptr_addr;
@@ -187,16 +191,19 @@ module worsted_omb
     .req_valid(req_valid),
     .req_bank(req_bank),
     .req_row(req_row),
+    .lane_bank_mask(req_bank_mask),
     .req_grant(req_grant),
     .rsp_valid(rsp_valid),
     .rsp_data(rsp_data),
     .mnt_valid(ptr_mnt_valid),
+    .mnt_any(ptr_mnt_any),
     .mnt_write(ptr_mnt_write),
     .mnt_bank_mask(ptr_mnt_mask),
     .mnt_row(ptr_mnt_row),
     .mnt_wdata(ptr_mnt_wdata),
     .mnt_rvalid(ptr_mnt_rvalid),
     .mnt_rdata(ptr_mnt_rdata),
+    .bank_gate(ptr_gate),
     .bank_ce(ptr_ce),
     .bank_we(ptr_we),
     .bank_addr(ptr_addr),
@@ -208,6 +215,7 @@ module worsted_omb
     omb_ptr_ram u_ram (
       .clk(clk_core),
       .scan_en(scan_en),
+      .gate_enable(ptr_gate[bank]),
       .ce(ptr_ce[bank]),
       .we(ptr_we[bank]),
       .addr(ptr_addr[bank]),
@@ -335,6 +343,7 @@ module worsted_omb
     .thr_node(thr_node),
     .sat_drop(sat_drop),
     .ptr_mnt_valid(ptr_mnt_valid),
+    .ptr_mnt_any(ptr_mnt_any),
     .ptr_mnt_write(ptr_mnt_write),
     .ptr_mnt_mask(ptr_mnt_mask),
     .ptr_mnt_row(ptr_mnt_row),
