@@ -7,6 +7,7 @@ module omb_fifo #(
 )(
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -21,11 +22,17 @@ module omb_fifo #(
   logic [DEPTH-1:0] filled_before;
   logic [DEPTH-1:0] take_push;
   logic [DEPTH-2:0] take_next;
+  logic [DEPTH-1:0] entry_open;
 
-  // mark occupied places, the head at place 0
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      filled[i] = count > COUNT_W'(i);
+  // Mark occupied places, the head at place 0. The marks are registered beside the count, so that the
+  // places' clock gates open from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filled <= '0;
+    end else if (push && !pop) begin
+      filled <= {filled[DEPTH-2:0], 1'b1};
+    end else if (pop && !push) begin
+      filled <= {1'b0, filled[DEPTH-1:1]};
     end
   end
 
@@ -45,16 +52,41 @@ module omb_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      if (take_push[i]) begin
-        entry[i] <= push_data;
-      end else if (take_next[i]) begin
-        entry[i] <= entry[i + 1];
-      end
+  // Open a place's gate for a push that can reach it and while the place behind it is filled, so that the late
+  // pop stays on the hold mux. push must come from a flop.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_open[i] = (push && (i == 0 || filled[(i + DEPTH - 1) % DEPTH]))
+                   || (i < DEPTH - 1 && filled[(i + 1) % DEPTH]);
     end
-    if (take_push[DEPTH - 1]) begin
-      entry[DEPTH - 1] <= push_data;
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    omb_clock_gate #(
+      .DRIVE(2)
+    ) u_gate_entry (
+      .clk(clk),
+      .enable(entry_open[i]),
+      .test_enable(scan_en),
+      .gclk(entry_clk)
+    );
+
+    if (i < DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        if (take_push[i]) begin
+          entry[i] <= push_data;
+        end else if (take_next[i]) begin
+          entry[i] <= entry[i + 1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        if (take_push[i]) begin
+          entry[i] <= push_data;
+        end
+      end
     end
   end
 

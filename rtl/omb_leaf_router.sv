@@ -57,6 +57,7 @@ module omb_leaf_router
     ) u_queue (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .push(carry_valid[b]),
       .push_data(carry_hit[b]),
       .pop(bank_pop[b]),
