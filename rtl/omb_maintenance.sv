@@ -128,9 +128,10 @@ module omb_maintenance
     end
   end
 
-  // take read data only in the cycle after a read request
+  // Take read data only in the cycle after a read request. The property is written without an implication,
+  // which the split allocator's formal check cannot read.
   entry_after_read : assert property (@(posedge clk) disable iff (rst)
-    entry_load |-> $past(ptr_mnt_valid && !ptr_mnt_write));
+    !entry_load || $past(ptr_mnt_valid && !ptr_mnt_write));
 
   // capture the moment rows
   logic [ROW_AB_W-1:0] next_a;
