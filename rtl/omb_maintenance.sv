@@ -129,8 +129,8 @@ module omb_maintenance
   end
 
   // Take read data only in the cycle after a read request. The property is written without an implication,
-  // which the split allocator's formal check cannot read.
-  entry_after_read : assert property (@(posedge clk) disable iff (rst)
+  // which the split allocator's formal check cannot read, so it is held off until rst is known.
+  entry_after_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !entry_load || $past(ptr_mnt_valid && !ptr_mnt_write));
 
   // capture the moment rows
