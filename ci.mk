@@ -27,7 +27,7 @@ CI_NETLIST := $(CI_DIR)/$(CI_STAGE).v
 
 # The testbench runs in sign-off's bench check of the front step (every run of design.json), so ci-bench, which
 # runs the same runs again through the bench script, is left out of the list and stays for use by hand.
-CI_STEPS := model eigen xprop cdc proof lanes split-zero units units-broken front flow floorplan early equivalence units-netlist gate
+CI_STEPS := model eigen xprop cdc proof lanes split-zero gates units units-broken front flow floorplan early equivalence units-netlist gate
 
 include tools/equivalence.mk
 
@@ -36,7 +36,7 @@ include tools/equivalence.mk
 # Run every step even after a failure, so that one run shows all that is broken. The steps run in four chains side
 # by side: the layout and what reads it, the front sign-off, the proofs and lane check, and the short benches. Each
 # step's output goes to its own log, printed in step order once every chain has ended.
-CI_CHAINS := flow,floorplan,early,equivalence,units-netlist,gate front proof,lanes,split-zero model,eigen,xprop,cdc,units,units-broken
+CI_CHAINS := flow,floorplan,early,equivalence,units-netlist,gate front proof,lanes,split-zero,gates model,eigen,xprop,cdc,units,units-broken
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -86,6 +86,15 @@ ci-lanes:
 
 ci-split-zero:
 	bash tests/split_zero/run.sh
+
+# clock gate checks: the port trace against release 3.0 and the broken copies of the gate enables, each of which
+# must fail
+CI_GATE_CHECKS := ports ptr_gate_no_maintenance read_late control_no_reset
+
+ci-gates:
+	@status=0; for check in $(CI_GATE_CHECKS); do \
+	  if bash tests/gates/$$check.sh; then echo "ci: gates: $$check passed"; else echo "ci: gates: $$check FAILED"; status=1; fi; \
+	done; exit $$status
 
 # A proof that fails stays a failure in the log; the step passes over it only where signoff/pending lists it.
 ci-proof:

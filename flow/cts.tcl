@@ -36,7 +36,9 @@ foreach clock {clk_core hclk} {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend ::clock_gate_pins [list $clock [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-      $iterm disconnect
+      if {![info exists ::env(CLOCK_GATES_IN_TREE)]} {
+        $iterm disconnect
+      }
     }
   }
 }

@@ -55,7 +55,11 @@ proc sink_pins {nets} {
 }
 
 proc late_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "gate_levels: no clock arrival at $pin"
+  }
+  return $arrival
 }
 
 proc mean_arrival {pins} {
@@ -76,12 +80,14 @@ proc driver_pin {net} {
 }
 
 # Hang every gate on its clock's root first, to measure the delay of the gate and its subtree
-set roots [dict create clk_core [$block findNet clk_core_root] hclk [[$block findBTerm hclk] getNet]]
+set roots [dict create clk_core [$block findNet clk_core_root] hclk [lindex [tree_nets [[$block findBTerm hclk] getNet]] 1]]
 set gates {}
 foreach entry $::clock_gate_pins {
   lassign $entry clock inst_name term_name
   set gate [$block findInst $inst_name]
-  [$gate findITerm $term_name] connect [dict get $roots $clock]
+  if {![info exists ::env(CLOCK_GATES_IN_TREE)]} {
+    [$gate findITerm $term_name] connect [dict get $roots $clock]
+  }
   set is_macro 0
   set sinks [sink_pins [tree_nets [[$gate findITerm GCLK] getNet]]]
   foreach pin $sinks {
@@ -132,7 +138,7 @@ foreach clock [dict keys $roots] {
 }
 
 # Move each gate to the tree net that best meets its target arrival
-foreach entry $gates {
+foreach entry [expr {[info exists ::env(CLOCK_GATES_IN_TREE)] ? {} : $gates}] {
   lassign $entry clock inst_name term_name sinks is_macro
   set gate [$block findInst $inst_name]
   set iterm [$gate findITerm $term_name]

@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
-# Port trace of the gated RTL against the RTL before gating, cycle for cycle, over several testbench runs
+# Port trace of the gated RTL against release 3.0, cycle for cycle, over several testbench runs
 
-# REF names the commit of the RTL before gating. A copy of the lane that offers a refused port 1 point a cycle
-# late must give a different trace in one run at least, although it passes the testbench.
+# The reference is the SHA-256 of each run's trace from release 3.0's RTL in port_traces.sha256. With REF set to
+# a commit, the reference RTL is traced from git instead, and WRITE_HASHES=1 then writes that file anew. A copy of
+# the lane that offers a refused port 1 point a cycle late must give a different trace in one run at least,
+# although it passes the testbench.
 set -u
 cd "$(dirname "$0")/../.."
 source tools/sim.sh
 
-ref=${REF:-b58b21a}
+ref=${REF:-}
+hashes=tests/gates/port_traces.sha256
 out=build/gates/ports
 runs=(
   "+test=workload +period_ns=0.8333"
@@ -21,10 +24,19 @@ start=$(date +%s)
 rm -rf "$out"
 mkdir -p "$out/reference" "$out/design" "$out/mutant"
 
-# take the reference RTL from git, and make the late re-offer copy of the lane
-if ! git archive "$ref" rtl | tar -x -C "$out/reference"; then
-  echo "ports: FAIL (no RTL at $ref)"
-  exit 1
+# take the reference RTL from git, or the reference hashes from the file, and make the late re-offer copy
+if [ -n "$ref" ]; then
+  if ! git archive "$ref" rtl | tar -x -C "$out/reference"; then
+    echo "ports: FAIL (no RTL at $ref)"
+    exit 1
+  fi
+  source_name="reference RTL from $ref"
+else
+  if [ "$(grep -c '^run[0-9]* [0-9a-f]\{64\}$' "$hashes" 2>/dev/null)" -ne ${#runs[@]} ]; then
+    echo "ports: FAIL ($hashes does not hold a hash for each of the ${#runs[@]} runs)"
+    exit 1
+  fi
+  source_name="reference hashes of $(grep -m 1 '^# from' "$hashes" | cut -c 8-)"
 fi
 mkdir -p "$out/mutant/rtl"
 cp rtl/*.sv "$out/mutant/rtl/"
@@ -33,7 +45,17 @@ if [ "$(grep -c 'outcome\[1\] && i != 1' "$out/mutant/rtl/omb_lane.sv")" -ne 1 ]
   echo "ports: FAIL (could not make the late re-offer copy of the lane)"
   exit 1
 fi
-echo "ports: reference RTL from $ref, $(git rev-parse --short HEAD) as it stands, and the late re-offer copy"
+echo "ports: $source_name, the RTL as it stands, and the late re-offer copy"
+if [ "${WRITE_HASHES:-0}" = 1 ]; then
+  if [ -z "$ref" ]; then
+    echo "ports: FAIL (WRITE_HASHES needs REF)"
+    exit 1
+  fi
+  {
+    echo "# Port trace hashes, written by tests/gates/ports.sh with REF=$ref WRITE_HASHES=1"
+    echo "# from release 3.0's RTL (commit $ref)"
+  } > "$hashes"
+fi
 
 # trace one RTL tree over one run
 trace() {
@@ -53,30 +75,39 @@ index=0
 for run in "${runs[@]}"; do
   index=$((index + 1))
   echo "ports: run $index, $run"
-  if ! trace "$out/reference/rtl" "$out/reference/run$index.log" "$out/reference/run$index.trace" "$run"; then
-    failed=$((failed + 1))
-    echo "FAIL  run $index: the reference run failed, see $out/reference/run$index.log"
-    continue
+  if [ -n "$ref" ]; then
+    if ! trace "$out/reference/rtl" "$out/reference/run$index.log" "$out/reference/run$index.trace" "$run"; then
+      failed=$((failed + 1))
+      echo "FAIL  run $index: the reference run failed, see $out/reference/run$index.log"
+      continue
+    fi
+    expected=$(sha256sum < "$out/reference/run$index.trace" | cut -d ' ' -f 1)
+    if [ "${WRITE_HASHES:-0}" = 1 ]; then
+      echo "run$index $expected" >> "$hashes"
+    fi
+  else
+    expected=$(awk -v run="run$index" '$1 == run { print $2 }' "$hashes")
   fi
   if ! trace rtl "$out/design/run$index.log" "$out/design/run$index.trace" "$run"; then
     failed=$((failed + 1))
     echo "FAIL  run $index: the design run failed, see $out/design/run$index.log"
     continue
   fi
-  lines=$(wc -l < "$out/reference/run$index.trace")
-  if cmp -s "$out/reference/run$index.trace" "$out/design/run$index.trace"; then
+  lines=$(wc -l < "$out/design/run$index.trace")
+  if [ "$(sha256sum < "$out/design/run$index.trace" | cut -d ' ' -f 1)" = "$expected" ]; then
     passed=$((passed + 1))
     echo "pass  run $index: $lines trace lines the same"
   else
     failed=$((failed + 1))
-    echo "FAIL  run $index: traces differ, first at"
-    diff "$out/reference/run$index.trace" "$out/design/run$index.trace" | head -n 4 | sed 's/^/    /'
+    echo "FAIL  run $index: the trace differs from the reference"
+    if [ -n "$ref" ]; then
+      diff "$out/reference/run$index.trace" "$out/design/run$index.trace" | head -n 4 | sed 's/^/    /'
+    fi
   fi
   trace "$out/mutant/rtl" "$out/mutant/run$index.log" "$out/mutant/run$index.trace" "$run"
-  if ! cmp -s "$out/reference/run$index.trace" "$out/mutant/run$index.trace"; then
+  if [ "$(sha256sum < "$out/mutant/run$index.trace" | cut -d ' ' -f 1)" != "$expected" ]; then
     mutant_seen=$((mutant_seen + 1))
-    echo "      late re-offer copy differs: $(grep -c '^BENCH PASS' "$out/mutant/run$index.log") bench pass," \
-         "first at $(diff "$out/reference/run$index.trace" "$out/mutant/run$index.trace" | grep -m 1 '^>' | cut -c 3-40)"
+    echo "      late re-offer copy differs: $(grep -c '^BENCH PASS' "$out/mutant/run$index.log") bench pass"
   fi
 done
 

@@ -14,10 +14,16 @@ module trace_tb;
     trace_file = $fopen(trace_name, "w");
   end
 
-  // write the outputs of each clock domain between its edges
+  // Write the outputs of each clock domain between its edges. ex_data and ex_last carry a beat only while
+  // ex_valid is high, so they are written as a dash in other cycles.
   always @(negedge bench.dut.clk_core) begin
-    $fwrite(trace_file, "core %0t %b %b %h %b %h\n", $time, bench.dut.pt_ready, bench.dut.ex_valid,
-            bench.dut.ex_data, bench.dut.ex_last, bench.dut.scan_out);
+    if (bench.dut.ex_valid === 1'b1) begin
+      $fwrite(trace_file, "core %0t %b %b %h %b %h\n", $time, bench.dut.pt_ready, bench.dut.ex_valid,
+              bench.dut.ex_data, bench.dut.ex_last, bench.dut.scan_out);
+    end else begin
+      $fwrite(trace_file, "core %0t %b %b - - %h\n", $time, bench.dut.pt_ready, bench.dut.ex_valid,
+              bench.dut.scan_out);
+    end
   end
 
   always @(negedge bench.dut.hclk) begin
