@@ -124,6 +124,24 @@ module omb_moment_slice
   // terms, formed over the input and read stages
   logic [2:0][TERM_W-1:0] rd_term;
 
+  // gated clocks of the register groups
+  logic read_clk;
+  logic add_clk;
+  logic retire_clk;
+  logic write_clk;
+  logic capture_clk;
+
+  // Clock the read stage in every cycle with a hit in the input stage. A hit held there
+  // loads it again, which is harmless because rd_valid stays low behind a held hit.
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_read (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gclk(read_clk)
+  );
+
   if (KIND == SLICE_C) begin : g_linear
     point_t in_point;
     logic [2:0][TERM_W-1:0] rd_coord;
@@ -134,7 +152,7 @@ module omb_moment_slice
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       rd_coord <= {in_point.x, in_point.y, in_point.z};
     end
 
@@ -159,7 +177,7 @@ module omb_moment_slice
     end
 
     // first half: the partial products reduced to a sum row and a carry row
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       for (int field = 0; field < 3; field++) begin
         {rd_sum[field], rd_carry[field]} <= carry_save(factor_a[field], factor_b[field]);
       end
@@ -254,9 +272,22 @@ module omb_moment_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rd_fwd <= in_fwd;
     rd_row <= in_row;
+  end
+
+  // clock the add stage behind a valid read stage
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_add (
+    .clk(clk),
+    .enable(rd_valid),
+    .test_enable(scan_en),
+    .gclk(add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
     add_fwd <= {SELECTS{rd_fwd}};
     add_row <= rd_row;
     add_term <= rd_term;
@@ -292,10 +323,12 @@ module omb_moment_slice
     assign sat_out = add_valid && (add_fwd[SELECTS-1] ? wb_full : ram_rdata[ROW_W-1 -: COUNT_W] == COUNT_MAX);
     assign drop = sat_out;
 
-    always_ff @(posedge clk) begin
-      if (add_valid) begin
-        wb_full <= &count[COUNT_W-1:1];
-      end
+    // compare only a count read in the cycle before
+    saturation_read : assert property (@(posedge clk) disable iff (rst)
+      add_valid && !add_fwd[SELECTS-1] |-> $past(ram_ce && !ram_we && ram_addr == rd_row));
+
+    always_ff @(posedge retire_clk) begin
+      wb_full <= &count[COUNT_W-1:1];
     end
 
     // Compare the old count with threshold - 1, which keeps the increment and the drop off
@@ -317,10 +350,8 @@ module omb_moment_slice
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (add_valid) begin
-        thr_node <= {add_row, BANK_BITS};
-      end
+    always_ff @(posedge retire_clk) begin
+      thr_node <= {add_row, BANK_BITS};
     end
   end else begin : g_moment
     assign sat_out = 1'b0;
@@ -340,7 +371,22 @@ module omb_moment_slice
   end
 
   // Load the write data in the add cycle, since the write-back reaches the macro in the next.
-  always_ff @(posedge clk) begin
+  // A write-back needs add_valid and a zero write cmd_valid, so the gate opens for both, and
+  // the extra loads while a maintenance read is held are never written.
+  logic write_load;
+
+  assign write_load = add_valid || cmd_valid;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_write (
+    .clk(clk),
+    .enable(write_load),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_data <= port_zero ? '0 : result;
   end
 
@@ -359,30 +405,19 @@ module omb_moment_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (add_valid) begin
-      wb_row <= add_row;
-    end
-  end
+  // clock the write-back register in every add cycle
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_retire (
+    .clk(clk),
+    .enable(add_valid),
+    .test_enable(scan_en),
+    .gclk(retire_clk)
+  );
 
-  // Load the sum under copies of add_valid, one for every ten bits, which keeps the load
-  // enables' fan-out off add_valid and the port's choice.
-  logic [SELECTS-1:0] wb_load;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wb_load <= '0;
-    end else begin
-      wb_load <= {SELECTS{rd_valid}};
-    end
-  end
-
-  for (genvar index = 0; index < ROW_W; index++) begin : g_retire
-    always_ff @(posedge clk) begin
-      if (wb_load[index / SELECT_GROUP]) begin
-        wb_data[index] <= result[index];
-      end
-    end
+  always_ff @(posedge retire_clk) begin
+    wb_row <= add_row;
+    wb_data <= result;
   end
 
   // Hold one maintenance command. After a read through the port take the next one a
@@ -442,12 +477,21 @@ module omb_moment_slice
 
   // Take the write-back register while any command is held, so that the row compare of
   // mnt_fwd stays off the data's load enable. Only the cycle of mnt_done is read.
-  always_ff @(posedge clk) begin
-    if (mnt_capture) begin
-      mnt_data <= ram_rdata[ROW_W-1:0];
-    end else if (cmd_valid) begin
-      mnt_data <= wb_data;
-    end
+  logic capture_load;
+
+  assign capture_load = mnt_capture || cmd_valid;
+
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_capture (
+    .clk(clk),
+    .enable(capture_load),
+    .test_enable(scan_en),
+    .gclk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    mnt_data <= mnt_capture ? ram_rdata[ROW_W-1:0] : wb_data;
   end
 
   assign mnt_rdata = MOM_DATA_W'(mnt_data);
@@ -459,5 +503,14 @@ module omb_moment_slice
   zero_row_free : assert property (@(posedge clk) disable iff (rst)
     port_zero |-> !(in_valid && in_row == cmd_row) && !(rd_valid && rd_row == cmd_row) &&
                   !(add_valid && add_row == cmd_row) && !(ram_we && ram_addr == cmd_row));
+
+  // Take ram_rdata only in the cycle after a read of the same row. The macro's clock gate
+  // keeps the last read's data on ram_rdata through idle cycles, so a late use reads a
+  // plausible old row instead of an unknown.
+  operand_read : assert property (@(posedge clk) disable iff (rst)
+    add_valid && !(&add_fwd) |-> $past(ram_ce && !ram_we && ram_addr == rd_row));
+
+  capture_read : assert property (@(posedge clk) disable iff (rst)
+    mnt_capture |-> $past(ram_ce && !ram_we && ram_addr == cmd_row));
 
 endmodule
