@@ -323,10 +323,6 @@ module omb_moment_slice
     assign sat_out = add_valid && (add_fwd[SELECTS-1] ? wb_full : ram_rdata[ROW_W-1 -: COUNT_W] == COUNT_MAX);
     assign drop = sat_out;
 
-    // compare only a count read in the cycle before
-    saturation_read : assert property (@(posedge clk) disable iff (rst)
-      add_valid && !add_fwd[SELECTS-1] |-> $past(ram_ce && !ram_we && ram_addr == rd_row));
-
     always_ff @(posedge retire_clk) begin
       wb_full <= &count[COUNT_W-1:1];
     end
@@ -506,11 +502,19 @@ module omb_moment_slice
 
   // Take ram_rdata only in the cycle after a read of the same row. The macro's clock gate
   // keeps the last read's data on ram_rdata through idle cycles, so a late use reads a
-  // plausible old row instead of an unknown.
+  // plausible old row instead of an unknown. Formal readers define SYNTHESIS and take no
+  // concurrent assertions, so these stay out of their view.
+`ifndef SYNTHESIS
   operand_read : assert property (@(posedge clk) disable iff (rst)
     add_valid && !(&add_fwd) |-> $past(ram_ce && !ram_we && ram_addr == rd_row));
 
+  if (COUNTER) begin : g_count_read
+    saturation_read : assert property (@(posedge clk) disable iff (rst)
+      add_valid && !add_fwd[SELECTS-1] |-> $past(ram_ce && !ram_we && ram_addr == rd_row));
+  end
+
   capture_read : assert property (@(posedge clk) disable iff (rst)
     mnt_capture |-> $past(ram_ce && !ram_we && ram_addr == cmd_row));
+`endif
 
 endmodule
