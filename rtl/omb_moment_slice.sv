@@ -125,11 +125,23 @@ module omb_moment_slice
   logic [2:0][TERM_W-1:0] rd_term;
 
   // gated clocks of the register groups
+  logic input_clk;
   logic read_clk;
   logic add_clk;
   logic retire_clk;
   logic write_clk;
   logic capture_clk;
+
+  // Clock the input registers only while a hit is offered. They keep their load condition
+  // in the data path, because hit_ready rests on the forward's row compares.
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_input (
+    .clk(clk),
+    .enable(hit_valid),
+    .test_enable(scan_en),
+    .gclk(input_clk)
+  );
 
   // Clock the read stage in every cycle with a hit in the input stage. A hit held there
   // loads it again, which is harmless because rd_valid stays low behind a held hit.
@@ -146,7 +158,7 @@ module omb_moment_slice
     point_t in_point;
     logic [2:0][TERM_W-1:0] rd_coord;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge input_clk) begin
       if (hit_valid && hit_ready) begin
         in_point <= hit.point;
       end
@@ -164,7 +176,7 @@ module omb_moment_slice
     logic [2:0][TERM_W-1:0] rd_carry;
 
     // Keep a copy of the point per factor, since one register bit would feed every partial product.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge input_clk) begin
       if (hit_valid && hit_ready) begin
         if (KIND == SLICE_A) begin
           factor_a <= {hit.point.x, hit.point.y, hit.point.z};
@@ -255,7 +267,7 @@ module omb_moment_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (hit_valid && hit_ready) begin
       in_row <= hit.node[NODE_W-1:2];
     end
