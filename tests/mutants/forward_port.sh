@@ -2,7 +2,7 @@
 # Forwarding test of the moment slice, on the RTL and on changed copies
 
 # The test must pass on rtl/omb_moment_slice.sv and fail on every changed copy. With no words the changes are those
-# of survivors 30, 93 and 102 of the sign-off draw; OLD NEW give one other change, where OLD must occur once in the
+# of survivors 30, 93 and 102 of the sign-off draw, the last two written for the gated write-back register; OLD NEW give one other change, where OLD must occur once in the
 # file.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -10,18 +10,18 @@ source tools/sim.sh
 
 out=${MUTANT_PROOF_DIR:-build/mutant_proof/forward_port}
 mkdir -p "$out"
-sources=(rtl/omb_pkg.sv sim/fakeram_256x128.sv tests/mutants/forward_port_tb.sv)
+sources=(rtl/omb_pkg.sv rtl/omb_clock_gate.sv sim/ICGx*.sv sim/fakeram_256x128.sv tests/mutants/forward_port_tb.sv)
 
 if [ $# -eq 2 ]; then
   olds=("$1")
   news=("$2")
 else
   olds=("assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && !add_valid && wb_match);"
-        "      wb_row <= add_row;"
-        "      if (wb_load[index / SELECT_GROUP]) begin")
+        "    wb_row <= add_row;"
+        "    .enable(add_valid),")
   news=("assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && 1'b0 && wb_match);"
-        "      wb_row <= wb_row;"
-        "      if (wb_load[index / SELECT_GROUP] || index < SELECT_GROUP) begin")
+        "    wb_row <= wb_row;"
+        "    .enable(1'b1),")
 fi
 
 verdict=PASS

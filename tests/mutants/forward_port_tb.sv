@@ -34,6 +34,7 @@ module forward_port_tb;
   ) u_slice (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .hit_valid(hit_valid),
     .hit(hit),
     .hit_ready(hit_ready),
@@ -140,7 +141,7 @@ module forward_port_tb;
       repeat (gap) @(negedge clk);
     end
     repeat (8) @(negedge clk);
-    if (reads != 1 || writes != sent) begin
+    if (reads !== 1 || writes !== sent) begin
       $display("forward_port: check failed, %0d reads and %0d writes for %0d hits, expected 1 and %0d",
                reads, writes, sent, sent);
       failures++;
@@ -148,8 +149,8 @@ module forward_port_tb;
 
     // read the row back
     command(1'b0, 8'd5);
-    if (mnt_rdata[99:84] != 16'(sent) || mnt_rdata[83:56] != 28'(x_sum) || mnt_rdata[55:28] != 28'(y_sum)
-        || mnt_rdata[27:0] != 28'(z_sum)) begin
+    if (mnt_rdata[99:84] !== 16'(sent) || mnt_rdata[83:56] !== 28'(x_sum) || mnt_rdata[55:28] !== 28'(y_sum)
+        || mnt_rdata[27:0] !== 28'(z_sum)) begin
       $display("forward_port: check failed, row 5 holds count %0d and sums %0d %0d %0d, expected %0d and %0d %0d %0d",
                mnt_rdata[99:84], mnt_rdata[83:56], mnt_rdata[55:28], mnt_rdata[27:0], sent, x_sum, y_sum, z_sum);
       failures++;
