@@ -27,7 +27,8 @@ foreach iterm [$core_net getITerms] {
 }
 puts "cts: [llength $::clock_macro_pins] SRAM clock pins taken off clk_core"
 
-# Take the clock gates off both clocks, so that each is hung later at the level of the tree that its subtree needs
+# Find the clock gates of both clocks. Each stays a sink of its clock's tree, and the tree builder counts the
+# gate and the tree behind it when it balances.
 set ::clock_gate_pins {}
 set gated_nets {}
 foreach clock {clk_core hclk} {
@@ -36,13 +37,43 @@ foreach clock {clk_core hclk} {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend ::clock_gate_pins [list $clock [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-      if {![info exists ::env(CLOCK_GATES_IN_TREE)]} {
-        $iterm disconnect
-      }
     }
   }
 }
-puts "cts: [llength $::clock_gate_pins] clock gates taken off clk_core and hclk"
+puts "cts: [llength $::clock_gate_pins] clock gates on clk_core and hclk"
+
+# Place each SRAM's gate beside the macro's clock pin and legalize, so that the gate drives the pin over a
+# short wire. Left to the placer, a pointer bank's gate stood by its enable's logic, and the pin saw a slew
+# of up to 260 ps at SS.
+set moved 0
+foreach name $gated_nets {
+  set net [$block findNet $name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [lindex $pins 0]
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$box xMax] + $dbu}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation $x $pin_y
+      incr moved
+    }
+  }
+}
+detailed_placement
+puts "cts: $moved SRAM gates placed beside their macros' clock pins"
 
 # Find the root at the centroid of the clk_core sinks
 set sinks {}
@@ -109,8 +140,21 @@ foreach name $::clock_trunk_nets {
 }
 source_env_var_if_exists CLOCK_TRUNK_TCL
 
-# Build trees below the root, behind the clock gates and on hclk
-set tree_nets [concat clk_core_root $gated_nets [[[$block findBTerm hclk] getNet] getName]]
+# Build the trees behind the register gates first, from each gate straight into sink clusters, so that a gate
+# and its subtree take two cells and can hang low in the tree near their registers. A gate that drives one
+# SRAM clock pin needs no tree.
+set register_gated_nets {}
+foreach name $gated_nets {
+  if {[llength [[$block findNet $name] getITerms]] > 2} {
+    lappend register_gated_nets $name
+  }
+}
+puts "cts: trees behind [llength $register_gated_nets] register gates"
+clock_tree_synthesis -clk_nets $register_gated_nets -buf_list $buffer_cells -sink_clustering_enable \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 40 -repair_clock_nets -max_skew 20
+
+# Build the trees below the root and on hclk, through the gates
+set tree_nets [list clk_core_root [[[$block findBTerm hclk] getNet] getName]]
 puts "cts: trees on $tree_nets"
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $buffer_cells -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -repair_clock_nets -max_skew 40]

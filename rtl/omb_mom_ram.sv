@@ -1,12 +1,9 @@
 // Moment slice SRAM, 256 x 128
-//
-// The macro's clock passes through its own clock gate, enabled by ce, which the slice drives from a flop
-// (ram_ce). Every read, write-back, zero write and maintenance access has its edge; an idle cycle has none.
 
 module omb_mom_ram
   import omb_pkg::*;
 #(
-  parameter int GATE_DRIVE = 4
+  parameter int GATE_DRIVE = 5
 )(
   input  logic clk,
   input  logic scan_en,
@@ -19,6 +16,7 @@ module omb_mom_ram
 
   logic gclk;
 
+  // Clock the macro only in cycles with an access, by the slice's ram_ce flop
   omb_clock_gate #(
     .DRIVE(GATE_DRIVE)
   ) u_gate (

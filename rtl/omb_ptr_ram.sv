@@ -3,7 +3,7 @@
 module omb_ptr_ram
   import omb_pkg::*;
 #(
-  parameter int GATE_DRIVE = 4
+  parameter int GATE_DRIVE = 5
 )(
   input  logic clk,
   input  logic scan_en,

@@ -75,6 +75,30 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
       incr results
       puts [format "%-6s %-9s %7.1f ps %7.1f ps %7d  %s" $corner $clock $insertion $skew $sinks $verdict]
     }
+    set gated 0
+    set gated_failures 0
+    set gated_insertion 0.0
+    set gated_spread 0.0
+    foreach {line clock gate insertion spread offset sinks} [regexp -all -inline -line \
+        {^clock_report: gated (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$} $text] {
+      incr gated
+      if {$sinks == 0 || $insertion > $insertion_limit || $spread > $skew_limit} {
+        puts [format "%-6s %-9s gated subtree %s: %d sinks, insertion %.1f ps, spread %.1f ps  FAIL" $corner $clock \
+          $gate $sinks $insertion $spread]
+        incr gated_failures
+      }
+      set gated_insertion [expr {max($gated_insertion, $insertion)}]
+      set gated_spread [expr {max($gated_spread, $spread)}]
+    }
+    if {[regexp -line {^clock_report: gates (\d+)$} $text -> expected] && $expected == $gated} {
+      puts [format "%-6s %-9s %7.1f ps %7.1f ps %7d  %s" $corner "gated" $gated_insertion $gated_spread $gated \
+        [expr {$gated_failures ? "FAIL" : "PASS"}]]
+      incr failures $gated_failures
+      incr results
+    } else {
+      puts [format "%-6s %-9s %10s %10s %7s  %s" $corner gated - - - "FAIL (gated subtrees missing, see $log)"]
+      incr failures
+    }
     foreach clock $clocks {
       if {$clock ni $found} {
         puts [format "%-6s %-9s %10s %10s %7s  %s" $corner $clock - - - "FAIL (no result, see $log)"]
@@ -136,4 +160,85 @@ foreach clock $clocks {
   }
   puts "clock_report: $clock latest at $late_pin ($late ps), earliest at $early_pin ($early ps)"
   puts [format "clock_report: result %s %.1f %.1f %d" $clock $late [expr {$late - $early}] [llength $sinks]]
+}
+
+# Measure every gated subtree: its latest arrival, the spread of its own sinks, and the offset of its mean from
+# the mean of its clock's ungated registers
+proc subtree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+puts "clock_report: gates [llength $gates]"
+set gated_pins {}
+foreach inst $gates {
+  set sinks [subtree_sinks [[$inst findITerm GCLK] getNet]]
+  dict set gated_pins [$inst getName] $sinks
+}
+set behind {}
+dict for {name sinks} $gated_pins {
+  foreach pin $sinks {
+    dict set behind [get_full_name $pin] 1
+  }
+}
+foreach clock $clocks {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![dict exists $behind [get_full_name $pin]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  dict set ungated_mean $clock [expr {$count ? $sum / $count : 0.0}]
+}
+foreach inst $gates {
+  set sinks [dict get $gated_pins [$inst getName]]
+  set clock [get_full_name [lindex [get_property [get_pins "[$inst getName]/CLK"] clocks] 0]]
+  if {[llength $sinks] == 0 || $clock eq ""} {
+    puts "clock_report: gated - [$inst getName] 0 0 0 0"
+    continue
+  }
+  set late {}
+  set early {}
+  set sum 0.0
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    if {$late eq "" || $arrival > $late} {
+      set late $arrival
+    }
+    set arrival [get_property $pin arrival_min_rise]
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+  }
+  puts [format "clock_report: gated %s %s %.1f %.1f %.1f %d" $clock [$inst getName] $late [expr {$late - $early}] \
+    [expr {$sum / [llength $sinks] - [dict get $ungated_mean $clock]}] [llength $sinks]]
 }
