@@ -223,7 +223,9 @@ Export stream
 
 A beat transfers in a cycle where ex_valid and ex_ready are both high.
 ex_valid, ex_data and ex_last are registers, and while ex_valid is high and
-ex_ready low they hold their values. ex_ready is taken into those registers
+ex_ready low they hold their values. ex_data and ex_last carry nothing while
+ex_valid is low. From release 4.0 they then hold the last beat, where
+release 3.0 showed the idle header. ex_ready is taken into those registers
 in the same cycle, so with ex_ready held high the block sends a beat in
 every cycle in which it has one.
 
@@ -708,3 +710,17 @@ clear it. Depending on the release order at power-up, it may be set after
 both resets, so clear it at bring-up. When you find it set later, an export
 packet may have been cut without ex_last, so flush the DMA channel of the
 export stream before the next packet (DR-12).
+
+Clock gating and test
+=====================
+
+From release 4.0 the block gates its own clocks: every SRAM macro and 165
+register groups take a clock edge only in cycles in which they are used.
+Nothing of this shows at the ports, which behave cycle for cycle as in release
+3.0, and no register that software sees changes. scan_en opens every gate, so
+shift works as before and every flop and macro takes every shift clock. In
+capture (scan_en low) a gate passes the capture edge only when its enable, as
+shifted in, is high, and the flops and macros behind a closed gate keep their
+values. The SoC's pattern generator must therefore model the gates, which are
+the kit's ICGx2 (register groups) and ICGx5 (SRAMs) cells, and the eigen
+unit's ICGx1. The SRAMs' contents are not kept across shift, as before.

@@ -1222,8 +1222,8 @@ mean arrival.
 clk_core enters at the southwest corner, and the farthest sink is about
 360 um away. A trunk of LVT buffers on M7, at double width and spacing, runs
 east along the band to a root at the centroid of the sinks, and the tree
-builder works below the root with a skew bound. SRAM clock pins are moved
-onto the register tree. The targets are an insertion delay of at most 380 ps
+builder works below the root with a skew bound. Each SRAM's clock pin is
+driven by its own gate. The targets are an insertion delay of at most 380 ps
 and a skew of at most 60 ps at every corner. The estimate below uses the
 kit's slow LVT Liberty and the platform's M7 resistance halved for double
 width.
@@ -1247,12 +1247,7 @@ width.
      - 330 ps against 380 ps
 
 The measured figures are taken from the routed run and kept in runs/.
-Clock gates are LVT ICG cells behind a wrapper, with scan_en on their test
-enable. Each gate hangs on the root, and the tree builder balances the tree
-below it only within itself, so the eigen unit's 783 registers first came out
-about 35 ps before the rest. The flow therefore adds clock buffers ahead of
-each gate until the gated registers are within half a buffer's delay of the
-mean arrival of the others (one BUFx4, 28 ps, in the recorded run). hclk has
+Clock gates and their place in the tree are described under Clock gating. hclk has
 a small tree in the south. The flops of the spare islands are sinks too: 51
 on the ungated clk_core tree and the 4 of the islands by the AHB pins on
 hclk's tree, so that a metal-only change that uses one keeps the trees as
@@ -1269,12 +1264,13 @@ Each stage repairs setup to a margin that covers what the later stages take
 away: 60 ps at placement, 40 ps after the clock tree, 25 ps at global route
 and 5 ps after routing. Hold is repaired from the clock tree on, and the
 post-route stage aims at 10 ps beyond the uncertainty. The repair at global
-route works to its margin and no further. A recovery step then puts each
-SLVT cell back to RVT, or else LVT, and each LVT cell to RVT, wherever the
-worst path through the cell, its drivers and its loads keeps the 25 ps margin
-after the swap. The swaps keep every footprint, so the placement and the
-global route stay. SLVT is thereby spent only on the paths that need it, and
-the share stays well under the 28% limit.
+route works to its margin and no further, and its threshold voltages stay as
+it leaves them. Release 3.0 followed it with a recovery to RVT and LVT on
+every path above the margin. That saved 0.09 mW of cell leakage at TT, and
+the power check puts all cell leakage in the replay window at 0.04 mW, while
+routing then took the paths from the margin to +9.39 ps at sign-off. The
+recovery is therefore left out, and the SLVT share stays well under the 28%
+limit without it.
 
 Post-route stage and later changes
 ----------------------------------
@@ -1309,6 +1305,245 @@ keeps about 10 ps of hold at FF on the flow's extraction, so a fix that costs
 a fraction of a picosecond on any end would set off that stage's hold repair
 and add buffers that need new base masks.
 
+Clock gating
+============
+
+The SoC's budget for the block in sustained replay is 135 mW at TT. Release
+3.0 drew 168.6 mW over the workload's replay window, of which 129.4 mW went
+to the SRAM macros and 22.8 mW to registers clocked in every cycle, with one
+clock gate in 14,834 registers. Release 4.0 gates the clock of every SRAM
+macro and of every register group that loads under one enable and is large
+enough to repay its gate. Ports, registers, cycle behaviour and throughput
+stay as in release 3.0.
+
+Every gate is an ``omb_clock_gate``, a latch-based ICG of the LVT library.
+Its parameter DRIVE picks ICGx1 to ICGx4, and the flow's cell lists allow
+those four. A gate that drives a macro's clock pin is an ICGx4, because an
+ICGx1 needs about 150 ps at SS into that pin, with a transition beyond the
+macro view's table. A gate in front of a register group is an ICGx2, and the
+tree builder adds buffers below it. Every test enable is scan_en.
+
+SRAM gates
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Gate
+     - Enable
+     - Enable high in the window
+     - ce_in high in the window
+   * - Moment macro, 12
+     - ram_ce, the flop that drives ce_in
+     - 31.9 to 33.5%
+     - the same
+   * - Pointer macro, 8
+     - bank_gate, the OR of the lanes' registered bank masks and of the
+       maintenance sources' valid flags
+     - 65.6% (mean)
+     - 65.5% (mean)
+
+A pointer bank's ce_in is formed in the grant cycle from the maintenance take
+and the round-robin grant, and reaches the macro with about 19 ps to spare.
+The gate's clock pin is earlier than the macro's by the gate, so ce_in cannot
+enable it. Each lane therefore registers a one-hot mask of the banks that its
+two request registers name, beside req_valid and req_bank. Every grant goes to
+one of these requests, so the lane terms cover every lane access, and the
+maintenance term (the OR of the three sources' valid flags, each a flop)
+covers every maintenance access. A bank clocked while its ce_in is low holds
+its array, and nothing reads its output in the next cycle, so the extra edges
+are harmless. They cost 0.11 points of duty in the window. The enable is an OR
+of eight flops, two or three gate levels deep.
+
+Register groups
+---------------
+
+A gated register loads its D input on every edge of its gated clock, so its
+hold multiplexer goes. The enable is a flop output, or one gate of flop
+outputs, because the gate's clock pin is earlier than its registers by the
+gate and its subtree. An enable wider than the exact load condition is used
+only where the register is not read in the extra cycles. Where the exact
+condition comes late (hit_ready, a queue's pop, ex_ready), the gate takes a
+flop-based superset and the register keeps its load condition in the data
+path. A group with a synchronous reset has that reset in its enable, so it
+resets exactly as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 40 16 18
+
+   * - Unit
+     - Gates
+     - Groups and enables
+     - Reset term
+     - Enable high in the window
+   * - Moment slices
+     - 72
+     - per slice: input (hit_valid, load condition kept), read (in_valid),
+       add (rd_valid), write-back (add_valid), write data (add_valid or
+       cmd_valid), maintenance data (mnt_capture or cmd_valid); 7,392 flops
+     - none
+     - 0.1 to 20%
+   * - Lanes
+     - 25
+     - each slot's point (slot_vacant, exact), the hit register (hit_held or
+       a fresh leaf entry, load condition kept); 950 flops
+     - none
+     - 5% and 25%
+   * - Leaf-router queues
+     - 16
+     - each place (a push into it, or the place behind it filled; load
+       condition kept); 704 flops
+     - none
+     - 16% to 0
+   * - Ingest
+     - 7
+     - offsets, quantizer output, five queue entries; 280 flops
+     - none
+     - 13 to 100%
+   * - Pending analyses
+     - 33
+     - each 32-bit word (word_set_q or take_word_q), the take registers;
+       1,098 flops
+     - rst, clear
+     - near 0
+   * - Tile control
+     - 5
+     - active set, counters by their events; 196 flops
+     - rst, tile start
+     - near 0 to 100%
+   * - Export
+     - 2
+     - the second buffer entry, the output register (load condition with
+       ex_ready kept); 258 flops
+     - rst
+     - export only
+   * - AHB slave (hclk)
+     - 2
+     - staging and held registers; 152 flops
+     - hrst
+     - near 0
+   * - Core-side configuration
+     - 2
+     - pending set and snapshot, on the toggle differing from its
+       acknowledge; 108 flops
+     - none
+     - near 0
+   * - Eigen unit
+     - 1
+     - the datapath while an analysis runs
+     - none
+     - as release 3.0
+
+That is 20 macro gates and 165 register gates. The duty figures are counted
+in simulation over the window of test=workload. The split allocator, the
+crossbar's response registers, the leaf router's carry registers, the pin
+registers of pt_data, the lanes' node and level registers, and groups under
+about 12 flops stay on the free-running clock, because their enables are late
+or high in nearly every cycle, or because the gate would cost more than it
+saves.
+
+Reset, shift and capture
+------------------------
+
+In a core reset, rst opens every gate whose group has a synchronous reset,
+and the other gates close from the first edge, since their enables reset to
+0. A gated register without a reset keeps its value until its stage first
+holds data, and nothing reads it before then. A macro takes no edge in reset
+after the first.
+
+In shift, scan_en opens every gate, so every gated flop and macro takes every
+shift clock, as before gating. The macros' ce_in and we_in then follow
+shifted flops, so their contents are not kept across shift, which is also as
+before. In capture a gate passes the capture edge only when its enable, as
+shifted in, is high. A flop behind a closed gate keeps its shifted value, and
+a macro behind a closed gate keeps its output. The pattern generator must
+model the gate cells.
+
+Read data
+---------
+
+A gated macro keeps its last read data on rd_out through cycles without an
+access, where a free-running macro model drove unknowns. A consumer that
+takes rd_out a cycle late would therefore look correct in simulation.
+Assertions at the consumers check that read data is used only in the cycle
+after a read of that macro: the slice's add when it does not forward and its
+saturation compare (the row of the read stage), the slice's maintenance
+capture (the command's row), the lane's entry load and the crossbar's
+responses (the bank of the request), and the maintenance capture of pointer
+entries. bank_clocked checks that no pointer bank's ce_in rises without its
+gate's enable.
+
+Clock tree with gates
+---------------------
+
+Every gate stays a sink of its clock's tree. The trees behind the 165
+register gates are built first, each straight from its gate into clusters of
+at most 40 sinks within 40 um, so that a gate and its subtree take two cells,
+about 60 to 70 ps at SS. The tree builder then builds the clk_core tree below
+the root and the hclk tree. It counts, for every gate, the delay of the gate
+and of the tree behind it, and so hangs each gate at the level that leaves
+its registers level with the ungated ones, near those registers rather than
+on the root. Each SRAM gate is an ICGx5 placed beside its macro's clock pin
+before the tree is built, and drives that pin alone. A gated subtree that
+still arrives more than 8 ps early is moved later by up to four BUFx4 delay
+cells ahead of its gate, and every SRAM gate aims 5 ps early (Timing budget
+of the moment read).
+
+The targets stay an insertion delay of at most 380 ps and a skew of at most
+60 ps at every corner, over every register and SRAM clock pin. The clock
+report also reads both over each gated subtree on its own: the latest
+arrival of its sinks, their spread, and the offset of their mean from the
+ungated registers of the clock.
+
+Timing budget of the moment read
+--------------------------------
+
+The moment read to add path starts at the moment macro's clock pin and ends
+at the write-back register, and was the worst end of release 3.0 (+2.75 ps
+on the flow's extraction and +9.39 ps at sign-off). With a gate in front of
+the macro, the macro's clock leaves the slice registers' clock higher in the
+tree. The 5% OCV derate on the unshared part of both clock paths costs
+
+.. code-block:: text
+
+   2 x 0.05 x 66 ps = 6.6 ps at SS
+
+where 66 ps is the gate's delay at SS. That loss is taken from the path's
+margin. The gate lets the macro's clock lead the registers by up to 5 ps,
+and the address side, with over 300 ps to spare, pays for it.
+
+Expected power
+--------------
+
+Release 3.0's window figures and the expected savings, each an estimate on
+the abstract SRAM view, which charges 1.345 pJ on every clock edge whether
+ce_in is high or not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Release 3.0 (mW)
+     - Saving expected (mW)
+   * - Moment macros, clock pin
+     - 12 x 3.24
+     - 26 (about 67% of edges gone)
+   * - Pointer macros, clock pin
+     - 8 x 3.24
+     - 9 (about 34% of edges gone)
+   * - Registers and their clock tree
+     - 22.8 and 9.4
+     - 8 to 12
+   * - Total
+     - 168.6
+     - 43 to 47, to 122 to 126 against 135
+
+A real macro with ce_in low draws far less on an idle edge than the view
+charges, so the saving of a macro gate on silicon is smaller than this.
+
 Power grid
 ==========
 
@@ -1323,14 +1558,15 @@ configuration, three M9 straps under each pad at the pad's centre and 6 um
 either side of it.
 
 Static drop must stay within 2% of the supply on each rail. Power is analyzed
-at the typical corner with the workload's activity, with 3.5 mW added for each
-moment macro and 1.5 mW for each pointer macro.
+at the typical corner with the workload's activity over its replay window
+(window_start_ns to window_end_ns, sustained replay), with 3.94 mW added for
+each moment macro and 1.69 mW for each pointer macro at 1.2 GHz.
 
 .. code-block:: text
 
    limit at TT (0.70 V, power corner)   0.02 x 700 mV = 14.0 mV
    limit at SS (0.63 V)                 0.02 x 630 mV = 12.6 mV
-   macro power   12 x 3.5 + 8 x 1.5 = 42 + 12 = 54 mW,  54 mW / 0.70 V = 77 mA
+   macro power   12 x 3.94 + 8 x 1.69 = 47.3 + 13.5 = 60.8 mW,  60.8 mW / 0.70 V = 87 mA
 
 The block is one level, so the whole 2% belongs to it.
 
