@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +period_ns=0.8333",
-      "+test=directed +cases=back_to_back,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread +period_ns=0.8333",
+      "+test=directed +cases=back_to_back,config_bits,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread +period_ns=0.8333",
       "+test=random +seed=1 +period_ns=0.8333",
       "+test=random +seed=2 +period_ns=0.8333",
       "+test=bank_rates,lane_ports +period_ns=0.8333",

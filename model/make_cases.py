@@ -445,9 +445,39 @@ def reset_refusals():
     return "a core reset drops a tile with refusals counted, and the next tile counts from zero", stimulus, check
 
 
+def config_bits():
+    ratio = 0x25
+    config = Config(origin_x=-16219, origin_y=-15289, origin_z=-14941, shift=5, threshold=19, ratio=ratio)
+    stimulus = Stimulus(config, seed=4)
+    origin, side = cube((0, 0, 1))
+    stretch = int(side * 0.7)
+    points = [
+        (
+            origin[0] + stimulus.rng.randrange(side),
+            origin[1] + side // 2 + stimulus.rng.randrange(side) * 7 // 20 - stretch // 4,
+            origin[2] + side // 2 + stimulus.rng.randrange(side) * 7 // 20 - stretch // 4,
+        )
+        for _ in range(19)
+    ]
+    stimulus.points(points)
+    stimulus.points(stimulus.scatter(6, path=(0, 0, 6)))
+    stimulus.end_tile()
+
+    # The first analysis must fall where bit 2 of RATIO decides it, so that a stuck bit changes the export.
+    def check(tiles):
+        (tile,) = tiles
+        (record,) = tile["records"]
+        assert 33 * record["lambda_max"] <= 256 * record["lambda_min"] < ratio * record["lambda_max"]
+        assert tile["trailer"]["refusals"] == 1 and tile["trailer"]["splits"] == 0
+
+    return "shift 5, threshold 19 and a ratio of 0x25 whose bit 2 decides the analysis", stimulus, check
+
+
 CASES = [single_octant, split_cascade, tile_bounds, zero_spread, planar, depth_limit, back_to_back, wide_spread]
 CASES_1_1 = [full_refusal_limit, tile_end_analysis, reset_refusals]
 CASES += CASES_1_1
+CASES_4_0 = [config_bits]
+CASES += CASES_4_0
 
 
 # Send the beats as the bench does. The bench resets the core with the case's set held in the staging registers,
@@ -592,7 +622,7 @@ def main():
         splits = sum(tile["trailer"]["splits"] for tile in tiles)
         refusals = sum(tile["trailer"]["refusals"] for tile in tiles)
         full_refusals = sum(tile["trailer"]["full_refusals"] for tile in tiles)
-        release = "1.1" if case in CASES_1_1 else "1.0"
+        release = "4.0" if case in CASES_4_0 else "1.1" if case in CASES_1_1 else "1.0"
         print(
             f"{name}: {len(tiles)} tile(s), {len(stimulus.beats)} beats in, {len(exported)} beats out, "
             f"{records} records, {splits} splits, {refusals} refusals, {full_refusals} without a block"
