@@ -168,3 +168,32 @@ adds these checks, each seen to fail once:
      - ``scripts/leakage.py``
      - A DEF with a master that the TT libraries do not hold (the first version, which counted the taps):
        ``no TT leakage for 1 masters``, exit 1
+   * - Gated subtrees in the clock report (release 4.0)
+     - ``scripts/clock_report.tcl``
+     - A skew limit of 20 ps on the release 4.0 layout: 34 gated subtrees FAIL at SS (spread above 20 ps), with
+       the clk_core lines, ``37 failures``, exit 1
+   * - Port trace against release 3.0
+     - ``tests/gates/ports.sh``
+     - The lane copy that offers a refused port 1 point a cycle late passes the testbench and gives a different
+       trace (``late re-offer copy differs in 1 of 6 runs``); the check requires that difference. The gated RTL
+       against release 3.0 before ex_data was masked while ex_valid is low: ``6 failed``, exit 1
+   * - Gate enables (release 4.0)
+     - ``tests/gates/ptr_gate_no_maintenance.sh``, ``read_late.sh``, ``control_no_reset.sh``,
+       ``gates_closed.sh``, ``tests/moment_window/break.sh``
+     - Each runs its bench on the RTL, which must pass, and on its broken copy, which must fail: pointer gates
+       without the maintenance term (8 bench checks and ``bank_clocked``), pointer read data a cycle late
+       (``entry_after_read`` in the lane and the maintenance unit), the AHB staging gate without hrst (19,015
+       faults in the four-state bench), a moment add gate with its test enable high (``test_enable_low``), and the
+       moment macro gated on reads only, the capture and the add taking read data a cycle late, and a forwarded
+       hit given unread data (the moment-window bench and its assertions)
+   * - Zero writes of the split allocator (release 4.0)
+     - ``tests/mutants/prove_split_zero.sh``, ``tests/split_zero/run.sh``
+     - A harmless change (``bank == 4``) run as one that must be caught: the bounded check passes to depth 24,
+       FAIL, exit 1. Mutant 109 run as one that must be proved safe: UNKNOWN, FAIL, exit 1. The block-level test
+       with the harmless change: not caught, FAIL, exit 1
+   * - Power by unit group
+     - ``scripts/power_groups.py``
+     - An instance file with one row whose name belongs to no unit group: ``1 instances in no group``, exit 1
+   * - SRAM enable duty
+     - ``scripts/macro_duty.py``
+     - An activity file without clk_core: ``no activity for clk_core``, exit 1

@@ -97,3 +97,22 @@ signoff-13,2026-12-24,1c300d3,sign-off of release 3.0,9.39,0,12.91,0,0,85631,452
 model-check-3.0,2026-12-24,working tree at 1c300d3's inputs,release 3.0 timing views against flat timing,,,,,,,,make model-check on the r30-m8 layout (equal to signoff-13's) at SS; TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (-292.3; -228.6; -192.5 ps model against flat); which counts clock latency where the block bounds the reset by a max delay; 0 failures
 ci-clean-10,2026-12-24,90175aa,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run: stopped by hand after the units-broken step FAILED (the stream-port broken copies found nothing to change in the release 3.0 ingest and export); fixed in 6a7abda
 ci-clean-11,2026-12-24,6a7abda,CI in a fresh clone,,,,,,85631,45216,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 15 passed 0 failed in 29.1 minutes (1744 s of steps); front 629 s; flow 396 s; early 319 s; proof 236 s (prove_split_zero failed and is listed); units-netlist 70 s
+r30-rebuild,2026-12-24,f4e0d73,release 3.0 rebuilt to final and timed by unit group at each stage,2.75,,,,,,,make final NUM_CORES=4 in a worktree at f4e0d73 then make unit-groups UNITS_STAGE=placed cts grt: final unit groups equal the release 3.0 record's; the baseline of runs/release_4.0.rst
+base40-window,2026-12-24,f4e0d73's layout with the release 4.0 limits,power and IR over the replay window,,,,,,,,signoff --only power ir on release 3.0's layout: 168.65 mW (macros 129.44; sequential 22.81; clock 9.40; combinational 7.00; leakage 2.62); IR 1.71% (VSS 11.96 mV; VDD 9.26 mV); moment ce_in 32.2 to 33.0% and pointer 64.9 to 66.2% of window cycles
+base40-whole,2026-12-24,f4e0d73's layout with the limits less the window,power over the whole workload run,,,,,,,,159.89 mW (macros 128.16; sequential 20.93; clock 9.39; combinational 1.41); equal to signoff-13's figure
+r40-m1,2026-12-24,3b543f7,moment macro gates only and no threshold-voltage recovery: layout to final,36.15,0,,,,,,make final NUM_CORES=6 in build/worsted_omb; flow's extraction; sign-off slack power ir clocks on it (run m1-signoff): 142.62 mW over the window; setup +43.92 ps; hold +12.22 ps; clock check 53.96 ps slew
+exp-c,2026-12-24,5712bc3 with flow changes,clock tree with 64 gates taken off the tree and hung on the net whose arrival fits,,,,,,,,gated subtrees -11.5 to +76.1 ps from the ungated mean at SS; gates hung up to 185 um from their nets
+exp-f,2026-12-24,5915e15 (CLOCK_GATES_IN_TREE),clock tree with 113 gates left on the tree and their nets built in the same call,,,,,,,,gated subtrees +56.4 to +151.4 ps late; laypnr repair_clock_tree on it took the spread from 156.3 to 148.2 ps only
+exp-g,2026-12-24,5915e15,as exp-c with 113 gates,,,,,,,,gated subtrees -20.4 to +242.5 ps; 28 gates on one net
+exp-h,2026-12-24,f9551f4 (CLOCK_GATES_IN_TREE),185 gates on the tree with no trees behind them,,,,,,,,ungated mean arrival 2827.5 ps: the tree builder matched the unbuffered gated nets
+exp-i,2026-12-24,f9551f4 with flow changes,as exp-c with lean gated trees; a reach limit; at most three gates a net,,,,,,,,gated subtrees -173.4 to +66.3 ps; 379 delay buffers
+exp-j,2026-12-24,f9551f4 (CLOCK_GATES_IN_TREE),lean gated trees built first; gates left on the tree; to global route,34.01,0,,,,,,gated subtrees -7.6 to +22.2 ps; 56 delay buffers; SRAM gate slews to 260 ps at SS (gates far from the pointer macros)
+exp-k,2026-12-24,f9551f4 with ec2421c's flow,as exp-j with SRAM gates beside their macros' clock pins; to global route,30.00,0,,,,,,gated subtrees -8.0 to +23.2 ps; 9 delay buffers; ICGx4 SRAM gate slew 55.5 ps at TT (ICGx5 chosen)
+r40-a,2026-12-24,ec2421c (inputs unchanged up to 0ee9d4b),release 4.0 layout to final,33.95,0,13.20,,,80585,45216,make final NUM_CORES=4 in build/worsted_omb; flow's extraction after the post-route stage (2558 hold cells added); SLVT 6.59%; final DEF equal to the release runs'
+a-signoff,2026-12-24,r40-a layout,sign-off slack clocks power ir electrical,41.85,0,13.42,,,,,signoff --only slack clocks power ir electrical -j 8: all pass; 115.71 mW over the window (macros 93.95; sequential 9.25; clock 5.42; combinational 7.09; leakage 2.71); IR 1.48% (VSS 10.34 mV; VDD 6.27 mV); clock latency 295.5 ps; skew 31.4 ps; clock slew 30.2 ps at TT; shift setup +563.7 ps
+clock-report-4.0,2026-12-24,r40-a layout,own clock report with every gated subtree,,,,,,,,scripts/clock_report.tcl: clk_core 305.9 ps and 50.7 ps at SS (232.3 and 37.8 TT; 194.1 and 34.7 FF); 185 gated subtrees: latest 305.9 ps; widest spread 24.7 ps; means -7.1 to +24.9 ps from the ungated registers at SS; 0 failures
+power-split-4.0,2026-12-24,r40-a layout,power over the window and the whole run,,,,,,,,make power-split: window 115.71 mW; whole run 81.85 mW (macros 68.83; sequential 6.62; clock 4.96); pointer clock edges about 12% of the whole run against ce_in 10.9%
+front40,2026-12-24,ec2421c,sign-off lock design bench coverage mutants on the gated RTL,,,,,,,,bench 16 of 16; coverage pass; mutants FAIL 83.3% (25 of 30; bar 85%): survivors 3 (lane re-offer); 7 (eigen ratio bit 2); 15 (AHB held set shift bit 2); 21 (a gate's test enable stuck at 1); 29 (forwarding term); 7 and 15 caught by the directed case config_bits added at 202a89e
+model-check-4.0,2026-12-24,r40-a layout,release 4.0 timing views against flat timing,,,,,,,,make model-check at SS; TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
+signoff-14,2026-12-24,d521452,sign-off of release 4.0 before its views were committed,41.85,0,13.42,0,0,,,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (3013 s): SIGNOFF FAIL 27 passed; failed rebuilt (views/ still held release 3.0's Liberty) and mutants (83.3%; survivors 3 7 15 21 29 as in front40); final DEF equal to r40-a's; floorplan check 0 failed; clock report 0 failures; scan flush 16 of 16; stage margin -13.35 ps; layer RC 16.3% and 52.6% (open); four-state reset PASS; unit benches 2 of 2 on the RTL and the netlist; the views were committed at 0ee9d4b with config_bits at 202a89e and the run made again as signoff-15
+signoff-15,2026-12-24,0ee9d4b,sign-off of release 4.0,41.85,0,13.42,0,0,85372,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone beside the locked limits (2899 s): SIGNOFF PASS 29 passed; 115.71 mW over the window (goal 135.0); SS setup +41.85 ps; FF hold +13.42 ps; shift setup +563.7 ps; IR 1.48% (10.34 mV); clock latency 295.5 ps and skew 31.4 ps; mutants 90.0% and control 100% (survivors 3 and 21); coverage 99.4% and 98.5%; floorplan check 0 failed; SLVT 6.59%; clock report 0 failures; scan flush 16 of 16; stage margin -13.35 ps; four-state reset PASS; unit benches 2 of 2 on the RTL and the netlist; layer RC 16.3% and 52.6% (open)
