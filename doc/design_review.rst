@@ -576,3 +576,65 @@ runs/release_3.0.rst.
        2.0 um and nine more M7 pairs over the pointer columns.
      - Sign-off's ir check and the IR maps before and after the change
        (runs ir-base and ir-pdn, and the release's sign-off run)
+
+Release 4.0 review
+==================
+
+The release 4.0 part of the plan (the 1.2 GHz grade within 135 mW in sustained replay, by clock gating the SRAM
+macros and register groups) was read once with the statement of work, the plan, the limits as they were to be
+locked, and release 3.0's specification, RTL, simulation models, clock-tree scripts and record. The reading
+recomputed the power estimate, the gate enable timing and the clock-path loss, and worked reset, scan and the
+power check through the planned gates. The runs named below are rows of runs/runs.csv, and the record of the
+release is runs/release_4.0.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PR-1
+     - The power check counted activity over the whole 69.5 us workload run, five sixths of which is region
+       growth with the moment macros enabled 5.5% of the time, so gating would look about twice as effective
+       as in replay.
+     - Serious
+     - The locked limits take power and the IR drop over the window that the workload prints. Release 3.0 was
+       measured both ways before any change: 168.65 mW over the window and 159.89 mW over the whole run.
+     - Sign-off's power and ir checks and the power goal; the baseline and the release's figures over both
+       spans (runs base40-window, base40-whole and the release's power-split)
+   * - PR-2
+     - A pointer bank's ce_in is formed in the grant cycle, so a gate enabled by it would miss its setup by
+       about 40 ps, and registering it a cycle earlier costs a fourth cycle a level.
+     - Serious
+     - Each pointer gate opens on the lanes' registered bank masks or the maintenance sources' valid flags, a
+       superset of ce_in from flops. It is high in 65.57% of the window's cycles against ce_in's 65.46%.
+     - Sign-off's slack check, which times the gates' enables; tests/gates/ptr_gate_no_maintenance.sh (the
+       copy without the maintenance term fails the testbench); tests/gates/duty.sh; the macro duty of the
+       release's power run
+   * - PR-3
+     - An ICGx1 drives a macro clock pin in about 150 ps at SS, and a gate ahead of the moment macro costs the
+       moment read about 6.6 ps of OCV on the unshared clock path.
+     - Serious
+     - The wrapper takes the drive as a parameter. SRAM gates are ICGx5 beside their macro's clock pin and
+       register gates ICGx2; the cell list states the sizes and the reason, and the specification budgets the
+       loss.
+     - The moment groups' slack at each stage (+32.12, +47.97, +43.65 and +33.95 ps in run r40-a against
+       +14.33, +48.32, +15.85 and +2.75 in release 3.0), and sign-off setup against +9.39 ps
+   * - PR-4
+     - A gated macro holds rd_out through idle cycles, so a consumer that uses read data a cycle late looks
+       correct in simulation, and the wrapper cannot see the use.
+     - Minor
+     - Assertions at the consumers: the slice's add and saturation compare, the slice's maintenance capture,
+       the lane's entry load, the crossbar's responses and the maintenance unit's capture.
+     - The moment-window broken copies late_capture, late_operand and unread_operand, and
+       tests/gates/read_late.sh, each seen to fail; all run in CI
+   * - PR-5
+     - Release 3.0's CI took 1,744 of 1,800 s with its steps in sequence, and the release adds broken copies,
+       new checks and more gated trees.
+     - Minor
+     - Each new step was timed alone first (gates 26 s, split-zero 3 s), and CI now runs its steps in four
+       chains side by side.
+     - CI alone in a fresh clone, timed in the README

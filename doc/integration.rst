@@ -10,22 +10,40 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-This guide describes release 3.0, the 1.2 GHz grade (Release 3.0 record).
-clk_core runs at 1.2 GHz (833.3 ps), and the block is a drop-in for release
-2.1: the outline, the pins and their order, the macros, clocks, modes, scan
-architecture and registers as software sees them are release 2.1's, and the
-abstract is byte for byte release 2.1's. The RTL carries release 2.1's
-STATUS [2] and ID, and its ports, lanes, moment slices and eigen unit were
-pipelined for the faster clock. The block was placed and routed afresh. The
-hand-off views are in views/ of the repository. Release 2.1 stays the product
-at 1.0667 GHz, and every earlier release is rebuilt from its own commit, which
-the README names.
+This guide describes release 4.0, the 1.2 GHz grade within the SoC's power
+budget for sustained replay (Release 4.0 record). clk_core runs at 1.2 GHz
+(833.3 ps), and the block is a drop-in for release 3.0: the outline, the pins
+and their order, the macros, clocks, modes, scan architecture, registers as
+software sees them and the cycle behaviour at the ports are release 3.0's,
+and the abstract is byte for byte release 3.0's (and so release 2.1's). The
+block gates the clocks of its SRAM macros and of 165 register groups, and was
+placed and routed afresh. The hand-off views are in views/ of the repository.
+Release 2.1 stays the product at 1.0667 GHz, release 3.0 the 1.2 GHz grade
+without the power budget, and every earlier release is rebuilt from its own
+commit, which the README names.
 
-The layout figures in this guide come from the release 3.0 layout, built and
-signed off from a clean checkout in run signoff-13.
+The layout figures in this guide come from the release 4.0 layout, built and
+signed off from a clean checkout in run signoff-15.
 
 What changes for you
 --------------------
+
+From release 3.0 to release 4.0:
+
+* The block draws 115.7 mW at TT over the workload's replay window (168.6 mW
+  in release 3.0) and 81.9 mW averaged over the whole workload run (159.9 mW),
+  93.9 mW and 68.8 mW of it in the macro models. The SoC's budget in
+  sustained replay is 135 mW.
+* The LEF is unchanged. The Liberty views, netlist, SPEF and GDS are new.
+  Time the SoC against the release 4.0 views: the clock tree is 40 ps shorter
+  at SS (Clocks).
+* Software and the streams see no change. ex_data and ex_last now hold the
+  last beat while ex_valid is low, where release 3.0 showed the idle header;
+  neither carries anything then.
+* Scan: every gate opens in shift, so shift works as before. In capture a
+  gate passes the capture edge only when its enable, as shifted in, is high,
+  so the pattern generator must model the kit's ICG cells (Test). The chains
+  were stitched again. Regenerate every pattern.
 
 From release 2.1 to release 3.0:
 
@@ -134,7 +152,7 @@ Floorplan
 The twelve moment macros stand in one row along the north edge, labelled by
 bank and slice (0A to 3C), and the eight pointer macros in two rows west of
 the centre (P0 to P7). The colours show where each unit was placed in the
-release 3.0 layout. Registers and macros are coloured by name, and other
+release 4.0 layout. Registers and macros are coloured by name, and other
 cells by the unit of the registers they connect to. The black marks are the
 spare islands, drawn larger than they are. ``make floorplan-image`` draws the
 picture from the final DEF.
@@ -182,10 +200,10 @@ that ``flow/floorplan.py`` writes, and the chain list
 (``build/worsted_omb/scan_chains.txt``) names every spare flop with its
 clock.
 
-Release 3.0 uses none of the spares. The chain list
+Release 4.0 uses none of the spares. The chain list
 (``build/worsted_omb/scan_chains.txt``) names all 55 spare flops as spares,
 off the chains. Release 2.1 used 14 of them for ECO 2 (ECO 2 record), which
-release 3.0 carries in its RTL instead.
+releases 3.0 and 4.0 carry in their RTL instead.
 
 Clocks
 ======
@@ -216,9 +234,9 @@ synchronous inside. In scan shift both clocks run at 100 MHz.
 The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
-(``scripts/clock_report.tcl``) on the extracted views of the release 3.0
-layout (run signoff-13), with no derates. The spare flops are among the
-sinks.
+(``scripts/clock_report.tcl``) on the extracted views of the release 4.0
+layout (run signoff-15), with no derates. The spare flops and every register
+and SRAM behind the block's 185 clock gates are among the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -231,40 +249,43 @@ sinks.
      - Skew (ps)
    * - clk_core
      - SS
-     - 295.0
-     - 345.7
+     - 255.2
+     - 305.9
      - 50.7
    * - clk_core
      - TT
-     - 224.3
-     - 268.2
-     - 43.9
+     - 194.5
+     - 232.3
+     - 37.8
    * - clk_core
      - FF
-     - 184.2
-     - 225.0
-     - 40.8
+     - 159.4
+     - 194.1
+     - 34.7
    * - hclk
      - SS
-     - 50.8
-     - 59.8
-     - 9.0
+     - 81.1
+     - 91.8
+     - 10.7
    * - hclk
      - TT
-     - 38.7
-     - 45.8
-     - 7.1
+     - 61.1
+     - 69.4
+     - 8.3
    * - hclk
      - FF
-     - 32.0
-     - 38.1
-     - 6.1
+     - 49.8
+     - 57.2
+     - 7.4
 
 The clock pins of the Liberty views carry the same two figures as their
 minimum and maximum clock-tree arcs. Use them to balance the block's clock
-pin against the rest of the SoC tree. clk_core has 14,665 sinks (51 of them
+pin against the rest of the SoC tree. clk_core has 14,633 sinks (51 of them
 spare flops) and hclk 244 (4 spare flops). The latest clk_core sink at SS is
-an SRAM clock pin.
+an SRAM clock pin. Every gate hangs at the level of the tree that leaves its
+registers level with the ungated ones: the means of the 185 gated subtrees
+lie from -7.1 to +24.9 ps of the ungated registers' mean at SS, and no gated
+subtree spreads over more than 24.7 ps.
 
 Port budgets and timing models
 ==============================
@@ -298,13 +319,13 @@ straight from a register.
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
 insertion delay. The views agree with flat timing of the routed block as
-follows. This was measured on the release 3.0 layout at SS, TT and FF (run
-model-check-3.0, ``make model-check``):
+follows. This was measured on the release 4.0 layout at SS, TT and FF (run
+model-check-4.0, ``make model-check``):
 
 * The setup and hold arcs of every port compared agree with flat timing
   within 1 ps and already hold the block's 5% OCV derate. In release 2.0 the
   setup arcs of pt_valid and pt_data[48] read up to 10.2 ps below flat timing,
-  because of a full adder behind them; in release 3.0 those pins reach only
+  because of a full adder behind them; since release 3.0 those pins reach only
   their port registers, and they agree.
 * Clock-to-output and clock-tree arcs carry no derate. Apply your own cell
   derate to the block, as to any cell. With 5% the flat figures come back
@@ -438,9 +459,10 @@ Test
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Each flop inverts, because the scan flop of the kit has only an
 inverted output, so a chain of an odd number of flops inverts end to end and
-one of an even number does not. In release 3.0 chain 0 of 972 flops and
-chain 15 of 240 do not invert, and chains 1 to 14 of 973 flops do. The 55
-spare flops are on no chain, and the chain list names them as spares.
+one of an even number does not. In release 4.0 chains 0, 5 and 10 of 970
+flops and chain 15 of 240 do not invert, and the other twelve chains of 971
+flops do. The 55 spare flops are on no chain, and the chain list names them
+as spares.
 
 .. list-table::
    :header-rows: 1
@@ -449,19 +471,24 @@ spare flops are on no chain, and the chain list names them as spares.
    * - Chains
      - Clock
      - Flops each
-   * - 0
+   * - 0, 5, 10
      - clk_core
-     - 972
-   * - 1 to 14
+     - 970
+   * - 1 to 4, 6 to 9, 11 to 14
      - clk_core
-     - 973
+     - 971
    * - 15
      - hclk
      - 240
 
-A pattern takes 973 shift cycles in release 3.0, 9.73 us at 10 ns (695 in
-releases 2.0 and 2.1), because the pipelining for 1.2 GHz added about 4,200
-registers. Regenerate every pattern for release 3.0. Hold scan_en at 0 in
+A pattern takes 971 shift cycles in release 4.0, 9.71 us at 10 ns (973 in
+release 3.0). Regenerate every pattern for release 4.0. The block's 185 clock
+gates are the kit's ICGx2 (register groups), ICGx5 (SRAMs) and one ICGx1 (the
+eigen unit), each with scan_en on its test enable. In shift every gate is
+open. In capture a gate passes the capture edge only when its enable, loaded
+by the shift, is high, and the flops behind a closed gate keep their shifted
+values, so the pattern generator must model the gate cells. The SRAMs'
+contents are not kept across shift. Hold scan_en at 0 in
 functional use and in capture, and set it to 1 for shift. Capture runs at
 the functional periods. test_mode reaches no logic in the block. It is kept
 at the boundary so that the SoC's test controller can connect it, and its
@@ -485,13 +512,13 @@ Signals use M1 to M7, and M8 and M9 carry supply only. Static IR drop must
 stay within 2% of the supply on each rail inside the block (14.0 mV at TT).
 The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
-TT with the workload's activity and adds 3.94 mW for each moment macro and
-1.69 mW for each pointer macro, the figures of 1.2 GHz. On the release 3.0
-layout (run signoff-13) the block draws 159.9 mW at TT, and the worst drop is
-1.58% on VSS (11.1 mV, at a pointer macro) and 1.29% on VDD (9.0 mV). Release
-3.0's grid has nine more M7 strap pairs over the pointer macros, where release
-2.1's grid dropped 1.91% on VSS at 1.2 GHz. If your bumps stand elsewhere, the
-block's drop must be analyzed again.
+TT with the workload's activity over its replay window and adds 3.94 mW for
+each moment macro and 1.69 mW for each pointer macro, the figures of 1.2 GHz.
+On the release 4.0 layout (run signoff-15) the block draws 115.7 mW at TT in
+that window, and the worst drop is 1.48% on VSS (10.3 mV, in the south band)
+and 0.90% on VDD (6.3 mV). The grid is release 3.0's, which has nine more M7
+strap pairs over the pointer macros than release 2.1's. If your bumps stand
+elsewhere, the block's drop must be analyzed again.
 
 SRAM views
 ==========
@@ -501,22 +528,25 @@ and FF with a 10% derate on its delays both ways. Every timing figure of a
 path into or out of a macro is therefore an estimate, and so are the block's
 own setup and hold at the macros, which sign-off judges inside the block.
 The clock-to-output arcs of the Liberty views start at registers and pass
-no macro. The macro power in the IR analysis is an estimate too.
+no macro. The macro power in the IR analysis is an estimate too. The view
+charges its clock-pin energy on every edge, with ce_in high or not, so the
+saving of the SRAM gates is an estimate on that view, and a real macro with
+ce_in low draws less on an idle edge than the view charges.
 
 Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by 17.3% at the
-median and 60.0% at the 95th percentile on the release 3.0 layout (run
-signoff-13), against limits of 5% and 15%. It concerns the flow's estimate
+estimate of wire delay differs from the OpenRCX extraction by 16.3% at the
+median and 52.6% at the 95th percentile on the release 4.0 layout (run
+signoff-15), against limits of 5% and 15%. It concerns the flow's estimate
 before detailed routing. The hand-off views are timed and written from the
 OpenRCX extraction of the routed layout.
 
 Hand-off views
 ==============
 
-Run ``make views`` from a clean checkout for the release 3.0 views. It builds
+Run ``make views`` from a clean checkout for the release 4.0 views. It builds
 the layout and writes every view into build/views/, and the LEF and Liberty
 views equal the committed ones in views/. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
@@ -556,8 +586,8 @@ no other corner's delays and no driving cell enter its arcs.
      - One per mode, with the port budgets and the crossings
 
 The LEF and the three Liberty views are also kept in the repository, with a
-first line that names their generator: release 3.0's in views/, copied by
-``make views-commit``, release 2.1's in views/release_2.1/ and release 1.1's in
+first line that names their generator: release 4.0's in views/, copied by
+``make views-commit`` (release 3.0's stand at its commit), release 2.1's in views/release_2.1/ and release 1.1's in
 views/release_1.1/, whose pins every later release keeps. The sign-off checks
 that the committed copies in views/ equal the ones built from the layout.
 
