@@ -611,8 +611,9 @@ release is runs/release_4.0.rst.
      - Serious
      - Each pointer gate opens on the lanes' registered bank masks or the maintenance sources' valid flags, a
        superset of ce_in from flops. It is high in 65.57% of the window's cycles against ce_in's 65.46%.
-     - Sign-off's slack check, which times the gates' enables; tests/gates/ptr_gate_no_maintenance.sh (the
-       copy without the maintenance term fails the testbench); tests/gates/duty.sh; the macro duty of the
+     - The enables' slack at SS on the release layout (``scripts/gate_enables.tcl``, run gate-enables-4.0:
+       +234.2 ps at the pointer gates, +165.0 ps at the worst of all 185); tests/gates/ptr_gate_no_maintenance.sh
+       (the copy without the maintenance term fails the testbench); tests/gates/duty.sh; the macro duty of the
        release's power run
    * - PR-3
      - An ICGx1 drives a macro clock pin in about 150 ps at SS, and a gate ahead of the moment macro costs the
@@ -635,6 +636,7 @@ release is runs/release_4.0.rst.
      - Release 3.0's CI took 1,744 of 1,800 s with its steps in sequence, and the release adds broken copies,
        new checks and more gated trees.
      - Minor
-     - Each new step was timed alone first (gates 26 s, split-zero 3 s), and CI now runs its steps in four
-       chains side by side.
-     - CI alone in a fresh clone, timed in the README
+     - Each new step was timed alone first (gates 26 s before gates_closed was added, split-zero 3 s), and CI
+       now runs its steps in four chains side by side.
+     - CI alone in a fresh clone with an empty HOME: 17 passed in 695 s of wall time (run ci-clean-12), timed in
+       the README

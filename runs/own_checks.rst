@@ -191,6 +191,9 @@ adds these checks, each seen to fail once:
      - A harmless change (``bank == 4``) run as one that must be caught: the bounded check passes to depth 24,
        FAIL, exit 1. Mutant 109 run as one that must be proved safe: UNKNOWN, FAIL, exit 1. The block-level test
        with the harmless change: not caught, FAIL, exit 1
+   * - Clock gate enable slack
+     - ``scripts/gate_enables.tcl``
+     - A missing design: ``missing GATE_ENABLES_DESIGN``, ``gate_enables: FAIL``, exit 1
    * - Power by unit group
      - ``scripts/power_groups.py``
      - An instance file with one row whose name belongs to no unit group: ``1 instances in no group``, exit 1

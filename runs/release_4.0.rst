@@ -579,6 +579,10 @@ Run signoff-14, the same command at commit d521452, failed rebuilt, because view
 Liberty, and mutants at 83.3%. The views were committed and the directed case config_bits added (runs/mutants.rst)
 before signoff-15.
 
+The enables of the 185 gates, timed at SS on the release layout's extraction (``scripts/gate_enables.tcl``,
+run gate-enables-4.0), keep at least +165.0 ps: +234.2 ps at the pointer gates, whose enable is the OR of eight
+flops, and +311.0 ps at the moment macro gates.
+
 Views
 -----
 

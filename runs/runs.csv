@@ -116,3 +116,5 @@ front40,2026-12-24,ec2421c,sign-off lock design bench coverage mutants on the ga
 model-check-4.0,2026-12-24,r40-a layout,release 4.0 timing views against flat timing,,,,,,,,make model-check at SS; TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
 signoff-14,2026-12-24,d521452,sign-off of release 4.0 before its views were committed,41.85,0,13.42,0,0,,,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (3013 s): SIGNOFF FAIL 27 passed; failed rebuilt (views/ still held release 3.0's Liberty) and mutants (83.3%; survivors 3 7 15 21 29 as in front40); final DEF equal to r40-a's; floorplan check 0 failed; clock report 0 failures; scan flush 16 of 16; stage margin -13.35 ps; layer RC 16.3% and 52.6% (open); four-state reset PASS; unit benches 2 of 2 on the RTL and the netlist; the views were committed at 0ee9d4b with config_bits at 202a89e and the run made again as signoff-15
 signoff-15,2026-12-24,0ee9d4b,sign-off of release 4.0,41.85,0,13.42,0,0,85372,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone beside the locked limits (2899 s): SIGNOFF PASS 29 passed; 115.71 mW over the window (goal 135.0); SS setup +41.85 ps; FF hold +13.42 ps; shift setup +563.7 ps; IR 1.48% (10.34 mV); clock latency 295.5 ps and skew 31.4 ps; mutants 90.0% and control 100% (survivors 3 and 21); coverage 99.4% and 98.5%; floorplan check 0 failed; SLVT 6.59%; clock report 0 failures; scan flush 16 of 16; stage margin -13.35 ps; four-state reset PASS; unit benches 2 of 2 on the RTL and the netlist; layer RC 16.3% and 52.6% (open)
+gate-enables-4.0,2026-12-24,signoff-15 layout,clock gate enable slack at SS,165.01,,,,,,,scripts/gate_enables.tcl on the release's final database; func SDC and max SPEF of its views: pointer gates +234.20 ps; moment macro gates +310.95 ps; all 185 gates at least +165.01 ps (u_tile_ctrl.u_gate_accepted); PASS
+ci-clean-12,2026-12-24,0ee9d4b,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 17 passed 0 failed in 695 s of wall time (1598 s of steps in four chains); front 529 s; flow 309 s; early 314 s; proof 246 s; gates 36 s; split-zero 3 s
