@@ -102,7 +102,7 @@ base40-window,2026-12-24,f4e0d73's layout with the release 4.0 limits,power and 
 base40-whole,2026-12-24,f4e0d73's layout with the limits less the window,power over the whole workload run,,,,,,,,159.89 mW (macros 128.16; sequential 20.93; clock 9.39; combinational 1.41); equal to signoff-13's figure
 r40-m1,2026-12-24,3b543f7,moment macro gates only and no threshold-voltage recovery: layout to final,36.15,0,,,,,,make final NUM_CORES=6 in build/worsted_omb; flow's extraction; sign-off slack power ir clocks on it (run m1-signoff): 142.62 mW over the window; setup +43.92 ps; hold +12.22 ps; clock check 53.96 ps slew
 exp-c,2026-12-24,5712bc3 with flow changes,clock tree with 64 gates taken off the tree and hung on the net whose arrival fits,,,,,,,,gated subtrees -11.5 to +76.1 ps from the ungated mean at SS; gates hung up to 185 um from their nets
-exp-f,2026-12-24,5915e15 (CLOCK_GATES_IN_TREE),clock tree with 113 gates left on the tree and their nets built in the same call,,,,,,,,gated subtrees +56.4 to +151.4 ps late; the router's own tree repair (repair_clock_tree) on it took the spread from 156.3 to 148.2 ps only
+exp-f,2026-12-24,5915e15 (CLOCK_GATES_IN_TREE),clock tree with 113 gates left on the tree and their nets built in the same call,,,,,,,,gated subtrees +56.4 to +151.4 ps late; a repair that evens out the standing tree, run on it, took the spread from 156.3 to 148.2 ps only
 exp-g,2026-12-24,5915e15,as exp-c with 113 gates,,,,,,,,gated subtrees -20.4 to +242.5 ps; 28 gates on one net
 exp-h,2026-12-24,f9551f4 (CLOCK_GATES_IN_TREE),185 gates on the tree with no trees behind them,,,,,,,,ungated mean arrival 2827.5 ps: the tree builder matched the unbuffered gated nets
 exp-i,2026-12-24,f9551f4 with flow changes,as exp-c with lean gated trees; a reach limit; at most three gates a net,,,,,,,,gated subtrees -173.4 to +66.3 ps; 379 delay buffers
