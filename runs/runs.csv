@@ -118,3 +118,5 @@ signoff-14,2026-12-24,d521452,sign-off of release 4.0 before its views were comm
 signoff-15,2026-12-24,0ee9d4b,sign-off of release 4.0,41.85,0,13.42,0,0,85372,45216,make signoff NUM_CORES=4 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone beside the locked limits (2899 s): SIGNOFF PASS 29 passed; 115.71 mW over the window (goal 135.0); SS setup +41.85 ps; FF hold +13.42 ps; shift setup +563.7 ps; IR 1.48% (10.34 mV); clock latency 295.5 ps and skew 31.4 ps; mutants 90.0% and control 100% (survivors 3 and 21); coverage 99.4% and 98.5%; floorplan check 0 failed; SLVT 6.59%; clock report 0 failures; scan flush 16 of 16; stage margin -13.35 ps; four-state reset PASS; unit benches 2 of 2 on the RTL and the netlist; layer RC 16.3% and 52.6% (open)
 gate-enables-4.0,2026-12-24,signoff-15 layout,clock gate enable slack at SS,165.01,,,,,,,scripts/gate_enables.tcl on the release's final database; func SDC and max SPEF of its views: pointer gates +234.20 ps; moment macro gates +310.95 ps; all 185 gates at least +165.01 ps (u_tile_ctrl.u_gate_accepted); PASS
 ci-clean-12,2026-12-24,0ee9d4b,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 17 passed 0 failed in 695 s of wall time (1598 s of steps in four chains); front 529 s; flow 309 s; early 314 s; proof 246 s; gates 36 s; split-zero 3 s
+ci-project-25,2026-12-24,746949c,the project's CI on a clean checkout after the session,,,,,,,,exit 1 after 333 s: flow FAIL at 279 s; front FAIL at 306 s; early FAIL at 48 s; equivalence units-netlist and gate FAIL at 0 to 1 s on the missing layout; the printing of the step logs ended with an echo I/O error; the step logs were not kept; read as a full disk: the machine had 3.4 GB free at the next session's start (22 GB of fresh clones and 94 GB of experiment folders), against the 4.8 GB that a run writes (ci-clean-13); the folders were removed and .ci/run now checks the free space first
+ci-clean-13,2026-12-24,746949c,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores with 115 GB free: 17 passed 0 failed in 677 s of wall time (1531 s of steps in four chains); front 542 s; flow 304 s; early 293 s; proof 194 s; gates 40 s; split-zero 4 s; the clone grew to 4.83 GB and the free space fell by 4.77 GB at the peak (du and df every 10 s)
