@@ -34,7 +34,7 @@ checks), with power at 115.71 mW over the replay window against the locked goal 
 its target in three attempts and stands open in `signoff/pending`, so `make signoff` ends in an error and the block
 is not **signed off** to the statement of work, which requires both correlation figures. The figures below come
 from that run and from runs on the same layout (r40-a, whose final DEF equals signoff-15's); the commits after
-0ee9d4b add records and pictures only.
+0ee9d4b add records, pictures and CI's check of the free disk space only.
 
 Releases 1.0 to 3.0 were signed off against the limits of their time: 1.0 to 2.1 at clk_core 0.9375 ns with the
 macro power of 1.0667 GHz, and 3.0 at 0.8333 ns with power taken over the whole workload run and no power goal.
