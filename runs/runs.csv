@@ -120,3 +120,4 @@ gate-enables-4.0,2026-12-24,signoff-15 layout,clock gate enable slack at SS,165.
 ci-clean-12,2026-12-24,0ee9d4b,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 17 passed 0 failed in 695 s of wall time (1598 s of steps in four chains); front 529 s; flow 309 s; early 314 s; proof 246 s; gates 36 s; split-zero 3 s
 ci-project-25,2026-12-24,746949c,the project's CI on a clean checkout after the session,,,,,,,,exit 1 after 333 s: flow FAIL at 279 s; front FAIL at 306 s; early FAIL at 48 s; equivalence units-netlist and gate FAIL at 0 to 1 s on the missing layout; the printing of the step logs ended with an echo I/O error; the step logs were not kept; read as a full disk: the machine had 3.4 GB free at the next session's start (22 GB of fresh clones and 94 GB of experiment folders), against the 4.8 GB that a run writes (ci-clean-13); the folders were removed and .ci/run now checks the free space first
 ci-clean-13,2026-12-24,746949c,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores with 115 GB free: 17 passed 0 failed in 677 s of wall time (1531 s of steps in four chains); front 542 s; flow 304 s; early 293 s; proof 194 s; gates 40 s; split-zero 4 s; the clone grew to 4.83 GB and the free space fell by 4.77 GB at the peak (du and df every 10 s)
+ci-clean-14,2026-12-24,04f6f56,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores: free space 107 GB under build/ and TMPDIR against 8 GB needed; 17 passed 0 failed in 675 s of wall time (1484 s of steps in four chains); front 491 s; flow 280 s; early 315 s; proof 201 s; gates 34 s; split-zero 3 s; the disk check was seen to fail with CI_DISK_GB=100000 and with CI_DISK_GB=abc
