@@ -130,8 +130,9 @@ order at the end. It ends with a line `N passed, M failed`. In a fresh clone wit
 machine on 4 cores, it took 11.3 minutes of wall time (run ci-clean-14 at commit 04f6f56, 17 passed, 1,484 s of
 steps), within the aim of 30: the front checks took 491 s, the flow 280 s and the early sign-off 315 s in one
 chain, and the proofs 201 s. A run writes about 4.8 GB into build/ (run ci-clean-13), and `.ci/run` first checks
-that 8 GB are free under build/ and under TMPDIR (`CI_DISK_GB` sets the figure), since a full disk ended the
-project's CI run ci-project-25 after 333 s with write errors in the layout and sign-off steps.
+that 8 GB are free under build/ and under TMPDIR (`CI_DISK_GB` sets the figure), since the
+project's CI run ci-project-25 ended after 333 s with the layout and sign-off steps failed and an I/O error on its
+output, on a disk that was found with 3.4 GB free (its step logs were not kept, so the cause is read, not shown).
 
 Other targets: `make synth`, `floorplan`, `spares` (the spare islands), `regions` (the lane region's members, and
 with `LANE_REGION=1` the fence), `place`, `cts`, `grt`, `route`, `eco` (post-route repair, which changes nothing
