@@ -5,11 +5,14 @@
 # Layout is func with scan_en left free, so that the steps time and repair the shift paths too.
 
 # clock periods
+# func_period is clk_core's functional period. The crossing and reset bounds below follow it in every mode,
+# shift included, so that a new speed grade edits this one line.
+set func_period 750.0
 if {$omb_mode eq "shift"} {
   set core_period 10000.0
   set hclk_period 10000.0
 } else {
-  set core_period 833.3
+  set core_period $func_period
   set hclk_period 2500.0
 }
 
@@ -117,7 +120,7 @@ if {$omb_mode eq "shift"} {
 # scan ports outside shift
 if {$omb_mode in {func capture}} {
   # Scan data moves only in shift, so scan_in is no functional path. A 30% budget of the 10 ns shift
-  # period cannot fit the 833.3 ps clock (DR-8 in the design review), and shift mode times these ports.
+  # period cannot fit the functional clk_core period (DR-8 in the design review), and shift mode times these ports.
   set_false_path -from [get_ports scan_in*]
   # Scan data moves only in shift, so scan_out is no functional path (DR-8 in the design review).
   set_false_path -to [get_ports scan_out*]
@@ -126,15 +129,15 @@ if {$omb_mode in {func capture}} {
 # core reset
 # rst_core_n is asynchronous and enters through the three-flop synchronizer; bound it to one core period.
 # It has no input delay, since a delay of 30% of the 10 ns shift period would count into this bound.
-set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_core_n]
 # rst_core_n is asynchronous, so it has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # crossings between clk_core and hclk
 # The clocks are asynchronous; toggles and held data cross through synchronizers, so bound the wires to one core period.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # The same bound from hclk to clk_core.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 # Asynchronous clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 if {$omb_mode eq "layout"} {

@@ -131,7 +131,7 @@ if {[file extension $design] eq ".odb"} {
 }
 
 # Propagate both clocks through the extracted tree
-create_clock -name clk_core -period 833.3 [get_ports clk_core]
+create_clock -name clk_core -period 750.0 [get_ports clk_core]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_REPORT_SPEF_$corner)

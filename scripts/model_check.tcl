@@ -299,7 +299,7 @@ if {$side eq "flat"} {
   link_design top
 
   # Give the top the block's clocks and output load, with no derates
-  create_clock -name clk_core -period 833.3 [get_ports clk_core]
+  create_clock -name clk_core -period 750.0 [get_ports clk_core]
   create_clock -name hclk -period 2500 [get_ports hclk]
   set_propagated_clock [all_clocks]
   set_load 10 [all_outputs]

@@ -13,16 +13,16 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power at full activity, 3.5 and 1.5 mW at 1.0667 GHz scaled to 1.2 GHz
+# SRAM power at full activity, 3.5 and 1.5 mW at 1.0667 GHz scaled to 1.333 GHz
 # Power and IR drop over the workload's sustained replay window
 [power]
-macro_mw = { fakeram_256x128 = 3.94, fakeram7_128x64 = 1.69 }
+macro_mw = { fakeram_256x128 = 4.38, fakeram7_128x64 = 1.88 }
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
 # Crossings bounded by one clk_core period
 [timing]
-max_delay_ns = 0.8333
+max_delay_ns = 0.75
 
 # Scan shift: both clocks at 100 MHz
 [[timing.clock]]
@@ -31,11 +31,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# clk_core at 1.2 GHz, one eighth of the 9,600 MT/s replay rate
+# clk_core at 1.333 GHz, one eighth of the 10,667 MT/s replay rate
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func", "capture"]
-period_ns = 0.8333
+period_ns = 0.75
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

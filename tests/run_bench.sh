@@ -5,21 +5,21 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
-period_ns=0.8333
+period_ns=0.75
 
 default_runs=(
-  "+test=workload +period_ns=0.8333"
-  "+test=directed +cases=back_to_back,config_bits,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread +period_ns=0.8333"
-  "+test=random +seed=1 +period_ns=0.8333"
-  "+test=random +seed=2 +period_ns=0.8333"
-  "+test=bank_rates,lane_ports +period_ns=0.8333"
-  "+test=saturation,directed +cases=full_refusal_limit +period_ns=0.8333"
-  "+test=crossings +period_ns=0.8333"
-  "+test=resets,reset_sets,reset_hold,unmapped,unmapped_resets +seed=1 +period_ns=0.8333"
-  "+test=handshake +seed=1 +period_ns=0.8333"
-  "+test=bank_pair,analysis_guard,random +seed=3 +period_ns=0.8333"
-  "+test=reset_discard,resets,reset_sets,reset_hold +seed=2 +period_ns=0.8333"
-  "+test=tile_start,handshake +seed=2 +period_ns=0.8333"
+  "+test=workload +period_ns=0.75"
+  "+test=directed +cases=back_to_back,config_bits,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread +period_ns=0.75"
+  "+test=random +seed=1 +period_ns=0.75"
+  "+test=random +seed=2 +period_ns=0.75"
+  "+test=bank_rates,lane_ports +period_ns=0.75"
+  "+test=saturation,directed +cases=full_refusal_limit +period_ns=0.75"
+  "+test=crossings +period_ns=0.75"
+  "+test=resets,reset_sets,reset_hold,unmapped,unmapped_resets +seed=1 +period_ns=0.75"
+  "+test=handshake +seed=1 +period_ns=0.75"
+  "+test=bank_pair,analysis_guard,random +seed=3 +period_ns=0.75"
+  "+test=reset_discard,resets,reset_sets,reset_hold +seed=2 +period_ns=0.75"
+  "+test=tile_start,handshake +seed=2 +period_ns=0.75"
 )
 
 # take the runs from design.json where it lists them

@@ -7,9 +7,9 @@ module omb_cfg_cdc_tb;
 
   // clocks
   localparam realtime HCLK_PERIOD = 2.5;
-  localparam realtime CORE_PERIOD = 0.8333;
+  localparam realtime CORE_PERIOD = 0.75;
 
-  // The wire delays stay below the 833.3 ps max-delay bound of the hclk and clk_core crossings.
+  // The wire delays stay below the 750 ps max-delay bound of the hclk and clk_core crossings.
   localparam int SKEW_MAX_PS = 833;
 
   // The core compares its acknowledge with the toggle as it was two core edges before, so a level

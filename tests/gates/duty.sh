@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 source tools/sim.sh
 
 out=build/gates/duty
-run="+test=workload +period_ns=0.8333"
+run="+test=workload +period_ns=0.75"
 start=$(date +%s)
 mkdir -p "$out"
 rm -f "$out/run.log"

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 source tests/gates/lib.sh
 
 out=build/gates/gates_closed
-run="+test=workload +period_ns=0.8333"
+run="+test=workload +period_ns=0.75"
 start=$(date +%s)
 rm -rf "$out"
 mkdir -p "$out"

@@ -13,12 +13,12 @@ ref=${REF:-}
 hashes=tests/gates/port_traces.sha256
 out=build/gates/ports
 runs=(
-  "+test=workload +period_ns=0.8333"
-  "+test=directed +cases=back_to_back,config_bits,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread +period_ns=0.8333"
-  "+test=random +seed=1 +period_ns=0.8333"
-  "+test=resets,reset_sets,reset_hold,unmapped,unmapped_resets +seed=1 +period_ns=0.8333"
-  "+test=handshake +seed=1 +period_ns=0.8333"
-  "+test=bank_rates,lane_ports +period_ns=0.8333"
+  "+test=workload +period_ns=0.75"
+  "+test=directed +cases=back_to_back,config_bits,depth_limit,planar,reset_refusals,single_octant,split_cascade,tile_bounds,tile_end_analysis,wide_spread,zero_spread +period_ns=0.75"
+  "+test=random +seed=1 +period_ns=0.75"
+  "+test=resets,reset_sets,reset_hold,unmapped,unmapped_resets +seed=1 +period_ns=0.75"
+  "+test=handshake +seed=1 +period_ns=0.75"
+  "+test=bank_rates,lane_ports +period_ns=0.75"
 )
 start=$(date +%s)
 rm -rf "$out"

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 source tests/gates/lib.sh
 
 out=build/gates/read_late
-run="+test=directed +cases=split_cascade +period_ns=0.8333"
+run="+test=directed +cases=split_cascade +period_ns=0.75"
 start=$(date +%s)
 rm -rf "$out"
 mkdir -p "$out"

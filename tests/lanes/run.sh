@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 source tools/sim.sh
 
 out=build/lane_check
-runs=("+test=workload +period_ns=0.8333" "+test=random +seed=1 +period_ns=0.8333")
+runs=("+test=workload +period_ns=0.75" "+test=random +seed=1 +period_ns=0.75")
 mkdir -p "$out/design" "$out/mutant"
 rm -f "$out"/design/* "$out"/mutant/*
 

@@ -39,7 +39,7 @@
   worsted_omb dut (.*);
 
   // drive both clocks, hclk at exactly three clk_core periods
-  real period_ns = 0.8333;
+  real period_ns = 0.75;
   longint core_cycle = 0;
 
   initial begin
