@@ -6,8 +6,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Let a gated SRAM clock lead the registers a little, since its read to add path is the block's worst.
-set macro_lead 5.0
+set late_limit 2.0
+set hoist_limit 2
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_limit 4
 set early_limit 8.0
@@ -92,13 +92,79 @@ foreach clock {clk_core hclk} {
     [dict get $means $clock]]
 }
 
-# Add delay buffers ahead of gates whose sinks arrive early, one round for all gates at a time
+# Bring each SRAM clock to its registers' mean. The tree builder balances an SRAM gate's clock pin about 40 ps
+# before the registers, short of the gate's own 50 to 60 ps into the macro's clock pin, so the macros came out
+# 6 to 26 ps late. Hang a late gate at the input of the buffer that drives it, then add delay buffers ahead of it
+# while each brings the macro nearer, and take back the one that does not.
+set trunk_nets [concat [list [[[$block findBTerm clk_core] getNet] getName] clk_core_root] $::clock_trunk_nets]
+foreach entry $gates {
+  lassign $entry clock inst_name term_name sinks is_macro
+  if {!$is_macro} {
+    continue
+  }
+  set target [dict get $means $clock]
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  set offset [expr {[mean_arrival $sinks] - $target}]
+  set start $offset
+  set hoists 0
+  while {$hoists < $hoist_limit && $offset > $late_limit} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent ""
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+    if {$parent eq "" || [$parent getName] in $trunk_nets} {
+      break
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $sinks] - $target}]
+    incr hoists
+  }
+
+  set delays 0
+  while {$delays < $delay_limit && $offset < -$late_limit} {
+    set feed [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin "$inst_name/$term_name"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_gate_delay \
+      -net_name clock_gate_delay
+    estimate_parasitics -placement
+    set trial [expr {[mean_arrival $sinks] - $target}]
+    if {abs($trial) < abs($offset)} {
+      set offset $trial
+      incr delays
+      continue
+    }
+
+    # take the buffer back
+    set delay_net [$iterm getNet]
+    set delay_buffer [[$delay_net getFirstOutput] getInst]
+    $iterm disconnect
+    $iterm connect $feed
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $delay_net
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $sinks] - $target}]
+    break
+  }
+  puts [format "gate_levels: %s from %+.1f to %+.1f ps against its registers, %d levels higher, %d delay buffers" \
+    $inst_name $start $offset $hoists $delays]
+}
+
+# Add delay buffers ahead of register gates whose sinks arrive early, one round for all gates at a time
 for {set round 1} {$round <= $delay_limit} {incr round} {
   set added 0
   foreach entry $gates {
     lassign $entry clock inst_name term_name sinks is_macro
-    set target [expr {[dict get $means $clock] - ($is_macro ? $macro_lead : 0.0)}]
-    if {$target - [mean_arrival $sinks] < $early_limit} {
+    set target [dict get $means $clock]
+    if {$is_macro || $target - [mean_arrival $sinks] < $early_limit} {
       continue
     }
     set iterm [[$block findInst $inst_name] findITerm $term_name]
