@@ -87,7 +87,7 @@ ci-lanes:
 ci-split-zero:
 	bash tests/split_zero/run.sh
 
-# clock gate checks: the port trace against release 3.0, the broken copies of the gate enables, each of which
+# clock gate checks: the AHB port trace against release 4.0, the broken copies of the gate enables, each of which
 # must fail, and the test enables held low outside shift
 CI_GATE_CHECKS := ports ptr_gate_no_maintenance read_late control_no_reset gates_closed
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Port trace of the gated RTL against release 3.0, cycle for cycle, over several testbench runs
+# AHB port trace against release 4.0, cycle for cycle, over several testbench runs
 
-# The reference is the SHA-256 of each run's trace from release 3.0's RTL in port_traces.sha256. With REF set to
+# The reference is the SHA-256 of each run's AHB trace from release 4.0's RTL in port_traces.sha256. With REF set to
 # a commit, the reference RTL is traced from git instead, and WRITE_HASHES=1 then writes that file anew. A copy of
 # the lane that offers a refused port 1 point a cycle late must give a different trace in one run at least,
 # although it passes the testbench.
@@ -53,7 +53,7 @@ if [ "${WRITE_HASHES:-0}" = 1 ]; then
   fi
   {
     echo "# Port trace hashes, written by tests/gates/ports.sh with REF=$ref WRITE_HASHES=1"
-    echo "# from release 3.0's RTL (commit $ref)"
+    echo "# from release 4.0's RTL (commit $ref)"
   } > "$hashes"
 fi
 
