@@ -99,6 +99,22 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
       puts [format "%-6s %-9s %10s %10s %7s  %s" $corner gated - - - "FAIL (gated subtrees missing, see $log)"]
       incr failures
     }
+    set macros_seen 0
+    foreach {line macro arrival launch launch_count capture capture_count} [regexp -all -inline -line \
+        {^clock_report: sram (\S+) (\S+) (\S+) (\d+) (\S+) (\d+)$} $text] {
+      if {$launch_count == 0 || $capture_count == 0} {
+        puts [format "%-6s SRAM %s: no registers traced  FAIL" $corner $macro]
+        incr failures
+        continue
+      }
+      puts [format "%-6s SRAM %-40s clock %6.1f ps, %+6.1f ps against its %d input registers, %+6.1f ps against its %d read registers" \
+        $corner $macro $arrival $launch $launch_count $capture $capture_count]
+      incr macros_seen
+    }
+    if {$macros_seen != 20} {
+      puts [format "%-6s %d of 20 SRAM clocks compared with their registers  FAIL" $corner $macros_seen]
+      incr failures
+    }
     foreach clock $clocks {
       if {$clock ni $found} {
         puts [format "%-6s %-9s %10s %10s %7s  %s" $corner $clock - - - "FAIL (no result, see $log)"]
@@ -241,4 +257,70 @@ foreach inst $gates {
   }
   puts [format "clock_report: gated %s %s %.1f %.1f %.1f %d" $clock [$inst getName] $late [expr {$late - $early}] \
     [expr {$sum / [llength $sinks] - [dict get $ungated_mean $clock]}] [llength $sinks]]
+}
+
+# Compare each SRAM clock with the registers that drive its inputs, through buffers and inverters, and those that take its
+# read data
+proc input_register {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return ""
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc mean_clock_arrival {names} {
+  if {[llength $names] == 0} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [get_property [get_pins "$name/CLK"] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set launch {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      set register [input_register [$iterm getNet]]
+      if {$register ne ""} {
+        lappend launch $register
+      }
+    }
+  }
+  set capture {}
+  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {[get_pins -quiet "$register/CLK"] ne ""} {
+      lappend capture $register
+    }
+  }
+  set launch [lsort -unique $launch]
+  set capture [lsort -unique $capture]
+  set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+  puts [format "clock_report: sram %s %.1f %.1f %d %.1f %d" [$inst getName] $arrival \
+    [expr {$arrival - [mean_clock_arrival $launch]}] [llength $launch] \
+    [expr {$arrival - [mean_clock_arrival $capture]}] [llength $capture]]
 }
