@@ -1,0 +1,196 @@
+Release 5.0
+===========
+
+Release 5.0 of Worsted-OMB is the 1.333 GHz grade within the SoC's power budget for sustained replay, 135 mW at
+TT. The SoC replays stored scans from LPDDR5X at 10,667 MT/s, so clk_core is one eighth of that, 750 ps. It is a
+drop-in for release 4.0: the same outline, pins and pin order, macros, five lanes, modes, scan architecture,
+clock gating scheme and registers as software sees them (ID 0x4F4D4202). Release 4.0 stays buildable from commit
+0ee9d4b.
+
+Every power figure that passes through a macro is an estimate on the abstract SRAM view, whose Liberty charges
+its clock-pin energy on every edge and to which the limits add each macro's full-activity figure (4.38 and 1.88
+mW at 1.333 GHz).
+
+Baseline: release 4.0 at 750 ps
+-------------------------------
+
+Release 4.0's routed layout (run r40-a) was first timed at 750 ps on its own extraction (``scripts/unit_paths.tcl``
+on the final database and SPEF with the period changed in its SDC, run r40-at-750). Its unit groups moved by
+83.3 ps each, as the plan expected: eight of the eleven clk_core groups fail, the worst being the moment products
+(rd_carry to add_term, -49.4 ps) and the moment read (macro to write_data, -34.9 ps).
+
+Release 4.0's RTL was then laid out at 750 ps with the flow as it stood (``make final BUILD=build/base50
+NUM_CORES=8``, run base50, 9.5 minutes). The repair at each stage worked to the new period and closed every group
+after routing, on the flow's extraction, at the cost of a larger SLVT share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit group
+     - 4.0 routed, 833.3 ps
+     - 4.0 routed, 750 ps
+     - Placement
+     - Clock tree
+     - Global route
+     - Routed
+   * - Ingest
+     - 50.26
+     - -33.0
+     - 33.13
+     - 37.95
+     - 61.22
+     - 71.77
+   * - Export
+     - 47.93
+     - -35.4
+     - 4.64
+     - 30.84
+     - 33.21
+     - 4.24
+   * - Lanes
+     - 40.99
+     - -42.3
+     - -69.44
+     - 25.76
+     - 34.29
+     - 32.80
+   * - Crossbar grant
+     - 78.73
+     - -4.6
+     - 29.70
+     - 28.06
+     - 55.74
+     - 45.38
+   * - Crossbar read
+     - 171.13
+     - 87.8
+     - 163.37
+     - 117.01
+     - 116.35
+     - 107.15
+   * - Leaf router
+     - 44.50
+     - -38.8
+     - 42.60
+     - 78.02
+     - 68.45
+     - 57.22
+   * - Moment slices, SRAM address
+     - 369.15
+     - 285.8
+     - 432.84
+     - 346.18
+     - 319.52
+     - 305.84
+   * - Moment slices, products and read
+     - 33.95
+     - -49.4
+     - -26.39
+     - 19.02
+     - 36.23
+     - 32.47
+   * - Eigen unit
+     - 55.93
+     - -27.4
+     - 13.42
+     - 35.14
+     - 42.37
+     - 35.47
+   * - Split allocator
+     - 133.26
+     - 50.0
+     - 171.25
+     - 178.40
+     - 179.62
+     - 169.26
+   * - Control
+     - 62.55
+     - -20.7
+     - -16.27
+     - 40.72
+     - 86.56
+     - 54.98
+   * - AHB
+     - 292.95
+     - not timed
+     - 361.55
+     - 295.93
+     - 254.21
+     - 241.26
+
+Setup slack by unit group (SS, the flow's constraints, ps). The first two columns are release 4.0's routed
+layout, the others run base50: ``make unit-groups`` times placement on placement wires and the clock tree and
+global route on a global route of their own, and the last column is the flow's extraction after the post-route
+stage.
+
+Failing ends at placement: 38 in the lanes (from the ingest queue's read pointer through its entry multiplexer to
+the lanes' bank requests, -69.4 ps), 6 in the moment products (the partial-product reduction, factor_a to rd_sum,
+-26.4 ps), 1 in the moment read (-6.4 ps) and 6 in control (pending vector's search, last_q to found_node, -16.3
+ps). None after the clock tree, at global route or after routing. The worst path of each group after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit group
+     - Slack (ps)
+     - Worst path
+   * - Export
+     - 4.2
+     - ex_ready to ex_data[117], the output register's load enable
+   * - Moment slices, read
+     - 32.5
+     - moment macro to write_data[110], through the forward multiplexer and the field add
+   * - Lanes
+     - 32.8
+     - ingest queue entry to a lane's req_bank
+   * - Eigen unit
+     - 35.5
+     - the CORDIC step, y[10] to x[16]
+   * - Crossbar grant
+     - 45.4
+     - a lane's req_slot to a pointer macro's address
+   * - Control
+     - 55.0
+     - a slice's mnt_done to the maintenance unit's row_a
+   * - Leaf router
+     - 57.2
+     - a slice's add_row to a leaf-router queue entry
+   * - Ingest
+     - 71.8
+     - quantization, beat_y to offset_y[15]; pt_valid to pt_ready is +56.8 ps at global route
+   * - Crossbar read
+     - 107.1
+     - pointer macro to a lane's entry_child
+
+Run base50 ends at +4.24 ps setup and +10.96 ps hold on the flow's extraction, with 85,309 cells, 13.67% of them
+SLVT. Global route read +33.21 ps, so the stage margin is -28.97 ps, outside the 25 ps target: the export's
+ex_ready tree lost 29 ps to the routed wires. Sign-off's power check on it reads 128.87 mW over the window
+(macros 104.11, sequential 10.32, clock tree 6.28, combinational 8.16, leakage 2.78), against the plan's estimate
+of 128.3 mW, and the static drop at the window's power is 1.57% (10.98 mV) on VSS and 0.99% (6.96 mV) on VDD
+(``make power-split BUILD=build/base50``, run base50-power).
+
+The locked testbench passed its twelve runs at 0.75 ns on release 4.0's RTL in 36 s of simulation (run
+bench-base50, ``tests/run_bench.sh``).
+
+The SRAM clocks after routing are 4.6 to 21.5 ps after their registers at SS (``scripts/clock_report.tcl`` on run
+base50), except g_mom_bank[2].g_slice[2] at -1.1 ps.
+
+Why release 4.0's SRAM clocks ended late
+----------------------------------------
+
+Release 4.0's clock tree stage (run r40-a's database after the tree, placement wires, SS) shows the cause. The
+tree builder hung each SRAM gate's clock pin on a leaf buffer, 281.7 to 292.6 ps from the clock port, which is 32
+to 43 ps before the ungated registers' mean of 324.5 ps. The gate's own delay into the macro's clock pin is 51.7
+to 59.2 ps (ICGx5 into the macro's pin), so the builder counted less than the gate's delay and the macros came
+out 14 to 26 ps late already at the tree stage. The flow's gate levelling could only add delay ahead of an early
+gate, so its aim of 5 ps early was never reached for a late one, and routing kept the offset (up to 24.9 ps in the
+release's clock report). Run base50 shows the same: gate clock pins at 279 to 299 ps against a mean of 333.1,
+gate delays of 51 to 59 ps, macros 6 to 30 ps late at the tree stage.
+
+The clock tree stage now hangs a late SRAM gate at the input of the buffer that drives it, one level higher in the
+tree, and then adds delay buffers ahead of it, each kept only where it brings the macro nearer to its registers
+(``flow/gate_levels.tcl``). On release 4.0's RTL at 750 ps (run cts-hoist, the base50 placement) the 20 SRAM
+clocks moved from +6.1 to +30.1 ps to -12.8 to +11.0 ps at the tree stage, with a mean of -0.6 ps. A delay buffer
+moves a macro by about 20 ps, which sets the spread. The groups at the tree stage and at global route were all at
++32 ps or more (crossbar grant +42.0 ps, down from +55.7 ps, and crossbar read +138.2 ps, up from +116.4 ps, at
+global route).
