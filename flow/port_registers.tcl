@@ -63,7 +63,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[string match pt_* $name]} {
     set group pt
-  } elseif {[string match ex_* $name] && [$bterm getIoType] eq "OUTPUT"} {
+  } elseif {[string match ex_* $name]} {
     set group ex
   } elseif {[string match h* $name] && $name ne "hclk"} {
     set group ahb

@@ -675,7 +675,7 @@ def port_groups(design):
     for name, entry in design["pins"].items():
         if name.startswith("pt_"):
             groups[name] = "pt_"
-        elif name.startswith("ex_") and entry["direction"] == "OUTPUT":
+        elif name.startswith("ex_"):
             groups[name] = "ex_"
         elif name.startswith("h") and name != "hclk":
             groups[name] = "AHB"
