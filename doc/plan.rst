@@ -10,7 +10,7 @@ the leaf's count, first moments and second moments, which are held in twelve
 moment SRAMs. When the count of a leaf reaches a threshold, one eigen unit
 forms the covariance of the leaf and decides whether it is split. A finished
 tile is drained on a 128-bit stream to the SoC DMA. The block runs on clk_core
-at 1.2 GHz (833.3 ps) and is configured over AHB-Lite on hclk (400 MHz).
+at 1.333 GHz (750 ps) and is configured over AHB-Lite on hclk (400 MHz).
 
 The block is hardened flat on ASAP7 as one level, ``worsted_omb``, with 20
 SRAM macros. The first estimate of about 80,000 placed instances was
@@ -22,7 +22,7 @@ Data flow
 =========
 
 A point passes through the units below in order. Every unit is pipelined for
-833.3 ps at the slow corner. The planned cell counts were estimated at four
+750 ps at the slow corner. The planned cell counts were estimated at four
 lanes. The synthesized counts are from the first synthesis at five lanes
 (runs/first_synthesis.rst), which reports some units only together.
 
@@ -126,8 +126,8 @@ within the cycle. Its input is one gate of pt_valid, pt_data[49], pt_ready
 itself and an open flag formed from registers alone (ingest enabled, no last
 beat taken, room in the queue). pt_ready therefore falls on the edge that
 takes a beat with bit 49 set, before anything behind the port has decoded
-that beat. That path has 833.3 - 375 - 28 - 17 (setup) = 413 ps, less the
-register's clock offset from the mean arrival.
+that beat. That path has 750 - 375 - 28 - 17 (setup) = 330 ps, about 300 ps
+with the 5% derate, less the register's clock offset from the mean arrival.
 
 The gate cannot see bit 50, so it cannot tell the last beat of a tile from a
 beat with bit 49 that is discarded between tiles. pt_ready falls after both.
@@ -280,7 +280,9 @@ counts give in the cycle in which it is used, so a hit is granted in the
 same cycle as it would be from the counts.
 
 Three paths of the lanes and the crossbar are budgeted at the slow corner
-with 28 ps of setup uncertainty and the full skew target of 60 ps. The
+with 28 ps of setup uncertainty and the full skew target of 60 ps. The last
+column also takes the 5% derate on the data path and on the unshared clock
+path. The
 SRAM view is typical only, so its 218 ps clock-to-output and 50 ps setup
 are derated by 10% to 240 ps and 55 ps. A lane flop's setup is taken as
 17 ps.
@@ -293,16 +295,17 @@ are derated by 10% to 240 ps and 55 ps. A lane flop's setup is taken as
      - Arithmetic
      - Left for logic and wires
    * - Grant, from the request registers to the SRAM
-     - 833.3 - 28 - 60 - 55
-     - 690 ps for arbitration and crossbar wires
+     - 750 - 28 - 60 - 55
+     - 607 ps for arbitration and crossbar wires, about 570 ps with OCV
    * - Grant return, from the request registers through the arbiters back
        to the lane's request registers and slot states
-     - 833.3 - 28 - 60 - 17
-     - 728 ps for arbitration, crossbar wires both ways and the lane's
-       final mux
+     - 750 - 28 - 60 - 17
+     - 645 ps for arbitration, crossbar wires both ways and the lane's
+       final mux, about 610 ps with OCV
    * - Read, from the SRAM to the lane's entry registers
-     - 833.3 - 28 - 60 - 240
-     - 505 ps for the return mux, crossbar wires and the lane's setup
+     - 750 - 28 - 60 - 240
+     - 422 ps for the return mux, crossbar wires and the lane's setup,
+       about 395 ps with OCV
 
 In the layout the lanes stand around the west and south sides of the pointer
 cluster (94.9 x 59.2 um) and partly inside it, and the crossbar between the
@@ -312,15 +315,17 @@ repeaters, has 134 um of routed wire. On M5 with the platform's per-layer RC
 (19.3 ohm/um, 0.172 fF/um) that is 2.6 kOhm and 23 fF, and the distributed
 delay RC/2 is about 30 ps before repeaters.
 
-The routed figures for the SRAM side are from run place-free-1, release
-2.0's first routed layout at 937.5 ps, which gave the read cycle 223 ps and
-the grant cycle 133 ps of setup slack at SS. Its repair before detailed
-routing went well past its margin, so these figures are no margin for this
-clock. At 833.3 ps each is 104.2 ps lower, which leaves about 119 ps and
-29 ps, and the lanes and the crossbar must therefore be placed beside their
-pointer pairs. The grant return was the lanes' worst path at 937.5 ps. The
-lanes entered the global-route repair at +50.6 ps, which is -53.6 ps at
-833.3 ps, and the final mux takes the lane's offer logic off that path.
+Release 4.0's routed layout, timed at 750 ps, gives the grant cycle -4.6 ps
+at the pointer macro's address and the lanes -42.3 ps at their bank
+requests, and the read cycle +87.8 ps. The read slack lies on paths that
+start at the pointer macro's clock pin, so no logic of the grant cycle can
+move into it. A level stays at three cycles and the grant is never
+registered, because a cycle more on each refusal takes the workload below
+125 points per 1,000 cycles per lane. The grant cycle closes instead by the
+repair at each stage, with SLVT cells on the paths that still fail, within
+the 28% budget. Laid out at 750 ps, release 4.0's RTL closes the grant
+cycle at +45.4 ps and the lanes at +32.8 ps after routing with 13.7% SLVT
+cells, without moving the arbiters (Release 5.0 record, run base50).
 
 Throughput
 ==========
@@ -1166,7 +1171,7 @@ Clocks and constraints
      - shift period
      - Uncertainty, setup / hold
    * - clk_core
-     - 0.8333 ns (1.2 GHz)
+     - 0.75 ns (1.333 GHz)
      - 10 ns
      - 28 / 8 ps
    * - hclk
@@ -1179,7 +1184,7 @@ capture (scan_en 0, functional periods), so they differ by scan_en alone.
 test_mode reaches no logic. Setup is signed off at SS (0.63 V, 100 C) with
 maximum RC and hold at FF with minimum RC, both with 5% OCV on cells and
 nets. The SRAMs carry a 10% derate. Paths between
-the clocks are bounded by set_max_delay of one clk_core period (833.3 ps)
+the clocks are bounded by set_max_delay of one clk_core period (750 ps)
 with set_false_path -hold, and never by a clock group. rst_core_n has the
 same bound into its synchronizer. In the layout steps scan_en is left free,
 and its paths into the hclk registers take the ten core cycles of its
@@ -1204,12 +1209,12 @@ mean arrival.
      - Inside the block
    * - Point stream (west)
      - 375 ps
-     - 833.3 - 375 - 28
-     - 430.3 ps
+     - 750 - 375 - 28
+     - 347 ps
    * - Export stream (east)
      - 470 ps
-     - 833.3 - 470 - 28
-     - 335.3 ps
+     - 750 - 470 - 28
+     - 252 ps
    * - AHB-Lite (south)
      - 1.25 ns
      - 2500 - 1250 - 75
@@ -1559,14 +1564,14 @@ either side of it.
 
 Static drop must stay within 2% of the supply on each rail. Power is analyzed
 at the typical corner with the workload's activity over its replay window
-(window_start_ns to window_end_ns, sustained replay), with 3.94 mW added for
-each moment macro and 1.69 mW for each pointer macro at 1.2 GHz.
+(window_start_ns to window_end_ns, sustained replay), with 4.38 mW added for
+each moment macro and 1.88 mW for each pointer macro at 1.333 GHz.
 
 .. code-block:: text
 
    limit at TT (0.70 V, power corner)   0.02 x 700 mV = 14.0 mV
    limit at SS (0.63 V)                 0.02 x 630 mV = 12.6 mV
-   macro power   12 x 3.94 + 8 x 1.69 = 47.3 + 13.5 = 60.8 mW,  60.8 mW / 0.70 V = 87 mA
+   macro power   12 x 4.38 + 8 x 1.88 = 52.6 + 15.0 = 67.6 mW,  67.6 mW / 0.70 V = 97 mA
 
 The block is one level, so the whole 2% belongs to it.
 
@@ -1631,15 +1636,15 @@ longest chain that a reset must clear:
 .. code-block:: text
 
    core reset seen by hclk
-     3-flop synchronizer      3 x 0.8333 ns  =  2.5 ns
-     core reset flag          1 x 0.8333 ns  =  0.8 ns
+     3-flop synchronizer      3 x 0.75 ns    =  2.25 ns
+     core reset flag          1 x 0.75 ns    =  0.75 ns
      2-flop crossing          3 x 2.5 ns     =  7.5 ns   (2 stages, 1 sampling edge)
-                                                 10.8 ns < 20 ns
+                                                 10.5 ns < 20 ns
 
    AHB reset answered by the core
      hresetn register, toggle parked   2 x 2.5 ns    =  5.0 ns
-     2-flop crossing and acknowledge   3 x 0.8333 ns =  2.5 ns
-                                                        7.5 ns < 20 ns
+     2-flop crossing and acknowledge   3 x 0.75 ns   =  2.25 ns
+                                                        7.25 ns < 20 ns
 
 An AHB reset returns the send toggle to 0, and the core must have answered
 that change before the AHB side leaves reset and starts its next send. A core
@@ -1818,7 +1823,7 @@ must match exactly, and level-1 cubes are always exact.
 
 The configuration crossing has a bench of its own in tests/cdc. It joins the
 AHB slave and the core side through wires that delay every bit on its own,
-up to the 833.3 ps max-delay bound, and sweeps each reset, and both together,
+up to the 750 ps max-delay bound, and sweeps each reset, and both together,
 across a send. Every set that the core takes must be one complete set (DR-18).
 
 The flow adds its own checks. The floorplan check holds the placed design and

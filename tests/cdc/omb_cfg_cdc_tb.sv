@@ -10,7 +10,7 @@ module omb_cfg_cdc_tb;
   localparam realtime CORE_PERIOD = 0.75;
 
   // The wire delays stay below the 750 ps max-delay bound of the hclk and clk_core crossings.
-  localparam int SKEW_MAX_PS = 833;
+  localparam int SKEW_MAX_PS = 749;
 
   // The core compares its acknowledge with the toggle as it was two core edges before, so a level
   // that left the wire less than two core periods ago can still be captured.
