@@ -476,7 +476,7 @@ module omb_cfg_cdc_tb;
     // With both resets, release the core within three hclk cycles of hresetn.
     if (kind == BOTH_RESETS) begin
       core_offset = $urandom_range(0, LAST_OFFSET - FIRST_OFFSET) + FIRST_OFFSET;
-      core_cycles = int'((release_edge - commit_edge - core_offset + $urandom_range(0, 6) - 3) * HCLK_PERIOD / CORE_PERIOD);
+      core_cycles = int'((release_edge - commit_edge - core_offset + int'($urandom_range(0, 6)) - 3) * HCLK_PERIOD / CORE_PERIOD);
       if (core_cycles < CORE_RESET_MIN) core_cycles = CORE_RESET_MIN;
     end
 
