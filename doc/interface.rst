@@ -223,11 +223,15 @@ Export stream
 
 A beat transfers in a cycle where ex_valid and ex_ready are both high.
 ex_valid, ex_data and ex_last are registers, and while ex_valid is high and
-ex_ready low they hold their values. ex_data and ex_last carry nothing while
-ex_valid is low. From release 4.0 they then hold the last beat, where
-release 3.0 showed the idle header. ex_ready is taken into those registers
-in the same cycle, so with ex_ready held high the block sends a beat in
-every cycle in which it has one.
+ex_ready low they hold their values. ex_ready acts on those registers in the
+same cycle, so with ex_ready held high the block sends a beat in every cycle
+in which it has one. The block raises ex_valid without waiting for ex_ready,
+so your sink may wait for ex_valid before it raises ex_ready.
+
+ex_data and ex_last carry nothing while ex_valid is low, and your sink must
+not read them then. From release 5.0 they show the next beat or the idle
+header in those cycles, as in release 3.0, where release 4.0 held the last
+beat.
 
 Each tile gives one packet. Block 0 comes first, then every other allocated
 block in ascending order, and within a block its nodes 8b to 8b + 7 in order.
@@ -673,9 +677,10 @@ cycles (20 ns), alone or together, in either order.
        committed. Ingest opens when that set has arrived, and discards beats
        until one with bit 50 set starts the next tile.
      - pt_ready and ex_valid fall at most four clk_core cycles after
-       rst_core_n falls. pt_ready stays low until ingest opens, and
-       ex_valid until the next export. The AHB port keeps working, and a
-       COMMIT written meanwhile waits until the core is out of reset.
+       rst_core_n falls, also while ex_ready is held low. pt_ready stays
+       low until ingest opens, and ex_valid until the next export. The AHB
+       port keeps working, and a COMMIT written meanwhile waits until the
+       core is out of reset.
    * - hresetn alone
      - Returns every register to its reset value and clears STATUS and
        CORE_STATUS. After release the reset values are sent to the core,

@@ -176,27 +176,49 @@ among the 64 points in flight between the pin and the add that the
 testbench's split bound allows (Verification, test=bank_pair).
 
 Export port. ex_valid, ex_data and ex_last come straight from the output
-register. A registered ex_ready alone cannot give one beat a cycle, because
-the registers cannot tell a taken beat from a refused one before the next
-edge, so a beat would be taken twice, change before it is taken, or leave a
-bubble behind it. ex_ready is therefore the load enable of the output
-register in the same cycle and reaches 131 registers (the 130 output
-registers and the valid flag of the second entry below). That path has
-833.3 - 470 - 28 - 17 = 318 ps, less the clock offset, for the buffer tree
-from the pin and the load mux, so the output registers are placed beside the
-``ex_`` pins.
+register (130 flops). A registered ex_ready alone cannot give one beat a
+cycle, because the registers cannot tell a taken beat from a refused one
+before the next edge, so a beat would be taken twice, change before it is
+taken, or leave a bubble behind it. ex_ready therefore acts on the output
+register in the same cycle, through the register's own clock gate
+``u_control.u_export.u_gate_out``, whose enable is
 
-The output register and a second entry behind it form a two-entry buffer.
-The export state machine and its beat mux never see ex_ready. They see only
+.. code-block:: text
+
+   ex_ready || !ex_valid || rst
+
+This is one gate of the pin and two flops, ex_valid and the synchronized
+core reset. The register loads its D inputs on every edge that the gate
+passes and has no load condition in its data path, so the pin drives one
+gate input instead of a buffer tree and a load mux at each of 129 flops.
+Each term is needed:
+
+* ex_ready loads the next beat when the beat on the port is taken.
+* !ex_valid loads an empty register. Without it the register would wait for
+  ex_ready to take a first beat, and a valid/ready sink may wait for ex_valid
+  before it raises ex_ready, so the block would hang.
+* rst clears the register in a core reset. ex_valid is one of the gated
+  flops, so with ex_ready held low it would otherwise keep a beat on the
+  port through the reset.
+
+Besides the gate, ex_ready reaches only the valid flag of the second entry
+below. The gate is placed within 40 um of the ``ex_`` pins, beside the
+output registers, and its budget is derived under Clock gating (Export
+output register).
+
+The output register and a second entry behind it form a two-entry buffer. The
+export state machine and its beat mux never see ex_ready. They see only
 whether the second entry is empty, which is a register, and offer a beat only
-then. An offered beat enters the output register when it is empty or its
-beat is taken in that cycle, and otherwise waits in the second entry, which
-moves up on the next edge with ex_ready high. With ex_ready held high a beat
-leaves in every cycle in which the state machine has one, and the beats and
-their order are those of the tile sequence below. The first beat of a packet
-is valid the cycle after it is offered. The state machine reports the
-packet done on the edge after the trailer has left the buffer, one cycle
-after the trailer is taken.
+then. An offered beat enters the output register when it is empty or its beat
+is taken in that cycle, and otherwise waits in the second entry, which moves
+up on the next edge with ex_ready high. With ex_ready held high a beat leaves
+in every cycle in which the state machine has one, and the beats and their
+order are those of the tile sequence below. The first beat of a packet is
+valid the cycle after it is offered, whatever ex_ready does. While ex_valid
+is low the gate stays open, so ex_data and ex_last follow the offered beat or
+the idle header, as in release 3.0. Nothing reads them then. The state
+machine reports the packet done on the edge after the trailer has left the
+buffer, one cycle after the trailer is taken.
 
 Octree and node addressing
 ==========================
@@ -1039,9 +1061,10 @@ group's worst distance from a register to its own pins.
 
 In release 3.0 the ``pt_`` group holds 53 registers: the 51 capture
 registers of pt_data[50:0], pt_valid's register and pt_ready. ex_ready
-reaches the 130 output registers and the valid flag of the export's second
-entry, 131 in all, and its buffer tree is planned from the pin. The table
-gives the groups of the signed-off release 2.0 layout.
+reaches the enable of the output register's clock gate and the valid flag of
+the export's second entry, and the gate stands within 40 um of the ``ex_``
+pins like the output registers. The table gives the groups of the signed-off
+release 2.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -1364,10 +1387,11 @@ hold multiplexer goes. The enable is a flop output, or one gate of flop
 outputs, because the gate's clock pin is earlier than its registers by the
 gate and its subtree. An enable wider than the exact load condition is used
 only where the register is not read in the extra cycles. Where the exact
-condition comes late (hit_ready, a queue's pop, ex_ready), the gate takes a
-flop-based superset and the register keeps its load condition in the data
-path. A group with a synchronous reset has that reset in its enable, so it
-resets exactly as before.
+condition comes late (hit_ready, a queue's pop), the gate takes a flop-based
+superset and the register keeps its load condition in the data path. The
+export's output register is the one exception, with ex_ready from its pin in
+the enable (Export output register, below). A group with a synchronous reset
+has that reset in its enable, so it resets exactly as before.
 
 .. list-table::
    :header-rows: 1
@@ -1415,10 +1439,10 @@ resets exactly as before.
      - near 0 to 100%
    * - Export
      - 2
-     - the second buffer entry, the output register (load condition with
-       ex_ready kept); 258 flops
-     - rst
-     - export only
+     - the second buffer entry (a beat state with the entry empty), the
+       output register with ex_valid (ex_ready, !ex_valid, exact); 259 flops
+     - rst (output register)
+     - second entry export only, output register 100%
    * - AHB slave (hclk)
      - 2
      - staging and held registers; 152 flops
@@ -1496,6 +1520,47 @@ The targets stay an insertion delay of at most 380 ps and a skew of at most
 report also reads both over each gated subtree on its own: the latest
 arrival of its sinks, their spread, and the offset of their mean from the
 ungated registers of the clock.
+
+Export output register
+----------------------
+
+The gate ``u_control.u_export.u_gate_out`` is an ICGx2 like every register
+group's gate, and drives the 130 flops of the output register (ex_valid,
+ex_data, ex_last) through its own subtree. Its enable path starts at the
+ex_ready pin, 470 ps after the clock edge at the mean arrival, and ends at the
+gate's enable pin. A flop behind the pin would have
+
+.. code-block:: text
+
+   750 - 470 - 28 - 17 = 235 ps
+
+where 17 ps is a flop's setup. The gate has no flop setup, so those 17 ps
+come back, and the gate's own enable setup is taken instead. Its clock pin
+is earlier than its registers, which the tree builds level with the ungated
+registers, by the gate and its subtree, and 5% OCV applies to that unshared
+part of the clock on both paths. At SS:
+
+.. code-block:: text
+
+   235 + 17                                  252   ps
+   ICGx2 enable setup                        -50   (the kit's SS table)
+   gate and subtree, two cells               -65   (60 to 70 ps)
+   OCV, 2 x 0.05 x 65                         -6.5
+   left for the pin's buffer, the wire
+   to the gate and the OR                   about 130 ps
+
+The kit's SS tables give about 40 ps for the buffer at the pin and 25 to 45
+ps for an OR3 into the enable pin, so the path should keep about 40 ps. The
+enable's other inputs start at flops with almost the whole cycle. The valid
+flag of the second entry keeps ex_ready in its D input and has the 235 ps,
+less its clock offset, for the pin's buffer and its own logic.
+
+The gate is open whenever ex_valid is low, so it passes every edge of the
+replay window (test=workload), where release 4.0's gate passed none. The
+register's D inputs hold still there, and the cost is the clock of 130 flops
+and their subtree, about 0.3 mW by release 3.0's 0.45 mW for the 258 export
+flops on the free-running clock. That is an estimate, and sign-off's power
+check of the layout gives the figure.
 
 Timing budget of the moment read
 --------------------------------
