@@ -150,35 +150,33 @@ module omb_export
   end
 
   // load the output register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ex_valid <= 1'b0;
-    end else if (out_load) begin
-      ex_valid <= held_valid || offer;
-    end
-  end
-
-  // ex_last has no reset, to keep the reset off the ex_ready path. The reset opens the
-  // gate, so ex_last is 0 from the second edge of a reset.
-  // ex_ready is a pin, so out_load stays in the data path and the gate closes only when
-  // neither entry holds a beat and none can be offered. ex_data then keeps the last beat
-  // with ex_valid low, where the free-running register took the idle header.
+  // The gate opens exactly when out_load or rst is high, so ex_ready meets one gate on its way to the
+  // enable and no load mux. Without !ex_valid an empty register would wait for ex_ready, and without rst
+  // a beat stalled on the port would survive a core reset.
   logic out_clock;
 
   omb_clock_gate #(
     .DRIVE(2)
   ) u_gate_out (
     .clk(clk),
-    .enable(rst || ex_valid || held_valid || state_q[0]),
+    .enable(ex_ready || !ex_valid || rst),
     .test_enable(scan_en),
     .gclk(out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    if (out_load) begin
-      ex_data <= held_valid ? held_data : beat;
-      ex_last <= held_valid ? held_last : offer && state_q == S_TRAILER;
+    if (rst) begin
+      ex_valid <= 1'b0;
+    end else begin
+      ex_valid <= held_valid || offer;
     end
+  end
+
+  // ex_last has no reset. ex_valid is low from the first edge of a reset and holds the gate open,
+  // so ex_last is 0 from the second edge.
+  always_ff @(posedge out_clock) begin
+    ex_data <= held_valid ? held_data : beat;
+    ex_last <= held_valid ? held_last : offer && state_q == S_TRAILER;
   end
 
   // walk the nodes of the allocated blocks
