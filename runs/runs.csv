@@ -121,3 +121,8 @@ ci-clean-12,2026-12-24,0ee9d4b,CI in a fresh clone,,,,,,,,HOME=(empty folder) .c
 ci-project-25,2026-12-24,746949c,the project's CI on a clean checkout after the session,,,,,,,,exit 1 after 333 s: flow FAIL at 279 s; front FAIL at 306 s; early FAIL at 48 s; equivalence units-netlist and gate FAIL at 0 to 1 s on the missing layout; the printing of the step logs ended with an echo I/O error; the step logs were not kept; read as a full disk: the machine had 3.4 GB free at the next session's start (22 GB of fresh clones and 94 GB of experiment folders), against the 4.8 GB that a run writes (ci-clean-13); the folders were removed and .ci/run now checks the free space first
 ci-clean-13,2026-12-24,746949c,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores with 115 GB free: 17 passed 0 failed in 677 s of wall time (1531 s of steps in four chains); front 542 s; flow 304 s; early 293 s; proof 194 s; gates 40 s; split-zero 4 s; the clone grew to 4.83 GB and the free space fell by 4.77 GB at the peak (du and df every 10 s)
 ci-clean-14,2026-12-24,04f6f56,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores: free space 107 GB under build/ and TMPDIR against 8 GB needed; 17 passed 0 failed in 675 s of wall time (1484 s of steps in four chains); front 491 s; flow 280 s; early 315 s; proof 201 s; gates 34 s; split-zero 3 s; the disk check was seen to fail with CI_DISK_GB=100000 and with CI_DISK_GB=abc
+r40-at-750,2026-12-24,r40-a layout,release 4.0's routed layout timed at 750 ps,-49.4,,,,,,,scripts/unit_paths.tcl on r40-a's final database and SPEF with clk_core's period set to 750 ps in its SDC: eight of eleven clk_core groups fail; moment products -49.4 ps (rd_carry to add_term); export -35.4; lanes -42.3; leaf router -38.8; ingest -33.0; eigen -27.4; control -20.7; crossbar grant -4.6
+base50,2026-12-24,d1a80fd,release 4.0's RTL laid out at 750 ps to final,4.24,0,10.96,,,85309,45216,make final BUILD=build/base50 NUM_CORES=8 (9.5 minutes); flow's extraction after the post-route stage; worst ex_ready to ex_data[117]; global route +33.21 ps so the stage margin is -28.97 ps; SLVT 6.53% placed 11.14% tree 14.58% global route 14.14% final; leakage at TT 265.3 uW
+base50-power,2026-12-24,base50 layout,power and IR over the replay window at 750 ps,,,,,,,,make power-split BUILD=build/base50: 128.87 mW over the window (macros 104.11; sequential 10.32; clock 6.28; combinational 8.16; leakage 2.78) against the plan's 128.3; IR 1.57% (VSS 10.98 mV) and 0.99% (VDD 6.96 mV)
+bench-base50,2026-12-24,d1a80fd,locked testbench at 0.75 ns on release 4.0's RTL,,,,,,,,tests/run_bench.sh: 12 passed 0 failed in 36 s of simulation
+cts-hoist,2026-12-24,base50 placement with the SRAM gate hoist,clock tree and global route,32.77,,-3.63,,,,,make grt on a copy of base50 with flow/gate_levels.tcl hanging late SRAM gates one level higher: SRAM clocks -12.8 to +11.0 ps against the ungated registers at the tree stage (base50: +6.1 to +30.1); every group at +32 ps or more at the tree stage and at global route
