@@ -94,6 +94,12 @@ def build(session, scale):
     session.beat(point_beat(0, 0, 0, point=False, first=True))
     session.beat(point_beat(0, 0, 0, point=False, last=True))
 
+    # the same two to a sink that waits for ex_valid
+    session.ready("wait_valid")
+    session.beat(session.point((300, 200, 100), first=True, last=True))
+    session.beat(point_beat(0, 0, 0, point=False, first=True))
+    session.beat(point_beat(0, 0, 0, point=False, last=True))
+
     # reset the core early and late in tiles, while the source goes on with the rest of the tile
     session.configure(SETS[0])
     session.ready("random")
@@ -124,6 +130,16 @@ def build(session, scale):
         session.cut_export(min(max(1, int(length * where)), length - 8))
         session.ready("random")
         tile(session, scale * 10, junk_before=2)
+
+    # hold ex_ready low from a cut, across the core reset and after it, then export the next tile whole
+    for ready, where, after in (("wait_valid", 0.2, "wait_valid"), ("stalls", 0.5, "high"), ("random", 0.8, "alternate")):
+        session.ready(ready)
+        session.valid("gaps")
+        tile(session, scale * 30)
+        length = len(session.packets[-1][2])
+        session.cut_export(min(max(1, int(length * where)), length - 8), hold_ready=True)
+        session.ready(after)
+        tile(session, scale * 10, junk_before=1)
 
     # reset the AHB side in a tile and in an export, each followed by a tile on the reset values
     session.valid("back_to_back")

@@ -100,6 +100,7 @@
   typedef struct {
     int ready_mode;
     int cut_after;
+    bit hold_ready;
     logic [127:0] beats [$];
   } packet_t;
 
@@ -164,10 +165,12 @@
       if (line.len() < 2 || line[0] == "#")
         continue;
       if (line.substr(0, 5) == "packet") begin
+        string tail = "";
         if (open)
           packets.push_back(packet);
         packet.beats.delete();
-        void'($sscanf(line, "packet %d %d", packet.ready_mode, packet.cut_after));
+        void'($sscanf(line, "packet %d %d %s", packet.ready_mode, packet.cut_after, tail));
+        packet.hold_ready = (tail == "hold");
         open = 1;
       end else if ($sscanf(line, "%h", beat) == 1) begin
         packet.beats.push_back(beat);
@@ -422,6 +425,9 @@
   int stall_left = 0;
   int sweep_step = 0;
   int sweep_count = 0;
+  bit sink_saw_valid = 0;
+  int sink_delay = 0;
+  int sink_high = 0;
 
   function automatic bit next_ready(int mode);
     case (mode)
@@ -438,6 +444,27 @@
       end
       3: return $urandom_range(1);
       4: return $urandom_range(3) == 0;
+
+      // Wait for ex_valid, then raise ex_ready 0 to 2 cycles later for 1 to 4 cycles. ex_valid cannot fall
+      // before a beat is taken, so every time ex_ready is raised at least one beat is taken.
+      6: begin
+        if (!sink_saw_valid) begin
+          if (ex_valid !== 1'b1)
+            return 1'b0;
+          sink_saw_valid = 1;
+          sink_delay = $urandom_range(2);
+          sink_high = $urandom_range(1, 4);
+        end
+        if (sink_delay > 0) begin
+          sink_delay--;
+          return 1'b0;
+        end
+        sink_high--;
+        if (sink_high == 0)
+          sink_saw_valid = 0;
+        return 1'b1;
+      end
+
       default: begin
         if (sweep_count >= sweep_step) begin
           sweep_count = 0;
@@ -458,9 +485,13 @@
   bit held = 0;
   logic [128:0] held_beat;
   bit in_reset_seen = 0;
+  bit last_valid = 0;
+  bit last_ready = 0;
+  longint waited_beats = 0;
 
   task automatic close_packet(string how);
     packet_t packet = packets[packet_index];
+    sink_saw_valid = 0;
     $display("%s: packet %0d %s, %0d of %0d beats checked, ready mode %0d, %0d cycles", BENCH, packet_index, how,
              packet_beat, packet.beats.size(), packet.ready_mode, core_cycle - packet_start);
     packet_index++;
@@ -468,9 +499,41 @@
     packets_done++;
   endtask
 
+  // Hold ex_ready low with a beat on the port, reset the core, and keep ex_ready low after the release,
+  // while the port must stay idle.
+  bit ready_held = 0;
+  int held_resets = 0;
+  longint idle_checks = 0;
+
+  task automatic reset_with_ready_low();
+    int stall_cycles = 2 + $urandom_range(18);
+    int idle_cycles = 16 + $urandom_range(48);
+    longint tiles_before = tiles_taken;
+    ready_held = 1;
+    repeat (stall_cycles)
+      @(negedge clk_core);
+    core_reset($sformatf("with ex_ready low for %0d cycles", stall_cycles));
+    held_resets++;
+    for (int cycle = 1; cycle <= idle_cycles; cycle++) begin
+      @(negedge clk_core);
+      if (tiles_taken == tiles_before && ex_valid !== 1'b0)
+        fail($sformatf("ex_valid %b %0d cycles after a core reset with ex_ready held low", ex_valid, cycle));
+      idle_checks++;
+    end
+    $display("%s: port idle for %0d cycles after the core reset, ex_ready still low", BENCH, idle_cycles);
+    ready_held = 0;
+  endtask
+
   initial begin
     forever begin
       @(negedge clk_core);
+
+      // count beats raised to the waiting sink while it held ex_ready low
+      if (ex_valid === 1'b1 && !last_valid && !last_ready && packet_index < packets.size()
+          && packets[packet_index].ready_mode == 6)
+        waited_beats++;
+      last_valid = ex_valid === 1'b1;
+      last_ready = ex_ready;
 
       // check that a beat not taken in the cycle before still stands
       if (held && rst_core_n && !core_resetting) begin
@@ -483,11 +546,12 @@
       // take no beat while rst_core_n is low
       if (core_resetting || !rst_core_n) begin
         ex_ready = 1'b0;
+        sink_saw_valid = 0;
         continue;
       end
 
       // close a packet cut by the core reset once the reset is over
-      if (cut_armed && !core_resetting) begin
+      if (cut_armed && !core_resetting && !ready_held) begin
         cut_armed = 0;
         close_packet("cut by the core reset");
       end
@@ -497,7 +561,10 @@
         continue;
       end
 
-      ex_ready = (packet_index < packets.size()) ? next_ready(packets[packet_index].ready_mode) : 1'b1;
+      if (ready_held)
+        ex_ready = 1'b0;
+      else
+        ex_ready = (packet_index < packets.size()) ? next_ready(packets[packet_index].ready_mode) : 1'b1;
 
       if (ex_valid === 1'b1 && packet_index < packets.size()) begin
         automatic packet_t packet = packets[packet_index];
@@ -524,8 +591,13 @@
             close_packet("matched");
           end else if (packet_beat == packet.cut_after && !cut_armed) begin
             cut_armed = 1;
-            core_resetting = 1;
-            fork core_reset("in an export"); join_none
+            if (packet.hold_ready) begin
+              ready_held = 1;
+              fork reset_with_ready_low(); join_none
+            end else begin
+              core_resetting = 1;
+              fork core_reset("in an export"); join_none
+            end
           end
         end else begin
           held = 1;

@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from omb_model import CONFIG_RESET, COORD_BITS, MapBuilder, parse_export, point_beat, quantize  # noqa: E402
 
 VALID_MODES = {"back_to_back": 0, "gaps": 1, "alternate": 2, "bursts": 3}
-READY_MODES = {"high": 0, "alternate": 1, "stalls": 2, "random": 3, "sparse": 4, "sweep": 5}
+READY_MODES = {"high": 0, "alternate": 1, "stalls": 2, "random": 3, "sparse": 4, "sweep": 5, "wait_valid": 6}
 
 
 class CountingBuilder(MapBuilder):
@@ -42,6 +42,7 @@ class Session:
         self.staged = CONFIG_RESET
         self.commands = []
         self.packets = []
+        self.held_cuts = set()
         self.ready_mode = "high"
         self.beats = 0
         self.quiet_waits = 0
@@ -105,11 +106,14 @@ class Session:
         self.commands.append("core_reset")
         self.model.core_reset(self.staged)
 
-    # Cut the packet exported last after the given number of beats, by a reset from the export checker.
-    def cut_export(self, after):
+    # Cut the packet exported last after the given number of beats, by a reset from the export checker. With
+    # hold_ready the checker holds ex_ready low from the cut, across the reset and for a while after it.
+    def cut_export(self, after, hold_ready=False):
         packet = self.packets[-1]
         assert 0 < after <= len(packet[2]) - 8
         packet[1] = after
+        if hold_ready:
+            self.held_cuts.add(len(self.packets) - 1)
         self.model.core_reset(self.staged)
 
     # Reset the core right after the last beat of a tile, so that its packet is cut before or as it starts.
@@ -145,8 +149,9 @@ class Session:
             handle.write("\n".join(self.commands) + "\n")
         with open(folder / (name + ".expect"), "w") as handle:
             handle.write(header)
-            for mode, cut, beats in self.packets:
-                handle.write("packet %d %d\n" % (mode, cut))
+            for index, (mode, cut, beats) in enumerate(self.packets):
+                hold = " hold" if index in self.held_cuts else ""
+                handle.write("packet %d %d%s\n" % (mode, cut, hold))
                 handle.write("".join("%032x\n" % beat for beat in beats))
 
     def summary(self):
