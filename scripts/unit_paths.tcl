@@ -1,6 +1,7 @@
 # Worst setup path of each unit group of a saved stage, in full
 
-# Inputs from the environment as for scripts/stage_units.tcl, and UNIT_PATHS, the report to write.
+# Inputs from the environment as for scripts/stage_units.tcl (STAGE_WIRES placement, global_route or spef with
+# STAGE_SPEF), and UNIT_PATHS, the report to write.
 set platform $::env(PLATFORM_DIR)
 source $::env(FLOW_DIR)/platform/libraries.tcl
 foreach library [corner_libraries $platform SS] {
@@ -42,7 +43,9 @@ set groups [list \
     u_control.u_analysis.*}]]]
 set out [open $::env(UNIT_PATHS) w]
 foreach {name selection} $groups {
-  puts $out "==== unit group $name"
+  set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1 {*}$selection]]
+  puts $out "==== unit group $name, $failing failing ends"
   with_output_to_variable text {
     report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 {*}$selection
   }
