@@ -1345,10 +1345,11 @@ enough to repay its gate. Ports, registers, cycle behaviour and throughput
 stay as in release 3.0.
 
 Every gate is an ``omb_clock_gate``, a latch-based ICG of the LVT library.
-Its parameter DRIVE picks ICGx1 to ICGx4, and the flow's cell lists allow
-those four. A gate that drives a macro's clock pin is an ICGx4, because an
+Its parameter DRIVE picks ICGx1 to ICGx5, and the flow's cell lists allow
+those five. A gate that drives a macro's clock pin is an ICGx5, because an
 ICGx1 needs about 150 ps at SS into that pin, with a transition beyond the
-macro view's table. A gate in front of a register group is an ICGx2, and the
+macro view's table, and an ICGx4 left 55.5 ps of transition at TT against
+the limit of 60. A gate in front of a register group is an ICGx2, and the
 tree builder adds buffers below it. Every test enable is scan_en.
 
 SRAM gates
