@@ -489,7 +489,7 @@ in all three slices and counted in the export trailer.
 
 Each slice sits beside its own macro with its own multipliers and adders, and
 the three slices of a bank see the same hits and the same maintenance
-commands and act in lockstep. A hit passes through four stages.
+commands and act in lockstep. A hit passes through five stages.
 
 .. list-table::
    :header-rows: 1
@@ -506,11 +506,15 @@ commands and act in lockstep. A hit passes through four stages.
    * - Read
      - The port registers present the hit's read to the macro, unless the
        hit was forwarded. The two rows of each product are added.
+   * - Fetch
+     - The row of a hit that read arrives from the SRAM and is loaded into
+       the read data register (add_rdata). Slice C compares the row's count
+       with 65,535 and registers the result beside it (add_full).
    * - Add
-     - The row arrives from the SRAM, or the write-back register is
-       forwarded, and the terms are added. The sum is registered in the
-       write-back register and, when the port chooses its write-back, in the
-       port's write data register.
+     - The read data register, or the write-back register for a forwarded
+       hit, is added to the terms. The sum is registered in the write-back
+       register and, when the port chooses its write-back, in the port's
+       write data register.
    * - Write-back
      - The write-back register holds the newest sum of the bank until the
        next sum replaces it. It is the forwarding source, and it answers
@@ -520,16 +524,25 @@ The terms are the squares in slice A, the cross products in slice B and the
 coordinates in slice C. The input stage reduces the twelve partial products
 of a 12 x 12 product to two rows with full adders, five levels deep, and holds
 a copy of the point for each factor to keep the fan-out of its registers low.
-The read stage adds the two rows. Slice C carries the coordinates through both
-stages. The terms depend only on the point, so these stages add latency and
-no hazard. A hit that the input stage takes in cycle 0 and the port chooses
-at once is read at the macro in cycle 1, added in cycle 2, and its sum is in
-the write-back register in cycle 3.
+The read stage adds the two rows, and the fetch stage holds the terms for the
+add. Slice C carries the coordinates through these stages. The terms depend
+only on the point, so these stages add latency and no hazard. A hit that the
+input stage takes in cycle 0 and the port chooses at once is read at the macro
+in cycle 1, its row is registered at the end of cycle 2, it is added in cycle
+3, and its sum is in the write-back register in cycle 4.
 
-A bank holds at most three hits (input, read and add stages), twelve over the
-four banks. The points in flight between ingest and the add are therefore at
-most 4 in ingest, 20 in the lanes, 16 in the leaf router and 12 in the moment
-banks, 52 in all, within the 64 that test=bank_pair allows for them.
+The macro's output drives only wire into the read data register, and the
+add starts from flops (see Timing below). The read data register and
+add_full load through their own clock gate, whose enable is fetch_read, a
+flop set when the hit entering the fetch stage read the SRAM. They keep the
+last row read through forwarded hits and idle cycles, and no add takes them
+then.
+
+A bank holds at most four hits (input, read, fetch and add stages), 16 over
+the four banks. The points in flight between ingest and the add are
+therefore at most 8 in ingest, 20 in the lanes, 16 in the leaf router and 16
+in the moment banks, 60 in all, within the 64 that test=bank_pair allows for
+them.
 
 Port
 ----
@@ -543,23 +556,34 @@ the slice only, except for the write data, which takes the adder's sum.
 
 In each cycle the port chooses the first of these that applies:
 
-1. The write-back of the sum in the add stage, unless the hit in the read
+1. The write-back of the sum in the add stage, unless the hit in the fetch
    stage is forwarded from it, in which case that hit's sum replaces it.
 2. A zero write of a split.
-3. The read of the hit in the input stage, unless the hit is forwarded, or a
-   maintenance read has been held 16 cycles (see Rates below).
+3. The read of the hit in the input stage, unless the hit is forwarded, the
+   read stage holds a hit that read the SRAM, or a maintenance read has been
+   held 16 cycles (see Rates below).
 4. A maintenance read (analysis or export).
 
 A forwarded hit leaves the port to the next entry of the list in the same
 cycle.
+
+Two hit reads are never chosen in successive cycles. A read reaches its
+write-back three cycles after its choice, so a hit that follows two reads in
+successive cycles could find the older read's row in the fetch stage behind
+the other row. That hit cannot forward, because the write-back register will
+hold the other row when it adds, and a read would return the row without the
+update in flight. With the reads spaced, the rule itself holds such a hit,
+and from the next cycle the update's write-back takes the port ahead of it.
+Distinct rows need a write-back between two reads anyway, so no rate is lost.
 
 Every sum is therefore written in the cycle after its add, or replaced by the
 next sum of its row, and no write-back is ever left pending. Write-backs go
 ahead of zero writes because a sum has no other register to wait in, and the
 write-back register may take the next sum in the following cycle. While a
 zero write waits, no hit read is chosen, so only the updates already in the
-add and read stages go ahead of it, and a zero write waits at most two
-cycles.
+add, fetch and read stages go ahead of it. Three write-backs in a row would
+need the hits in the fetch and read stages to have read in successive
+cycles, so a zero write waits at most two cycles.
 
 A maintenance read of the row held in the write-back register is answered
 from the register without the port, whatever the port chooses in that cycle,
@@ -570,16 +594,20 @@ Forwarding
 ----------
 
 A read that the port chooses in cycle t returns the row as written by every
-write chosen up to cycle t - 1. It misses only the updates in the read and add
-stages in cycle t, so the read-after-write window is two updates long. The
-input stage compares its row with the newest update of the bank, which is
-the hit in the read stage, or if that stage is empty the hit in the add
-stage, or if both are empty the row in the write-back register. When the rows
-are equal, the hit is forwarded. It takes no port cycle, moves on at once,
-and in its add stage takes the write-back register as its operand, which by
-then holds exactly that update. A hit is never held for its row. Every case of an
-earlier update to the same row is in the table, with the cycles counted
-between the input stages of the two hits when both moved on at once.
+write chosen up to cycle t - 1. It misses only the updates in the read, fetch
+and add stages in cycle t, so the read-after-write window is three updates
+long. A hit can therefore find the earlier update of its row in the read,
+fetch or add stage or in the write-back register when the two hits are one to
+four apart in the bank's order, and a hit five or more apart always finds its
+row in the SRAM. The input stage compares its row with the newest update of
+the bank, which is the hit in the read stage, or if that stage is empty the
+hit in the fetch stage, then the hit in the add stage, and if all three are
+empty the row in the write-back register. When the rows are equal, the hit is
+forwarded. It takes no port cycle, moves on at once, and in its add stage
+takes the write-back register as its operand, which by then holds exactly that
+update. Every case of an earlier update to the same row is in the table, with
+the cycles counted between the input stages of the two hits when both moved on
+at once.
 
 .. list-table::
    :header-rows: 1
@@ -591,27 +619,64 @@ between the input stages of the two hits when both moved on at once.
    * - In the read stage (one cycle apart)
      - Forwarded
      - Skipped, the hit's sum replaces it
-   * - In the add stage, read stage empty (two cycles apart)
+   * - In the fetch stage, read stage empty (two cycles apart)
+     - Forwarded
+     - Chosen in the next cycle
+   * - In the add stage, read and fetch stages empty (three cycles apart)
      - Forwarded
      - Chosen in this cycle
-   * - In the write-back register, read and add stages empty (three or more
-       cycles apart)
+   * - In the write-back register, read, fetch and add stages empty (four
+       or more cycles apart)
      - Forwarded
      - Chosen already
-   * - In the add stage, another row in the read stage
+   * - In the fetch stage, another row in the read stage (two cycles apart)
+     - Held, and read three cycles later at the earliest
+     - Chosen in the next cycle, and the other row's in the one after
+   * - In the add stage, another row in the read or fetch stage
      - Waits for the port
-     - Chosen in this cycle, and the other row's in the next
-   * - In the write-back register or the SRAM, another row in the read or
-       add stage
+     - Chosen in this cycle
+   * - In the write-back register or the SRAM, another row in the read,
+       fetch or add stage
      - Read when the port chooses it
      - Chosen already
 
-In the fourth row the hit waits only for write-backs that come ahead of hit
-reads in the port order, so it loses no cycle that a hit to another row would
-not. A zero write of the row in the write-back register ends forwarding
+Counted in hits of the bank, the same cases give the window below. The
+moment-window unit bench (tests/moment_window) covers every row of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Hits apart
+     - Earlier update of the row
+     - Hit
+   * - 1
+     - The newest update, in the read, fetch or add stage or in the
+       write-back register
+     - Forwarded from that stage
+   * - 2
+     - In the fetch stage behind a hit that read
+     - Held, then read after both write-backs
+   * - 2 or 3
+     - In the add stage behind one or two other rows
+     - Waits for its write-back, then read
+   * - 2 to 4
+     - In the write-back register behind other rows, written back already
+     - Read
+   * - 5 or more
+     - In the SRAM
+     - Read
+
+The fifth row of the first table needs a forwarded hit in the fetch stage and
+a hit that read in the read stage, since reads are spaced. Its hit is held by
+that spacing and then waits for the two write-backs, and the port can stand
+idle in the first of those cycles, because the add stage's write-back is
+replaced. In the sixth row the hit waits only for write-backs that come ahead
+of hit reads in the port order, so it loses no cycle that a hit to another row
+would not. A zero write of the row in the write-back register ends forwarding
 from it, since the register may hold that row from an earlier tile. Zero
-writes reach only rows that no hit in any stage or in the port registers
-can name (new children, or rows 0 and 1 while the bank is idle).
+writes reach only rows that no hit in any stage or in the port registers can
+name (new children, or rows 0 and 1 while the bank is idle).
 
 Maintenance commands
 --------------------
@@ -642,19 +707,25 @@ never complete in one cycle.
      - t, registered
      - t + 1
 
-A maintenance read returns the row with every update whose add stage came
-before the cycle of its choice, whether it is answered from the port or from
-the write-back register. Updates in the read and add stages in that cycle are
-not in the snapshot.
+The maintenance data register takes a read through the port straight from the
+macro, through a 2:1 mux and no add, and never uses the read data register,
+which loads only behind hit reads. A maintenance read returns
+the row with every update whose add stage came before the cycle of its
+choice, whether it is answered from the port or from the write-back
+register. Updates in the read, fetch and add stages in that cycle are not in
+the snapshot.
 
 Timing
 ------
 
-The add stage and the two stages of the terms hold the one-cycle paths of the
-slice. The budget is 833.3 - 28 - 60 = 745.3 ps. A 40-bit add at the slow
-corner is about 250 ps, and a flop's clock-to-output and setup together are
-about 100 ps. The 40-bit accumulate and forward of a run on one leaf stays
-within one cycle.
+The read data register is the end of the moment read, and the add stage and
+the two stages of the terms hold the slice's other one-cycle paths. The
+register was added in release 5.0, when clk_core went to 750 ps, because the
+path from the macro through the add no longer fitted in a cycle. At 750 ps
+with 28 ps of uncertainty and 60 ps of skew, and about 17 ps of setup at the
+slow corner, a path has 750 - 28 - 60 - 17 = 645 ps from the clock pin that
+launches it to the data pin of its end. A 40-bit add at the slow corner is
+about 250 ps and a flop's clock to output about 70 ps.
 
 .. list-table::
    :header-rows: 1
@@ -663,48 +734,63 @@ within one cycle.
    * - Path
      - Parts
      - Estimate
-   * - SRAM to write-back and write data registers
-     - 240 (read) + 30 (operand mux) + 250 (add) + 30 (saturation mux)
-       + 30 (write data select) + 30 (setup)
-     - 610 ps
-   * - Forward loop
-     - 70 (clock to output) + 30 + 250 + 30 + 30
+   * - SRAM to the read data register
+     - 240 (read), then wire
+     - 240 ps and wire
+   * - SRAM count to add_full
+     - 240 + 60 (16-bit compare), then wire
+     - 300 ps and wire
+   * - Read data register to the write data register
+     - 70 (clock to output) + 30 (operand mux) + 250 (add) + 30 (saturation
+       mux) + 30 (write data select)
      - 410 ps
+   * - Forward loop, write-back register to itself
+     - 70 + 30 + 250 + 30
+     - 380 ps
+   * - add_full and wb_full to the other slices' sums (sat_out)
+     - 70 + 30 (flag mux) + 60 (select buffers) + 30 (saturation mux) + 30
+       (write data select), and the wire between slices
+     - 220 ps and wire
    * - Point to the two rows of a product
-     - 70 + 30 (partial products) + 5 x 60 (full adders) + 30
-     - 430 ps
+     - 70 + 30 (partial products) + 5 x 60 (full adders)
+     - 400 ps
    * - Two rows to the term
-     - 70 + 250 (24-bit add) + 30
-     - 350 ps
+     - 70 + 250 (24-bit add)
+     - 320 ps
    * - Port choice
-     - 70 + 80 (row compare) + 60 (order) + 40 (address mux) + 30
-     - 280 ps
+     - 70 + 80 (row compare) + 60 (order) + 40 (address mux)
+     - 250 ps
 
-The macro pins then see a flop's clock-to-output and the wire to the pin
-only.
+The moment read therefore has 750 - 28 - 60 - 240 - 17 = 405 ps for the wire
+from the macro's output pins to the read data register, and about 385 ps once
+the 5% OCV derate is taken on that wire. The count's wire to add_full has
+60 ps less. The add and the forward loop start from flops and fit their
+645 ps with over 200 ps to spare. The macro pins then see a flop's
+clock-to-output and the wire to the pin only.
 
 Rates
 -----
 
 For distinct rows a bank spends a read and a write-back on each update, two
-port cycles, so it completes one update every two cycles. Two leaves in
-alternation run at the same rate. The hit that follows the other leaf's hit
-finds its own row in the add stage behind the other row (the fourth row of
-the table), and the two write-backs take the port before its read. For a run
-on one row every hit after the first is forwarded from the read stage, and
-its write-back is replaced by the next sum, so the bank completes one update
-per cycle and leaves the port free.
+port cycles, so it completes one update every two cycles, with the reads in
+every other cycle and the write-backs between them. Two leaves in alternation
+run at the same rate. The hit that follows the other leaf's hit finds its own
+row in the add stage behind the other row (the sixth row of the table), and
+that write-back takes the port in the cycle in which the spacing of reads
+holds the hit anyway. For a run on one row every hit after the first is
+forwarded from the read stage, and its write-back is replaced by the next
+sum, so the bank completes one update per cycle and leaves the port free.
 
 Maintenance reads take the port in cycles that hits leave free. Back-to-back
 hits to distinct rows leave no such cycle, and an analysis would then wait for
 the rest of the tile while its node and others pass the threshold unsplit.
 Count the cycles from 0, the first cycle in which the slice holds a
 maintenance read. From cycle 16 on, the slice chooses no new hit read in its
-bank. The write-backs of the updates already in the add and read stages take
-at most the choices of cycles 16 and 17, and the read takes the choice of
-cycle 18 at the latest. A read therefore waits at most 19 cycles for its
-choice, reaches the macro by cycle 19, and the bank loses at most three port
-cycles for each analysis.
+bank. The write-backs of the updates already in the add, fetch and read
+stages take at most the choices of cycles 16 and 17, as they do ahead of a
+zero write, and the read takes the choice of cycle 18 at the latest. A read
+therefore waits at most 19 cycles for its choice, reaches the macro by cycle
+19, and the bank loses at most three port cycles for each analysis.
 
 Analysis and splits
 ===================
@@ -830,9 +916,12 @@ The 505 cycles are 154 for the scatter matrix and its normalization, 38 for
 each of the nine rotations and 9 for rounding, sorting and the split rule.
 The two stages of the multiply-accumulate add two cycles to each of its two
 phases, and release 2.1 took 501. The fetch of the entry and rows and the
-write of the result come on top. Verification holds an analysis to at most
-700 cycles. The count may change with the RTL, so software must not rely on
-it.
+write of the result come on top. From the take of its node to the end of its
+writes, an analysis takes at most about 545 cycles: up to 25 for the fetch,
+of which the moment read waits at most 19 for the port, 505 in the eigen unit
+and about 15 for the result and the split writes. Verification holds an
+analysis to at most 700 cycles. The count may change with the RTL, so
+software must not rely on it.
 
 The eigenvalues are those of M scaled by 2^-s. The shift is not exported, so
 the values serve the split decision and the shape ratios of a leaf. For the
@@ -1379,12 +1468,13 @@ resets exactly as before.
      - Reset term
      - Enable high in the window
    * - Moment slices
-     - 72
+     - 96
      - per slice: input (hit_valid, load condition kept), read (in_valid),
-       add (rd_valid), write-back (add_valid), write data (add_valid or
-       cmd_valid), maintenance data (mnt_capture or cmd_valid); 7,392 flops
+       fetch (rd_valid), add (fetch_valid), read data (fetch_read),
+       write-back (add_valid), write data (add_valid or cmd_valid),
+       maintenance data (mnt_capture or cmd_valid); 9,584 flops
      - none
-     - 0.1 to 20%
+     - 0.1 to 22%
    * - Lanes
      - 25
      - each slot's point (slot_vacant, exact), the hit register (hit_held or
@@ -1436,13 +1526,14 @@ resets exactly as before.
      - none
      - as release 3.0
 
-That is 20 macro gates and 165 register gates. The duty figures are counted
+That is 20 macro gates and 189 register gates. The duty figures are counted
 in simulation over the window of test=workload. The split allocator, the
 crossbar's response registers, the leaf router's carry registers, the pin
 registers of pt_data, the lanes' node and level registers, and groups under
 about 12 flops stay on the free-running clock, because their enables are late
 or high in nearly every cycle, or because the gate would cost more than it
-saves.
+saves. Among them are the stage flags of the moment slices (rd_valid,
+fetch_valid, fetch_read and add_valid), which load in every cycle.
 
 Reset, shift and capture
 ------------------------
@@ -1468,17 +1559,17 @@ A gated macro keeps its last read data on rd_out through cycles without an
 access, where a free-running macro model drove unknowns. A consumer that
 takes rd_out a cycle late would therefore look correct in simulation.
 Assertions at the consumers check that read data is used only in the cycle
-after a read of that macro: the slice's add when it does not forward and its
-saturation compare (the row of the read stage), the slice's maintenance
-capture (the command's row), the lane's entry load and the crossbar's
-responses (the bank of the request), and the maintenance capture of pointer
-entries. bank_clocked checks that no pointer bank's ce_in rises without its
-gate's enable.
+after a read of that macro: the slice's read data register and add_full, and
+the add that takes them in the next cycle when it does not forward (the row
+of the read stage), the slice's maintenance capture (the command's row), the
+lane's entry load and the crossbar's responses (the bank of the request), and
+the maintenance capture of pointer entries. bank_clocked checks that no
+pointer bank's ce_in rises without its gate's enable.
 
 Clock tree with gates
 ---------------------
 
-Every gate stays a sink of its clock's tree. The trees behind the 165
+Every gate stays a sink of its clock's tree. The trees behind the 189
 register gates are built first, each straight from its gate into clusters of
 at most 40 sinks within 40 um, so that a gate and its subtree take two cells,
 about 60 to 70 ps at SS. The tree builder then builds the clk_core tree below
@@ -1500,19 +1591,19 @@ ungated registers of the clock.
 Timing budget of the moment read
 --------------------------------
 
-The moment read to add path starts at the moment macro's clock pin and ends
-at the write-back register, and was the worst end of release 3.0 (+2.75 ps
-on the flow's extraction and +9.39 ps at sign-off). With a gate in front of
-the macro, the macro's clock leaves the slice registers' clock higher in the
-tree. The 5% OCV derate on the unshared part of both clock paths costs
+The moment read starts at the moment macro's clock pin and ends at the
+slice's read data register, with 405 ps for its wire (Moment banks, Timing).
+With a gate in front of the macro, the macro's clock leaves the slice
+registers' clock higher in the tree. The 5% OCV derate on the unshared part
+of both clock paths costs
 
 .. code-block:: text
 
    2 x 0.05 x 66 ps = 6.6 ps at SS
 
-where 66 ps is the gate's delay at SS. That loss is taken from the path's
-margin. The gate lets the macro's clock lead the registers by up to 5 ps,
-and the address side, with over 300 ps to spare, pays for it.
+where 66 ps is the gate's delay at SS. That loss is taken from the wire's
+405 ps as well. The gate lets the macro's clock lead the registers by up to
+5 ps, and the address side, with over 300 ps to spare, pays for it.
 
 Expected power
 --------------
