@@ -98,11 +98,19 @@ module omb_moment_slice
   logic rd_fwd;
   logic [MOM_ROW_W-1:0] rd_row;
 
+  // fetch stage, where the row read arrives from the SRAM
+  logic fetch_valid;
+  logic fetch_read;
+  logic fetch_fwd;
+  logic [MOM_ROW_W-1:0] fetch_row;
+  logic [2:0][TERM_W-1:0] fetch_term;
+
   // add stage
   logic add_valid;
   logic [SELECTS-1:0] add_fwd;
   logic [MOM_ROW_W-1:0] add_row;
   logic [2:0][TERM_W-1:0] add_term;
+  logic [ROW_W-1:0] add_rdata;
 
   // write-back register, the forwarding source
   logic wb_live;
@@ -127,7 +135,9 @@ module omb_moment_slice
   // gated clocks of the register groups
   logic input_clk;
   logic read_clk;
+  logic fetch_clk;
   logic add_clk;
+  logic rdata_clk;
   logic retire_clk;
   logic write_clk;
   logic capture_clk;
@@ -203,27 +213,37 @@ module omb_moment_slice
 
   // Forward from the newest update of the bank when it names the same row.
   logic rd_match;
+  logic fetch_match;
   logic add_match;
   logic wb_match;
   logic in_fwd;
 
   assign rd_match = rd_valid && (rd_row == in_row);
+  assign fetch_match = fetch_valid && (fetch_row == in_row);
   assign add_match = add_valid && (add_row == in_row);
   assign wb_match = wb_live && (wb_row == in_row);
-  assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && !add_valid && wb_match);
+  assign in_fwd = rd_match || (!rd_valid && fetch_match) || (!rd_valid && !fetch_valid && add_match) ||
+                  (!rd_valid && !fetch_valid && !add_valid && wb_match);
 
   // port choice for the next cycle
   logic port_wb;
   logic port_zero;
   logic port_hit;
+  logic rd_read;
   logic mnt_fwd;
   logic port_mnt;
   logic mnt_starved;
 
-  // A hit forwarded from the add stage replaces that sum, so its write-back is skipped.
-  assign port_wb = add_valid && !(rd_valid && rd_fwd);
+  // A hit in the fetch stage forwarded from the add stage replaces that sum, so the add's
+  // write-back is skipped.
+  assign port_wb = add_valid && !(fetch_valid && fetch_fwd);
   assign port_zero = cmd_valid && cmd_zero && !port_wb;
-  assign port_hit = in_valid && !in_fwd && !port_wb && !port_zero && !mnt_starved;
+
+  // Choose no hit read in the cycle after another hit read. Otherwise a hit whose row sits in
+  // the fetch stage behind another row, which it cannot forward, could read the SRAM before
+  // that update's write-back. Distinct rows need a write-back between reads anyway.
+  assign rd_read = rd_valid && !rd_fwd;
+  assign port_hit = in_valid && !in_fwd && !rd_read && !port_wb && !port_zero && !mnt_starved;
 
   // A maintenance read of the row held for forwarding takes the register instead of the
   // SRAM, whose copy may be older. The choice rests on rows alone, so all three slices
@@ -273,14 +293,18 @@ module omb_moment_slice
     end
   end
 
-  // advance through the read and add stages
+  // advance through the read, fetch and add stages
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_read <= 1'b0;
       add_valid <= 1'b0;
     end else begin
       rd_valid <= in_move;
-      add_valid <= rd_valid;
+      fetch_valid <= rd_valid;
+      fetch_read <= rd_read;
+      add_valid <= fetch_valid;
     end
   end
 
@@ -289,20 +313,52 @@ module omb_moment_slice
     rd_row <= in_row;
   end
 
-  // clock the add stage behind a valid read stage
+  // clock the fetch stage behind a valid read stage
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_fetch (
+    .clk(clk),
+    .enable(rd_valid),
+    .test_enable(scan_en),
+    .gclk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_fwd <= rd_fwd;
+    fetch_row <= rd_row;
+    fetch_term <= rd_term;
+  end
+
+  // clock the add stage behind a valid fetch stage
   omb_clock_gate #(
     .DRIVE(2)
   ) u_gate_add (
     .clk(clk),
-    .enable(rd_valid),
+    .enable(fetch_valid),
     .test_enable(scan_en),
     .gclk(add_clk)
   );
 
   always_ff @(posedge add_clk) begin
-    add_fwd <= {SELECTS{rd_fwd}};
-    add_row <= rd_row;
-    add_term <= rd_term;
+    add_fwd <= {SELECTS{fetch_fwd}};
+    add_row <= fetch_row;
+    add_term <= fetch_term;
+  end
+
+  // Register the row read for the add, so that the add starts from a flop and the SRAM
+  // output sees only wire. The gate opens behind hit reads alone, and the register keeps
+  // the last row read through forwarded hits.
+  omb_clock_gate #(
+    .DRIVE(2)
+  ) u_gate_rdata (
+    .clk(clk),
+    .enable(fetch_read),
+    .test_enable(scan_en),
+    .gclk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    add_rdata <= ram_rdata[ROW_W-1:0];
   end
 
   // add
@@ -314,7 +370,7 @@ module omb_moment_slice
   // The forward mux and the field adders close the one-cycle loop through wb_data. Every
   // ten bits have their own copy of the select, since one register would drive them all.
   for (genvar index = 0; index < ROW_W; index++) begin : g_operand
-    assign operand[index] = add_fwd[index / SELECT_GROUP] ? wb_data[index] : ram_rdata[index];
+    assign operand[index] = add_fwd[index / SELECT_GROUP] ? wb_data[index] : add_rdata[index];
   end
 
   for (genvar field = 0; field < 3; field++) begin : g_field
@@ -324,15 +380,20 @@ module omb_moment_slice
   if (COUNTER) begin : g_count
     logic [COUNT_W-1:0] count;
     logic [COUNT_W-1:0] count_next;
+    logic add_full;
     logic wb_full;
 
     assign count = operand[ROW_W-1 -: COUNT_W];
     assign count_next = count + 1'b1;
     assign sum[ROW_W-1 -: COUNT_W] = count_next;
 
-    // Take saturation of a forwarded row from a flag kept beside the write-back register,
-    // so that only a read row's count is compared on the way to the other slices.
-    assign sat_out = add_valid && (add_fwd[SELECTS-1] ? wb_full : ram_rdata[ROW_W-1 -: COUNT_W] == COUNT_MAX);
+    // Compare a read row's count in the fetch stage and a forwarded row's beside the
+    // write-back register, so that sat_out leaves two flags and a mux for the other slices.
+    always_ff @(posedge rdata_clk) begin
+      add_full <= ram_rdata[ROW_W-1 -: COUNT_W] == COUNT_MAX;
+    end
+
+    assign sat_out = add_valid && (add_fwd[SELECTS-1] ? wb_full : add_full);
     assign drop = sat_out;
 
     always_ff @(posedge retire_clk) begin
@@ -504,25 +565,27 @@ module omb_moment_slice
 
   assign mnt_rdata = MOM_DATA_W'(mnt_data);
 
-  assign idle = !in_valid && !rd_valid && !add_valid && !cmd_valid && !ram_ce && !mnt_capture;
+  assign idle = !in_valid && !rd_valid && !fetch_valid && !add_valid && !cmd_valid && !ram_ce && !mnt_capture;
 
   // Zero writes only reach rows that no hit can name yet (new children, or rows 0 and 1
   // while the bank is idle), in any stage or in the port registers.
   zero_row_free : assert property (@(posedge clk) disable iff (rst)
     port_zero |-> !(in_valid && in_row == cmd_row) && !(rd_valid && rd_row == cmd_row) &&
-                  !(add_valid && add_row == cmd_row) && !(ram_we && ram_addr == cmd_row));
+                  !(fetch_valid && fetch_row == cmd_row) && !(add_valid && add_row == cmd_row) &&
+                  !(ram_we && ram_addr == cmd_row));
 
-  // Take ram_rdata only in the cycle after a read of the same row. The macro's clock gate
-  // keeps the last read's data on ram_rdata through idle cycles, so a late use reads a
-  // plausible old row instead of an unknown. Formal readers define SYNTHESIS and take no
-  // concurrent assertions, so these stay out of their view.
+  // Load ram_rdata only in the cycle after a read of the same row, and add from it only in
+  // the cycle after the load. The macro's clock gate keeps the last read's data on ram_rdata
+  // through idle cycles, so a late use reads a plausible old row instead of an unknown.
+  // Formal readers define SYNTHESIS and take no concurrent assertions, so these stay out of
+  // their view.
 `ifndef SYNTHESIS
   operand_read : assert property (@(posedge clk) disable iff (rst)
-    add_valid && !(&add_fwd) |-> $past(ram_ce && !ram_we && ram_addr == rd_row));
+    add_valid && !(&add_fwd) |-> $past(fetch_read) && $past(ram_ce && !ram_we && ram_addr == rd_row, 2));
 
   if (COUNTER) begin : g_count_read
     saturation_read : assert property (@(posedge clk) disable iff (rst)
-      add_valid && !add_fwd[SELECTS-1] |-> $past(ram_ce && !ram_we && ram_addr == rd_row));
+      add_valid && !add_fwd[SELECTS-1] |-> $past(fetch_read) && $past(ram_ce && !ram_we && ram_addr == rd_row, 2));
   end
 
   capture_read : assert property (@(posedge clk) disable iff (rst)
