@@ -6,21 +6,22 @@ status=0
 slice=omb_moment_slice.sv
 zero="1'b0"
 
-# Pick the match of the stage that holds an update one and two cycles ahead of the input stage. A slice with a read
-# stage between input and add has three matches, the release 2.1 slice two.
-if grep -q 'assign rd_match = rd_valid && (rd_row == in_row);' "rtl/$slice"; then
-  one_apart="s/assign rd_match = rd_valid \&\& (rd_row == in_row);/assign rd_match = $zero;/"
-  two_apart="s/assign add_match = add_valid \&\& (add_row == in_row);/assign add_match = $zero;/"
-else
-  one_apart="s/assign add_match = add_valid \&\& (add_row == in_row);/assign add_match = $zero;/"
-  two_apart="s/assign wb_match = wb_live \&\& (wb_row == in_row);/assign wb_match = $zero;/"
-fi
+# Remove one stage's row match from the forwarding, so that a hit one, two or three cycles behind an update of its
+# row in the read, fetch or add stage is no longer forwarded from it.
+for stage in rd fetch add; do
+  case $stage in
+    rd) name=no_forward_read; valid=rd_valid ;;
+    fetch) name=no_forward_fetch; valid=fetch_valid ;;
+    add) name=no_forward_add; valid=add_valid ;;
+  esac
+  match="s/assign ${stage}_match = $valid \&\& (${stage}_row == in_row);/assign ${stage}_match = $zero;/"
+  bash tests/unit_common/break_bench.sh moment_window "$name" "$slice" "$match" || status=1
+done
 
-# send a hit one cycle behind an update of its row to the SRAM instead of forwarding the sum
-bash tests/unit_common/break_bench.sh moment_window no_forward_1 "$slice" "$one_apart" || status=1
-
-# keep a hit two cycles behind an update of its row from forwarding, so it waits for the port
-bash tests/unit_common/break_bench.sh moment_window no_forward_2 "$slice" "$two_apart" || status=1
+# let the port choose a hit read in the cycle after another, so that a hit whose row is in the fetch stage behind
+# another row reads the SRAM before that update's write-back
+bash tests/unit_common/break_bench.sh moment_window back_to_back_reads "$slice" \
+  's/assign port_hit = in_valid \&\& !in_fwd \&\& !rd_read \&\& /assign port_hit = in_valid \&\& !in_fwd \&\& /' || status=1
 
 # clock the moment macros on reads only, so that no write-back or zero write reaches a row
 bash tests/unit_common/break_bench.sh moment_window gate_reads_only omb_mom_ram.sv \
@@ -31,15 +32,16 @@ late_capture='s/^  logic mnt_capture;$/  logic mnt_capture;\n  logic mnt_late;/'
 late_capture+='; s/^      mnt_capture <= mnt_read;$/      mnt_late <= mnt_read;\n      mnt_capture <= mnt_late;/'
 bash tests/unit_common/break_bench.sh moment_window late_capture "$slice" "$late_capture" || status=1
 
-# give the add of a hit that does not forward its read data one cycle after the read
-late_operand='s/^  logic \[ROW_W-1:0\] operand;$/  logic [ROW_W-1:0] operand;\n  logic [ROW_W-1:0] late_rdata;\n'
-late_operand+='  always_ff @(posedge clk) late_rdata <= ram_rdata[ROW_W-1:0];/'
-late_operand+='; s/? wb_data\[index\] : ram_rdata\[index\];/? wb_data[index] : late_rdata[index];/'
+# open the read data register's gate one cycle late, so that it takes the macro's output in the add cycle and the
+# add uses the row of the previous read
+late_operand='s/^  logic fetch_read;$/  logic fetch_read;\n  logic fetch_late;\n'
+late_operand+='  always_ff @(posedge clk) fetch_late <= fetch_read;/'
+late_operand+='; s/^    \.enable(fetch_read),$/    .enable(fetch_late),/'
 bash tests/unit_common/break_bench.sh moment_window late_operand "$slice" "$late_operand" || status=1
 
-# give a forwarded hit, whose row was not read, the SRAM's read data instead of the write-back register
+# give a forwarded hit, whose row was not read, the read data register instead of the write-back register
 bash tests/unit_common/break_bench.sh moment_window unread_operand "$slice" \
-  's/add_fwd <= {SELECTS{rd_fwd}};/add_fwd <= '"'"'0;/' || status=1
+  's/add_fwd <= {SELECTS{fetch_fwd}};/add_fwd <= '"'"'0;/' || status=1
 
 if [ "$status" -eq 0 ]; then
   echo "moment_window broken copies: PASS (every fault caught)"

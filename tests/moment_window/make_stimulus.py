@@ -13,9 +13,10 @@ from stimulus import Session, cube, tiles_of  # noqa: E402
 from omb_model import Config  # noqa: E402
 
 GENERATOR = "tests/moment_window/make_stimulus.py"
-SEED = 21
+SEED = 23
 PHASES = 20
 AFTER = 700
+DISTANCES = 5
 
 
 def node_path(session, node):
@@ -55,7 +56,7 @@ def any_point(session, node):
 
 
 class Window:
-    """Hits to the rows of one moment bank in runs whose same-row distance is 1 to 4"""
+    """Hits to the rows of one moment bank in runs whose same-row distance is 1 to DISTANCES"""
 
     def __init__(self, session, threshold):
         self.session = session
@@ -63,7 +64,7 @@ class Window:
         self.identical = {}
         self.varied = {}
         self.queue = []
-        self.distances = [0] * 5
+        self.distances = [0] * (DISTANCES + 1)
 
     def hot_rows(self, identical, varied):
         self.identical = {node: any_point(self.session, node) for node in identical}
@@ -78,7 +79,7 @@ class Window:
     def refill(self):
         rng = self.session.rng
         rows = self.usable()
-        distance = rng.randrange(1, min(4, len(rows)) + 1)
+        distance = rng.randrange(1, min(DISTANCES, len(rows)) + 1)
         chosen = rng.sample(rows, distance)
         repeats = rng.randrange(2, 6) * (3 if distance == 1 else 1)
         self.queue += chosen * repeats
@@ -136,7 +137,7 @@ def bank_tile(session, bank, threshold, phases, after, ready, valid):
     rng.shuffle(hot)
 
     window = Window(session, threshold)
-    window.hot_rows(identical=hot[:4], varied=hot[4:])
+    window.hot_rows(identical=hot[:DISTANCES], varied=hot[DISTANCES:])
 
     # split leaves of the bank while the window runs, then their children in the bank
     candidates = [bank, bank + 4]
@@ -160,7 +161,7 @@ def build(session, phases, after):
         (2, 56, "high", "gaps"),
         (3, 44, "alternate", "back_to_back"),
     ]
-    distances = [0] * 5
+    distances = [0] * (DISTANCES + 1)
     for bank, threshold, ready, valid in plans:
         window = bank_tile(session, bank, threshold, phases, after, ready, valid)
         distances = [total + count for total, count in zip(distances, window.distances)]
@@ -178,7 +179,7 @@ def main():
     refusals = sum(tile["trailer"]["refusals"] for tile in tiles)
     session.write(Path(args.out), "moment_window", GENERATOR)
     print("moment_window: %s, %d splits, %d refusals" % (session.summary(), splits, refusals))
-    print("  runs planned by distance 1 to 4: %s" % " ".join(str(count) for count in distances[1:]))
+    print("  runs planned by distance 1 to %d: %s" % (DISTANCES, " ".join(str(count) for count in distances[1:])))
 
 
 if __name__ == "__main__":

@@ -10,14 +10,16 @@ module moment_window_tb;
 
   // count same-row hits by distance, and those that met a zero write or a maintenance read
   localparam int BANKS = 4;
-  localparam int DISTANCES = 4;
-  localparam int SLACK = 2;
+  localparam int DISTANCES = 5;
+  localparam int SLACK = 3;
+  localparam int APART = 4;
 
   longint hits [BANKS][DISTANCES + 1];
   longint near_zero [BANKS][DISTANCES + 1];
   longint near_read [BANKS][DISTANCES + 1];
-  longint cycles_apart [BANKS][DISTANCES + 1][4];
+  longint cycles_apart [BANKS][DISTANCES + 1][APART + 1];
   longint held_hits [BANKS];
+  longint unheld_hits [BANKS];
 
 `ifndef NETLIST
   // A pair of hits to one row counts as busy when the slice was offered a zero write or a maintenance read in any
@@ -30,6 +32,7 @@ module moment_window_tb;
     logic hit_valid_now;
     logic hit_ready_now;
     bit forward_due = 0;
+    bit hold_due = 0;
 
     assign hit_taken = dut.g_mom_bank[bank].g_slice[2].u_slice.hit_valid
                        && dut.g_mom_bank[bank].g_slice[2].u_slice.hit_ready;
@@ -57,6 +60,7 @@ module moment_window_tb;
       if (!rst_core_n) begin
         recent_count = 0;
         forward_due = 0;
+        hold_due = 0;
         open_pairs.delete();
       end else begin
         if (command === 1'b1 && command_zero === 1'b1)
@@ -73,7 +77,7 @@ module moment_window_tb;
             near_read[bank][pair.distance]++;
         end
 
-        // A hit one apart from an update of its row up to three cycles old is forwarded and leaves the input
+        // A hit one apart from an update of its row up to four cycles old is forwarded and leaves the input
         // stage at once, so the slice takes the next hit in the following cycle.
         if (forward_due && hit_valid_now === 1'b1 && hit_ready_now !== 1'b1) begin
           held_hits[bank]++;
@@ -82,14 +86,26 @@ module moment_window_tb;
         end
         forward_due = 0;
 
+        // A hit taken two cycles behind its row with another row between finds that row in the fetch stage
+        // behind the other, and must wait for the port instead of reading at once.
+        if (hold_due && hit_ready_now !== 1'b0) begin
+          unheld_hits[bank]++;
+          if (unheld_hits[bank] <= 5)
+            fail($sformatf("bank %0d: a hit behind its row in the fetch stage left the input stage at once", bank));
+        end
+        hold_due = 0;
+
         if (hit_taken === 1'b1) begin
-          if (recent_count > 0 && recent_row[0] == hit_row && core_cycle - recent_cycle[0] <= 3
+          if (recent_count > 0 && recent_row[0] == hit_row && core_cycle - recent_cycle[0] <= 4
               && last_zero < recent_cycle[0])
             forward_due = 1;
+          if (recent_count > 1 && recent_row[1] == hit_row && recent_row[0] != hit_row
+              && core_cycle - recent_cycle[1] == 2)
+            hold_due = 1;
           for (int distance = 1; distance <= DISTANCES && distance <= recent_count; distance++) begin
             if (recent_row[distance - 1] == hit_row) begin
               hits[bank][distance]++;
-              cycles_apart[bank][distance][core_cycle - recent_cycle[distance - 1] >= 3 ? 3
+              cycles_apart[bank][distance][core_cycle - recent_cycle[distance - 1] >= APART ? APART
                                            : core_cycle - recent_cycle[distance - 1]]++;
               open_pairs.push_back('{distance: distance, first: recent_cycle[distance - 1], due: core_cycle + SLACK});
               break;
@@ -109,23 +125,27 @@ module moment_window_tb;
   end
 `endif
 
-  // Report the window per bank and fail where a distance never met a busy port, or where a hit never followed
-  // an update of its row that stood in the read stage, the add stage or the write-back register.
+  // Report the window per bank and fail where a distance never met a busy port, where a hit never followed an
+  // update of its row that stood in the read, fetch or add stage or the write-back register, or where no hit
+  // found its row in the fetch or add stage behind another row.
   task automatic judge_window();
     int missing = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      automatic string spacing = $sformatf("%s: bank %0d same-row hits 1, 2 and 3 or more cycles apart by distance:",
+      automatic string spacing = $sformatf("%s: bank %0d same-row hits 1, 2, 3 and 4 or more cycles apart by distance:",
                                            BENCH, bank);
       for (int distance = 1; distance <= DISTANCES; distance++)
-        spacing = {spacing, $sformatf("  %0d: %0d/%0d/%0d", distance, cycles_apart[bank][distance][1],
-                                      cycles_apart[bank][distance][2], cycles_apart[bank][distance][3])};
+        spacing = {spacing, $sformatf("  %0d: %0d/%0d/%0d/%0d", distance, cycles_apart[bank][distance][1],
+                                      cycles_apart[bank][distance][2], cycles_apart[bank][distance][3],
+                                      cycles_apart[bank][distance][4])};
       $display("%s", spacing);
-      for (int apart = 1; apart <= 3; apart++)
+      for (int apart = 1; apart <= APART; apart++)
         if (cycles_apart[bank][1][apart] == 0)
           fail($sformatf("bank %0d: no hit followed an update of its row %0d%s cycles before", bank, apart,
-                         apart == 3 ? " or more" : ""));
+                         apart == APART ? " or more" : ""));
       if (cycles_apart[bank][2][2] == 0)
         fail($sformatf("bank %0d: no hit followed its row two cycles behind with another row between", bank));
+      if (cycles_apart[bank][2][3] + cycles_apart[bank][3][3] == 0)
+        fail($sformatf("bank %0d: no hit followed its row three cycles behind with other rows between", bank));
       automatic string line = $sformatf("%s: bank %0d same-row hits (with a zero write, with a maintenance read) by distance:",
                               BENCH, bank);
       for (int distance = 1; distance <= DISTANCES; distance++) begin

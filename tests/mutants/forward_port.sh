@@ -16,10 +16,10 @@ if [ $# -eq 2 ]; then
   olds=("$1")
   news=("$2")
 else
-  olds=("assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && !add_valid && wb_match);"
+  olds=("(!rd_valid && !fetch_valid && !add_valid && wb_match);"
         "    wb_row <= add_row;"
         "    .enable(add_valid),")
-  news=("assign in_fwd = rd_match || (!rd_valid && add_match) || (!rd_valid && 1'b0 && wb_match);"
+  news=("(!rd_valid && !fetch_valid && 1'b0 && wb_match);"
         "    wb_row <= wb_row;"
         "    .enable(1'b1),")
 fi

@@ -311,6 +311,9 @@ module omb_split_zero_check
           if (u_slice.rd_valid) begin
             assert ((BLOCK_W + 1)'(u_slice.rd_row[MOM_ROW_W-1:1]) < named_blocks);
           end
+          if (u_slice.fetch_valid) begin
+            assert ((BLOCK_W + 1)'(u_slice.fetch_row[MOM_ROW_W-1:1]) < named_blocks);
+          end
           if (u_slice.add_valid) begin
             assert ((BLOCK_W + 1)'(u_slice.add_row[MOM_ROW_W-1:1]) < named_blocks);
           end
@@ -319,6 +322,8 @@ module omb_split_zero_check
           end
           assert (u_slice.in_valid == g_slice[SLICE_C].u_slice.in_valid);
           assert (u_slice.rd_valid == g_slice[SLICE_C].u_slice.rd_valid);
+          assert (u_slice.fetch_valid == g_slice[SLICE_C].u_slice.fetch_valid);
+          assert (u_slice.fetch_read == g_slice[SLICE_C].u_slice.fetch_read);
           assert (u_slice.add_valid == g_slice[SLICE_C].u_slice.add_valid);
           assert (u_slice.wb_live == g_slice[SLICE_C].u_slice.wb_live);
           assert (u_slice.cmd_valid == g_slice[SLICE_C].u_slice.cmd_valid);
@@ -336,6 +341,10 @@ module omb_split_zero_check
           if (u_slice.rd_valid) begin
             assert (u_slice.rd_fwd == g_slice[SLICE_C].u_slice.rd_fwd);
             assert (u_slice.rd_row == g_slice[SLICE_C].u_slice.rd_row);
+          end
+          if (u_slice.fetch_valid) begin
+            assert (u_slice.fetch_fwd == g_slice[SLICE_C].u_slice.fetch_fwd);
+            assert (u_slice.fetch_row == g_slice[SLICE_C].u_slice.fetch_row);
           end
           if (u_slice.add_valid) begin
             assert (u_slice.add_fwd[0] == g_slice[SLICE_C].u_slice.add_fwd[0]);
@@ -391,6 +400,7 @@ module omb_split_zero_check
         if (!rst && u_slice.port_zero) begin
           assert (!(u_slice.in_valid && u_slice.in_row == u_slice.cmd_row));
           assert (!(u_slice.rd_valid && u_slice.rd_row == u_slice.cmd_row));
+          assert (!(u_slice.fetch_valid && u_slice.fetch_row == u_slice.cmd_row));
           assert (!(u_slice.add_valid && u_slice.add_row == u_slice.cmd_row));
           assert (!(u_slice.ram_we && u_slice.ram_addr == u_slice.cmd_row));
         end

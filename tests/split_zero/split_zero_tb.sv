@@ -3,8 +3,9 @@
 module split_zero_tb;
   import omb_pkg::*;
 
-  localparam int SLOTS = 10;
-  localparam int COMMIT_SLOT = 2;
+  // Three slots ahead of the split leave room for the three hits that hold its first zero write longest.
+  localparam int SLOTS = 11;
+  localparam int COMMIT_SLOT = 3;
   localparam int HIT_BANK = 2;
 
   logic clk = 1'b0;
