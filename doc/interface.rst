@@ -28,7 +28,7 @@ arrival at the port registers.
    * - clk_core
      - in
      - 1
-     - (clock, 0.8333 ns)
+     - (clock, 0.75 ns)
      - southwest corner
      -
    * - rst_core_n
