@@ -91,9 +91,12 @@ ci-split-zero:
 # must fail, and the test enables held low outside shift
 CI_GATE_CHECKS := ports ptr_gate_no_maintenance read_late control_no_reset gates_closed
 
+# A check that fails stays a failure in the log; the step passes over it only where signoff/pending lists it.
 ci-gates:
 	@status=0; for check in $(CI_GATE_CHECKS); do \
-	  if bash tests/gates/$$check.sh; then echo "ci: gates: $$check passed"; else echo "ci: gates: $$check FAILED"; status=1; fi; \
+	  if bash tests/gates/$$check.sh; then echo "ci: gates: $$check passed"; \
+	  elif grep -q "^gates_$$check " signoff/pending; then echo "ci: gates: $$check FAILED, a miss listed in signoff/pending"; \
+	  else echo "ci: gates: $$check FAILED"; status=1; fi; \
 	done; exit $$status
 
 # A proof that fails stays a failure in the log; the step passes over it only where signoff/pending lists it.

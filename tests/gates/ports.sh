@@ -3,8 +3,8 @@
 
 # The reference is the SHA-256 of each run's AHB trace from release 4.0's RTL in port_traces.sha256. With REF set to
 # a commit, the reference RTL is traced from git instead, and WRITE_HASHES=1 then writes that file anew. A copy of
-# the lane that offers a refused port 1 point a cycle late must give a different trace in one run at least,
-# although it passes the testbench.
+# the AHB slave whose COMMIT reads 0 while the send still crosses to the core must give a different trace in one
+# run at least.
 set -u
 cd "$(dirname "$0")/../.."
 source tools/sim.sh
@@ -24,7 +24,7 @@ start=$(date +%s)
 rm -rf "$out"
 mkdir -p "$out/reference" "$out/design" "$out/mutant"
 
-# take the reference RTL from git, or the reference hashes from the file, and make the late re-offer copy
+# take the reference RTL from git, or the reference hashes from the file, and make the early COMMIT copy
 if [ -n "$ref" ]; then
   if ! git archive "$ref" rtl | tar -x -C "$out/reference"; then
     echo "ports: FAIL (no RTL at $ref)"
@@ -40,12 +40,12 @@ else
 fi
 mkdir -p "$out/mutant/rtl"
 cp rtl/*.sv "$out/mutant/rtl/"
-sed -i 's/|| (req_slot\[1\]\[i\] && !outcome\[1\]);/|| (req_slot[1][i] \&\& !outcome[1] \&\& i != 1);/' "$out/mutant/rtl/omb_lane.sv"
-if [ "$(grep -c 'outcome\[1\] && i != 1' "$out/mutant/rtl/omb_lane.sv")" -ne 1 ]; then
-  echo "ports: FAIL (could not make the late re-offer copy of the lane)"
+sed -i 's/REG_COMMIT: read_value = 32'"'"'(progress_next);/REG_COMMIT: read_value = 32'"'"'(send_wanted_next);/' "$out/mutant/rtl/omb_ahb_slave.sv"
+if [ "$(grep -c 'REG_COMMIT: read_value = 32'"'"'(send_wanted_next);' "$out/mutant/rtl/omb_ahb_slave.sv")" -ne 1 ]; then
+  echo "ports: FAIL (could not make the early COMMIT copy of the AHB slave)"
   exit 1
 fi
-echo "ports: $source_name, the RTL as it stands, and the late re-offer copy"
+echo "ports: $source_name, the RTL as it stands, and the early COMMIT copy"
 if [ "${WRITE_HASHES:-0}" = 1 ]; then
   if [ -z "$ref" ]; then
     echo "ports: FAIL (WRITE_HASHES needs REF)"
@@ -107,16 +107,16 @@ for run in "${runs[@]}"; do
   trace "$out/mutant/rtl" "$out/mutant/run$index.log" "$out/mutant/run$index.trace" "$run"
   if [ "$(sha256sum < "$out/mutant/run$index.trace" | cut -d ' ' -f 1)" != "$expected" ]; then
     mutant_seen=$((mutant_seen + 1))
-    echo "      late re-offer copy differs: $(grep -c '^BENCH PASS' "$out/mutant/run$index.log") bench pass"
+    echo "      early COMMIT copy differs: $(grep -c '^BENCH PASS' "$out/mutant/run$index.log") bench pass"
   fi
 done
 
 if [ $mutant_seen -gt 0 ]; then
   passed=$((passed + 1))
-  echo "pass  late re-offer copy differs in $mutant_seen of ${#runs[@]} runs"
+  echo "pass  early COMMIT copy differs in $mutant_seen of ${#runs[@]} runs"
 else
   failed=$((failed + 1))
-  echo "FAIL  late re-offer copy gives the reference trace in every run"
+  echo "FAIL  early COMMIT copy gives the reference trace in every run"
 fi
 echo "ports: took $(( $(date +%s) - start )) s, $passed passed, $failed failed"
 [ $failed -eq 0 ]
