@@ -6,7 +6,7 @@ BUILD ?= build/worsted_omb
 PLATFORM := build/platform/asap7
 RESULTS := $(BUILD)/orfs/results/asap7/worsted_omb/base
 REPORTS := $(BUILD)/orfs/reports/asap7/worsted_omb/base
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export NUM_CORES
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

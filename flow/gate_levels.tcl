@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set late_limit 2.0
 set hoist_limit 2
 set delay_cell BUFx4_ASAP7_75t_L
+set delay_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set delay_limit 4
 set early_limit 8.0
 
@@ -48,6 +49,16 @@ proc sink_pins {nets} {
     }
   }
   return $pins
+}
+
+# remove the delay buffer that drives a gate's clock pin, and hang the pin on the net that fed the buffer
+proc take_back_delay {iterm feed} {
+  set delay_net [$iterm getNet]
+  set delay_buffer [[$delay_net getFirstOutput] getInst]
+  $iterm disconnect
+  $iterm connect $feed
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $delay_net
 }
 
 proc late_arrival {pin} {
@@ -94,8 +105,9 @@ foreach clock {clk_core hclk} {
 
 # Bring each SRAM clock to its registers' mean. The tree builder balances an SRAM gate's clock pin about 40 ps
 # before the registers, short of the gate's own 50 to 60 ps into the macro's clock pin, so the macros came out
-# 6 to 26 ps late. Hang a late gate at the input of the buffer that drives it, then add delay buffers ahead of it
-# while each brings the macro nearer, and take back the one that does not.
+# 6 to 26 ps late. Hang a late gate at the input of the buffer that drives it, then add ahead of it the delay
+# buffer of the clock cell list that brings the macro nearest, while one brings it nearer, and keep the gate as
+# built where that was nearer still.
 set trunk_nets [concat [list [[[$block findBTerm clk_core] getNet] getName] clk_core_root] $::clock_trunk_nets]
 foreach entry $gates {
   lassign $entry clock inst_name term_name sinks is_macro
@@ -106,6 +118,7 @@ foreach entry $gates {
   set iterm [[$block findInst $inst_name] findITerm $term_name]
   set offset [expr {[mean_arrival $sinks] - $target}]
   set start $offset
+  set built [$iterm getNet]
   set hoists 0
   while {$hoists < $hoist_limit && $offset > $late_limit} {
     set driver [[$iterm getNet] getFirstOutput]
@@ -128,34 +141,52 @@ foreach entry $gates {
     incr hoists
   }
 
-  set delays 0
-  while {$delays < $delay_limit && $offset < -$late_limit} {
+  set delays {}
+  set delay_names {}
+  while {[llength $delays] < $delay_limit && $offset < -$late_limit} {
     set feed [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin "$inst_name/$term_name"] \
+    set best ""
+    set best_offset $offset
+    foreach cell $delay_cells {
+      insert_buffer -buffer_cell $cell -load_pins [sta::find_pin "$inst_name/$term_name"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_gate_delay \
+        -net_name clock_gate_delay
+      estimate_parasitics -placement
+      set trial [expr {[mean_arrival $sinks] - $target}]
+      if {abs($trial) < abs($best_offset)} {
+        set best $cell
+        set best_offset $trial
+      }
+      take_back_delay $iterm $feed
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins [sta::find_pin "$inst_name/$term_name"] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_gate_delay \
       -net_name clock_gate_delay
-    estimate_parasitics -placement
-    set trial [expr {[mean_arrival $sinks] - $target}]
-    if {abs($trial) < abs($offset)} {
-      set offset $trial
-      incr delays
-      continue
-    }
-
-    # take the buffer back
-    set delay_net [$iterm getNet]
-    set delay_buffer [[$delay_net getFirstOutput] getInst]
-    $iterm disconnect
-    $iterm connect $feed
-    odb::dbInst_destroy $delay_buffer
-    odb::dbNet_destroy $delay_net
+    lappend delays $feed
+    lappend delay_names $best
     estimate_parasitics -placement
     set offset [expr {[mean_arrival $sinks] - $target}]
-    break
   }
-  puts [format "gate_levels: %s from %+.1f to %+.1f ps against its registers, %d levels higher, %d delay buffers" \
-    $inst_name $start $offset $hoists $delays]
+
+  # Keep the gate where the tree builder hung it if that was nearer
+  if {abs($offset) >= abs($start)} {
+    foreach feed [lreverse $delays] {
+      take_back_delay $iterm $feed
+    }
+    set delays {}
+    set delay_names {}
+    $iterm disconnect
+    $iterm connect $built
+    set hoists 0
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $sinks] - $target}]
+  }
+  puts [format "gate_levels: %s from %+.1f to %+.1f ps against its registers, %d levels higher, delay cells %s" \
+    $inst_name $start $offset $hoists [expr {[llength $delay_names] ? [join $delay_names ,] : "none"}]]
 }
 
 # Add delay buffers ahead of register gates whose sinks arrive early, one round for all gates at a time
