@@ -194,3 +194,179 @@ clocks moved from +6.1 to +30.1 ps to -12.8 to +11.0 ps at the tree stage, with 
 moves a macro by about 20 ps, which sets the spread. The groups at the tree stage and at global route were all at
 +32 ps or more (crossbar grant +42.0 ps, down from +55.7 ps, and crossbar read +138.2 ps, up from +116.4 ps, at
 global route).
+
+What changed
+------------
+
+Each change was made for a path that a report of run base50 or of release 4.0 at 750 ps shows, and its cycle
+effects are in the specification (Export output register, Moment slices).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Path before
+     - Path after
+   * - Export output register through its own gate, u_control.u_export.u_gate_out, enabled by ex_ready OR NOT
+       ex_valid OR the synchronized core reset, with no load multiplexer (SR-1); the gate and the flops that
+       ex_ready loads are fixed beside the export pins for placement
+     - ex_ready to ex_data[117], +4.2 ps after routing (base50), -35.4 ps on release 4.0's layout at 750 ps
+     - ex_ready to u_gate_out's enable, +44.2 ps after routing (r50b); at most 8.5 um from the pins
+   * - Moment slices: a fetch stage registers the SRAM row in add_rdata, behind a gate on the fetch_read flop,
+       and slice C's saturation compare beside it (SR-2); no hit read in the cycle after another
+     - moment macro to write_data[110], +32.5 ps after routing (base50), -34.9 ps on release 4.0's layout at
+       750 ps
+     - the macro's worst path (to the maintenance capture mnt_data) +103.4 ps after routing (r50a); the
+       group's worst is now the partial-product reduction, +45.9 ps (r50b)
+   * - Clock tree: late SRAM gates hung a level higher and trimmed with the clock buffer that brings each macro
+       nearest its registers
+     - SRAM clocks +4.6 to +21.5 ps after their input registers after routing (base50)
+     - -15.8 to +10.0 ps (r50b)
+
+The lanes, the crossbar, the ingest, the leaf router, the eigen unit and control are unchanged. Each group's
+worst path after routing in run base50 had at least +32.8 ps (Baseline), so none needed a stage, and a level
+stays at three cycles with the grant unregistered (SR-3). pt_valid to pt_ready had +56.8 ps at global route and
++128 ps at pt_ready's output, and quantization was the ingest's worst path after routing at +71.8 ps, so no
+ingest stage was added (SR-5). The fetch stage adds 24 register gates (12 for the fetch registers and 12 for the
+read data), which makes 209 gates: 20 at the SRAMs and 189 at register groups.
+
+The first routed layout of the new RTL (run r50a) ended at +40.58 ps on the flow's extraction, with the SRAM
+clocks trimmed by one BUFx4 each and -14.4 to +20.0 ps from their registers after routing. Run r50b chose the
+delay cell by trial (BUFx6f at ten macros, BUFx12f at eight, none at two) and is the release layout.
+
+Setup slack by unit group at each stage (SS, the flow's constraints, ps), measured as in the baseline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit group
+     - 4.0 routed, 833.3 ps
+     - base50 routed, 750 ps
+     - r50b placement
+     - r50b clock tree
+     - r50b global route
+     - r50b routed
+   * - Ingest
+     - 50.26
+     - 71.77
+     - 46.81
+     - 57.55
+     - 78.54
+     - 70.58
+   * - Export
+     - 47.93
+     - 4.24
+     - 66.62
+     - 44.31
+     - 43.26
+     - 44.22
+   * - Lanes
+     - 40.99
+     - 32.80
+     - -45.77
+     - 24.43
+     - 42.54
+     - 42.59
+   * - Crossbar grant
+     - 78.73
+     - 45.38
+     - 24.02
+     - 34.59
+     - 53.22
+     - 58.34
+   * - Crossbar read
+     - 171.13
+     - 107.15
+     - 209.20
+     - 165.00
+     - 162.41
+     - 149.64
+   * - Leaf router
+     - 44.50
+     - 57.22
+     - 65.34
+     - 56.92
+     - 87.44
+     - 78.13
+   * - Moment slices, SRAM address
+     - 369.15
+     - 305.84
+     - 382.23
+     - 366.70
+     - 339.80
+     - 329.68
+   * - Moment slices, products and read
+     - 33.95
+     - 32.47
+     - 1.69
+     - 34.49
+     - 45.71
+     - 45.92
+   * - Eigen unit
+     - 55.93
+     - 35.47
+     - -57.28
+     - 48.91
+     - 46.04
+     - 38.94
+   * - Split allocator
+     - 133.26
+     - 169.26
+     - 82.09
+     - 97.15
+     - 111.81
+     - 99.78
+   * - Control
+     - 62.55
+     - 54.98
+     - 24.33
+     - 57.36
+     - 76.68
+     - 58.54
+   * - AHB
+     - 292.95
+     - 241.26
+     - 332.32
+     - 298.81
+     - 258.75
+     - 255.85
+
+Failing ends of run r50b: 3 in the lanes and 7 in the eigen unit at placement, where the clocks are still ideal,
+none from the clock tree on. Run r50b ends at +38.94 ps setup and +13.86 ps hold on the flow's extraction after
+the post-route stage, with +42.32 ps at global route, a stage margin of -3.38 ps.
+
+SLVT share and cell leakage at TT by stage (``make vt-stages``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - base50 SLVT
+     - base50 leakage (uW)
+     - r50b SLVT
+     - r50b leakage (uW)
+   * - Placement
+     - 6.53%
+     - 91.1
+     - 4.74%
+     - 74.3
+   * - Clock tree
+     - 11.14%
+     - 218.1
+     - 6.95%
+     - 191.6
+   * - Global route
+     - 14.58%
+     - 265.0
+     - 9.59%
+     - 216.5
+   * - Final
+     - 14.14%
+     - 265.3
+     - 9.30%
+     - 216.9
+
+The registered moment read took the repair's SLVT cells off the moment products: the share fell from 14.1% to
+9.3%. The flow mixes LVT, RVT and SLVT from synthesis on (8.4% SLVT in the synthesized netlist of run base50),
+and the repair at each stage works to that stage's margin (60, 40 and 25 ps) with every threshold voltage
+allowed, so SLVT is not held back for the paths that fail. That was not changed.
