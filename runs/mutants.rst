@@ -357,3 +357,29 @@ THRESHOLD, so a stuck configuration bit could pass the testbench. ``config_bits`
 every case and runs in the directed run of the testbench, so sign-off's own check counts survivors 7 and 15 as
 caught from commit 202a89e on. Survivor 21 belongs to a class that the clock gating brings: a gate held open
 changes no port, so only a check of the gates can see it.
+
+Release 5.0
+-----------
+
+Sign-off's draw on the release 5.0 RTL (the front checks in main at commit 8e6399c, 656 s) passed at the bar,
+with 24 mutants set aside by rule and redrawn and three survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Caught by
+   * - 3
+     - a lane's req_slot[5] held at 0 in its waiting term
+     - ``tests/lanes/run.sh``, as in release 4.0
+   * - 21
+     - a clock gate's test enable held at 1 (the leaf-router queue's), which costs only power
+     - ``tests/gates/gates_closed.sh``, as in release 4.0
+   * - 107
+     - ``fetch_read`` of one moment slice held at 1, so its read data gate passes every edge, which costs only
+       power
+     - the moment-window bench, which now fails a read data gate that opens without an SRAM read in the cycle
+       before (broken copy rdata_gate_open, caught in 3 s)
+
+Sign-off counts only the benches of the block's top, so it still lists all three as survivors.

@@ -43,6 +43,10 @@ bash tests/unit_common/break_bench.sh moment_window late_operand "$slice" "$late
 bash tests/unit_common/break_bench.sh moment_window unread_operand "$slice" \
   's/add_fwd <= {SELECTS{fetch_fwd}};/add_fwd <= '"'"'0;/' || status=1
 
+# hold the read data gate open, which changes no sum and costs only power (survivor 107 of the mutant draw)
+bash tests/unit_common/break_bench.sh moment_window rdata_gate_open "$slice" \
+  's/^      fetch_read <= rd_read;$/      fetch_read <= 1'"'"'b1;/' || status=1
+
 if [ "$status" -eq 0 ]; then
   echo "moment_window broken copies: PASS (every fault caught)"
 else

@@ -125,11 +125,40 @@ module moment_window_tb;
   end
 `endif
 
+  longint rdata_idle_open [BANKS][3];
+
+`ifndef NETLIST
+  // Count the cycles in which a slice's read data gate opens without an SRAM read in the cycle before. The gate
+  // costs only power when it opens too often, so no export beat shows it.
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_rdata_gate
+    for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+      bit was_read = 0;
+
+      always @(posedge clk_core) begin
+        if (dut.g_mom_bank[bank].g_slice[slice].u_slice.rst) begin
+          was_read <= 0;
+        end else begin
+          if (dut.g_mom_bank[bank].g_slice[slice].u_slice.u_gate_rdata.enable === 1'b1 && !was_read)
+            rdata_idle_open[bank][slice]++;
+          was_read <= dut.g_mom_bank[bank].g_slice[slice].u_slice.ram_ce === 1'b1
+                      && dut.g_mom_bank[bank].g_slice[slice].u_slice.ram_we === 1'b0;
+        end
+      end
+    end
+  end
+`endif
+
   // Report the window per bank and fail where a distance never met a busy port, where a hit never followed an
   // update of its row that stood in the read, fetch or add stage or the write-back register, or where no hit
   // found its row in the fetch or add stage behind another row.
   task automatic judge_window();
     int missing = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int slice = 0; slice < 3; slice++)
+        if (rdata_idle_open[bank][slice] != 0)
+          fail($sformatf("bank %0d slice %0d: the read data gate opened in %0d cycles without a read before", bank,
+                         slice, rdata_idle_open[bank][slice]));
     for (int bank = 0; bank < BANKS; bank++) begin
       automatic string spacing = $sformatf("%s: bank %0d same-row hits 1, 2, 3 and 4 or more cycles apart by distance:",
                                            BENCH, bank);
