@@ -16,9 +16,9 @@ SPARES_SCRIPTS := flow/spares.tcl $(BUILD)/floorplan_settings.tcl
 REGIONS_SCRIPTS := flow/lane_region.tcl $(BUILD)/floorplan_settings.tcl $(BUILD)/lane_region.setting
 PLACE_SCRIPTS := flow/config.mk $(BUILD)/floorplan_settings.tcl flow/scan_stitch.tcl flow/pins.tcl flow/port_registers.tcl \
   flow/post_global_place.tcl flow/scan_enable_tree.tcl flow/report_placed.tcl flow/platform/layer_rc.tcl
-CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/port_buffers.tcl flow/cts.tcl flow/gate_levels.tcl flow/cts_post.tcl flow/platform/margins.tcl \
+CTS_SCRIPTS := flow/config.mk flow/pre_cts.tcl flow/repair.tcl flow/port_buffers.tcl flow/cts.tcl flow/gate_levels.tcl flow/cts_post.tcl flow/platform/margins.tcl \
   flow/platform/layer_rc.tcl
-GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/report_grt.tcl flow/report_units.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
+GRT_SCRIPTS := flow/config.mk flow/pre_grt.tcl flow/repair.tcl flow/report_grt.tcl flow/report_units.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 ROUTE_SCRIPTS := flow/config.mk
 ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/platform/libraries.tcl flow/platform/margins.tcl flow/platform/layer_rc.tcl
 FINAL_SCRIPTS := flow/config.mk flow/report_final.tcl flow/report_units.tcl flow/platform/layer_rc.tcl
