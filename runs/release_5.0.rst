@@ -211,17 +211,19 @@ effects are in the specification (Export output register, Moment slices).
        ex_valid OR the synchronized core reset, with no load multiplexer (SR-1); the gate and the flops that
        ex_ready loads are fixed beside the export pins for placement
      - ex_ready to ex_data[117], +4.2 ps after routing (base50), -35.4 ps on release 4.0's layout at 750 ps
-     - ex_ready to u_gate_out's enable, +44.2 ps after routing (r50b); at most 8.5 um from the pins
+     - ex_ready to u_gate_out's enable, +44.2 ps after routing in run r50b; in run r50c the export's worst is
+       held_valid at +37.9 ps
    * - Moment slices: a fetch stage registers the SRAM row in add_rdata, behind a gate on the fetch_read flop,
        and slice C's saturation compare beside it (SR-2); no hit read in the cycle after another
      - moment macro to write_data[110], +32.5 ps after routing (base50), -34.9 ps on release 4.0's layout at
        750 ps
      - the macro's worst path (to the maintenance capture mnt_data) +103.4 ps after routing (r50a); the
-       group's worst is now the partial-product reduction, +45.9 ps (r50b)
+       group's worst after routing +33.0 ps in run r50c (write_data[83], the forward and add behind
+       add_rdata)
    * - Clock tree: late SRAM gates hung a level higher and trimmed with the clock buffer that brings each macro
        nearest its registers
      - SRAM clocks +4.6 to +21.5 ps after their input registers after routing (base50)
-     - -15.8 to +10.0 ps (r50b)
+     - -12.8 to +10.0 ps (r50c)
 
 The lanes, the crossbar, the ingest, the leaf router, the eigen unit and control are unchanged. Each group's
 worst path after routing in run base50 had at least +32.8 ps (Baseline), so none needed a stage, and a level
@@ -232,7 +234,9 @@ read data), which makes 209 gates: 20 at the SRAMs and 189 at register groups.
 
 The first routed layout of the new RTL (run r50a) ended at +40.58 ps on the flow's extraction, with the SRAM
 clocks trimmed by one BUFx4 each and -14.4 to +20.0 ps from their registers after routing. Run r50b chose the
-delay cell by trial (BUFx6f at ten macros, BUFx12f at eight, none at two) and is the release layout.
+delay cell by trial (BUFx6f at ten macros, BUFx12f at eight, none at two) and ended at +38.94 ps. Run r50c, the
+release layout, repairs first without SLVT cells and then with them for what still misses (Threshold voltages,
+below), and ends at +32.99 ps.
 
 Setup slack by unit group at each stage (SS, the flow's constraints, ps), measured as in the baseline:
 
@@ -241,101 +245,121 @@ Setup slack by unit group at each stage (SS, the flow's constraints, ps), measur
 
    * - Unit group
      - 4.0 routed, 833.3 ps
-     - base50 routed, 750 ps
-     - r50b placement
-     - r50b clock tree
-     - r50b global route
+     - base50 routed
      - r50b routed
+     - r50c placement
+     - r50c clock tree
+     - r50c global route
+     - r50c routed
    * - Ingest
      - 50.26
      - 71.77
-     - 46.81
-     - 57.55
-     - 78.54
      - 70.58
+     - 46.81
+     - 49.72
+     - 55.67
+     - 68.21
    * - Export
      - 47.93
      - 4.24
-     - 66.62
-     - 44.31
-     - 43.26
      - 44.22
+     - 66.62
+     - 45.69
+     - 39.47
+     - 37.86
    * - Lanes
      - 40.99
      - 32.80
-     - -45.77
-     - 24.43
-     - 42.54
      - 42.59
+     - -45.77
+     - 35.03
+     - 41.50
+     - 33.52
    * - Crossbar grant
      - 78.73
      - 45.38
-     - 24.02
-     - 34.59
-     - 53.22
      - 58.34
+     - 24.02
+     - 33.42
+     - 61.72
+     - 52.13
    * - Crossbar read
      - 171.13
      - 107.15
-     - 209.20
-     - 165.00
-     - 162.41
      - 149.64
+     - 209.20
+     - 151.75
+     - 159.13
+     - 145.72
    * - Leaf router
      - 44.50
      - 57.22
-     - 65.34
-     - 56.92
-     - 87.44
      - 78.13
+     - 65.34
+     - 58.94
+     - 67.72
+     - 68.84
    * - Moment slices, SRAM address
      - 369.15
      - 305.84
-     - 382.23
-     - 366.70
-     - 339.80
      - 329.68
+     - 382.23
+     - 357.63
+     - 340.91
+     - 329.32
    * - Moment slices, products and read
      - 33.95
      - 32.47
-     - 1.69
-     - 34.49
-     - 45.71
      - 45.92
+     - 1.69
+     - 38.00
+     - 39.28
+     - 32.99
    * - Eigen unit
      - 55.93
      - 35.47
-     - -57.28
-     - 48.91
-     - 46.04
      - 38.94
+     - -57.28
+     - 46.59
+     - 46.25
+     - 43.32
    * - Split allocator
      - 133.26
      - 169.26
-     - 82.09
-     - 97.15
-     - 111.81
      - 99.78
+     - 82.09
+     - 118.84
+     - 117.60
+     - 95.35
    * - Control
      - 62.55
      - 54.98
-     - 24.33
-     - 57.36
-     - 76.68
      - 58.54
+     - 24.33
+     - 42.33
+     - 60.03
+     - 41.07
    * - AHB
      - 292.95
      - 241.26
-     - 332.32
-     - 298.81
-     - 258.75
      - 255.85
+     - 332.32
+     - 298.29
+     - 233.09
+     - 231.17
 
-Failing ends of run r50b: 3 in the lanes and 7 in the eigen unit at placement, where the clocks are still ideal,
-none from the clock tree on. Run r50b ends at +38.94 ps setup and +13.86 ps hold on the flow's extraction after
-the post-route stage, with +42.32 ps at global route, a stage margin of -3.38 ps.
+Failing ends of runs r50b and r50c: 3 in the lanes and 7 in the eigen unit at placement, where the clocks are
+still ideal, none from the clock tree on. Run r50c ends at +32.99 ps setup and +14.23 ps hold on the flow's
+extraction after the post-route stage, with +36.99 ps at global route (the flow's own figure), a stage margin of
+-4.0 ps. The moment products' worst path after routing is now the read's (macro to write_data[83]) at +33.0 ps.
 
-SLVT share and cell leakage at TT by stage (``make vt-stages``):
+Threshold voltages
+------------------
+
+SLVT share and cell leakage at TT by stage (``make vt-stages``). The flow mixes LVT, RVT and SLVT from synthesis
+on (8.4% SLVT in the synthesized netlist of run base50). In runs base50 and r50b the repair after the tree and at
+global route could take any cell. In run r50c (``flow/repair.tcl``) it first repairs to the stage's margin without
+the 218 SLVT cells of the libraries, and then with them for the ends that still miss, so SLVT is the last resort.
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +369,13 @@ SLVT share and cell leakage at TT by stage (``make vt-stages``):
      - base50 leakage (uW)
      - r50b SLVT
      - r50b leakage (uW)
+     - r50c SLVT
+     - r50c leakage (uW)
    * - Placement
      - 6.53%
      - 91.1
+     - 4.74%
+     - 74.3
      - 4.74%
      - 74.3
    * - Clock tree
@@ -355,18 +383,23 @@ SLVT share and cell leakage at TT by stage (``make vt-stages``):
      - 218.1
      - 6.95%
      - 191.6
+     - 5.99%
+     - 177.3
    * - Global route
      - 14.58%
      - 265.0
      - 9.59%
      - 216.5
+     - 5.29%
+     - 174.7
    * - Final
      - 14.14%
      - 265.3
      - 9.30%
      - 216.9
+     - 5.14%
+     - 175.1
 
-The registered moment read took the repair's SLVT cells off the moment products: the share fell from 14.1% to
-9.3%. The flow mixes LVT, RVT and SLVT from synthesis on (8.4% SLVT in the synthesized netlist of run base50),
-and the repair at each stage works to that stage's margin (60, 40 and 25 ps) with every threshold voltage
-allowed, so SLVT is not held back for the paths that fail. That was not changed.
+The registered moment read took most of the repair's SLVT cells off the moment products (14.1% to 9.3%), and the
+last-resort order halved the rest (5.1%, below synthesis's own share), for 6 ps of final setup slack. The cells'
+leakage is about 0.2 mW of the block's power at TT either way.
