@@ -640,3 +640,80 @@ release is runs/release_4.0.rst.
        now runs its steps in four chains side by side.
      - CI alone in a fresh clone with an empty HOME: 17 passed in 695 s of wall time (run ci-clean-12), timed in
        the README
+
+Release 5.0 review
+==================
+
+The release 5.0 part of the plan (the 1.333 GHz grade within 135 mW in sustained replay, on release 4.0's
+outline and pins) was read once with the statement of work, the whole plan and the limits as they were to be
+locked. The reading recomputed the per-cycle budgets at 750 ps, the power estimate and its margin and the IR
+drop, and worked the export handshake, the read-modify-write and the descent loop through the planned changes.
+The runs named below are rows of runs/runs.csv, and the record of the release is runs/release_5.0.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - A gate enabled by ex_ready alone never loads the first beat of a tile for a sink that waits for ex_valid
+       before it raises ex_ready, so the tile never drains, and the workload (ex_ready held high) would not
+       show it. The buffer tree of release 3.0 has 235 ps at 750 ps where it used about 270.
+     - Serious
+     - The export output register (ex_valid, ex_data, ex_last) loads through u_control.u_export.u_gate_out,
+       enabled by ex_ready OR NOT ex_valid OR the synchronized core reset, with no load condition in its data
+       path. The port-register step places the gate and the flops that ex_ready loads beside the export pins.
+       The specification gives the enable path's budget (about 130 ps at SS with OCV for the pin's buffer and
+       the OR, after the gate's enable setup and insertion).
+     - tests/stream_ports: sinks that wait for ex_valid and that hold ex_ready low across a core reset, and
+       the broken copies gate_no_empty and gate_no_reset, each seen to fail; the export group's slack at each
+       stage (ex_ready to u_gate_out's enable +45.5 ps after routing in run r50a, against ex_ready to
+       ex_data[117] at +4.2 ps in run base50); the floorplan check of the registers behind the ex_ pins
+   * - SR-2
+     - At 750 ps the moment read fails by 49.4 ps, and bringing the macro clocks early closes it in one
+       outcome of four. Registering the read data later means a second pass of specification, RTL, bench and
+       flow.
+     - Serious
+     - The read data is registered from the start: a fetch stage loads the row into add_rdata through a gate
+       enabled by the fetch_read flop, and slice C registers its saturation compare there. The specification
+       restates the window (same-row hits 1 to 5 apart), the port order (no hit read in the cycle after
+       another), the maintenance bounds (16 and 19 cycles, unchanged) and the points in flight (60 of 64).
+       The macro clocks aim at zero offset from their registers.
+     - tests/moment_window with hits 1 to 5 apart and the port busy, and its broken copies no_forward_read,
+       no_forward_fetch (the new stage dropped from the forwarding), no_forward_add and back_to_back_reads,
+       each seen to fail; the locked testbench's bank_rates test (511.0 and 982.3 per 1,000 cycles); the
+       moment groups' slack at each stage (runs base50 and r50a)
+   * - SR-3
+     - Crossbar read's slack lies on paths that start at the pointer macro's clock pin, so no logic can move
+       into it. Registering the grant costs a cycle on each refusal and takes the workload to 108 to 119
+       points per 1,000 cycles per lane, under 125.
+     - Serious
+     - The grant is never registered and a level stays at three cycles. Release 4.0's RTL laid out at 750 ps
+       closes the grant cycle at +45.4 ps and the lanes at +32.8 ps after routing, by the repair with SLVT
+       cells, so the arbiters were not moved and the lanes are unchanged.
+     - Unit-group slack at each stage (runs base50 and r50a), the SLVT share by stage, the lane cycle model
+       (unchanged lanes), and the throughput goal in sign-off
+   * - SR-4
+     - The budgets left out OCV: with the 5% derate the grant cycle has about 570 ps rather than 607, the read
+       cycle about 395 rather than 422, ex_ready about 210 rather than 235 and pt_ready about 300 rather than
+       330.
+     - Minor
+     - The specification gives both figures for each budget.
+     - The specification's budgets (Lanes and crossbar timing, Point port, Export output register, Moment
+       slices)
+   * - SR-5
+     - pt_ready's input path is one gate from the pins, so another quantization stage does not touch it.
+     - Minor
+     - The ingest group's worst path was read at each stage: pt_valid to pt_ready is +56.8 ps at global
+       route in run base50, and quantization (beat to offset) the worst after routing at +71.8 ps, so no
+       stage was added and the ingest is unchanged.
+     - The ingest group's slack and worst path at each stage (runs base50 and r50a)
+   * - SR-6
+     - The slack table has eleven clk_core groups, and the text said twelve.
+     - Minor
+     - The record and the specification count eleven.
+     - runs/release_5.0.rst

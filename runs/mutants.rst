@@ -374,7 +374,7 @@ with 24 mutants set aside by rule and redrawn and three survivors:
      - a lane's req_slot[5] held at 0 in its waiting term
      - ``tests/lanes/run.sh``, as in release 4.0
    * - 21
-     - a clock gate's test enable held at 1 (the leaf-router queue's), which costs only power
+     - a clock gate's test enable held at 1, which costs only power
      - ``tests/gates/gates_closed.sh``, as in release 4.0
    * - 107
      - ``fetch_read`` of one moment slice held at 1, so its read data gate passes every edge, which costs only

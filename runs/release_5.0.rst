@@ -217,9 +217,9 @@ effects are in the specification (Export output register, Moment slices).
        and slice C's saturation compare beside it (SR-2); no hit read in the cycle after another
      - moment macro to write_data[110], +32.5 ps after routing (base50), -34.9 ps on release 4.0's layout at
        750 ps
-     - the macro's worst path (to the maintenance capture mnt_data) +103.4 ps after routing (r50a); the
-       group's worst after routing +33.0 ps in run r50c (write_data[83], the forward and add behind
-       add_rdata)
+     - the macro's worst path (to the maintenance capture mnt_data) +111.9 ps after routing (r50c); the
+       group's worst after routing +33.0 ps in run r50c (the forward select add_fwd to write_data[83],
+       the add and forward loop from flops)
    * - Clock tree: late SRAM gates hung a level higher and trimmed with the clock buffer that brings each macro
        nearest its registers
      - SRAM clocks +4.6 to +21.5 ps after their input registers after routing (base50)
@@ -351,7 +351,8 @@ Setup slack by unit group at each stage (SS, the flow's constraints, ps), measur
 Failing ends of runs r50b and r50c: 3 in the lanes and 7 in the eigen unit at placement, where the clocks are
 still ideal, none from the clock tree on. Run r50c ends at +32.99 ps setup and +14.23 ps hold on the flow's
 extraction after the post-route stage, with +36.99 ps at global route (the flow's own figure), a stage margin of
--4.0 ps. The moment products' worst path after routing is now the read's (macro to write_data[83]) at +33.0 ps.
+-4.0 ps. The moment products' worst path after routing is the add and forward loop from flops (add_fwd to write_data[83])
+at +33.0 ps, and the moment macros' worst is their maintenance capture at +111.9 ps.
 
 Threshold voltages
 ------------------
