@@ -404,3 +404,70 @@ the 218 SLVT cells of the libraries, and then with them for the ends that still 
 The registered moment read took most of the repair's SLVT cells off the moment products (14.1% to 9.3%), and the
 last-resort order halved the rest (5.1%, below synthesis's own share), for 6 ps of final setup slack. The cells'
 leakage is about 0.2 mW of the block's power at TT either way.
+
+Power
+-----
+
+Sign-off's power check over the workload's replay window and, from a copy of the limits without the window,
+over the whole run (``make power-split``), on run r50a, the first routed layout of the new RTL, against the 750 ps
+baseline (run base50, release 4.0's RTL). Run r50a differs from the release layout only in the clock tree of the
+SRAM gates and in the repair's threshold voltages; the release's own figure over the window comes from its
+sign-off run (Sign-off, below). Macro figures are estimates on the abstract SRAM view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit group (mW)
+     - base50 window
+     - r50a window
+     - base50 whole run
+     - r50a whole run
+   * - Moment macros (12)
+     - 68.97
+     - 68.95
+     - 56.66
+     - 56.65
+   * - Pointer macros (8)
+     - 35.14
+     - 35.14
+     - 19.57
+     - 19.57
+   * - Moment slices, registers and gates
+     - 3.85
+     - 4.89
+     - 1.24
+     - 1.46
+   * - Export, registers and gates
+     - 0.09
+     - 0.32
+     - 0.12
+     - 0.33
+   * - Clock tree
+     - 5.88
+     - 6.97
+     - 5.95
+     - 5.61
+   * - Everything else
+     - 14.94
+     - 14.48
+     - 7.99
+     - 7.96
+   * - Total
+     - 128.87
+     - 130.75
+     - 91.53
+     - 91.58
+
+The window's total rises by 1.88 mW: 1.04 mW in the moment slices (the fetch stage's 2,200 flops, loaded through
+their gates in about a third of the cycles), 0.23 mW at the export, whose output register now passes every edge
+while ex_valid is low, and 1.09 mW in the clock tree, which drives the 24 new gated subtrees. The plan's estimate
+was 128.3 mW before this release's additions, with 6.7 mW left for them. The moment macros' ce_in is high in
+32.2 to 32.9% of the window's cycles and the pointer macros' in 65.4 to 66.4%, as in release 4.0.
+
+IR drop
+-------
+
+The grid is release 4.0's. At the window's power of run r50a, with the locked macro figures of 1.333 GHz, the
+static drop reads 1.61% (11.3 mV) on VSS and 1.00% (7.0 mV) on VDD, against 2% (14.0 mV), which leaves 2.7 and
+7.0 mV. Release 4.0 read 1.48% and 0.90% at its window's power. The worst VSS drop stands in the south band, as
+before, so the map gave no reason to change the grid.
