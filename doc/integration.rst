@@ -10,23 +10,43 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-This guide describes release 4.0, the 1.2 GHz grade within the SoC's power
-budget for sustained replay (Release 4.0 record). clk_core runs at 1.2 GHz
-(833.3 ps), and the block is a drop-in for release 3.0: the outline, the pins
-and their order, the macros, clocks, modes, scan architecture, registers as
-software sees them and the cycle behaviour at the ports are release 3.0's,
-and the abstract is byte for byte release 3.0's (and so release 2.1's). The
-block gates the clocks of its SRAM macros and of 165 register groups, and was
+This guide describes release 5.0, the 1.333 GHz grade within the SoC's power
+budget for sustained replay (Release 5.0 record). clk_core runs at 1.333 GHz
+(750 ps), and the block is a drop-in for release 4.0: the outline, the pins
+and their order, the macros, clocks, modes, scan architecture, clock gating
+scheme and registers as software sees them are release 4.0's, and the
+abstract is byte for byte release 4.0's (and so release 2.1's). The block was
 placed and routed afresh. The hand-off views are in views/ of the repository.
-Release 2.1 stays the product at 1.0667 GHz, release 3.0 the 1.2 GHz grade
-without the power budget, and every earlier release is rebuilt from its own
-commit, which the README names.
+Release 2.1 stays the product at 1.0667 GHz, release 3.0 and 4.0 the 1.2 GHz
+grades, and every earlier release is rebuilt from its own commit, which the
+README names.
 
-The layout figures in this guide come from the release 4.0 layout, built and
-signed off from a clean checkout in run signoff-15.
+The layout figures in this guide come from the release 5.0 layout, built and
+signed off from a clean checkout in run @@RUN@@.
 
 What changes for you
 --------------------
+
+From release 4.0 to release 5.0:
+
+* Drive clk_core at up to 1.333 GHz. The port budgets stay in ns: 375 ps
+  outside the block for pt_, 470 ps for ex_ and 1.25 ns for AHB.
+* The block draws @@POWER@@ mW at TT over the workload's replay window (115.7
+  mW in release 4.0), with the macro models at the scaled figures of 1.333
+  GHz. The SoC's budget in sustained replay is 135 mW.
+* The LEF is unchanged. The Liberty views, netlist, SPEF and GDS are new.
+  Time the SoC against the release 5.0 views (Clocks).
+* Software sees no change: ID reads 0x4F4D4202 and the registers are release
+  4.0's. A hit reaches its moment bank's add one cycle later, so CORE_STATUS
+  shows a point's effect (counts, free blocks, pending analyses) a cycle later
+  than in release 4.0. The streams keep their protocol.
+* The export output register now loads through a clock gate that ex_ready
+  reaches through one gate, so a sink may wait for ex_valid before it raises
+  ex_ready, as the protocol allows, and may hold ex_ready low across a core
+  reset.
+* The scan chains were stitched again: chains 0, 2, 4, 6, 8, 10 and 12 of
+  1,118 flops, the other clk_core chains of 1,119, and chain 15 of 240 (Test).
+  Regenerate every pattern.
 
 From release 3.0 to release 4.0:
 
@@ -152,16 +172,17 @@ Floorplan
 The twelve moment macros stand in one row along the north edge, labelled by
 bank and slice (0A to 3C), and the eight pointer macros in two rows west of
 the centre (P0 to P7). The colours show where each unit was placed in the
-release 4.0 layout. Registers and macros are coloured by name, and other
+release 5.0 layout. Registers and macros are coloured by name, and other
 cells by the unit of the registers they connect to. The black marks are the
 spare islands, drawn larger than they are. ``make floorplan-image`` draws the
 picture from the final DEF.
 
-Ingest sits at the ``pt_`` pins in the south-west corner, export at the
-``ex_`` pins and the AHB slave along the south edge, because the registers
-behind the ports stand within 40 um of their pins (``pt_`` 6.6 um, ``ex_`` 9.6 um
-and AHB 7.6 um at worst). The lanes settle around the west and south sides of
-the pointer cluster.
+The port registers of the ingest sit at the ``pt_`` pins in the south-west
+corner, and its quantization and queue beside the lanes. Export stands at the
+``ex_`` pins, with its output register's clock gate, and the AHB slave along
+the south edge, because the registers behind the ports stand within 40 um of
+their pins (``pt_`` 5.3 um, ``ex_`` 9.2 um and AHB 6.2 um at worst). The lanes
+settle around the south and east sides of the pointer cluster.
 
 Spare cells
 -----------
@@ -200,10 +221,10 @@ that ``flow/floorplan.py`` writes, and the chain list
 (``build/worsted_omb/scan_chains.txt``) names every spare flop with its
 clock.
 
-Release 4.0 uses none of the spares. The chain list
+Release 5.0 uses none of the spares. The chain list
 (``build/worsted_omb/scan_chains.txt``) names all 55 spare flops as spares,
 off the chains. Release 2.1 used 14 of them for ECO 2 (ECO 2 record), which
-releases 3.0 and 4.0 carry in their RTL instead.
+releases 3.0 to 5.0 carry in their RTL instead.
 
 Clocks
 ======
@@ -217,9 +238,9 @@ Clocks
      - Entry
      - Notes
    * - clk_core
-     - 1.2 GHz (833.3 ps)
+     - 1.333 GHz (750 ps)
      - south edge, x 7.980 um
-     - One eighth of the 9,600 MT/s LPDDR5X data rate. Drive it from the SoC
+     - One eighth of the 10,667 MT/s LPDDR5X data rate. Drive it from the SoC
        clock spine. The block builds its own tree, with a target of at most
        380 ps of insertion delay and 60 ps of skew at every corner.
    * - hclk
@@ -234,9 +255,9 @@ synchronous inside. In scan shift both clocks run at 100 MHz.
 The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
-(``scripts/clock_report.tcl``) on the extracted views of the release 4.0
-layout (run signoff-15), with no derates. The spare flops and every register
-and SRAM behind the block's 185 clock gates are among the sinks.
+(``scripts/clock_report.tcl``) on the extracted views of the release 5.0
+layout (run @@RUN@@), with no derates. The spare flops and every register
+and SRAM behind the block's 209 clock gates are among the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +326,10 @@ straight from a register.
      - Left inside the block
    * - Point stream (``pt_``)
      - 375 ps
-     - 430.3 ps
+     - 347 ps
    * - Export stream (``ex_``)
      - 470 ps
-     - 335.3 ps
+     - 252 ps
    * - AHB-Lite
      - 1.25 ns
      - 1,175 ps
@@ -319,8 +340,8 @@ straight from a register.
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
 insertion delay. The views agree with flat timing of the routed block as
-follows. This was measured on the release 4.0 layout at SS, TT and FF (run
-model-check-4.0, ``make model-check``):
+follows. This was measured on the release 5.0 layout at SS, TT and FF (run
+model-check-5.0, ``make model-check``):
 
 * The setup and hold arcs of every port compared agree with flat timing
   within 1 ps and already hold the block's 5% OCV derate. In release 2.0 the
@@ -334,7 +355,7 @@ model-check-4.0, ``make model-check``):
   time shift with the netlist, the SPEF and the shift SDC of the views.
   scan_out has clock-to-output arcs, but it is a false path outside shift.
 * rst_core_n has a setup arc against clk_core that counts the clock latency.
-  The block bounds the reset by a max delay of 833.3 ps from the pin and
+  The block bounds the reset by a max delay of 750 ps from the pin and
   ignores the latency, so constrain rst_core_n in the SoC as an asynchronous
   input and not by that arc.
 
@@ -459,9 +480,9 @@ Test
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Each flop inverts, because the scan flop of the kit has only an
 inverted output, so a chain of an odd number of flops inverts end to end and
-one of an even number does not. In release 4.0 chains 0, 5 and 10 of 970
-flops and chain 15 of 240 do not invert, and the other twelve chains of 971
-flops do. The 55 spare flops are on no chain, and the chain list names them
+one of an even number does not. In release 5.0 chains 0, 2, 4, 6, 8, 10 and
+12 of 1,118 flops and chain 15 of 240 do not invert, and the other eight
+chains of 1,119 flops do. The 55 spare flops are on no chain, and the chain list names them
 as spares.
 
 .. list-table::
@@ -471,18 +492,18 @@ as spares.
    * - Chains
      - Clock
      - Flops each
-   * - 0, 5, 10
+   * - 0, 2, 4, 6, 8, 10, 12
      - clk_core
-     - 970
-   * - 1 to 4, 6 to 9, 11 to 14
+     - 1,118
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - clk_core
-     - 971
+     - 1,119
    * - 15
      - hclk
      - 240
 
-A pattern takes 971 shift cycles in release 4.0, 9.71 us at 10 ns (973 in
-release 3.0). Regenerate every pattern for release 4.0. The block's 185 clock
+A pattern takes 1,119 shift cycles in release 5.0, 11.19 us at 10 ns (971 in
+release 4.0). Regenerate every pattern for release 5.0. The block's 209 clock
 gates are the kit's ICGx2 (register groups), ICGx5 (SRAMs) and one ICGx1 (the
 eigen unit), each with scan_en on its test enable. In shift every gate is
 open. In capture a gate passes the capture edge only when its enable, loaded
@@ -512,11 +533,10 @@ Signals use M1 to M7, and M8 and M9 carry supply only. Static IR drop must
 stay within 2% of the supply on each rail inside the block (14.0 mV at TT).
 The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
-TT with the workload's activity over its replay window and adds 3.94 mW for
-each moment macro and 1.69 mW for each pointer macro, the figures of 1.2 GHz.
-On the release 4.0 layout (run signoff-15) the block draws 115.7 mW at TT in
-that window, and the worst drop is 1.48% on VSS (10.3 mV, in the south band)
-and 0.90% on VDD (6.3 mV). The grid is release 3.0's, which has nine more M7
+TT with the workload's activity over its replay window and adds 4.38 mW for
+each moment macro and 1.88 mW for each pointer macro, the figures of 1.333
+GHz. On the release 5.0 layout (run @@RUN@@) the block draws @@POWER@@ mW at
+TT in that window, and the worst drop is @@IR@@. The grid is release 3.0's, which has nine more M7
 strap pairs over the pointer macros than release 2.1's. If your bumps stand
 elsewhere, the block's drop must be analyzed again.
 
@@ -537,16 +557,16 @@ Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by 16.3% at the
-median and 52.6% at the 95th percentile on the release 4.0 layout (run
-signoff-15), against limits of 5% and 15%. It concerns the flow's estimate
+estimate of wire delay differs from the OpenRCX extraction by @@RC50@@ at the
+median and @@RC95@@ at the 95th percentile on the release 5.0 layout (run
+@@RUN@@), against limits of 5% and 15%. It concerns the flow's estimate
 before detailed routing. The hand-off views are timed and written from the
 OpenRCX extraction of the routed layout.
 
 Hand-off views
 ==============
 
-Run ``make views`` from a clean checkout for the release 4.0 views. It builds
+Run ``make views`` from a clean checkout for the release 5.0 views. It builds
 the layout and writes every view into build/views/, and the LEF and Liberty
 views equal the committed ones in views/. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
@@ -586,8 +606,8 @@ no other corner's delays and no driving cell enter its arcs.
      - One per mode, with the port budgets and the crossings
 
 The LEF and the three Liberty views are also kept in the repository, with a
-first line that names their generator: release 4.0's in views/, copied by
-``make views-commit`` (release 3.0's stand at its commit), release 2.1's in views/release_2.1/ and release 1.1's in
+first line that names their generator: release 5.0's in views/, copied by
+``make views-commit`` (release 3.0's and 4.0's stand at their commits), release 2.1's in views/release_2.1/ and release 1.1's in
 views/release_1.1/, whose pins every later release keeps. The sign-off checks
 that the committed copies in views/ equal the ones built from the layout.
 

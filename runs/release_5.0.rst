@@ -458,8 +458,8 @@ sign-off run (Sign-off, below). Macro figures are estimates on the abstract SRAM
      - 91.53
      - 91.58
 
-The window's total rises by 1.88 mW: 1.04 mW in the moment slices (the fetch stage's 2,200 flops, loaded through
-their gates in about a third of the cycles), 0.23 mW at the export, whose output register now passes every edge
+The window's total rises by 1.88 mW: 1.04 mW in the moment slices (the fetch stage's flops, 2,216 more clk_core
+sinks, each group behind its own gate), 0.23 mW at the export, whose output register now passes every edge
 while ex_valid is low, and 1.09 mW in the clock tree, which drives the 24 new gated subtrees. The plan's estimate
 was 128.3 mW before this release's additions, with 6.7 mW left for them. The moment macros' ce_in is high in
 32.2 to 32.9% of the window's cycles and the pointer macros' in 65.4 to 66.4%, as in release 4.0.
