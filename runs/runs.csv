@@ -126,3 +126,13 @@ base50,2026-12-24,d1a80fd,release 4.0's RTL laid out at 750 ps to final,4.24,0,1
 base50-power,2026-12-24,base50 layout,power and IR over the replay window at 750 ps,,,,,,,,make power-split BUILD=build/base50: 128.87 mW over the window (macros 104.11; sequential 10.32; clock 6.28; combinational 8.16; leakage 2.78) against the plan's 128.3; IR 1.57% (VSS 10.98 mV) and 0.99% (VDD 6.96 mV)
 bench-base50,2026-12-24,d1a80fd,locked testbench at 0.75 ns on release 4.0's RTL,,,,,,,,tests/run_bench.sh: 12 passed 0 failed in 36 s of simulation
 cts-hoist,2026-12-24,base50 placement with the SRAM gate hoist,clock tree and global route,32.77,,-3.63,,,,,make grt on a copy of base50 with flow/gate_levels.tcl hanging late SRAM gates one level higher: SRAM clocks -12.8 to +11.0 ps against the ungated registers at the tree stage (base50: +6.1 to +30.1); every group at +32 ps or more at the tree stage and at global route
+try-export,2026-12-24,7668805,the export gate and the SRAM gate hoist on release 4.0's moment slices: layout to final,26.28,0,12.79,,,,,make final NUM_CORES=8; global route +33.72 ps; worst lanes req_bank_mask; clock report 354.6 ps and 59.1 ps at SS after the sink centroid moved 32 um east (trunk of 4 buffers); SRAM clocks -18.9 to +19.1 ps from their registers; floorplan check 0 failed
+hoist-all,2026-12-24,7668805 with register gates hoisted too,clock tree to final,0.93,,13.96,,,,,gate_levels hanging every late gate of 185 one level higher in rounds: 153 then 128 hoisted as the ungated mean moved; clock report 471.1 ps and 185.9 ps at SS (FAIL); withdrawn
+hoist-late,2026-12-24,7668805 with register gates over 12 ps late hoisted once,clock tree and global route,32.81,,,,,,,the 32 pending-vector word gates shared parent nets and came out 27 to 37 ps late against 10 to 17 before; withdrawn for the SRAM-only scheme
+r50a,2026-12-24,c2d670e,release 5.0 RTL (export gate and fetch stage) to final,40.58,0,13.00,,,,,make final NUM_CORES=8; global route +38.81 ps; clock 337.4 ps and 54.3 ps at SS; SRAM clocks -14.4 to +20.0 ps from their registers after routing; SLVT 11.45%; floorplan check 0 failed
+r50a-power,2026-12-24,r50a layout,power and IR over the window and the whole run,,,,,,,,make power-split BUILD=build/r50a: 130.75 mW over the window (macros 104.09; moment slices 4.89; export 0.32; clock tree 6.97); 91.58 mW over the whole run; IR 1.61% (VSS 11.3 mV) and 1.00% (VDD 7.0 mV)
+bench-r50,2026-12-24,c2d670e,locked testbench at 0.75 ns on release 5.0's RTL,,,,,,,,tests/run_bench.sh: 12 passed 0 failed in 40 s of simulation
+front50,2026-12-24,8e6399c,sign-off front checks on release 5.0's RTL,,,,,,,,make ci-front: lock design bench coverage mutants all pass; mutants 656 s with survivors 3 21 and 107 (fetch_read held at 1; caught since by the moment-window check rdata_gate_open); throughput 656.7 points per 1000 cycles at five lanes
+ports-r50,2026-12-24,c2d670e,AHB port trace against release 4.0,,,,,,,,tests/gates/ports.sh: 6 of 6 runs differ (the testbench polls CORE_STATUS; first difference free blocks 0x7a against 0x79 in run 1); early COMMIT copy differs in 6 of 6; listed in signoff/pending
+r50b,2026-12-24,a8df253,release 5.0 to final with the SRAM delay cell chosen by trial,38.94,0,13.86,,,88813,45216,make final NUM_CORES=8; global route +42.32 ps; clock 340.1 ps and 55.4 ps at SS; SRAM clocks -15.8 to +10.0 ps from their input registers; SLVT 9.30% and leakage 216.9 uW at TT; LEF byte-equal to release 4.0's; model-check 3 figures over 1 ps (rst_core_n setup; known)
+r50c,2026-12-24,b317f76,release 5.0 to final with SLVT as the repair's last resort,32.99,0,14.23,,,88780,45216,make final NUM_CORES=8; global route +36.99 ps; clock 338.5 ps and 58.0 ps at SS; SRAM clocks -12.8 to +10.0 ps from their input registers; SLVT 5.14% and leakage 175.1 uW at TT; LEF byte-equal to release 4.0's; model-check 3 figures over 1 ps (rst_core_n setup; known); floorplan check 0 failed
