@@ -136,3 +136,4 @@ front50,2026-12-24,8e6399c,sign-off front checks on release 5.0's RTL,,,,,,,,mak
 ports-r50,2026-12-24,c2d670e,AHB port trace against release 4.0,,,,,,,,tests/gates/ports.sh: 6 of 6 runs differ (the testbench polls CORE_STATUS; first difference free blocks 0x7a against 0x79 in run 1); early COMMIT copy differs in 6 of 6; listed in signoff/pending
 r50b,2026-12-24,a8df253,release 5.0 to final with the SRAM delay cell chosen by trial,38.94,0,13.86,,,88813,45216,make final NUM_CORES=8; global route +42.32 ps; clock 340.1 ps and 55.4 ps at SS; SRAM clocks -15.8 to +10.0 ps from their input registers; SLVT 9.30% and leakage 216.9 uW at TT; LEF byte-equal to release 4.0's; model-check 3 figures over 1 ps (rst_core_n setup; known)
 r50c,2026-12-24,b317f76,release 5.0 to final with SLVT as the repair's last resort,32.99,0,14.23,,,88780,45216,make final NUM_CORES=8; global route +36.99 ps; clock 338.5 ps and 58.0 ps at SS; SRAM clocks -12.8 to +10.0 ps from their input registers; SLVT 5.14% and leakage 175.1 uW at TT; LEF byte-equal to release 4.0's; model-check 3 figures over 1 ps (rst_core_n setup; known); floorplan check 0 failed
+signoff-16,2026-12-24,8e6399c,sign-off of run r50b's layout (release 5.0 before SLVT as the last resort),44.14,0,13.49,0,0,88813,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (54 minutes): SIGNOFF PASS 29 passed; 130.4 mW over the window; hold +13.49 ps; project checks pass but the layer RC correlation (16.0% and 51.5%); stage margin -2.98 ps; clock 340.1 ps and 55.4 ps at SS; scan flush 16 of 16; unit benches 2 and 2
