@@ -471,3 +471,44 @@ The grid is release 4.0's. At the window's power of run r50a, with the locked ma
 static drop reads 1.61% (11.3 mV) on VSS and 1.00% (7.0 mV) on VDD, against 2% (14.0 mV), which leaves 2.7 and
 7.0 mV. Release 4.0 read 1.48% and 0.90% at its window's power. The worst VSS drop stands in the south band, as
 before, so the map gave no reason to change the grid.
+
+Clock tree attempts
+-------------------
+
+Two wider schemes for the clock gates were tried on the export change's layout and withdrawn:
+
+* Every late gate of the 185 hung a level higher in rounds (run hoist-all). The rounds loaded the nets above, the
+  ungated registers' mean moved with them, and 153 and then 128 gates were hung higher. The routed tree read
+  471.1 ps and 185.9 ps at SS, against 380 and 60.
+* Register gates hung higher only when 12 ps late, and once (run hoist-late). The 32 word gates of the pending
+  vector share their parent nets, and came out 27 to 37 ps late against 10 to 17 before.
+
+The release keeps the register gates where the tree builder hangs them, with delay buffers ahead of the early
+ones, and levels only the SRAM gates (What changed). Its clock report on the routed layout, with every gated
+subtree (``scripts/clock_report.tcl``, run @@RUN@@):
+
+@@CLOCKTABLE@@
+
+Timing views
+------------
+
+``make model-check`` compared the release layout's Liberty views with flat timing of the routed layout at SS, TT
+and FF (run model-check-5.0 on run r50c). Three figures differ by more than 1 ps, all the setup arc of
+rst_core_n, which counts the clock latency where the block bounds the reset by a max delay of 750 ps from the pin
+and ignores the latency; the integration notes tell the SoC to constrain it as an asynchronous input. The LEF
+equals release 4.0's byte for byte (``cmp`` against commit 0ee9d4b).
+
+What failed and what was not run
+--------------------------------
+
+* The AHB port trace against release 4.0 differs in all six runs (run ports-r50). The locked testbench polls
+  CORE_STATUS, and the fetch stage moves the core's progress by a cycle, so the status words and the number of
+  polls change. It stays a miss in signoff/pending, and CI's gates step passes over it only for that listing.
+* The configuration crossing bench timed out at 750 ps on a signed-unsigned error of its own in the reset length
+  of trials with both resets, which 833.3 ps had hidden. The bench was mended; the design did not change.
+* Sign-off's mutant draw leaves survivors 3, 21 and 107. The lane check, the gate check and the moment-window
+  bench catch them, and CI runs all three, but sign-off counts only the block's top benches.
+* The layer RC correlation stays open (signoff/pending).
+* The lanes and arbiters were not moved, since the grant cycle closed without it; the lane cycle model was not run
+  again, since the lanes did not change.
+* No silicon or vendor SRAM views exist, so every figure through a macro is an estimate.
