@@ -509,6 +509,6 @@ What failed and what was not run
 * Sign-off's mutant draw leaves survivors 3, 21 and 107. The lane check, the gate check and the moment-window
   bench catch them, and CI runs all three, but sign-off counts only the block's top benches.
 * The layer RC correlation stays open (signoff/pending).
-* The lanes and arbiters were not moved, since the grant cycle closed without it; the lane cycle model was not run
-  again, since the lanes did not change.
+* The lanes and arbiters were not moved, since the grant cycle closed without it. The lanes did not change, and
+  the lane cycle model's tests ran with the other model tests (``make ci-model``, pass).
 * No silicon or vendor SRAM views exist, so every figure through a macro is an estimate.
