@@ -22,7 +22,7 @@ grades, and every earlier release is rebuilt from its own commit, which the
 README names.
 
 The layout figures in this guide come from the release 5.0 layout, built and
-signed off from a clean checkout in run @@RUN@@.
+signed off from a clean checkout in run signoff-17.
 
 What changes for you
 --------------------
@@ -31,7 +31,7 @@ From release 4.0 to release 5.0:
 
 * Drive clk_core at up to 1.333 GHz. The port budgets stay in ns: 375 ps
   outside the block for pt_, 470 ps for ex_ and 1.25 ns for AHB.
-* The block draws @@POWER@@ mW at TT over the workload's replay window (115.7
+* The block draws 130.6 mW at TT over the workload's replay window (115.7
   mW in release 4.0), with the macro models at the scaled figures of 1.333
   GHz. The SoC's budget in sustained replay is 135 mW.
 * The LEF is unchanged. The Liberty views, netlist, SPEF and GDS are new.
@@ -256,7 +256,7 @@ The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
 (``scripts/clock_report.tcl``) on the extracted views of the release 5.0
-layout (run @@RUN@@), with no derates. The spare flops and every register
+layout (run signoff-17), with no derates. The spare flops and every register
 and SRAM behind the block's 209 clock gates are among the sinks.
 
 .. list-table::
@@ -270,43 +270,45 @@ and SRAM behind the block's 209 clock gates are among the sinks.
      - Skew (ps)
    * - clk_core
      - SS
-     - 255.2
-     - 305.9
-     - 50.7
+     - 280.4
+     - 338.5
+     - 58.0
    * - clk_core
      - TT
-     - 194.5
-     - 232.3
-     - 37.8
+     - 214.5
+     - 256.7
+     - 42.2
    * - clk_core
      - FF
-     - 159.4
-     - 194.1
-     - 34.7
+     - 176.3
+     - 211.6
+     - 35.3
    * - hclk
      - SS
-     - 81.1
-     - 91.8
-     - 10.7
+     - 85.3
+     - 98.6
+     - 13.4
    * - hclk
      - TT
-     - 61.1
-     - 69.4
-     - 8.3
+     - 63.7
+     - 74.9
+     - 11.1
    * - hclk
      - FF
-     - 49.8
-     - 57.2
-     - 7.4
+     - 51.9
+     - 61.1
+     - 9.3
 
 The clock pins of the Liberty views carry the same two figures as their
 minimum and maximum clock-tree arcs. Use them to balance the block's clock
-pin against the rest of the SoC tree. clk_core has 14,633 sinks (51 of them
+pin against the rest of the SoC tree. clk_core has 16,849 sinks (51 of them
 spare flops) and hclk 244 (4 spare flops). The latest clk_core sink at SS is
-an SRAM clock pin. Every gate hangs at the level of the tree that leaves its
-registers level with the ungated ones: the means of the 185 gated subtrees
-lie from -7.1 to +24.9 ps of the ungated registers' mean at SS, and no gated
-subtree spreads over more than 24.7 ps.
+a register of the maintenance unit. Every register gate hangs at the level of
+the tree that the tree builder gives it, and every SRAM gate at the level that
+brings its macro nearest its registers: the means of the 207 gated subtrees of
+clk_core lie from -13.1 to +22.9 ps of the ungated registers' mean at SS, no
+gated subtree spreads over more than 25.1 ps, and the SRAM clocks stand -12.8
+to +10.0 ps from the registers that drive them.
 
 Port budgets and timing models
 ==============================
@@ -535,8 +537,9 @@ The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
 TT with the workload's activity over its replay window and adds 4.38 mW for
 each moment macro and 1.88 mW for each pointer macro, the figures of 1.333
-GHz. On the release 5.0 layout (run @@RUN@@) the block draws @@POWER@@ mW at
-TT in that window, and the worst drop is @@IR@@. The grid is release 3.0's, which has nine more M7
+GHz. On the release 5.0 layout (run signoff-17) the block draws 130.6 mW at
+TT in that window, and the worst drop is 1.59% on VSS (11.1 mV, in the south band)
+and 1.00% on VDD (7.0 mV). The grid is release 3.0's, which has nine more M7
 strap pairs over the pointer macros than release 2.1's. If your bumps stand
 elsewhere, the block's drop must be analyzed again.
 
@@ -557,9 +560,9 @@ Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by @@RC50@@ at the
-median and @@RC95@@ at the 95th percentile on the release 5.0 layout (run
-@@RUN@@), against limits of 5% and 15%. It concerns the flow's estimate
+estimate of wire delay differs from the OpenRCX extraction by 13.4% at the
+median and 48.8% at the 95th percentile on the release 5.0 layout (run
+signoff-17), against limits of 5% and 15%. It concerns the flow's estimate
 before detailed routing. The hand-off views are timed and written from the
 OpenRCX extraction of the routed layout.
 

@@ -181,3 +181,6 @@ could gain by the routed-geometry case. No stage delay line was added.
 
 On the layout of the review fixes (run signoff-6, commit 1be6548) the same table gives 16.4% at the median and
 54.8% at the 95th percentile, and the stage margin is -3.6 ps.
+
+On the release 5.0 layout (run signoff-17, commit b317f76) the same table gives 13.4% at the median and 48.8% at
+the 95th percentile, and the stage margin is -3.86 ps.

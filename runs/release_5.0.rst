@@ -485,9 +485,37 @@ Two wider schemes for the clock gates were tried on the export change's layout a
 
 The release keeps the register gates where the tree builder hangs them, with delay buffers ahead of the early
 ones, and levels only the SRAM gates (What changed). Its clock report on the routed layout, with every gated
-subtree (``scripts/clock_report.tcl``, run @@RUN@@):
+subtree (``scripts/clock_report.tcl``, run signoff-17):
 
-@@CLOCKTABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core insertion (ps)
+     - clk_core skew (ps)
+     - Gated subtrees, latest and widest spread (ps)
+     - hclk insertion and skew (ps)
+   * - SS
+     - 338.5
+     - 58.0
+     - 336.0, 25.1
+     - 98.6, 13.4
+   * - TT
+     - 256.7
+     - 42.2
+     - 254.5, 20.9
+     - 74.9, 11.1
+   * - FF
+     - 211.6
+     - 35.3
+     - 211.6, 19.0
+     - 61.1, 9.3
+
+The 207 gated subtrees of clk_core lie from -13.1 to +22.9 ps of the ungated registers' mean at SS. After
+routing the SRAM clocks stand -12.8 to +10.0 ps from the registers that drive their inputs and -11.9 to +9.5 ps
+from those that take their read data, at SS. The skew of 58.0 ps at SS runs from a moment slice's maintenance
+register (280.4 ps) to the maintenance unit's row register (338.5 ps); sign-off's own clock check, which
+measures the registers' arrivals by its own rule, reads 39.1 ps and passes.
 
 Timing views
 ------------
@@ -512,3 +540,56 @@ What failed and what was not run
 * The lanes and arbiters were not moved, since the grant cycle closed without it. The lanes did not change, and
   the lane cycle model's tests ran with the other model tests (``make ci-model``, pass).
 * No silicon or vendor SRAM views exist, so every figure through a macro is an estimate.
+
+Sign-off
+--------
+
+Run signoff-17, ``make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` in a fresh clone at commit
+b317f76, rebuilt release 5.0 from an empty build folder (its final DEF is run r50c's) and ended **SIGNOFF PASS**
+with 29 checks passed and frozen, antenna, levels, faults and record not applicable, in 60 minutes. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 5.0 (signoff-17)
+     - Release 4.0 (signoff-15)
+   * - clk_core setup at SS, func and capture
+     - +38.60 ps at 750 ps (ex_ready to held_valid)
+     - +41.85 ps at 833.3 ps
+   * - Hold at FF, every mode
+     - +14.06 ps
+     - +13.42 ps
+   * - Scan shift setup at SS
+     - +472.3 ps
+     - +563.7 ps
+   * - Power at TT over the replay window
+     - 130.55 mW (macros 104.13, sequential 11.57, clock 7.47, combinational 7.38, leakage 2.72)
+     - 115.71 mW
+   * - Static IR drop
+     - VSS 1.59% (11.1 mV), VDD 1.00% (7.0 mV)
+     - VSS 1.48%, VDD 0.90%
+   * - Clock latency and skew, sign-off's measure; clock-pin slew at TT
+     - 323.9 ps, 39.1 ps; 30.8 ps
+     - 295.5 ps, 31.4 ps; 30.2 ps
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+   * - Mutants, all and control
+     - 93.3%, 95.0% (survivors 3, 21 and 107)
+     - 90.0%, 100%
+   * - Coverage, lines and branches
+     - 99.39%, 98.35%
+     - 99.4%, 98.5%
+   * - Throughput
+     - 131.34 points per 1,000 cycles per lane (656.7 at five lanes)
+     - 131.3
+   * - Placed instances, registers
+     - 89,385, 17,018
+     - 85,372, 14,858
+
+The project's checks in the same run: floorplan check 0 failed, SLVT 5.14%, clock report 0 failures (338.5 ps and
+58.0 ps at SS), scan flush 16 of 16 chains, stage margin -3.86 ps, four-state reset simulation PASS, unit benches
+2 of 2 on the RTL and on the final netlist, and the layer RC correlation FAIL at 13.4% and 48.8% against 5% and
+15%, so ``make signoff`` ends in an error. Run signoff-16, the same command at commit 8e6399c on run r50b's
+layout, also ended SIGNOFF PASS (+44.14 ps, 130.4 mW, RC 16.0% and 51.5%).

@@ -49,15 +49,22 @@ commit with the command below, and its record gives the run that signed it off.
      - 0ee9d4b
      - ``make final views``; ``make signoff`` (run signoff-15)
      - release_4.0.rst
+   * - 5.0
+     - 1.333 GHz
+     - 130.55 mW replay window, 91.58 mW whole run (run r50a)
+     - b317f76
+     - ``make final views``; ``make signoff`` on 8 threads (run signoff-17)
+     - release_5.0.rst
 
 Releases 1.0 to 3.0 were signed off against the limits of their time: 1.0 to 2.1 at clk_core 0.9375 ns with the
 macro power of 1.0667 GHz, and 3.0 at 0.8333 ns with power taken over the whole workload run and no power goal.
 Release 4.0 was signed off at 0.8333 ns within 135 mW over the workload's replay window (run signoff-15, SIGNOFF
-PASS with 29 checks). Every release left the layer RC correlation open, so none was signed off to the statement
+PASS with 29 checks), and release 5.0 at 0.75 ns within the same budget (run signoff-17, SIGNOFF PASS with 29
+checks). Every release left the layer RC correlation open, so none was signed off to the statement
 of work, which requires both correlation figures.
 
-Release 2.1 is the product at 1.0667 GHz, release 3.0 the 1.2 GHz grade without the power budget, and release 4.0
-the 1.2 GHz grade within it. The RTL was frozen at commit 48e4dc6 (rtl_freeze.rst) and changed after that for the
+Release 2.1 is the product at 1.0667 GHz, release 3.0 the 1.2 GHz grade without the power budget, release 4.0
+the 1.2 GHz grade within it, and release 5.0 the 1.333 GHz grade within it. The RTL was frozen at commit 48e4dc6 (rtl_freeze.rst) and changed after that for the
 design review findings DR-15 to DR-18 (review_cases.rst), for ECO 1 (ER-1 to ER-5), for the reset assertion of
 tile control (BR-2), for ECO 2 (EM-1 to EM-8), for release 3.0 (FR-1 to FR-11), for release 4.0 (PR-1 to PR-5)
 and for release 5.0 (SR-1 to SR-6). The design review table holds every finding.

@@ -6,7 +6,7 @@ pointer SRAMs, and adds each point to the count and first and second moments of 
 A shared eigen unit analyzes leaves whose count reaches a threshold and splits the non-planar ones. Finished tiles
 leave on a 128-bit stream to the SoC DMA, and software configures the block over AHB-Lite. It runs on clk_core at
 1.333 GHz (750 ps) and is hardened flat on ASAP7 as a 273.888 x 171.180 um block with five descent lanes, 20 SRAM
-macros, 209 clock gates, about @PLACED@ placed instances and 55 islands of spare cells.
+macros, 209 clock gates, about 89,400 placed instances and 55 islands of spare cells.
 
 ![Routed layout](doc/layout.png)
 
@@ -14,23 +14,30 @@ The picture is the release 5.0 layout (`make image`), with the spare cells highl
 
 | Target | Limit | Release 5.0 | Source |
 |---|---|---|---|
-| clk_core setup at SS, func and capture, 5% OCV, 28 ps uncertainty | >= 0 at 750 ps | @SETUP@ | sign-off |
-| Hold at FF, every mode | >= 0 | @HOLD@ | sign-off |
-| Scan shift at 100 MHz, setup at SS | >= 0 | @SHIFT@ | sign-off |
-| Power at TT over the workload's replay window | <= 135.0 mW | @POWER@ | sign-off power |
-| Static IR drop per rail at the window's power | <= 2% | @IR@ | sign-off, scripts/ir_map.py |
-| Clock insertion and skew, clk_core at SS, every gated subtree | <= 380 ps, <= 60 ps | @CLOCK@ | scripts/clock_report.tcl |
-| SLVT share of cells | <= 28% | @SLVT@ | scripts/vt_mix.py |
+| clk_core setup at SS, func and capture, 5% OCV, 28 ps uncertainty | >= 0 at 750 ps | +38.60 ps | sign-off |
+| Hold at FF, every mode | >= 0 | +14.06 ps | sign-off |
+| Scan shift at 100 MHz, setup at SS | >= 0 | +472.3 ps | sign-off |
+| Power at TT over the workload's replay window | <= 135.0 mW | 130.55 mW | sign-off power |
+| Static IR drop per rail at the window's power | <= 2% | 1.59% VSS (11.1 mV), 1.00% VDD (7.0 mV) | sign-off, scripts/ir_map.py |
+| Clock insertion and skew, clk_core at SS, every gated subtree | <= 380 ps, <= 60 ps | 338.5 ps, 58.0 ps (gated subtrees at most 336.0 ps) | scripts/clock_report.tcl |
+| SLVT share of cells | <= 28% | 5.14% | scripts/vt_mix.py |
 | Die, 1.6:1, pins and pin order | <= 46,900 um2, as released | 46,884 um2, LEF byte-equal to release 4.0's | sign-off, scripts/check_floorplan.py |
-| DRC, LVS, router violations | 0 | @DRC@ | sign-off |
-| Throughput per lane at eight levels | >= 125 points / 1,000 cycles | @THROUGHPUT@ | sign-off bench |
-| Mutants caught, all and control; coverage, lines and branches | >= 85%, >= 70%; >= 90% | @MUTANTS@ | sign-off |
-| Stage margin, routed WNS against global route | within 25 ps | @STAGE@ | scripts/stage_margin.py |
-| Layer RC, global-route wire delay against OpenRCX | 5% median, 15% p95 | **@RC@ (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
+| DRC, LVS, router violations | 0 | 0, 0, 0 | sign-off |
+| Throughput per lane at eight levels | >= 125 points / 1,000 cycles | 131.3 (656.7 at five lanes) | sign-off bench |
+| Mutants caught, all and control; coverage, lines and branches | >= 85%, >= 70%; >= 90% | 93.3%, 95.0%; 99.4%, 98.3% | sign-off |
+| Stage margin, routed WNS against global route | within 25 ps | -3.86 ps | scripts/stage_margin.py |
+| Layer RC, global-route wire delay against OpenRCX | 5% median, 15% p95 | **13.4%, 48.8% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
 
 ## Status
 
-@STATUS@
+Release 5.0 is the current release and holds the hand-off views in [views/](views/). It is the 1.333 GHz
+grade within the SoC's power budget for sustained replay, and a drop-in for release 4.0: the same outline, pins
+and pin order (the abstract is byte-equal), macros, five lanes, modes, scan architecture, clock gating scheme and
+registers (ID 0x4F4D4202). Run signoff-17, `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a
+fresh clone at commit b317f76, rebuilt it from an empty build folder and ended **SIGNOFF PASS** (29 checks). The
+figures above come from that run and from its layout (run r50c); the commits after b317f76 add records and
+tests only. Every project check passed but the layer RC correlation, so `make signoff` ends in an error and the
+block is not signed off to the statement of work, which requires both correlation figures.
 
 The SRAM views are typical only, so every timing and power figure through a macro is an estimate, and the SRAM
 view charges its clock-pin energy on every edge whether ce_in is high or not.
@@ -43,7 +50,7 @@ view charges its clock-pin energy on every edge whether ce_in is high or not.
 | 2.1 (ECO 2 on 2.0) | 1.0667 GHz | 135.13 mW, whole run | c0ff300 |
 | 3.0 | 1.2 GHz | 168.65 mW, replay window | 1c300d3 |
 | 4.0 | 1.2 GHz | 115.71 mW, replay window | 0ee9d4b |
-| 5.0 | 1.333 GHz | @POWER@, replay window | @COMMIT@ |
+| 5.0 | 1.333 GHz | 130.55 mW, replay window | b317f76 |
 
 Each release rebuilds in a clean checkout of its commit with `make final views`, and `make signoff` signs it off.
 [runs/releases.rst](runs/releases.rst) gives each release's sign-off run and record, and
@@ -51,7 +58,20 @@ Each release rebuilds in a clean checkout of its commit with `make final views`,
 
 Open items:
 
-@OPEN@
+- Layer RC correlation: 13.4% and 48.8% at the median and the 95th percentile (run signoff-17), against 5% and
+  15%, after three attempts (runs/rc_correlation.rst).
+- The AHB port trace against release 4.0 differs in all six runs, because the testbench polls CORE_STATUS and
+  the core's progress moved by a cycle; it is listed in `signoff/pending`.
+- Sign-off's mutant draw leaves survivors 3, 21 and 107, which the lane check, the gate check and the
+  moment-window bench catch in CI; sign-off counts only the block's top benches (runs/mutants.rst).
+- The SRAM clocks stand -12.8 to +10.0 ps from their registers after routing, where the flow aims them at zero;
+  a delay buffer moves a macro by 15 to 25 ps, which sets the spread.
+- clk_core's skew is 58.0 ps at SS on the project's clock report against 60 ps.
+- Capture through the clock gates depends on the pattern generator modelling the kit's ICG cells, and the
+  locked testbench never raises scan_en, so shift and capture through the gates are simulated only by the scan
+  flush.
+- The floorplan check holds the 62% starting utilization at the RTL freeze, which sized the fixed outline;
+  release 5.0's netlist fills 67.3% of the core at the floorplan (run signoff-17).
 
 ## Building and testing
 
