@@ -36,8 +36,9 @@ and pin order (the abstract is byte-equal), macros, five lanes, modes, scan arch
 registers (ID 0x4F4D4202). Run signoff-17, `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a
 fresh clone at commit b317f76, rebuilt it from an empty build folder and ended **SIGNOFF PASS** (29 checks). The
 figures above come from that run and from its layout (run r50c); the commits after b317f76 add records and
-tests only. Every project check passed but the layer RC correlation, so `make signoff` ends in an error and the
-block is not signed off to the statement of work, which requires both correlation figures.
+tests only. Every check of `make signoff` passed but the layer RC correlation, so it ends in an error and the
+block is not signed off to the statement of work, which requires both correlation figures. Of CI's checks, the AHB port
+trace against release 4.0 fails and is listed (Open items).
 
 The SRAM views are typical only, so every timing and power figure through a macro is an estimate, and the SRAM
 view charges its clock-pin energy on every edge whether ce_in is high or not.
