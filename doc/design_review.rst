@@ -672,7 +672,8 @@ The runs named below are rows of runs/runs.csv, and the record of the release is
      - tests/stream_ports: sinks that wait for ex_valid and that hold ex_ready low across a core reset, and
        the broken copies gate_no_empty and gate_no_reset, each seen to fail; the export group's slack at each
        stage (ex_ready to u_gate_out's enable +45.5 ps after routing in run r50a, against ex_ready to
-       ex_data[117] at +4.2 ps in run base50); the floorplan check of the registers behind the ex_ pins
+       ex_data[117] at +4.2 ps in run base50; ex_ready to held_valid +38.60 ps at SS in run signoff-17); the
+       floorplan check of the registers behind the ex_ pins (at most 9.2 um in run r50c)
    * - SR-2
      - At 750 ps the moment read fails by 49.4 ps, and bringing the macro clocks early closes it in one
        outcome of four. Registering the read data later means a second pass of specification, RTL, bench and

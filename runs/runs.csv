@@ -139,3 +139,4 @@ r50c,2026-12-24,b317f76,release 5.0 to final with SLVT as the repair's last reso
 signoff-16,2026-12-24,8e6399c,sign-off of run r50b's layout (release 5.0 before SLVT as the last resort),44.14,0,13.49,0,0,88813,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (54 minutes): SIGNOFF PASS 29 passed; 130.4 mW over the window; hold +13.49 ps; project checks pass but the layer RC correlation (16.0% and 51.5%); stage margin -2.98 ps; clock 340.1 ps and 55.4 ps at SS; scan flush 16 of 16; unit benches 2 and 2
 signoff-17,2026-12-25,b317f76,sign-off of release 5.0,38.60,0,14.06,0,0,89385,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (60 minutes): SIGNOFF PASS 29 passed; final DEF is run r50c's; 130.55 mW over the window (goal 135.0); SS setup +38.60 ps; FF hold +14.06 ps; shift setup +472.3 ps; IR 1.59% (VSS 11.1 mV) and 1.00% (VDD 7.0 mV); clock latency 323.9 ps and skew 39.1 ps; mutants 93.3% and 95.0% (survivors 3 21 107); coverage 99.39% and 98.35%; 131.34 points per 1000 cycles per lane; project checks pass but the layer RC correlation (13.4% and 48.8%); stage margin -3.86 ps; clock report 338.5 ps and 58.0 ps at SS; scan flush 16 of 16; SLVT 5.14%
 model-check-5.0,2026-12-25,r50c layout,release 5.0 timing views against flat timing,,,,,,,,make model-check BUILD=build/r50c at SS TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
+ci-clean-15,2026-12-25,e62f42a,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 17 passed 0 failed in 883 s of wall time (1887 s of steps in four chains); front 681 s; flow 382 s; early 393 s; proof 175 s; gates step passes over the listed AHB trace miss; build/ 4.7 GB

@@ -83,7 +83,10 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, the unit benches and their broken copies, the proofs, the gate and lane checks,
 sign-off's front checks (lock, design, testbench, coverage, mutants), the flow from RTL through routing, the
 floorplan check, the early sign-off, the equivalence check of the final netlist and the flow gate, in four chains
-side by side, and ends with a line `N passed, M failed`. @CI@
+side by side, and ends with a line `N passed, M failed`. In a fresh clone with an empty HOME, alone on the
+machine on 4 cores, it took 14.7 minutes of wall time (run ci-clean-15 at commit e62f42a, 17 passed, 1,887 s of
+steps), within the aim of 30. A run writes about 4.7 GB into build/, and `.ci/run` first checks that 8 GB are
+free.
 
 `make signoff` rebuilds release 5.0 to GDS and its views on 8 threads, runs the whole sign-off of
 signoff/worsted_omb.toml and the project's own checks (floorplan, Vt mix, clock report, scan flush, correlation,
