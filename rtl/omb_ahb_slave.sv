@@ -220,7 +220,17 @@ module omb_ahb_slave
   logic core_reset_seen;
   logic core_reset_seen_next;
 
-  assign core_reset_seen_next = core_rst_sync || (core_reset_seen && !(write_status && hwdata[0]));
+  // A core reset can begin and end while the AHB side is in reset, where core_reset_seen is held at 0.
+  // This flag has no reset: it records the synchronized core reset flag while hrst is high, sets
+  // core_reset_seen at the first edge out of reset, and clears at that edge.
+  logic core_reset_in_hrst;
+
+  always_ff @(posedge hclk) begin
+    core_reset_in_hrst <= hrst && (core_reset_in_hrst || core_rst_sync);
+  end
+
+  assign core_reset_seen_next = core_rst_sync || core_reset_in_hrst
+                                || (core_reset_seen && !(write_status && hwdata[0]));
 
   always_ff @(posedge hclk) begin
     if (hrst) begin

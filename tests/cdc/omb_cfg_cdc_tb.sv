@@ -35,9 +35,14 @@ module omb_cfg_cdc_tb;
   localparam int PLAIN_TRIALS = 4;
   localparam int SETTLE_CYCLES = 40;
   localparam int CORE_RESET_MIN = 22;
+
+  // The shortest core reset that a 20 ns pulse on rst_core_n gives after the core's synchronizer.
+  localparam int CORE_RESET_20NS = 26;
   localparam int REPORT_LIMIT = 10;
 
-  typedef enum {PLAIN, AHB_RESET, CORE_RESET, BOTH_RESETS} trial_kind_t;
+  // NESTED_RESETS: a core reset that begins and ends inside an AHB reset. STRADDLED_RESETS: a core reset
+  // that begins before an AHB reset and ends after it.
+  typedef enum {PLAIN, AHB_RESET, CORE_RESET, BOTH_RESETS, NESTED_RESETS, STRADDLED_RESETS} trial_kind_t;
 
   typedef struct packed {
     logic [11:0] addr;
@@ -179,6 +184,8 @@ module omb_cfg_cdc_tb;
   int captures = 0;
   int captures_in_reset = 0;
   int held_changes = 0;
+  int first_reads = 0;
+  int first_read_misses = 0;
 
   // Count an error and say whether it is still to be printed.
   function automatic bit count_error();
@@ -386,6 +393,28 @@ module omb_cfg_cdc_tb;
     end
   endtask
 
+  // Assert hresetn anywhere in the cycle before first_low_edge, release it right after an edge, low_edges
+  // edges later, and read STATUS in a transfer whose address phase is sampled on the first edge that sees
+  // hresetn high.
+  logic [31:0] first_status;
+
+  task automatic pulse_hresetn_read_status(int first_low_edge, int low_edges);
+    wait_edge(first_low_edge - 1);
+    #($urandom_range(1, 2499) * 1ps);
+    hresetn = 1'b0;
+    repeat (low_edges) @(posedge hclk);
+    hresetn <= 1'b1;
+    hsel <= 1'b1;
+    haddr <= REG_STATUS;
+    master_trans <= 2'b10;
+    hwrite <= 1'b0;
+    @(posedge hclk);
+    idle_bus();
+    @(posedge hclk);
+    #1ps;
+    first_status = hrdata;
+  endtask
+
   // Raise the core reset at the first core edge after a random point of the cycle before near_edge.
   task automatic pulse_core_reset(int near_edge, int core_cycles);
     wait_edge(near_edge - 1);
@@ -416,7 +445,13 @@ module omb_cfg_cdc_tb;
 
     // core reset seen
     ahb_read(REG_STATUS, value);
-    if (kind == CORE_RESET && value[0] !== 1'b1) begin
+    if (kind inside {NESTED_RESETS, STRADDLED_RESETS}) first_reads++;
+    if (kind inside {NESTED_RESETS, STRADDLED_RESETS} && first_status[0] !== 1'b1) begin
+      first_read_misses++;
+      if (count_error()) $error("%s: STATUS reads %h in the first transfer after hresetn, core reset not seen",
+                                kind.name(), first_status);
+    end
+    if (kind != PLAIN && kind != AHB_RESET && value[0] !== 1'b1) begin
       if (count_error()) $error("%s: STATUS reads %h, core reset not seen", kind.name(), value);
     end
     if ((kind == PLAIN || kind == AHB_RESET) && value[0] !== 1'b0) begin
@@ -480,9 +515,25 @@ module omb_cfg_cdc_tb;
       if (core_cycles < CORE_RESET_MIN) core_cycles = CORE_RESET_MIN;
     end
 
+    // A core reset of 20 ns that starts 2 to 4 hclk cycles into an AHB reset, which lasts 8 to 15 hclk
+    // cycles more. Or a core reset that starts 1 to 3 hclk cycles before an AHB reset and ends 1 to 3
+    // after it.
+    if (kind == NESTED_RESETS) begin
+      core_offset = offset + int'($urandom_range(2, 4));
+      core_cycles = CORE_RESET_20NS;
+      low_edges = core_offset - offset + int'(CORE_RESET_20NS * CORE_PERIOD / HCLK_PERIOD) + 1
+                  + int'($urandom_range(8, 15));
+    end
+    if (kind == STRADDLED_RESETS) begin
+      core_offset = offset - int'($urandom_range(1, 3));
+      core_cycles = int'((offset - core_offset + low_edges + int'($urandom_range(1, 3))) * HCLK_PERIOD / CORE_PERIOD);
+    end
+    first_status = 'x;
+
     $display("%t  %s  offset %2d  core slip %3d ps  %0d transfers, COMMIT at edge %0d%s%s",
              $realtime, kind.name(), offset, slip, plan.size(), commit_edge,
-             kind == BOTH_RESETS ? $sformatf(", core offset %0d for %0d cycles", core_offset, core_cycles) : "",
+             kind inside {BOTH_RESETS, NESTED_RESETS, STRADDLED_RESETS} ?
+               $sformatf(", core offset %0d for %0d cycles, hresetn for %0d edges", core_offset, core_cycles, low_edges) : "",
              (kind == AHB_RESET || kind == BOTH_RESETS) && restart ? ", restart" : "");
 
     fork
@@ -493,7 +544,10 @@ module omb_cfg_cdc_tb;
       if (kind == AHB_RESET || kind == BOTH_RESETS) begin
         pulse_hresetn(commit_edge + offset, low_edges, restart, restart_delay);
       end
-      if (kind == CORE_RESET || kind == BOTH_RESETS) begin
+      if (kind == NESTED_RESETS || kind == STRADDLED_RESETS) begin
+        pulse_hresetn_read_status(commit_edge + offset, low_edges);
+      end
+      if (kind != PLAIN && kind != AHB_RESET) begin
         pulse_core_reset(commit_edge + core_offset, core_cycles);
       end
     join
@@ -544,8 +598,17 @@ module omb_cfg_cdc_tb;
       end
     end
 
+    $display("core reset of 20 ns inside an AHB reset, and a core reset across one, hresetn from %0d to %0d",
+             FIRST_OFFSET, LAST_OFFSET);
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      repeat (PHASES) run_trial(NESTED_RESETS, offset);
+      repeat (PHASES) run_trial(STRADDLED_RESETS, offset);
+    end
+
     $display("SUMMARY %0d trials, %0d captures checked (%0d with the AHB side in reset), %0d held sets checked",
              trials, captures, captures_in_reset, held_changes);
+    $display("SUMMARY %0d of %0d first reads of STATUS after hresetn miss the core reset",
+             first_read_misses, first_reads);
     $display("SUMMARY %0d mixed sets, %0d moves of the held set in the window, %0d errors in all",
              mixed_sets, moved_sets, errors);
     if (errors == 0) begin

@@ -13,8 +13,8 @@ jobs_max=4
 
 plusargs=(+both_resets)
 
-mkdir -p "$out/design" "$out/mutant"
-rm -f "$out"/design/* "$out"/mutant/*
+mkdir -p "$out/design" "$out/mutant" "$out/nested"
+rm -f "$out"/design/* "$out"/mutant/* "$out"/nested/*
 
 # make the mutant, whose held set returns to the reset values in hrst
 awk '{ print }
@@ -27,8 +27,18 @@ if [ "$(grep -c 'if (hrst) cfg_data <= CONFIG_RESET;' "$out/mutant/omb_ahb_slave
   exit 1
 fi
 
+# make the second mutant, whose sticky core-reset bit sees the core reset only outside an AHB reset
+sed -e 's/core_reset_seen_next = core_rst_sync || core_reset_in_hrst$/core_reset_seen_next = core_rst_sync/' \
+  rtl/omb_ahb_slave.sv > "$out/nested/omb_ahb_slave.sv"
+if cmp -s rtl/omb_ahb_slave.sv "$out/nested/omb_ahb_slave.sv"; then
+  echo "could not take the in-reset flag out of core_reset_seen_next in $out/nested/omb_ahb_slave.sv"
+  echo "CDC FAIL"
+  exit 1
+fi
+
 design_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv rtl/omb_ahb_slave.sv rtl/omb_core_cfg.sv "$bench")
 mutant_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv "$out/mutant/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
+nested_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv "$out/nested/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
 
 run_one() {
   local log="$1" seed="$2"
@@ -38,12 +48,13 @@ run_one() {
 }
 
 # run every seed on the design and on the mutant
-echo "cdc: ${#seeds[@]} seeds on the design and on the mutant, $jobs_max simulations at a time"
-echo "cdc: with the sweep of both resets together"
+echo "cdc: ${#seeds[@]} seeds on the design and on two mutants, $jobs_max simulations at a time"
+echo "cdc: with the sweeps of both resets together, and of a core reset inside and across an AHB reset"
 start=$(date +%s%N)
 for seed in "${seeds[@]}"; do
   run_one "$out/design/seed$seed.log" "$seed" "${design_files[@]}" "${plusargs[@]}" &
   run_one "$out/mutant/seed$seed.log" "$seed" "${mutant_files[@]}" "${plusargs[@]}" &
+  run_one "$out/nested/seed$seed.log" "$seed" "${nested_files[@]}" "${plusargs[@]}" &
   while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
     wait -n
   done
@@ -80,6 +91,21 @@ for seed in "${seeds[@]}"; do
   else
     failed=$((failed + 1))
     printf 'FAIL  mutant  seed %s  not caught (exit %s)\n' "$seed" "$rc"
+  fi
+done
+
+# judge the second mutant's runs, which must miss the core reset inside an AHB reset
+for seed in "${seeds[@]}"; do
+  log="$out/nested/seed$seed.log"
+  rc=$(cat "$log.rc" 2>/dev/null || echo missing)
+  caught=$(grep -m 1 -E '^SUMMARY [1-9][0-9]* of [0-9]+ first reads of STATUS after hresetn miss' "$log")
+  if [ "$rc" != 0 ] && [ "$rc" != missing ] && [ -n "$caught" ]; then
+    passed=$((passed + 1))
+    printf 'pass  nested  seed %s  caught\n' "$seed"
+    printf '      %s\n' "$caught"
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  nested  seed %s  not caught (exit %s)\n' "$seed" "$rc"
   fi
 done
 
