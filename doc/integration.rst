@@ -238,7 +238,7 @@ Clocks
      - Entry
      - Notes
    * - clk_core
-     - 1.333 GHz (750 ps)
+     - 1.0667 GHz to 1.333 GHz (0.9375 to 0.75 ns) in the func mode
      - south edge, x 7.980 um
      - One eighth of the 10,667 MT/s LPDDR5X data rate. Drive it from the SoC
        clock spine. The block builds its own tree, with a target of at most
@@ -250,7 +250,9 @@ Clocks
        synchronized inside the block.
 
 Both clocks must run whenever a reset is asserted, because every reset is
-synchronous inside. In scan shift both clocks run at 100 MHz.
+synchronous inside. hclk may stop while no AHB transfer or send is under way
+(COMMIT [0] reads 0). The core and the streams go on. In scan shift both
+clocks run at 100 MHz.
 
 The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
@@ -384,6 +386,9 @@ longer decides which set the first tile runs on.
 
 An AHB reset alone returns the registers to their reset values and sends them
 to the core, which applies them to the next tile whose first beat it takes.
+It leaves STATUS [0] clear. A core reset that overlaps the AHB reset, also
+one that begins and ends inside it, leaves STATUS [0] set from the first
+transfer after hresetn ends.
 The tile in progress goes on with its own set. Program and commit your set
 again before you send the next tile.
 
@@ -469,7 +474,8 @@ Status
 ======
 
 CORE_STATUS holds a recent snapshot of the core status word, and the
-interface reference gives how old it can be. Poll bit 1 (running) to see that
+interface reference gives how old it can be. While the core is in reset,
+CORE_STATUS keeps the last word taken before the reset. Poll bit 1 (running) to see that
 the block takes points, bit 2 to see a tile draining or being exported, and
 bits [31:16] to count exported tiles. Bit 0 (quiescent) is set once a running
 tile has had nothing in flight, no analysis and no pending node for eight
@@ -482,9 +488,9 @@ Test
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Each flop inverts, because the scan flop of the kit has only an
 inverted output, so a chain of an odd number of flops inverts end to end and
-one of an even number does not. In release 5.0 chains 0, 2, 4, 6, 8, 10 and
-12 of 1,118 flops and chain 15 of 240 do not invert, and the other eight
-chains of 1,119 flops do. The 55 spare flops are on no chain, and the chain list names them
+one of an even number does not. In release 5.1 chains 0, 2, 4, 6, 8, 10 and
+12 of 1,118 flops do not invert, and the other eight clk_core chains of 1,119
+flops and chain 15 of 241 do. The 55 spare flops are on no chain, and the chain list names them
 as spares.
 
 .. list-table::
@@ -502,10 +508,10 @@ as spares.
      - 1,119
    * - 15
      - hclk
-     - 240
+     - 241
 
-A pattern takes 1,119 shift cycles in release 5.0, 11.19 us at 10 ns (971 in
-release 4.0). Regenerate every pattern for release 5.0. The block's 209 clock
+A pattern takes 1,119 shift cycles, 11.19 us at 10 ns. Regenerate every
+pattern for release 5.1. The block's 209 clock
 gates are the kit's ICGx2 (register groups), ICGx5 (SRAMs) and one ICGx1 (the
 eigen unit), each with scan_en on its test enable. In shift every gate is
 open. In capture a gate passes the capture edge only when its enable, loaded

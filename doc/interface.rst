@@ -28,7 +28,7 @@ arrival at the port registers.
    * - clk_core
      - in
      - 1
-     - (clock, 0.75 ns)
+     - (clock, 1.0667 GHz to 1.333 GHz, 0.9375 to 0.75 ns, in the func mode)
      - southwest corner
      -
    * - rst_core_n
@@ -415,8 +415,8 @@ address. A transfer is taken when hsel, htrans[1] and hready are high. Reads
 of unused bits and of unmapped addresses return 0, and writes to unmapped
 addresses change no register. From release 2.1 every transfer taken at an
 unmapped address, offset 0x028 (haddr[11:2] above 9) and above, read or
-write, sets STATUS [2]. A read that follows a write to the same register
-returns the written value. STATUS and COMMIT return their bits as they stand
+write, sets STATUS [2]. A read that follows a write to the same staging
+register returns the written value. STATUS and COMMIT return their bits as they stand
 after the edge that takes the read: a read right behind an unmapped access
 returns STATUS [2] set, and one right behind a write of 1 to STATUS [2]
 returns it clear.
@@ -471,12 +471,16 @@ returns it clear.
      - W, RO
      - 0
      - Write any value to send the staging set to the core. Read [0] is 1
-       while a send is waiting or in progress.
+       while a send is waiting or in progress. COMMIT [0] reads 1 from when
+       the AHB side sees a core reset until the set sent after it has
+       arrived.
    * - 0x020
      - STATUS
      - W1C, RO
      - 0
-     - [0] core reset seen, sticky, write 1 to clear. [1] send waiting or in
+     - [0] core reset seen, sticky, write 1 to clear; also set by a core
+       reset that begins and ends while hresetn is low, from the first
+       transfer after hresetn ends. [1] send waiting or in
        progress, as COMMIT [0]. [2] unmapped access seen, from release 2.1
        (0 in releases 1.0 to 2.0): set by every transfer taken at offset
        0x028 or above, read or write; sticky, write 1 to clear. When the
@@ -527,12 +531,13 @@ Core status word
    * - [15]
      - 0
    * - [31:16]
-     - tiles exported, wrapping
+     - tiles exported since the last core reset, wrapping
 
 The core captures the word on a free-running handshake, about every six
 hclk cycles, and an event in the core shows in CORE_STATUS within about
 23 ns. Wait at least 10 hclk cycles after an event before you expect to see
-it.
+it. While the core is in reset, CORE_STATUS keeps the last word taken before
+the reset.
 
 A threshold crossing takes a few cycles to reach the pending vector after
 its moment bank has gone idle, so bit 0 is set only after eight settled
@@ -550,7 +555,7 @@ With pt_valid and ex_ready held high, the block accepts at least LANES/8
 points per cycle (125 per 1,000 cycles per lane, 0.625 per cycle at five
 lanes) over the workload region, in which every point descends eight levels
 through eight level-6 cubes whose octants differ from cube to cube at every
-level.
+level, with its points taken from the eight cubes in turn.
 
 Other regions can be slower, and the following are upper bounds:
 
@@ -671,7 +676,8 @@ cycles (20 ns), alone or together, in either order.
    * - rst_core_n alone
      - Discards the tile in progress, with its tree, moments, points in
        flight, pending analyses and counters, and cuts an export packet
-       without ex_last. The AHB registers keep their values. STATUS [0] is
+       without ex_last. The AHB registers keep their values, and
+       CORE_STATUS keeps the last word taken before the reset. STATUS [0] is
        set. After release the core initializes block 0, and the AHB side
        sends the current staging registers, including writes not yet
        committed. Ingest opens when that set has arrived, and discards beats
@@ -684,15 +690,20 @@ cycles (20 ns), alone or together, in either order.
    * - hresetn alone
      - Returns every register to its reset value and clears STATUS and
        CORE_STATUS. After release the reset values are sent to the core,
-       which applies them at the next tile start. The tile in progress
-       continues on its active set.
+       which applies them at the next tile start. From the first transfer
+       after hresetn ends until the reset values have arrived, COMMIT [0]
+       reads 1. The tile in progress continues on its active set.
      - A master starts no transfer while hresetn is low, and the slave
        ignores any (hrdata 0). The streams keep working.
    * - Both
      - The block starts afresh. Its first tile runs on the last set that the
        core has received when the tile's first beat is taken. Without a
        commit that is the staging registers as they stood when the core left
-       reset, or the reset values if hresetn was released last.
+       reset, or the reset values if hresetn was released last. STATUS [0]
+       reads 1 from the first transfer after hresetn ends, whether the core
+       reset began before, during or after the AHB reset and whether it
+       ended before or after. A core reset that ended 4 hclk cycles (10 ns)
+       or more before hresetn fell is cleared with the rest of STATUS.
      - As for each reset alone.
 
 rst_core_n passes a three-flop synchronizer, so the core enters and leaves
@@ -703,16 +714,17 @@ tile.
 hresetn may assert at any time and must release synchronously to hclk, as
 AHB-Lite requires. The register file and the synchronizers reset from
 hresetn registered once, while the address phase resets from the pin itself.
-The synchronizer that shows the core reset on the AHB side is not reset, so
-after an AHB reset that ends during a core reset, STATUS [0] is set.
+The synchronizer that shows the core reset on the AHB side is not reset, and
+a flag without reset records it while the AHB side is in reset, so STATUS [0]
+is set after an AHB reset that overlaps a core reset.
 A transfer whose address phase is sampled on the first hclk edge that sees
 hresetn high is taken, and so is every later one. A transfer on an edge that
 sees hresetn low is never taken.
 
 STATUS [0] is set while the AHB side sees the core in reset and stays set
 until you write 1 to it. A write while the core is still in reset does not
-clear it. Depending on the release order at power-up, it may be set after
-both resets, so clear it at bring-up. When you find it set later, an export
+clear it. After power-up with both resets it reads 1, whatever the release
+order, so clear it at bring-up. When you find it set later, an export
 packet may have been cut without ex_last, so flush the DMA channel of the
 export stream before the next packet (DR-12).
 

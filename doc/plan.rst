@@ -394,7 +394,8 @@ per bank per point).
 
 The rating is therefore stated for the workload region, in which eight level-6
 cubes lie in different level-1 octants and their octants differ from cube to
-cube at every level (113 blocks). Over the eight cubes each bank gets
+cube at every level (113 blocks), with its points taken from the eight cubes
+in turn. Over the eight cubes each bank gets
 6/8 reads per point from levels 1 to 6 and 2/8 from levels 7 and 8, so L = 1
 and the lane bound decides. A per-lane cache of internal entries would remove
 the bank bound, but it departs from one pointer read per level and is not part
@@ -1749,9 +1750,7 @@ joins a chain in metal: its SE takes its neighbours' scan-enable net, its SI
 the QN of the element before it, and its QN feeds the next element's SI. The
 chain list then names it as a member. The scan checks trace each chain over
 the chain list's flops, and the flush takes each chain's length from the
-list. Each added flop flips the chain's end-to-end inversion. From release
-2.1, chain 15 holds 240 flops, spare_6_flop among them, and passes its data
-through uninverted.
+list. Each added flop flips the chain's end-to-end inversion.
 
 The core reset synchronizer has no test bypass. Scan loads its three flops
 like any other flop, so the tester controls the core reset through the
@@ -1765,9 +1764,9 @@ the SoC's test controller.
    shift cycles     max(ceil(F_core / 15), F_hclk) per pattern, at 10 ns
 
 F_core and F_hclk are the flop counts of the two domains in the synthesized
-netlist. At five lanes the stitching finds 10,345 core flops and 239 hclk
-flops, so chains 0 to 14 hold 689 or 690 flops and chain 15 holds 239. A
-pattern takes 690 shift cycles, 6.9 us at 10 ns.
+netlist. At five lanes the stitching finds 16,778 core flops and 241 hclk
+flops, so chains 0 to 14 hold 1,118 or 1,119 flops and chain 15 holds 241. A
+pattern takes 1,119 shift cycles, 11.19 us at 10 ns.
 
 Resets
 ======
@@ -1781,7 +1780,11 @@ releases it synchronously to hclk. It is timed as an AHB input. The register
 file and the synchronizers reset from hresetn registered once, while the
 address phase resets from the pin itself. The synchronizer that brings the
 core reset to hclk is the exception and is never reset, so the AHB side
-leaves its own reset knowing whether the core is still in reset. A transfer whose address phase is
+leaves its own reset knowing whether the core is still in reset. A flop
+without reset records that synchronized flag while the AHB side is in reset
+and sets the sticky core-reset bit at the first edge out of it, and clears
+then, so a core reset that begins and ends inside an AHB reset is reported as
+well. A transfer whose address phase is
 sampled on the first hclk edge that sees hresetn high is therefore taken, as
 is every later one, and a transfer on an edge that sees hresetn low is never
 taken (DR-7). The behaviour of each reset at the ports is given in the
@@ -1806,7 +1809,8 @@ longest chain that a reset must clear:
 An AHB reset returns the send toggle to 0, and the core must have answered
 that change before the AHB side leaves reset and starts its next send. A core
 reset of 20 ns keeps the core reset flag high for 8 hclk cycles, so the two-flop
-crossing always catches it and the sticky core-reset bit is always set.
+crossing always catches it and the sticky core-reset bit is always set, also
+when the core reset lies wholly inside an AHB reset.
 
 Special cases
 =============
