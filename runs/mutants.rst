@@ -383,3 +383,26 @@ with 24 mutants set aside by rule and redrawn and three survivors:
        before (broken copy rdata_gate_open, caught in 3 s)
 
 Sign-off counts only the benches of the block's top, so it still lists all three as survivors.
+
+Release 5.1
+-----------
+
+Sign-off's draw on the release 5.1 RTL (run signoff-18 at commit 80c7a18) passed at the bar with 27 of 30 caught
+over all modules (90.0%, against 85%) and 19 of 20 in control logic (95.0%, against 70%), with 24 mutants set
+aside by rule and redrawn. Survivors 3, 21 and 107 are release 5.0's and are caught as listed there. The new one
+lies in the in-reset flag of the AHB slave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Caught by
+   * - 15
+     - the in-reset flag's set term ``core_reset_in_hrst || core_rst_sync`` held at 0, so a core reset that
+       begins and ends inside an AHB reset leaves STATUS [0] clear, as in release 5.0
+     - ``tests/cdc/run.sh``, whose second copy of the slave is this mutant, made by script: 320 of 640 first
+       reads of STATUS after hresetn miss the core reset on each of five seeds
+
+The locked testbench resets both sides in its resets test but does not judge STATUS [0] after both resets, and
+it stays as it is, so sign-off counts survivor 15 as a survivor.

@@ -27,11 +27,12 @@ if [ "$(grep -c 'if (hrst) cfg_data <= CONFIG_RESET;' "$out/mutant/omb_ahb_slave
   exit 1
 fi
 
-# make the second mutant, whose sticky core-reset bit sees the core reset only outside an AHB reset
-sed -e 's/core_reset_seen_next = core_rst_sync || core_reset_in_hrst$/core_reset_seen_next = core_rst_sync/' \
+# make the second mutant, sign-off's mutant 15 of release 5.1: the in-reset flag's set term stuck at 0, so the sticky
+# core-reset bit sees the core reset only outside an AHB reset
+sed -e 's/core_reset_in_hrst <= hrst \&\& (core_reset_in_hrst || core_rst_sync);/core_reset_in_hrst <= hrst \&\& 1'"'"'b0;/' \
   rtl/omb_ahb_slave.sv > "$out/nested/omb_ahb_slave.sv"
-if cmp -s rtl/omb_ahb_slave.sv "$out/nested/omb_ahb_slave.sv"; then
-  echo "could not take the in-reset flag out of core_reset_seen_next in $out/nested/omb_ahb_slave.sv"
+if [ "$(grep -c "core_reset_in_hrst <= hrst && 1'b0;" "$out/nested/omb_ahb_slave.sv")" -ne 1 ]; then
+  echo "could not hold the in-reset flag's set term at 0 in $out/nested/omb_ahb_slave.sv"
   echo "CDC FAIL"
   exit 1
 fi
