@@ -85,6 +85,19 @@ module worsted_omb_xprop_tb;
     @(posedge hclk);
   endtask
 
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    @(posedge hclk);
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    hwrite <= 1'b0;
+    @(posedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    @(posedge hclk);
+    data = hrdata;
+  endtask
+
   task automatic send_beat(input logic [63:0] beat);
     int wait_cycles = 0;
     pt_valid <= 1'b1;
@@ -115,6 +128,17 @@ module worsted_omb_xprop_tb;
     hresetn = 1'b1;
     $display("xprop: resets released, idle interval");
     repeat (400) @(posedge clk_core);
+
+    // Power-up asserts both resets, so STATUS [0] reads 1, and no STATUS bit may be unknown.
+    begin
+      logic [31:0] status;
+      ahb_read(12'h020, status);
+      $display("xprop: STATUS reads %08h after power-up", status);
+      if ($isunknown(status) || status[0] !== 1'b1) begin
+        $display("STATUS after power-up reads %08h, expected bit 0 set and no unknown bit", status);
+        fault_count++;
+      end
+    end
 
     $display("xprop: configuration commit and a short tile");
     ahb_write(12'h014, 32'd4);
