@@ -10,8 +10,8 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-This guide describes release 5.0, the 1.333 GHz grade within the SoC's power
-budget for sustained replay (Release 5.0 record). clk_core runs at 1.333 GHz
+This guide describes release 5.1, the 1.333 GHz grade within the SoC's power
+budget for sustained replay (Release 5.1 record). clk_core runs at 1.333 GHz
 (750 ps), and the block is a drop-in for release 4.0: the outline, the pins
 and their order, the macros, clocks, modes, scan architecture, clock gating
 scheme and registers as software sees them are release 4.0's, and the
@@ -21,11 +21,23 @@ Release 2.1 stays the product at 1.0667 GHz, release 3.0 and 4.0 the 1.2 GHz
 grades, and every earlier release is rebuilt from its own commit, which the
 README names.
 
-The layout figures in this guide come from the release 5.0 layout, built and
-signed off from a clean checkout in run signoff-17.
+The layout figures in this guide come from the release 5.1 layout, built and
+signed off from a clean checkout in run signoff-18.
 
 What changes for you
 --------------------
+
+From release 5.0 to release 5.1:
+
+* STATUS [0] is now set also by a core reset that begins and ends while
+  hresetn is asserted, from the first transfer after hresetn ends. In
+  release 5.0 it read 0 then.
+  After power-up with both resets it reads 1 (Resets).
+* The block draws 131.0 mW at TT over the replay window.
+* The LEF is unchanged. The Liberty views, netlist, SPEF and GDS are new.
+  Time the SoC against the release 5.1 views.
+* Scan chain 15 holds 241 flops and now inverts end to end (Test).
+  Regenerate every pattern.
 
 From release 4.0 to release 5.0:
 
@@ -172,7 +184,7 @@ Floorplan
 The twelve moment macros stand in one row along the north edge, labelled by
 bank and slice (0A to 3C), and the eight pointer macros in two rows west of
 the centre (P0 to P7). The colours show where each unit was placed in the
-release 5.0 layout. Registers and macros are coloured by name, and other
+release 5.1 layout. Registers and macros are coloured by name, and other
 cells by the unit of the registers they connect to. The black marks are the
 spare islands, drawn larger than they are. ``make floorplan-image`` draws the
 picture from the final DEF.
@@ -221,10 +233,10 @@ that ``flow/floorplan.py`` writes, and the chain list
 (``build/worsted_omb/scan_chains.txt``) names every spare flop with its
 clock.
 
-Release 5.0 uses none of the spares. The chain list
+Release 5.1 uses none of the spares. The chain list
 (``build/worsted_omb/scan_chains.txt``) names all 55 spare flops as spares,
 off the chains. Release 2.1 used 14 of them for ECO 2 (ECO 2 record), which
-releases 3.0 to 5.0 carry in their RTL instead.
+releases 3.0 to 5.1 carry in their RTL instead.
 
 Clocks
 ======
@@ -257,8 +269,8 @@ clocks run at 100 MHz.
 The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
-(``scripts/clock_report.tcl``) on the extracted views of the release 5.0
-layout (run signoff-17), with no derates. The spare flops and every register
+(``scripts/clock_report.tcl``) on the extracted views of the release 5.1
+layout (run signoff-18), with no derates. The spare flops and every register
 and SRAM behind the block's 209 clock gates are among the sinks.
 
 .. list-table::
@@ -272,45 +284,45 @@ and SRAM behind the block's 209 clock gates are among the sinks.
      - Skew (ps)
    * - clk_core
      - SS
-     - 280.4
-     - 338.5
-     - 58.0
+     - 263.5
+     - 313.8
+     - 50.4
    * - clk_core
      - TT
-     - 214.5
-     - 256.7
-     - 42.2
+     - 200.1
+     - 239.1
+     - 39.0
    * - clk_core
      - FF
-     - 176.3
-     - 211.6
-     - 35.3
+     - 164.2
+     - 200.5
+     - 36.2
    * - hclk
      - SS
-     - 85.3
-     - 98.6
-     - 13.4
+     - 80.7
+     - 89.8
+     - 9.1
    * - hclk
      - TT
-     - 63.7
-     - 74.9
-     - 11.1
+     - 61.2
+     - 67.4
+     - 6.2
    * - hclk
      - FF
-     - 51.9
-     - 61.1
-     - 9.3
+     - 50.2
+     - 55.0
+     - 4.8
 
 The clock pins of the Liberty views carry the same two figures as their
 minimum and maximum clock-tree arcs. Use them to balance the block's clock
 pin against the rest of the SoC tree. clk_core has 16,849 sinks (51 of them
-spare flops) and hclk 244 (4 spare flops). The latest clk_core sink at SS is
-a register of the maintenance unit. Every register gate hangs at the level of
+spare flops) and hclk 245 (4 spare flops). The latest clk_core sink at SS is
+a point register of lane 0. Every register gate hangs at the level of
 the tree that the tree builder gives it, and every SRAM gate at the level that
 brings its macro nearest its registers: the means of the 207 gated subtrees of
-clk_core lie from -13.1 to +22.9 ps of the ungated registers' mean at SS, no
-gated subtree spreads over more than 25.1 ps, and the SRAM clocks stand -12.8
-to +10.0 ps from the registers that drive them.
+clk_core lie from -13.1 to +21.0 ps of the ungated registers' mean at SS, no
+gated subtree spreads over more than 27.6 ps, and the SRAM clocks stand -14.8
+to +11.0 ps from the registers that drive them.
 
 Port budgets and timing models
 ==============================
@@ -344,8 +356,8 @@ straight from a register.
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
 insertion delay. The views agree with flat timing of the routed block as
-follows. This was measured on the release 5.0 layout at SS, TT and FF (run
-model-check-5.0, ``make model-check``):
+follows. This was measured on the release 5.1 layout at SS, TT and FF (run
+model-check-5.1, ``make model-check``):
 
 * The setup and hold arcs of every port compared agree with flat timing
   within 1 ps and already hold the block's 5% OCV derate. In release 2.0 the
@@ -543,8 +555,8 @@ The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
 TT with the workload's activity over its replay window and adds 4.38 mW for
 each moment macro and 1.88 mW for each pointer macro, the figures of 1.333
-GHz. On the release 5.0 layout (run signoff-17) the block draws 130.6 mW at
-TT in that window, and the worst drop is 1.59% on VSS (11.1 mV, in the south band)
+GHz. On the release 5.1 layout (run signoff-18) the block draws 131.0 mW at
+TT in that window, and the worst drop is 1.68% on VSS (11.7 mV, in the south band)
 and 1.00% on VDD (7.0 mV). The grid is release 3.0's, which has nine more M7
 strap pairs over the pointer macros than release 2.1's. If your bumps stand
 elsewhere, the block's drop must be analyzed again.
@@ -566,16 +578,16 @@ Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by 13.4% at the
-median and 48.8% at the 95th percentile on the release 5.0 layout (run
-signoff-17), against limits of 5% and 15%. It concerns the flow's estimate
+estimate of wire delay differs from the OpenRCX extraction by 16.1% at the
+median and 52.8% at the 95th percentile on the release 5.1 layout (run
+signoff-18), against limits of 5% and 15%. It concerns the flow's estimate
 before detailed routing. The hand-off views are timed and written from the
 OpenRCX extraction of the routed layout.
 
 Hand-off views
 ==============
 
-Run ``make views`` from a clean checkout for the release 5.0 views. It builds
+Run ``make views`` from a clean checkout for the release 5.1 views. It builds
 the layout and writes every view into build/views/, and the LEF and Liberty
 views equal the committed ones in views/. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
@@ -615,8 +627,8 @@ no other corner's delays and no driving cell enter its arcs.
      - One per mode, with the port budgets and the crossings
 
 The LEF and the three Liberty views are also kept in the repository, with a
-first line that names their generator: release 5.0's in views/, copied by
-``make views-commit`` (release 3.0's and 4.0's stand at their commits), release 2.1's in views/release_2.1/ and release 1.1's in
+first line that names their generator: release 5.1's in views/, copied by
+``make views-commit`` (release 3.0's, 4.0's and 5.0's stand at their commits), release 2.1's in views/release_2.1/ and release 1.1's in
 views/release_1.1/, whose pins every later release keeps. The sign-off checks
 that the committed copies in views/ equal the ones built from the layout.
 

@@ -140,3 +140,11 @@ signoff-16,2026-12-24,8e6399c,sign-off of run r50b's layout (release 5.0 before 
 signoff-17,2026-12-25,b317f76,sign-off of release 5.0,38.60,0,14.06,0,0,89385,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (60 minutes): SIGNOFF PASS 29 passed; final DEF is run r50c's; 130.55 mW over the window (goal 135.0); SS setup +38.60 ps; FF hold +14.06 ps; shift setup +472.3 ps; IR 1.59% (VSS 11.1 mV) and 1.00% (VDD 7.0 mV); clock latency 323.9 ps and skew 39.1 ps; mutants 93.3% and 95.0% (survivors 3 21 107); coverage 99.39% and 98.35%; 131.34 points per 1000 cycles per lane; project checks pass but the layer RC correlation (13.4% and 48.8%); stage margin -3.86 ps; clock report 338.5 ps and 58.0 ps at SS; scan flush 16 of 16; SLVT 5.14%
 model-check-5.0,2026-12-25,r50c layout,release 5.0 timing views against flat timing,,,,,,,,make model-check BUILD=build/r50c at SS TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
 ci-clean-15,2026-12-25,e62f42a,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine on 4 cores: 17 passed 0 failed in 883 s of wall time (1887 s of steps in four chains); front 681 s; flow 382 s; early 393 s; proof 175 s; gates step passes over the listed AHB trace miss; build/ 4.7 GB
+cdc-r50,2026-12-25,b317f76 slave with af26a67 bench,configuration crossing bench on release 5.0's AHB slave,,,,,,,,poppy sim of tests/cdc/omb_cfg_cdc_tb.sv seed 1 with +both_resets on the slave from git: 320 of 640 first reads of STATUS after hresetn miss the core reset (all nested trials); STATUS [0] 0 after both resets in other trials; 757 errors; FAIL as expected
+cdc-51,2026-12-25,4bc70b3,configuration crossing bench,,,,,,,,tests/cdc/run.sh: design 5 of 5 seeds pass (1604 trials each; 0 of 640 first reads miss); held-set copy caught on 5 of 5; in-reset flag copy (sign-off survivor 15) caught on 5 of 5 with 320 of 640 first reads missing; 15 passed
+bench-r51,2026-12-25,af26a67,locked testbench at 0.75 ns on release 5.1's RTL,,,,,,,,tests/run_bench.sh: 12 passed 0 failed in 35 s of simulation
+xprop-r51,2026-12-25,ac379ad,four-state reset simulation with the STATUS read after power-up,,,,,,,,tests/xprop/run.sh: PASS with STATUS 0x00000001 after power-up; a copy of the slave whose core-reset bit has no set term reads 0x00000000 and FAILS
+r51a,2026-12-25,af26a67,release 5.1 RTL (AHB slave in-reset flag) to final and views,38.42,0,13.68,,,89876,45216,make final views NUM_CORES=8 on an empty build folder (about 6 minutes); global route +38.56 ps; clock report 313.8 ps and 50.4 ps at SS; SRAM clocks -14.8 to +11.0 ps from their input registers at SS; SLVT 3.14%; LEF byte-equal to release 4.0's; floorplan check 0 failed; scan chain 15 of 241 flops
+ports-r51,2026-12-25,af26a67,AHB port trace against release 4.0,,,,,,,,tests/gates/ports.sh: 6 of 6 runs differ as for release 5.0; early COMMIT copy differs in 6 of 6; listed in signoff/pending
+signoff-18,2026-12-25,80c7a18,sign-off of release 5.1,41.11,0,13.85,0,0,90481,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (52 minutes): SIGNOFF PASS 29 passed; final DEF byte-equal to run r51a's; 131.04 mW over the window (goal 135.0); SS setup +41.11 ps; FF hold +13.85 ps; shift setup +467.4 ps; IR 1.68% (VSS 11.7 mV) and 1.00% (VDD 7.0 mV); clock latency 307.4 ps and skew 34.9 ps; mutants 90.0% and 95.0% (survivors 3 15 21 107); coverage 99.39% and 98.35%; 131.34 points per 1000 cycles per lane; project checks pass but the layer RC correlation (16.1% and 52.8%); stage margin -0.07 ps; clock report 313.8 ps and 50.4 ps at SS; scan flush 16 of 16; SLVT 3.14%; 17019 registers
+model-check-5.1,2026-12-25,r51a layout,release 5.1 timing views against flat timing,,,,,,,,make model-check at SS TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures

@@ -6,39 +6,41 @@ pointer SRAMs, and adds each point to the count and first and second moments of 
 A shared eigen unit analyzes leaves whose count reaches a threshold and splits the non-planar ones. Finished tiles
 leave on a 128-bit stream to the SoC DMA, and software configures the block over AHB-Lite. It runs on clk_core at
 1.333 GHz (750 ps) and is hardened flat on ASAP7 as a 273.888 x 171.180 um block with five descent lanes, 20 SRAM
-macros, 209 clock gates, about 89,400 placed instances and 55 islands of spare cells.
+macros, 209 clock gates, about 90,500 placed instances and 55 islands of spare cells.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the release 5.0 layout (`make image`), with the spare cells highlighted.
+The picture is the release 5.1 layout (`make image`), with the spare cells highlighted.
 
-| Target | Limit | Release 5.0 | Source |
+| Target | Limit | Release 5.1 | Source |
 |---|---|---|---|
-| clk_core setup at SS, func and capture, 5% OCV, 28 ps uncertainty | >= 0 at 750 ps | +38.60 ps | sign-off |
-| Hold at FF, every mode | >= 0 | +14.06 ps | sign-off |
-| Scan shift at 100 MHz, setup at SS | >= 0 | +472.3 ps | sign-off |
-| Power at TT over the workload's replay window | <= 135.0 mW | 130.55 mW | sign-off power |
-| Static IR drop per rail at the window's power | <= 2% | 1.59% VSS (11.1 mV), 1.00% VDD (7.0 mV) | sign-off, scripts/ir_map.py |
-| Clock insertion and skew, clk_core at SS, every gated subtree | <= 380 ps, <= 60 ps | 338.5 ps, 58.0 ps (gated subtrees at most 336.0 ps) | scripts/clock_report.tcl |
-| SLVT share of cells | <= 28% | 5.14% | scripts/vt_mix.py |
+| clk_core setup at SS, func and capture, 5% OCV, 28 ps uncertainty | >= 0 at 750 ps | +41.11 ps | sign-off |
+| Hold at FF, every mode | >= 0 | +13.85 ps | sign-off |
+| Scan shift at 100 MHz, setup at SS | >= 0 | +467.4 ps | sign-off |
+| Power at TT over the workload's replay window | <= 135.0 mW | 131.04 mW | sign-off power |
+| Static IR drop per rail at the window's power | <= 2% | 1.68% VSS (11.7 mV), 1.00% VDD (7.0 mV) | sign-off, scripts/ir_map.py |
+| Clock insertion and skew, clk_core at SS, every gated subtree | <= 380 ps, <= 60 ps | 313.8 ps, 50.4 ps (gated subtrees at most 313.8 ps) | scripts/clock_report.tcl |
+| SLVT share of cells | <= 28% | 3.14% | scripts/vt_mix.py |
 | Die, 1.6:1, pins and pin order | <= 46,900 um2, as released | 46,884 um2, LEF byte-equal to release 4.0's | sign-off, scripts/check_floorplan.py |
 | DRC, LVS, router violations | 0 | 0, 0, 0 | sign-off |
 | Throughput per lane at eight levels | >= 125 points / 1,000 cycles | 131.3 (656.7 at five lanes) | sign-off bench |
-| Mutants caught, all and control; coverage, lines and branches | >= 85%, >= 70%; >= 90% | 93.3%, 95.0%; 99.4%, 98.3% | sign-off |
-| Stage margin, routed WNS against global route | within 25 ps | -3.86 ps | scripts/stage_margin.py |
-| Layer RC, global-route wire delay against OpenRCX | 5% median, 15% p95 | **13.4%, 48.8% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
+| Mutants caught, all and control; coverage, lines and branches | >= 85%, >= 70%; >= 90% | 90.0%, 95.0%; 99.4%, 98.3% | sign-off |
+| Stage margin, routed WNS against global route | within 25 ps | -0.07 ps | scripts/stage_margin.py |
+| Layer RC, global-route wire delay against OpenRCX | 5% median, 15% p95 | **16.1%, 52.8% (open)** | scripts/rc_correlation.*, runs/rc_correlation.rst |
 
 ## Status
 
-Release 5.0 is the current release and holds the hand-off views in [views/](views/). It is the 1.333 GHz
-grade within the SoC's power budget for sustained replay, and a drop-in for release 4.0: the same outline, pins
-and pin order (the abstract is byte-equal), macros, five lanes, modes, scan architecture, clock gating scheme and
-registers (ID 0x4F4D4202). Run signoff-17, `make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a
-fresh clone at commit b317f76, rebuilt it from an empty build folder and ended **SIGNOFF PASS** (29 checks). The
-figures above come from that run and from its layout (run r50c); the commits after b317f76 add records and
-tests only. Every check of `make signoff` passed but the layer RC correlation, so it ends in an error and the
-block is not signed off to the statement of work, which requires both correlation figures. Of CI's checks, the AHB port
-trace against release 4.0 fails and is listed (Open items).
+Release 5.1 is the current release and holds the hand-off views in [views/](views/). It is the 1.333 GHz
+grade within the SoC's power budget for sustained replay. It is release 5.0 with one fix: STATUS [0] now also
+reports a core reset that begins and ends while hresetn is asserted, so a cut export packet is always flagged.
+Outline, pins and pin order (the abstract is byte-equal to release 4.0's), macros, five lanes, modes, clock
+gating and registers (ID 0x4F4D4202) are unchanged; scan chain 15 has one more flop. Run signoff-18, `make signoff
+NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` in a fresh clone at commit 80c7a18, rebuilt it from an empty
+build folder and ended **SIGNOFF PASS** (29 checks). The figures above come from that run; the commits after
+80c7a18 add records, documents, tests and the sign-off target's messages only. Every check of `make signoff`
+passed but the layer RC correlation, so it ends in an error and the block is not signed off to the statement of
+work, which requires both correlation figures. Of CI's checks, the AHB port trace against release 4.0 fails and
+is listed (Open items).
 
 The SRAM views are typical only, so every timing and power figure through a macro is an estimate, and the SRAM
 view charges its clock-pin energy on every edge whether ce_in is high or not.
@@ -52,27 +54,28 @@ view charges its clock-pin energy on every edge whether ce_in is high or not.
 | 3.0 | 1.2 GHz | 168.65 mW, replay window | 1c300d3 |
 | 4.0 | 1.2 GHz | 115.71 mW, replay window | 0ee9d4b |
 | 5.0 | 1.333 GHz | 130.55 mW, replay window | b317f76 |
+| 5.1 | 1.333 GHz | 131.04 mW, replay window | 80c7a18 |
 
 Each release rebuilds in a clean checkout of its commit with `make final views`, and `make signoff` signs it off.
 [runs/releases.rst](runs/releases.rst) gives each release's sign-off run and record, and
-[runs/release_5.0.rst](runs/release_5.0.rst) is the record of this one.
+[runs/release_5.1.rst](runs/release_5.1.rst) is the record of this one.
 
 Open items:
 
-- Layer RC correlation: 13.4% and 48.8% at the median and the 95th percentile (run signoff-17), against 5% and
+- Layer RC correlation: 16.1% and 52.8% at the median and the 95th percentile (run signoff-18), against 5% and
   15%, after three attempts (runs/rc_correlation.rst).
-- The AHB port trace against release 4.0 differs in all six runs, because the testbench polls CORE_STATUS and
-  the core's progress moved by a cycle; it is listed in `signoff/pending`.
-- Sign-off's mutant draw leaves survivors 3, 21 and 107, which the lane check, the gate check and the
-  moment-window bench catch in CI; sign-off counts only the block's top benches (runs/mutants.rst).
-- The SRAM clocks stand -12.8 to +10.0 ps from their registers after routing, where the flow aims them at zero;
+- The AHB port trace against release 4.0 differs in all six runs (run ports-r51, as for release 5.0), because
+  the testbench polls CORE_STATUS and the core's progress moved by a cycle; it is listed in `signoff/pending`.
+- Sign-off's mutant draw leaves survivors 3, 15, 21 and 107, which the lane check, the configuration crossing
+  bench, the gate check and the moment-window bench catch in CI; sign-off counts only the block's top benches,
+  and the locked testbench does not judge STATUS [0] after both resets (runs/mutants.rst).
+- The SRAM clocks stand -14.8 to +11.0 ps from their registers after routing, where the flow aims them at zero;
   a delay buffer moves a macro by 15 to 25 ps, which sets the spread.
-- clk_core's skew is 58.0 ps at SS on the project's clock report against 60 ps.
 - Capture through the clock gates depends on the pattern generator modelling the kit's ICG cells, and the
   locked testbench never raises scan_en, so shift and capture through the gates are simulated only by the scan
   flush.
 - The floorplan check holds the 62% starting utilization at the RTL freeze, which sized the fixed outline;
-  release 5.0's netlist fills 67.3% of the core at the floorplan (run signoff-17).
+  release 5.1's netlist fills 67.4% of the core at the floorplan (run signoff-18).
 
 ## Building and testing
 
@@ -88,7 +91,7 @@ machine on 4 cores, it took 14.7 minutes of wall time (run ci-clean-15 at commit
 steps), within the aim of 30. A run writes about 4.7 GB into build/, and `.ci/run` first checks that 8 GB are
 free.
 
-`make signoff` rebuilds release 5.0 to GDS and its views on 8 threads, runs the whole sign-off of
+`make signoff` rebuilds release 5.1 to GDS and its views on 8 threads, runs the whole sign-off of
 signoff/worsted_omb.toml and the project's own checks (floorplan, Vt mix, clock report, scan flush, correlation,
 four-state reset simulation, unit benches on the RTL and the final netlist). It ends in an error while the layer
 RC correlation stays open. Other targets (`synth`, `place`, `cts`, `grt`, `route`, `final`, `views`,
