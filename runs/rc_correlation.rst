@@ -184,3 +184,6 @@ On the layout of the review fixes (run signoff-6, commit 1be6548) the same table
 
 On the release 5.0 layout (run signoff-17, commit b317f76) the same table gives 13.4% at the median and 48.8% at
 the 95th percentile, and the stage margin is -3.86 ps.
+
+On the release 5.1 layout (run signoff-18, commit 80c7a18) the same table gives 16.1% at the median and 52.8% at
+the 95th percentile, and the stage margin is -0.07 ps.
