@@ -699,11 +699,12 @@ cycles (20 ns), alone or together, in either order.
      - The block starts afresh. Its first tile runs on the last set that the
        core has received when the tile's first beat is taken. Without a
        commit that is the staging registers as they stood when the core left
-       reset, or the reset values if hresetn was released last. STATUS [0]
-       reads 1 from the first transfer after hresetn ends, whether the core
-       reset began before, during or after the AHB reset and whether it
-       ended before or after. A core reset that ended 4 hclk cycles (10 ns)
-       or more before hresetn fell is cleared with the rest of STATUS.
+       reset, or the reset values if hresetn was released last. When the
+       two resets overlap, STATUS [0] reads 1 from the first transfer after
+       hresetn ends, whether the core reset began before hresetn fell or
+       while it was low, and whether it ended before hresetn rose or after.
+       A core reset that ended 4 hclk cycles (10 ns) or more before hresetn
+       fell is cleared with the rest of STATUS.
      - As for each reset alone.
 
 rst_core_n passes a three-flop synchronizer, so the core enters and leaves
