@@ -399,8 +399,9 @@ longer decides which set the first tile runs on.
 An AHB reset alone returns the registers to their reset values and sends them
 to the core, which applies them to the next tile whose first beat it takes.
 It leaves STATUS [0] clear. A core reset that overlaps the AHB reset, also
-one that begins and ends inside it, leaves STATUS [0] set from the first
-transfer after hresetn ends.
+one that begins and ends inside it, leaves STATUS [0] set: from the first
+transfer after hresetn ends if the core reset began 4 hclk cycles or more
+before hresetn rose, and otherwise within 4 hclk cycles of its start.
 The tile in progress goes on with its own set. Program and commit your set
 again before you send the next tile.
 

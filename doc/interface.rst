@@ -701,10 +701,12 @@ cycles (20 ns), alone or together, in either order.
        commit that is the staging registers as they stood when the core left
        reset, or the reset values if hresetn was released last. When the
        two resets overlap, STATUS [0] reads 1 from the first transfer after
-       hresetn ends, whether the core reset began before hresetn fell or
-       while it was low, and whether it ended before hresetn rose or after.
-       A core reset that ended 4 hclk cycles (10 ns) or more before hresetn
-       fell is cleared with the rest of STATUS.
+       hresetn ends if the core reset began 4 hclk cycles (10 ns) or more
+       before hresetn rose, whether before hresetn fell or while it was low,
+       and whether it ended before hresetn rose or after. A core reset that
+       began later sets it as a core reset alone does, within 4 hclk cycles
+       of its start. A core reset that ended 4 hclk cycles or more before
+       hresetn fell is cleared with the rest of STATUS.
      - As for each reset alone.
 
 rst_core_n passes a three-flop synchronizer, so the core enters and leaves
