@@ -148,3 +148,4 @@ r51a,2026-12-25,af26a67,release 5.1 RTL (AHB slave in-reset flag) to final and v
 ports-r51,2026-12-25,af26a67,AHB port trace against release 4.0,,,,,,,,tests/gates/ports.sh: 6 of 6 runs differ as for release 5.0; early COMMIT copy differs in 6 of 6; listed in signoff/pending
 signoff-18,2026-12-25,80c7a18,sign-off of release 5.1,41.11,0,13.85,0,0,90481,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (52 minutes): SIGNOFF PASS 29 passed; final DEF byte-equal to run r51a's; 131.04 mW over the window (goal 135.0); SS setup +41.11 ps; FF hold +13.85 ps; shift setup +467.4 ps; IR 1.68% (VSS 11.7 mV) and 1.00% (VDD 7.0 mV); clock latency 307.4 ps and skew 34.9 ps; mutants 90.0% and 95.0% (survivors 3 15 21 107); coverage 99.39% and 98.35%; 131.34 points per 1000 cycles per lane; project checks pass but the layer RC correlation (16.1% and 52.8%); stage margin -0.07 ps; clock report 313.8 ps and 50.4 ps at SS; scan flush 16 of 16; SLVT 3.14%; 17019 registers
 model-check-5.1,2026-12-25,r51a layout,release 5.1 timing views against flat timing,,,,,,,,make model-check at SS TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
+ci-clean-16,2026-12-25,fbd7b69,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine: 17 passed 0 failed in 814 s of wall time (1833 s of steps); front 647 s; flow 364 s; cdc 2 s with the nested and across trials; gates step passes over the listed AHB trace miss; build/ 4.8 GB

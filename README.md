@@ -87,8 +87,8 @@ It runs the model tests, the unit benches and their broken copies, the proofs, t
 sign-off's front checks (lock, design, testbench, coverage, mutants), the flow from RTL through routing, the
 floorplan check, the early sign-off, the equivalence check of the final netlist and the flow gate, in four chains
 side by side, and ends with a line `N passed, M failed`. In a fresh clone with an empty HOME, alone on the
-machine on 4 cores, it took 14.7 minutes of wall time (run ci-clean-15 at commit e62f42a, 17 passed, 1,887 s of
-steps), within the aim of 30. A run writes about 4.7 GB into build/, and `.ci/run` first checks that 8 GB are
+machine, it took 13.6 minutes of wall time (run ci-clean-16 at commit fbd7b69, 17 passed, 1,833 s of steps),
+within the aim of 30. A run writes about 4.8 GB into build/, and `.ci/run` first checks that 8 GB are
 free.
 
 `make signoff` rebuilds release 5.1 to GDS and its views on 8 threads, runs the whole sign-off of
