@@ -222,15 +222,17 @@ module omb_ahb_slave
 
   // A core reset can begin and end while the AHB side is in reset, where core_reset_seen is held at 0.
   // This flag has no reset: it records the synchronized core reset flag while hrst is high, sets
-  // core_reset_seen at the first edge out of reset, and clears at that edge.
+  // core_reset_seen at the first edge out of reset, and clears at that edge. At that edge it counts as
+  // core_reset_seen does, so a write of 1 to STATUS in the first transfer after hresetn, the later
+  // event, clears it. Only a core reset still seen on the AHB side beats the write.
   logic core_reset_in_hrst;
 
   always_ff @(posedge hclk) begin
     core_reset_in_hrst <= hrst && (core_reset_in_hrst || core_rst_sync);
   end
 
-  assign core_reset_seen_next = core_rst_sync || core_reset_in_hrst
-                                || (core_reset_seen && !(write_status && hwdata[0]));
+  assign core_reset_seen_next = core_rst_sync
+                                || ((core_reset_seen || core_reset_in_hrst) && !(write_status && hwdata[0]));
 
   always_ff @(posedge hclk) begin
     if (hrst) begin

@@ -42,7 +42,15 @@ module omb_cfg_cdc_tb;
 
   // NESTED_RESETS: a core reset that begins and ends inside an AHB reset. STRADDLED_RESETS: a core reset
   // that begins before an AHB reset and ends after it.
-  typedef enum {PLAIN, AHB_RESET, CORE_RESET, BOTH_RESETS, NESTED_RESETS, STRADDLED_RESETS} trial_kind_t;
+  // In the clear trials the first transfer after hresetn writes 1 to STATUS and the core left reset 4 hclk
+  // cycles or more before hresetn rose: NESTED_CLEAR with the core reset inside the AHB reset, EARLY_CLEAR
+  // with one that begins before hresetn falls, TOGETHER_CLEAR with both falling in the same hclk cycle.
+  // IN_RESET_WRITE: the same write while the core is still in reset.
+  typedef enum {PLAIN, AHB_RESET, CORE_RESET, BOTH_RESETS, NESTED_RESETS, STRADDLED_RESETS,
+                NESTED_CLEAR, EARLY_CLEAR, TOGETHER_CLEAR, IN_RESET_WRITE} trial_kind_t;
+
+  // hclk cycles from the read right behind the first write to the second read
+  localparam int LATER_READ_GAP = 12;
 
   typedef struct packed {
     logic [11:0] addr;
@@ -186,6 +194,10 @@ module omb_cfg_cdc_tb;
   int held_changes = 0;
   int first_reads = 0;
   int first_read_misses = 0;
+  int first_clears = 0;
+  int first_clear_misses = 0;
+  int in_reset_writes = 0;
+  int in_reset_write_misses = 0;
 
   // Count an error and say whether it is still to be printed.
   function automatic bit count_error();
@@ -415,6 +427,43 @@ module omb_cfg_cdc_tb;
     first_status = hrdata;
   endtask
 
+  // Assert hresetn anywhere in the cycle before first_low_edge and release it right after an edge, low_edges
+  // edges later. The first transfer, whose address phase is sampled on the first edge that sees hresetn high,
+  // writes 1 to STATUS. STATUS is read right behind it and again LATER_READ_GAP hclk cycles later.
+  logic [31:0] status_behind;
+  logic [31:0] status_later;
+
+  task automatic pulse_hresetn_clear_status(int first_low_edge, int low_edges);
+    wait_edge(first_low_edge - 1);
+    #($urandom_range(1, 2499) * 1ps);
+    hresetn = 1'b0;
+    repeat (low_edges) @(posedge hclk);
+    hresetn <= 1'b1;
+    hsel <= 1'b1;
+    haddr <= REG_STATUS;
+    master_trans <= 2'b10;
+    hwrite <= 1'b1;
+    @(posedge hclk);
+    hwdata <= 32'h1;
+    haddr <= REG_STATUS;
+    hwrite <= 1'b0;
+    @(posedge hclk);
+    idle_bus();
+    @(posedge hclk);
+    #1ps;
+    status_behind = hrdata;
+    repeat (LATER_READ_GAP - 2) @(posedge hclk);
+    hsel <= 1'b1;
+    haddr <= REG_STATUS;
+    master_trans <= 2'b10;
+    hwrite <= 1'b0;
+    @(posedge hclk);
+    idle_bus();
+    @(posedge hclk);
+    #1ps;
+    status_later = hrdata;
+  endtask
+
   // Raise the core reset at the first core edge after a random point of the cycle before near_edge.
   task automatic pulse_core_reset(int near_edge, int core_cycles);
     wait_edge(near_edge - 1);
@@ -443,6 +492,24 @@ module omb_cfg_cdc_tb;
                                 kind.name(), cfg_valid, toggle_ahb, ack_core);
     end
 
+    // a write of 1 in the first transfer after hresetn clears STATUS [0], unless the core is still in reset
+    if (kind inside {NESTED_CLEAR, EARLY_CLEAR, TOGETHER_CLEAR}) begin
+      first_clears++;
+      if (status_behind[0] !== 1'b0 || status_later[0] !== 1'b0) begin
+        first_clear_misses++;
+        if (count_error()) $error("%s: STATUS reads %h right behind the first write of 1 after hresetn and %h %0d cycles later",
+                                  kind.name(), status_behind, status_later, LATER_READ_GAP);
+      end
+    end
+    if (kind == IN_RESET_WRITE) begin
+      in_reset_writes++;
+      if (status_behind[0] !== 1'b1 || status_later[0] !== 1'b1) begin
+        in_reset_write_misses++;
+        if (count_error()) $error("%s: STATUS reads %h right behind a write of 1 in core reset and %h %0d cycles later",
+                                  kind.name(), status_behind, status_later, LATER_READ_GAP);
+      end
+    end
+
     // core reset seen
     ahb_read(REG_STATUS, value);
     if (kind inside {NESTED_RESETS, STRADDLED_RESETS}) first_reads++;
@@ -451,11 +518,14 @@ module omb_cfg_cdc_tb;
       if (count_error()) $error("%s: STATUS reads %h in the first transfer after hresetn, core reset not seen",
                                 kind.name(), first_status);
     end
-    if (kind != PLAIN && kind != AHB_RESET && value[0] !== 1'b1) begin
+    if (!(kind inside {PLAIN, AHB_RESET, NESTED_CLEAR, EARLY_CLEAR, TOGETHER_CLEAR}) && value[0] !== 1'b1) begin
       if (count_error()) $error("%s: STATUS reads %h, core reset not seen", kind.name(), value);
     end
     if ((kind == PLAIN || kind == AHB_RESET) && value[0] !== 1'b0) begin
       if (count_error()) $error("%s: STATUS reads %h without a core reset", kind.name(), value);
+    end
+    if (kind inside {NESTED_CLEAR, EARLY_CLEAR, TOGETHER_CLEAR} && value[0] !== 1'b0) begin
+      if (count_error()) $error("%s: STATUS reads %h after the first write of 1 after hresetn", kind.name(), value);
     end
     if (value[0] === 1'b1) begin
       ahb_write(REG_STATUS, 32'h1);
@@ -528,11 +598,37 @@ module omb_cfg_cdc_tb;
       core_offset = offset - int'($urandom_range(1, 3));
       core_cycles = int'((offset - core_offset + low_edges + int'($urandom_range(1, 3))) * HCLK_PERIOD / CORE_PERIOD);
     end
+    // Core resets that end 4 hclk cycles or more before hresetn rises, and one that ends 2 to 4 hclk cycles
+    // after the edge that takes the write of 1 (hresetn rises right after edge offset + low_edges - 1).
+    if (kind == NESTED_CLEAR) begin
+      core_offset = offset + int'($urandom_range(2, 4));
+      core_cycles = CORE_RESET_20NS + int'($urandom_range(0, 6));
+      low_edges = core_offset - offset + int'(core_cycles * CORE_PERIOD / HCLK_PERIOD) + 1
+                  + int'($urandom_range(6, 12));
+    end
+    if (kind == EARLY_CLEAR) begin
+      core_offset = offset - int'($urandom_range(1, 3));
+      core_cycles = CORE_RESET_MIN + int'($urandom_range(0, 10));
+      low_edges = core_offset - offset + int'(core_cycles * CORE_PERIOD / HCLK_PERIOD) + 1
+                  + int'($urandom_range(6, 12));
+    end
+    if (kind == TOGETHER_CLEAR) begin
+      core_offset = offset;
+      core_cycles = CORE_RESET_20NS + int'($urandom_range(0, 6));
+      low_edges = int'(core_cycles * CORE_PERIOD / HCLK_PERIOD) + 1 + int'($urandom_range(6, 12));
+    end
+    if (kind == IN_RESET_WRITE) begin
+      core_offset = offset + int'($urandom_range(0, 4)) - 2;
+      core_cycles = int'((offset + low_edges + 1 - core_offset + int'($urandom_range(2, 4))) * HCLK_PERIOD / CORE_PERIOD);
+    end
     first_status = 'x;
+    status_behind = 'x;
+    status_later = 'x;
 
     $display("%t  %s  offset %2d  core slip %3d ps  %0d transfers, COMMIT at edge %0d%s%s",
              $realtime, kind.name(), offset, slip, plan.size(), commit_edge,
-             kind inside {BOTH_RESETS, NESTED_RESETS, STRADDLED_RESETS} ?
+             kind inside {BOTH_RESETS, NESTED_RESETS, STRADDLED_RESETS, NESTED_CLEAR, EARLY_CLEAR, TOGETHER_CLEAR,
+                          IN_RESET_WRITE} ?
                $sformatf(", core offset %0d for %0d cycles, hresetn for %0d edges", core_offset, core_cycles, low_edges) : "",
              (kind == AHB_RESET || kind == BOTH_RESETS) && restart ? ", restart" : "");
 
@@ -546,6 +642,9 @@ module omb_cfg_cdc_tb;
       end
       if (kind == NESTED_RESETS || kind == STRADDLED_RESETS) begin
         pulse_hresetn_read_status(commit_edge + offset, low_edges);
+      end
+      if (kind inside {NESTED_CLEAR, EARLY_CLEAR, TOGETHER_CLEAR, IN_RESET_WRITE}) begin
+        pulse_hresetn_clear_status(commit_edge + offset, low_edges);
       end
       if (kind != PLAIN && kind != AHB_RESET) begin
         pulse_core_reset(commit_edge + core_offset, core_cycles);
@@ -605,10 +704,23 @@ module omb_cfg_cdc_tb;
       repeat (PHASES) run_trial(STRADDLED_RESETS, offset);
     end
 
+    $display("a write of 1 to STATUS as the first transfer after hresetn, with the core reset nested, begun before,");
+    $display("falling together with hresetn, or still running, hresetn from %0d to %0d", FIRST_OFFSET, LAST_OFFSET);
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      repeat (PHASES) run_trial(NESTED_CLEAR, offset);
+      repeat (PHASES) run_trial(EARLY_CLEAR, offset);
+      repeat (PHASES) run_trial(TOGETHER_CLEAR, offset);
+      repeat (PHASES) run_trial(IN_RESET_WRITE, offset);
+    end
+
     $display("SUMMARY %0d trials, %0d captures checked (%0d with the AHB side in reset), %0d held sets checked",
              trials, captures, captures_in_reset, held_changes);
     $display("SUMMARY %0d of %0d first reads of STATUS after hresetn miss the core reset",
              first_read_misses, first_reads);
+    $display("SUMMARY %0d of %0d first writes of 1 to STATUS after hresetn leave bit 0 set",
+             first_clear_misses, first_clears);
+    $display("SUMMARY %0d of %0d writes of 1 to STATUS with the core in reset clear bit 0",
+             in_reset_write_misses, in_reset_writes);
     $display("SUMMARY %0d mixed sets, %0d moves of the held set in the window, %0d errors in all",
              mixed_sets, moved_sets, errors);
     if (errors == 0) begin

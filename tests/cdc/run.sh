@@ -13,8 +13,8 @@ jobs_max=4
 
 plusargs=(+both_resets)
 
-mkdir -p "$out/design" "$out/mutant" "$out/nested"
-rm -f "$out"/design/* "$out"/mutant/* "$out"/nested/*
+mkdir -p "$out/design" "$out/mutant" "$out/nested" "$out/late_clear" "$out/in_reset_clear"
+rm -f "$out"/design/* "$out"/mutant/* "$out"/nested/* "$out"/late_clear/* "$out"/in_reset_clear/*
 
 # make the mutant, whose held set returns to the reset values in hrst
 awk '{ print }
@@ -37,9 +37,34 @@ if [ "$(grep -c "core_reset_in_hrst <= hrst && 1'b0;" "$out/nested/omb_ahb_slave
   exit 1
 fi
 
+# make the third mutant, release 5.1's form: the in-reset flag sets the sticky bit ahead of the write-1-to-clear
+# term, so a write of 1 in the first transfer after hresetn is lost
+mended='                                || ((core_reset_seen || core_reset_in_hrst) && !(write_status && hwdata\[0\]));'
+sed -e "s/^$mended\$/                                || core_reset_in_hrst || (core_reset_seen \&\& !(write_status \&\& hwdata[0]));/" \
+  rtl/omb_ahb_slave.sv > "$out/late_clear/omb_ahb_slave.sv"
+if [ "$(grep -c 'core_rst_sync$' "$out/late_clear/omb_ahb_slave.sv")" -ne 1 ] \
+   || [ "$(grep -c '|| core_reset_in_hrst || (core_reset_seen && !(write_status && hwdata\[0\]));' "$out/late_clear/omb_ahb_slave.sv")" -ne 1 ]; then
+  echo "could not put back release 5.1's sticky-bit term in $out/late_clear/omb_ahb_slave.sv"
+  echo "CDC FAIL"
+  exit 1
+fi
+
+# make the fourth mutant, whose write of 1 also clears the bit while the AHB side still sees the core in reset
+sed -e 's/^  assign core_reset_seen_next = core_rst_sync$/  assign core_reset_seen_next = (core_rst_sync/' \
+    -e "s/^$mended\$/                                || core_reset_seen || core_reset_in_hrst) \&\& !(write_status \&\& hwdata[0]);/" \
+  rtl/omb_ahb_slave.sv > "$out/in_reset_clear/omb_ahb_slave.sv"
+if [ "$(grep -c '|| core_reset_seen || core_reset_in_hrst) && !(write_status && hwdata\[0\]);' "$out/in_reset_clear/omb_ahb_slave.sv")" -ne 1 ] \
+   || [ "$(grep -c 'assign core_reset_seen_next = (core_rst_sync$' "$out/in_reset_clear/omb_ahb_slave.sv")" -ne 1 ]; then
+  echo "could not let the write clear the bit in core reset in $out/in_reset_clear/omb_ahb_slave.sv"
+  echo "CDC FAIL"
+  exit 1
+fi
+
 design_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv rtl/omb_ahb_slave.sv rtl/omb_core_cfg.sv "$bench")
 mutant_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv "$out/mutant/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
 nested_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv "$out/nested/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
+late_clear_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv "$out/late_clear/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
+in_reset_clear_files=(rtl/omb_pkg.sv rtl/omb_sync.sv rtl/omb_clock_gate.sv sim/ICGx*.sv "$out/in_reset_clear/omb_ahb_slave.sv" rtl/omb_core_cfg.sv "$bench")
 
 run_one() {
   local log="$1" seed="$2"
@@ -49,13 +74,16 @@ run_one() {
 }
 
 # run every seed on the design and on the mutant
-echo "cdc: ${#seeds[@]} seeds on the design and on two mutants, $jobs_max simulations at a time"
-echo "cdc: with the sweeps of both resets together, and of a core reset inside and across an AHB reset"
+echo "cdc: ${#seeds[@]} seeds on the design and on four mutants, $jobs_max simulations at a time"
+echo "cdc: with the sweeps of both resets together, of a core reset inside and across an AHB reset, and of a"
+echo "cdc: write of 1 to STATUS in the first transfer after hresetn"
 start=$(date +%s%N)
 for seed in "${seeds[@]}"; do
   run_one "$out/design/seed$seed.log" "$seed" "${design_files[@]}" "${plusargs[@]}" &
   run_one "$out/mutant/seed$seed.log" "$seed" "${mutant_files[@]}" "${plusargs[@]}" &
   run_one "$out/nested/seed$seed.log" "$seed" "${nested_files[@]}" "${plusargs[@]}" &
+  run_one "$out/late_clear/seed$seed.log" "$seed" "${late_clear_files[@]}" "${plusargs[@]}" &
+  run_one "$out/in_reset_clear/seed$seed.log" "$seed" "${in_reset_clear_files[@]}" "${plusargs[@]}" &
   while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
     wait -n
   done
@@ -109,6 +137,27 @@ for seed in "${seeds[@]}"; do
     printf 'FAIL  nested  seed %s  not caught (exit %s)\n' "$seed" "$rc"
   fi
 done
+
+# judge the third and fourth mutants, which must lose the first write of 1 after hresetn, or take one
+# while the core is in reset
+judge_status_mutant() {
+  local name="$1" pattern="$2" seed log rc caught
+  for seed in "${seeds[@]}"; do
+    log="$out/$name/seed$seed.log"
+    rc=$(cat "$log.rc" 2>/dev/null || echo missing)
+    caught=$(grep -m 1 -E "$pattern" "$log")
+    if [ "$rc" != 0 ] && [ "$rc" != missing ] && [ -n "$caught" ]; then
+      passed=$((passed + 1))
+      printf 'pass  %s  seed %s  caught\n' "$name" "$seed"
+      printf '      %s\n' "$caught"
+    else
+      failed=$((failed + 1))
+      printf 'FAIL  %s  seed %s  not caught (exit %s)\n' "$name" "$seed" "$rc"
+    fi
+  done
+}
+judge_status_mutant late_clear '^SUMMARY [1-9][0-9]* of [0-9]+ first writes of 1 to STATUS after hresetn leave bit 0 set'
+judge_status_mutant in_reset_clear '^SUMMARY [1-9][0-9]* of [0-9]+ writes of 1 to STATUS with the core in reset clear bit 0'
 
 echo "all simulations took $(( ($(date +%s%N) - start) / 1000000 )) ms, logs in $out"
 echo "$passed passed, $failed failed"
