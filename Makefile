@@ -472,11 +472,11 @@ define signoff_layout
 	echo $$status > $(3)/checks/status
 endef
 
-# Release 5.1 is signed off, then the project's checks run on its layout, and the unit benches on the RTL and
+# Release 5.2 is signed off, then the project's checks run on its layout, and the unit benches on the RTL and
 # on the final netlist.
 signoff: final views
-	$(call signoff_layout,release 5.1,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
-	@echo "signoff: release 5.1: unit benches on the RTL and the final netlist"
+	$(call signoff_layout,release 5.2,signoff/worsted_omb.toml,$(BUILD),$(VIEWS),$(BUILD)/scan_chains.txt,.,$(SIGNOFF_OUT))
+	@echo "signoff: release 5.2: unit benches on the RTL and the final netlist"
 	@status=0; \
 	$(MAKE) --no-print-directory units > $(BUILD)/checks/units.log 2>&1 || status=1; tail -1 $(BUILD)/checks/units.log; \
 	$(MAKE) --no-print-directory units-netlist NETLIST=$(VIEWS)/worsted_omb.v > $(BUILD)/checks/units_netlist.log 2>&1 || status=1; \
