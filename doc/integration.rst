@@ -10,8 +10,8 @@ registers and beat formats are given in the interface reference
 (Worsted-OMB ports and registers), and the budgets behind them in the
 specification (Worsted-OMB specification).
 
-This guide describes release 5.1, the 1.333 GHz grade within the SoC's power
-budget for sustained replay (Release 5.1 record). clk_core runs at 1.333 GHz
+This guide describes release 5.2, the 1.333 GHz grade within the SoC's power
+budget for sustained replay (Release 5.2 record). clk_core runs at 1.333 GHz
 (750 ps), and the block is a drop-in for release 4.0: the outline, the pins
 and their order, the macros, clocks, modes, scan architecture, clock gating
 scheme and registers as software sees them are release 4.0's, and the
@@ -21,11 +21,26 @@ Release 2.1 stays the product at 1.0667 GHz, release 3.0 and 4.0 the 1.2 GHz
 grades, and every earlier release is rebuilt from its own commit, which the
 README names.
 
-The layout figures in this guide come from the release 5.1 layout, built and
-signed off from a clean checkout in run signoff-18.
+The layout figures in this guide come from the release 5.2 layout, built and
+signed off from a clean checkout in run signoff-19.
 
 What changes for you
 --------------------
+
+From release 5.1 to release 5.2:
+
+* A write of 1 to STATUS [0] in the first transfer after hresetn clears the
+  bit when the core reset that set it has ended. In release 5.1 the bit
+  stayed set after such a write when the core reset had begun and ended
+  while hresetn was asserted. A write while the core is still in reset
+  still does not clear it (Resets).
+* The block draws 131.5 mW at TT over the replay window.
+* The LEF is unchanged. The Liberty views, netlist, SPEF and GDS are new.
+  Time the SoC against the release 5.2 views. The clock tree came out later
+  (363.4 ps of insertion at SS against 313.8 ps), and the Liberty views
+  carry it (Clocks).
+* The chains hold as many flops as in release 5.1 (Test), but they are
+  stitched by placement, which moved. Regenerate every pattern.
 
 From release 5.0 to release 5.1:
 
@@ -184,7 +199,7 @@ Floorplan
 The twelve moment macros stand in one row along the north edge, labelled by
 bank and slice (0A to 3C), and the eight pointer macros in two rows west of
 the centre (P0 to P7). The colours show where each unit was placed in the
-release 5.1 layout. Registers and macros are coloured by name, and other
+release 5.2 layout. Registers and macros are coloured by name, and other
 cells by the unit of the registers they connect to. The black marks are the
 spare islands, drawn larger than they are. ``make floorplan-image`` draws the
 picture from the final DEF.
@@ -193,7 +208,7 @@ The port registers of the ingest sit at the ``pt_`` pins in the south-west
 corner, and its quantization and queue beside the lanes. Export stands at the
 ``ex_`` pins, with its output register's clock gate, and the AHB slave along
 the south edge, because the registers behind the ports stand within 40 um of
-their pins (``pt_`` 5.3 um, ``ex_`` 9.2 um and AHB 6.2 um at worst). The lanes
+their pins (``pt_`` 6.1 um, ``ex_`` 10.0 um and AHB 6.6 um at worst). The lanes
 settle around the south and east sides of the pointer cluster.
 
 Spare cells
@@ -233,10 +248,10 @@ that ``flow/floorplan.py`` writes, and the chain list
 (``build/worsted_omb/scan_chains.txt``) names every spare flop with its
 clock.
 
-Release 5.1 uses none of the spares. The chain list
+Release 5.2 uses none of the spares. The chain list
 (``build/worsted_omb/scan_chains.txt``) names all 55 spare flops as spares,
 off the chains. Release 2.1 used 14 of them for ECO 2 (ECO 2 record), which
-releases 3.0 to 5.1 carry in their RTL instead.
+releases 3.0 to 5.2 carry in their RTL instead.
 
 Clocks
 ======
@@ -269,8 +284,8 @@ clocks run at 100 MHz.
 The insertion delay is the latest arrival at a register or SRAM clock pin
 after the clock pin, and the skew is the latest less the earliest. The
 figures come from the clock report of the sign-off target
-(``scripts/clock_report.tcl``) on the extracted views of the release 5.1
-layout (run signoff-18), with no derates. The spare flops and every register
+(``scripts/clock_report.tcl``) on the extracted views of the release 5.2
+layout (run signoff-19), with no derates. The spare flops and every register
 and SRAM behind the block's 209 clock gates are among the sinks.
 
 .. list-table::
@@ -284,45 +299,46 @@ and SRAM behind the block's 209 clock gates are among the sinks.
      - Skew (ps)
    * - clk_core
      - SS
-     - 263.5
-     - 313.8
-     - 50.4
+     - 308.2
+     - 363.4
+     - 55.2
    * - clk_core
      - TT
-     - 200.1
-     - 239.1
-     - 39.0
+     - 233.9
+     - 277.3
+     - 43.3
    * - clk_core
      - FF
-     - 164.2
-     - 200.5
-     - 36.2
+     - 191.4
+     - 229.9
+     - 38.5
    * - hclk
      - SS
-     - 80.7
-     - 89.8
-     - 9.1
+     - 81.5
+     - 90.8
+     - 9.3
    * - hclk
      - TT
-     - 61.2
-     - 67.4
-     - 6.2
+     - 61.8
+     - 70.2
+     - 8.4
    * - hclk
      - FF
-     - 50.2
-     - 55.0
-     - 4.8
+     - 50.8
+     - 58.5
+     - 7.8
 
 The clock pins of the Liberty views carry the same two figures as their
 minimum and maximum clock-tree arcs. Use them to balance the block's clock
 pin against the rest of the SoC tree. clk_core has 16,849 sinks (51 of them
 spare flops) and hclk 245 (4 spare flops). The latest clk_core sink at SS is
-a point register of lane 0. Every register gate hangs at the level of
+a register of moment slice 1C's fetch stage. Every register gate hangs at the level of
 the tree that the tree builder gives it, and every SRAM gate at the level that
 brings its macro nearest its registers: the means of the 207 gated subtrees of
-clk_core lie from -13.1 to +21.0 ps of the ungated registers' mean at SS, no
-gated subtree spreads over more than 27.6 ps, and the SRAM clocks stand -14.8
-to +11.0 ps from the registers that drive them.
+clk_core lie from -12.1 to +22.7 ps of the ungated registers' mean at SS, no
+gated subtree spreads over more than 34.4 ps (the eigen unit's, of 1,078
+flops), and the SRAM clocks stand -7.2 to +13.0 ps from the registers that
+drive them.
 
 Port budgets and timing models
 ==============================
@@ -356,8 +372,8 @@ straight from a register.
 Time the block in the SoC with its Liberty views. Their setup, hold and
 clock-to-output arcs count from the clock pin, so they hold the block's
 insertion delay. The views agree with flat timing of the routed block as
-follows. This was measured on the release 5.1 layout at SS, TT and FF (run
-model-check-5.1, ``make model-check``):
+follows. This was measured on the release 5.2 layout at SS, TT and FF (run
+model-check-5.2, ``make model-check``):
 
 * The setup and hold arcs of every port compared agree with flat timing
   within 1 ps and already hold the block's 5% OCV derate. In release 2.0 the
@@ -501,7 +517,7 @@ Test
 The block is full scan with 16 chains. Chain n runs from scan_in[n] to
 scan_out[n]. Each flop inverts, because the scan flop of the kit has only an
 inverted output, so a chain of an odd number of flops inverts end to end and
-one of an even number does not. In release 5.1 chains 0, 2, 4, 6, 8, 10 and
+one of an even number does not. In release 5.2 chains 0, 2, 4, 6, 8, 10 and
 12 of 1,118 flops do not invert, and the other eight clk_core chains of 1,119
 flops and chain 15 of 241 do. The 55 spare flops are on no chain, and the chain list names them
 as spares.
@@ -524,7 +540,7 @@ as spares.
      - 241
 
 A pattern takes 1,119 shift cycles, 11.19 us at 10 ns. Regenerate every
-pattern for release 5.1. The block's 209 clock
+pattern for release 5.2. The block's 209 clock
 gates are the kit's ICGx2 (register groups), ICGx5 (SRAMs) and one ICGx1 (the
 eigen unit), each with scan_en on its test enable. In shift every gate is
 open. In capture a gate passes the capture edge only when its enable, loaded
@@ -556,9 +572,9 @@ The block is hardened as one level, so the whole 2% is allotted to its own
 grid. The analysis runs at
 TT with the workload's activity over its replay window and adds 4.38 mW for
 each moment macro and 1.88 mW for each pointer macro, the figures of 1.333
-GHz. On the release 5.1 layout (run signoff-18) the block draws 131.0 mW at
-TT in that window, and the worst drop is 1.68% on VSS (11.7 mV, in the south band)
-and 1.00% on VDD (7.0 mV). The grid is release 3.0's, which has nine more M7
+GHz. On the release 5.2 layout (run signoff-19) the block draws 131.5 mW at
+TT in that window, and the worst drop is 1.37% on VSS (9.6 mV, at pointer macro
+P2 in the south band) and 1.01% on VDD (7.1 mV, at moment macro 3C). The grid is release 3.0's, which has nine more M7
 strap pairs over the pointer macros than release 2.1's. If your bumps stand
 elsewhere, the block's drop must be analyzed again.
 
@@ -579,16 +595,16 @@ Open item
 =========
 
 One item stands open in the sign-off configuration. The global-route
-estimate of wire delay differs from the OpenRCX extraction by 16.1% at the
-median and 52.8% at the 95th percentile on the release 5.1 layout (run
-signoff-18), against limits of 5% and 15%. It concerns the flow's estimate
+estimate of wire delay differs from the OpenRCX extraction by 16.0% at the
+median and 52.7% at the 95th percentile on the release 5.2 layout (run
+signoff-19), against limits of 5% and 15%. It concerns the flow's estimate
 before detailed routing. The hand-off views are timed and written from the
 OpenRCX extraction of the routed layout.
 
 Hand-off views
 ==============
 
-Run ``make views`` from a clean checkout for the release 5.1 views. It builds
+Run ``make views`` from a clean checkout for the release 5.2 views. It builds
 the layout and writes every view into build/views/, and the LEF and Liberty
 views equal the committed ones in views/. Each Liberty view is written in a
 session of its own, from the func constraints without driving cells, so that
@@ -628,8 +644,8 @@ no other corner's delays and no driving cell enter its arcs.
      - One per mode, with the port budgets and the crossings
 
 The LEF and the three Liberty views are also kept in the repository, with a
-first line that names their generator: release 5.1's in views/, copied by
-``make views-commit`` (release 3.0's, 4.0's and 5.0's stand at their commits), release 2.1's in views/release_2.1/ and release 1.1's in
+first line that names their generator: release 5.2's in views/, copied by
+``make views-commit`` (release 3.0's, 4.0's, 5.0's and 5.1's stand at their commits), release 2.1's in views/release_2.1/ and release 1.1's in
 views/release_1.1/, whose pins every later release keeps. The sign-off checks
 that the committed copies in views/ equal the ones built from the layout.
 

@@ -406,3 +406,16 @@ lies in the in-reset flag of the AHB slave:
 
 The locked testbench resets both sides in its resets test but does not judge STATUS [0] after both resets, and
 it stays as it is, so sign-off counts survivor 15 as a survivor.
+
+Release 5.2
+-----------
+
+Sign-off's draw on the release 5.2 RTL (run signoff-19 at commit c8104db) passed at the bar with 27 of 30 caught
+over all modules (90.0%, against 85%) and 19 of 20 in control logic (95.0%, against 70%), with 24 mutants set
+aside by rule and redrawn. The survivors are release 5.1's, 3, 15, 21 and 107, and each is caught in CI as listed
+above. Survivor 15 is the in-reset flag's set term held at 0, which the release 5.2 change left in place.
+
+No drawn mutant fell in the changed term of STATUS [0]. The crossing bench's run script makes two copies of the
+slave that change it: release 5.1's term, where the in-reset flag beats the write of 1, and a term where the write
+of 1 also clears the bit while the core is in reset. Each fails on all five seeds (run cdc-52). The locked
+testbench does not write STATUS in the first transfer after hresetn, so sign-off could not catch either.

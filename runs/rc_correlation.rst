@@ -187,3 +187,6 @@ the 95th percentile, and the stage margin is -3.86 ps.
 
 On the release 5.1 layout (run signoff-18, commit 80c7a18) the same table gives 16.1% at the median and 52.8% at
 the 95th percentile, and the stage margin is -0.07 ps.
+
+On the release 5.2 layout (run signoff-19, commit c8104db) the same table gives 16.0% at the median and 52.7% at
+the 95th percentile, and the stage margin is -1.95 ps.

@@ -61,21 +61,29 @@ commit with the command below, and its record gives the run that signed it off.
      - 80c7a18
      - ``make final views``; ``make signoff`` on 8 threads (run signoff-18)
      - release_5.1.rst
+   * - 5.2
+     - 1.333 GHz
+     - 131.54 mW replay window
+     - c8104db
+     - ``make final views``; ``make signoff`` on 8 threads (run signoff-19)
+     - release_5.2.rst
 
 Releases 1.0 to 3.0 were signed off against the limits of their time: 1.0 to 2.1 at clk_core 0.9375 ns with the
 macro power of 1.0667 GHz, and 3.0 at 0.8333 ns with power taken over the whole workload run and no power goal.
 Release 4.0 was signed off at 0.8333 ns within 135 mW over the workload's replay window (run signoff-15, SIGNOFF
-PASS with 29 checks), and releases 5.0 and 5.1 at 0.75 ns within the same budget (runs signoff-17 and signoff-18,
-SIGNOFF PASS with 29 checks each). Every release left the layer RC correlation open, so none was signed off to the statement
+PASS with 29 checks), and releases 5.0, 5.1 and 5.2 at 0.75 ns within the same budget (runs signoff-17, signoff-18
+and signoff-19, SIGNOFF PASS with 29 checks each). Every release left the layer RC correlation open, so none was signed off to the statement
 of work, which requires both correlation figures.
 
 Release 2.1 is the product at 1.0667 GHz, release 3.0 the 1.2 GHz grade without the power budget, release 4.0
 the 1.2 GHz grade within it, and release 5.0 the 1.333 GHz grade within it. Release 5.1 is release 5.0 with
-STATUS [0] reporting a core reset that lies wholly inside an AHB reset. The RTL was frozen at commit 48e4dc6 (rtl_freeze.rst) and changed after that for the
+STATUS [0] reporting a core reset that lies wholly inside an AHB reset, and release 5.2 is release 5.1 with a
+write of 1 in the first transfer after hresetn clearing that report. The RTL was frozen at commit 48e4dc6 (rtl_freeze.rst) and changed after that for the
 design review findings DR-15 to DR-18 (review_cases.rst), for ECO 1 (ER-1 to ER-5), for the reset assertion of
 tile control (BR-2), for ECO 2 (EM-1 to EM-8), for release 3.0 (FR-1 to FR-11), for release 4.0 (PR-1 to PR-5)
-and for release 5.0 (SR-1 to SR-6). The design review table holds every review finding. Release 5.1 changed
-it once more, for a fault in STATUS [0] found after release 5.0 and described in its record.
+and for release 5.0 (SR-1 to SR-6). The design review table holds every review finding. Releases 5.1 and 5.2
+changed it once more each, for faults in STATUS [0] found after release 5.0 and 5.1 and described in their
+records.
 
 CI run ci-project-25
 --------------------

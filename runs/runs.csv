@@ -149,3 +149,11 @@ ports-r51,2026-12-25,af26a67,AHB port trace against release 4.0,,,,,,,,tests/gat
 signoff-18,2026-12-25,80c7a18,sign-off of release 5.1,41.11,0,13.85,0,0,90481,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (52 minutes): SIGNOFF PASS 29 passed; final DEF byte-equal to run r51a's; 131.04 mW over the window (goal 135.0); SS setup +41.11 ps; FF hold +13.85 ps; shift setup +467.4 ps; IR 1.68% (VSS 11.7 mV) and 1.00% (VDD 7.0 mV); clock latency 307.4 ps and skew 34.9 ps; mutants 90.0% and 95.0% (survivors 3 15 21 107); coverage 99.39% and 98.35%; 131.34 points per 1000 cycles per lane; project checks pass but the layer RC correlation (16.1% and 52.8%); stage margin -0.07 ps; clock report 313.8 ps and 50.4 ps at SS; scan flush 16 of 16; SLVT 3.14%; 17019 registers
 model-check-5.1,2026-12-25,r51a layout,release 5.1 timing views against flat timing,,,,,,,,make model-check at SS TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
 ci-clean-16,2026-12-25,fbd7b69,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine: 17 passed 0 failed in 814 s of wall time (1833 s of steps); front 647 s; flow 364 s; cdc 2 s with the nested and across trials; gates step passes over the listed AHB trace miss; build/ 4.8 GB
+cdc-r51,2026-12-25,388271d slave with 4298aee bench,configuration crossing bench on release 5.1's AHB slave,,,,,,,,poppy sim of tests/cdc/omb_cfg_cdc_tb.sv seed 1 with +both_resets on the slave from git: 960 of 960 first writes of 1 to STATUS after hresetn leave bit 0 set (STATUS 0x00000003 right behind the write and 0x00000001 12 hclk cycles later); 0 of 640 first reads miss; 0 of 320 writes in core reset clear the bit; 1920 errors; FAIL as expected
+cdc-52,2026-12-25,4298aee,configuration crossing bench,,,,,,,,tests/cdc/run.sh: design 5 of 5 seeds pass (2884 trials each; 0 of 640 first reads miss; 0 of 960 first writes leave bit 0 set; 0 of 320 writes in core reset clear it); held-set copy caught on 5 of 5; in-reset flag copy caught on 5 of 5; release 5.1 term copy caught on 5 of 5 (960 of 960); clear-in-core-reset copy caught on 5 of 5 (320 of 320); 25 passed; 3.4 s
+bench-r52,2026-12-25,4298aee,locked testbench at 0.75 ns on release 5.2's RTL,,,,,,,,tests/run_bench.sh: 12 passed 0 failed in 36 s of simulation
+xprop-r52,2026-12-25,4298aee,four-state reset simulation,,,,,,,,tests/xprop/run.sh: PASS with STATUS 0x00000001 after power-up; 3535 cycles; 0 faults
+r52a,2026-12-25,4298aee,release 5.2 RTL (STATUS [0] cleared by the first write after hresetn) to final and views,38.10,0,13.76,,,91339,45216,make final views NUM_CORES=8 (6 min 45 s from synthesis); global route +39.93 ps; clock report 363.4 ps and 55.2 ps at SS (root at the sinks' centroid moved 27 um east and the trunk took a fourth buffer); SRAM clocks -7.2 to +13.0 ps from their input registers at SS; SLVT 9.46% (second repair pass resized 9586 cells with no failing end); LEF byte-equal to release 4.0's; floorplan check 0 failed
+ports-r52,2026-12-25,4298aee,AHB port trace against release 4.0,,,,,,,,tests/gates/ports.sh: 6 of 6 runs differ as for releases 5.0 and 5.1; early COMMIT copy differs in 6 of 6; listed in signoff/pending
+model-check-5.2,2026-12-25,r52a layout,release 5.2 timing views against flat timing,,,,,,,,make model-check at SS TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
+signoff-19,2026-12-25,c8104db,sign-off of release 5.2,43.09,0,13.77,0,0,91944,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (54 minutes): SIGNOFF PASS 29 passed; final DEF and LEF and Liberty views byte-equal to run r52a's; 131.54 mW over the window (goal 135.0); SS setup +43.09 ps (ex_ready to the export output gate); FF hold +13.77 ps; shift setup +456.4 ps; IR 1.37% (VSS 9.6 mV) and 1.01% (VDD 7.1 mV); clock latency 345.6 ps and skew 38.4 ps; mutants 90.0% and 95.0% (survivors 3 15 21 107); coverage 99.39% and 98.35%; 131.34 points per 1000 cycles per lane; project checks pass but the layer RC correlation (16.0% and 52.7%); stage margin -1.95 ps; clock report 363.4 ps and 55.2 ps at SS; scan flush 16 of 16; SLVT 9.46%; 17019 registers

@@ -42,7 +42,7 @@ module omb_cfg_cdc_tb;
 
   // NESTED_RESETS: a core reset that begins and ends inside an AHB reset. STRADDLED_RESETS: a core reset
   // that begins before an AHB reset and ends after it.
-  // In the clear trials the first transfer after hresetn writes 1 to STATUS and the core left reset 4 hclk
+  // In the clear trials the first transfer after hresetn writes 1 to STATUS and the core left reset 5 hclk
   // cycles or more before hresetn rose: NESTED_CLEAR with the core reset inside the AHB reset, EARLY_CLEAR
   // with one that begins before hresetn falls, TOGETHER_CLEAR with both falling in the same hclk cycle.
   // IN_RESET_WRITE: the same write while the core is still in reset.
@@ -598,7 +598,7 @@ module omb_cfg_cdc_tb;
       core_offset = offset - int'($urandom_range(1, 3));
       core_cycles = int'((offset - core_offset + low_edges + int'($urandom_range(1, 3))) * HCLK_PERIOD / CORE_PERIOD);
     end
-    // Core resets that end 4 hclk cycles or more before hresetn rises, and one that ends 2 to 4 hclk cycles
+    // Core resets that end 5 hclk cycles or more before hresetn rises, and one that ends 2 to 4 hclk cycles
     // after the edge that takes the write of 1 (hresetn rises right after edge offset + low_edges - 1).
     if (kind == NESTED_CLEAR) begin
       core_offset = offset + int'($urandom_range(2, 4));
