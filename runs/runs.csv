@@ -157,3 +157,4 @@ r52a,2026-12-25,4298aee,release 5.2 RTL (STATUS [0] cleared by the first write a
 ports-r52,2026-12-25,4298aee,AHB port trace against release 4.0,,,,,,,,tests/gates/ports.sh: 6 of 6 runs differ as for releases 5.0 and 5.1; early COMMIT copy differs in 6 of 6; listed in signoff/pending
 model-check-5.2,2026-12-25,r52a layout,release 5.2 timing views against flat timing,,,,,,,,make model-check at SS TT and FF: 3 figures differ by more than 1 ps; all three the setup arc of rst_core_n (known); 0 failures
 signoff-19,2026-12-25,c8104db,sign-off of release 5.2,43.09,0,13.77,0,0,91944,45216,make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record in a fresh clone (54 minutes): SIGNOFF PASS 29 passed; final DEF and LEF and Liberty views byte-equal to run r52a's; 131.54 mW over the window (goal 135.0); SS setup +43.09 ps (ex_ready to the export output gate); FF hold +13.77 ps; shift setup +456.4 ps; IR 1.37% (VSS 9.6 mV) and 1.01% (VDD 7.1 mV); clock latency 345.6 ps and skew 38.4 ps; mutants 90.0% and 95.0% (survivors 3 15 21 107); coverage 99.39% and 98.35%; 131.34 points per 1000 cycles per lane; project checks pass but the layer RC correlation (16.0% and 52.7%); stage margin -1.95 ps; clock report 363.4 ps and 55.2 ps at SS; scan flush 16 of 16; SLVT 9.46%; 17019 registers
+ci-clean-17,2026-12-25,54cd2bc,CI in a fresh clone,,,,,,,,HOME=(empty folder) .ci/run alone on the machine: 17 passed 0 failed in 942 s of wall time (2155 s of steps); front 760 s; flow 438 s; early 389 s; cdc 3 s with the first-write patterns and four script-made copies; gates step passes over the listed AHB trace miss; build/ 4.8 GB

@@ -97,7 +97,7 @@ It runs the model tests, the unit benches and their broken copies, the proofs, t
 sign-off's front checks (lock, design, testbench, coverage, mutants), the flow from RTL through routing, the
 floorplan check, the early sign-off, the equivalence check of the final netlist and the flow gate, in four chains
 side by side, and ends with a line `N passed, M failed`. In a fresh clone with an empty HOME, alone on the
-machine, it took 13.6 minutes of wall time (run ci-clean-16 at commit fbd7b69, 17 passed, 1,833 s of steps),
+machine, it took 15.7 minutes of wall time (run ci-clean-17 at commit 54cd2bc, 17 passed, 2,155 s of steps),
 within the aim of 30. A run writes about 4.8 GB into build/, and `.ci/run` first checks that 8 GB are
 free.
 
