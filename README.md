@@ -38,7 +38,7 @@ macros, five lanes, modes, clock gating, scan chain lengths and registers (ID 0x
 layout was built anew, not by ECO. Run signoff-19, `make signoff NUM_CORES=8 SIGNOFF_CORES=6
 SIGNOFF_FLAGS=--record` in a fresh clone at commit c8104db, rebuilt it from an empty build folder and ended
 **SIGNOFF PASS** (29 checks). The figures above come from that run; the commits after c8104db add records,
-documents, pictures and the earlier ECO scripts only. Every check of `make signoff` passed but the layer RC
+documents, pictures, two comments of the crossing bench and the earlier ECO scripts only. Every check of `make signoff` passed but the layer RC
 correlation, so it ends in an error and the block is not signed off to the statement of work, which requires
 both correlation figures. Of CI's checks, the AHB port trace against release 4.0 fails and is listed (Open
 items).
